@@ -86,3 +86,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 2000
+
+# outline fixed at rtl freeze: die 218.97 x 147.42 um (core 214.65 x 143.10 um
+# at 52% starting utilization, 3:2)
+[[goal]]
+figure = "die_area_um2"
+min = 32280
+max = 32281
