@@ -10,7 +10,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard mk/checks.mk)
 
-.PHONY: help ci lock-bench early check-floorplan model-test signoff
+.PHONY: help ci function early check-floorplan model-test signoff
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -19,9 +19,9 @@ help:
 	@echo "make signoff   every stage to GDS, then the whole sign-off run"
 	@echo "make model     protocol and pipeline model checking (outside CI)"
 
-# function group on the sources
-lock-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+# function group on the sources, with coverage since the rtl freeze
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # constraints and taps on the placed layout
 early: build/sbb/place/sbb.def

@@ -6,7 +6,7 @@ import time
 # every step runs even after a failure, so one landing shows all that is broken
 STEPS = [
     ("reference model", ["make", "model-test"]),
-    ("lock, design, bench and mutants", ["make", "lock-bench"]),
+    ("lock, design, bench, coverage and mutants", ["make", "function"]),
     ("synthesis and placement", ["make", "place"]),
     ("placed netlist against the RTL", ["make", "equiv-place"]),
     ("early sign-off on the placed layout", ["make", "early"]),
