@@ -149,7 +149,16 @@ if {[llength $arcs] == 0} {
   fail_to_run "$nets_file lists no nets"
 }
 
-# extraction of the routed layout
+# extraction of the routed layout by OpenRCX, from its SPEF
+if {[info exists ::env(LAYER_RC_REFERENCE)]} {
+  read_spef [existing [setting LAYER_RC_REFERENCE]]
+  write_delays $arcs $out/reference.csv
+  utl::redirectStringBegin
+  report_wire_length -net [get_nets *] -detailed_route -verbose -file $out/routed_lengths.txt
+  utl::redirectStringEnd
+}
+
+# extraction of the routed layout by the router
 if {[info exists ::env(LAYER_RC_RULES)]} {
   set wired 0
   foreach db_net [$block getNets] {

@@ -50,6 +50,8 @@ read_db $db
 read_sdc $sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+} else {
+  unset_propagated_clock [all_clocks]
 }
 if {$parasitics eq "spef"} {
   read_spef [existing [setting STAGE_MARGINS_SPEF]]
