@@ -48,10 +48,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
-# Setup margins in ps, confirmed against the routed layout by
-# scripts/stage_margins.py: routed slack on the 200 worst endpoints falls no
-# further below each stage's estimate than its margin (runs, stage margins).
-export PLACE_SETUP_MARGIN = 130
+# Each stage's setup repair aims at its own margin in ps, which covers the
+# fall from its estimate to the routed slack (scripts/stage_margins.py).
+export PLACE_SETUP_MARGIN = 180
 
 # clock tree
 # The tree is built with ideal port budgets, and timing is repaired in the
@@ -69,6 +68,8 @@ export CTS_SETUP_MARGIN = 85
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+# the hook repairs at global route, to its own margin
+export SKIP_INCREMENTAL_REPAIR = 1
 # least setup slack in ps at global route for detailed routing to go on
 export GLOBAL_ROUTE_SLACK_FLOOR = -50
 export GLOBAL_ROUTE_SETUP_MARGIN = 15
@@ -76,6 +77,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route.tcl
 # The platform's decap cells carry M1 shapes, so the rows are filled ahead of
 # detailed routing, which then routes around them.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_route.tcl
+
+# post-route ECO on the extracted layout
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final.tcl

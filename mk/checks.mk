@@ -22,8 +22,8 @@ CHECKS_RC = $(call checks_platform,SET_RC_TCL)
 CHECKS_RCX = $(call checks_platform,RCX_RULES)
 CHECKS_MACRO_LIBS = $(call checks_platform,MACRO_LIB_FILES)
 
-# check-idle-power is defined with the simulator's other targets in tools/
-CHECKS = check-slvt-share check-clock-skew check-scan-shift check-idle-power
+# check-idle-power and check-stage-margins are defined in tools/
+CHECKS = check-slvt-share check-clock-skew check-scan-shift check-idle-power check-stage-margins
 
 .PHONY: checks $(CHECKS)
 

@@ -132,7 +132,8 @@ report_clock_skew
 report_clock_latency
 report_slacks
 
-# setup and hold repair, both corners
+# setup and hold repair to the clock tree's margin, both corners
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

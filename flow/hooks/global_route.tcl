@@ -1,5 +1,22 @@
 source [file join [file dirname [info script]] .. reports.tcl]
 
+# The stage's own repair replaces the stock one, so that it aims at the
+# global route's margin.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
 report_slacks
 report_clock_skew
 report_checks -path_delay max -corner slow -fields {slew cap fanout}

@@ -1,6 +1,3 @@
-# clock wires as routed on M5
-set_wire_rc -clock -layer M5
-
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers that they talk to. Their clock pins are taken off
 # here and put back on the register tree once it is built.
