@@ -20,3 +20,23 @@ check-idle-power: | build/platform/config.mk
 	    --work $(CHECKS_DIR)/idle_power \
 	    --threads $(CHECKS_THREADS) \
 	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/idle_power.log
+
+# stage margins against the routed layout, timed in laypnr, which alone
+# reads its databases
+.PHONY: check-stage-margins rc-correlation
+
+check-stage-margins: build/sbb/eco/sbb.odb
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; OPENROAD_EXE=$(LAYPNR) python3 scripts/stage_margins.py --work $(CHECKS_DIR)/stage_margins \
+	    --record runs/stage_margins.csv --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
+	    | tee $(CHECKS_DIR)/stage_margins.log
+
+# Global-route wire delay of the worst-slack nets against OpenRCX: the flow's
+# estimate first, then laypnr's estimate from the extraction rules and its
+# estimate from gcell centres, as OpenROAD makes it.
+rc-correlation: build/sbb/eco/sbb.odb
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; OPENROAD_EXE=$(LAYPNR) python3 scripts/rc_correlation.py --work $(CHECKS_DIR)/rc_correlation \
+	    --record runs/rc_correlation.csv --estimate flow=build/platform/setRC.tcl \
+	    --estimate rules=tools/estimate_rules.tcl --estimate centres=tools/estimate_centres.tcl \
+	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/rc_correlation.log

@@ -114,22 +114,49 @@ $(ROUTE_DIR)/sbb.def: $(STAMPS)/layout-route.sha build/platform/config.mk
 	cp $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_DIR)/congestion.rpt
 	cp $(ROUTE_RESULTS)/5_route.odb.def $@
 
+ECO_DIR := build/sbb/eco
+ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
+
+.PHONY: eco
+
+# extraction of the routed layout by OpenRCX, then timing repair on it and
+# routing of the nets that it touched
+STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk \
+	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/layout.mk
+$(STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
+eco: $(ECO_DIR)/sbb.odb
+$(ECO_DIR)/sbb.odb: $(STAMPS)/layout-eco.sha build/platform/config.mk
+	test -x "$(LAYPNR)"
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_RESULTS)
+	OPENRCX_LEFS="$(call layout_setting,TECH_LEF) $(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)" \
+	OPENRCX_DEF=$(ROUTE_DIR)/sbb.def OPENRCX_VIAS=build/platform/setRC.tcl \
+	OPENRCX_RULES=$(call layout_setting,RCX_RULES) OPENRCX_SPEF=$(ECO_DIR)/routed.spef \
+	    openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/openrcx.tcl > $(ECO_DIR)/openrcx.log 2>&1
+	cp $(ROUTE_DIR)/sbb.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/sbb.sdc $(ECO_RESULTS)/5_route.sdc
+	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) ECO_SPEF=$(CURDIR)/$(ECO_DIR)/routed.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -q 'FLW-0960' $(ECO_DIR)/logs/asap7/sbb/base/5_4_eco.log
+	cp $(ECO_RESULTS)/5_eco.sdc $(ECO_DIR)/sbb.sdc
+	cp $(ECO_RESULTS)/5_eco.odb $@
+
 FINAL_DIR := build/sbb/final
 FINAL_RESULTS := $(FINAL_DIR)/results/asap7/sbb/base
 
 .PHONY: final
 
 # final report with extraction, netlist, DEF and the GDS merge
-STAMP_INPUTS_layout-final = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc flow/config.mk \
+STAMP_INPUTS_layout-final = $(ECO_DIR)/sbb.odb $(ECO_DIR)/sbb.sdc flow/config.mk \
 	flow/reports.tcl flow/hooks/pre_final.tcl flow/hooks/final.tcl flow/gds_pins.py tools/layout.mk
-$(STAMPS)/layout-final.sha: $(ROUTE_DIR)/sbb.def
+$(STAMPS)/layout-final.sha: $(ECO_DIR)/sbb.odb
 final: $(FINAL_DIR)/sbb.gds
 $(FINAL_DIR)/sbb.gds: $(STAMPS)/layout-final.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_RESULTS)
-	cp $(ROUTE_DIR)/sbb.odb $(FINAL_RESULTS)/5_route.odb
-	cp $(ROUTE_DIR)/sbb.sdc $(FINAL_RESULTS)/5_route.sdc
+	cp $(ECO_DIR)/sbb.odb $(FINAL_RESULTS)/5_route.odb
+	cp $(ECO_DIR)/sbb.sdc $(FINAL_RESULTS)/5_route.sdc
 	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(FINAL_DIR) do-finish
 	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(FINAL_DIR) do-gds
 	klayout -b -r flow/gds_pins.py -rd gds=$(FINAL_RESULTS)/6_final.gds
@@ -191,7 +218,9 @@ power-sources: $(FINAL_DIR)/sbb.gds
 	python3 scripts/bump_sources.py $(FINAL_DIR)/sbb.def --config $(CONFIG)
 
 # Every stage to GDS and the project's own checks, then the whole sign-off
-# run. Nothing heavy may run beside it, since it takes over 20 minutes and up
-# to 36 GB.
+# run, which records its figures. Nothing heavy may run beside it, since it
+# takes over 20 minutes and up to 36 GB. The layer RC correlation is open
+# (signoff/pending), so its result is printed and does not stop the target.
 signoff: $(FINAL_DIR)/sbb.gds views checks
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) --record
+	-$(MAKE) --no-print-directory rc-correlation
