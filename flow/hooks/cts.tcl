@@ -132,8 +132,11 @@ report_clock_skew
 report_clock_latency
 report_slacks
 
-# setup and hold repair to the clock tree's margin, both corners
+# Setup and hold repair to the clock tree's margin, both corners. It keeps
+# every cell's threshold voltage, since otherwise it gives back for leakage
+# the slack that placement bought on paths that met.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+set ::env(SKIP_VT_SWAP) 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose

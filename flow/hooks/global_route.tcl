@@ -10,6 +10,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+set ::env(SKIP_VT_SWAP) 1
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
