@@ -50,7 +50,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py).
-export PLACE_SETUP_MARGIN = 150
+export PLACE_SETUP_MARGIN = 180
 
 # clock tree
 # The tree is built with ideal port budgets, and timing is repaired in the
