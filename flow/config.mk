@@ -64,7 +64,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(firstword $(CLOCK_BUF
                   -max_skew $(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
-export CTS_SETUP_MARGIN = 60
+export CTS_SETUP_MARGIN = 65
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
@@ -72,7 +72,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # least setup slack in ps at global route for detailed routing to go on
 export GLOBAL_ROUTE_SLACK_FLOOR = -50
-export GLOBAL_ROUTE_SETUP_MARGIN = 15
+export GLOBAL_ROUTE_SETUP_MARGIN = 35
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route.tcl
 # The platform's decap cells carry M1 shapes, so the rows are filled ahead of
 # detailed routing, which then routes around them.
