@@ -9,6 +9,7 @@ include mk/stamp.mk
 include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard mk/checks.mk)
+include $(wildcard mk/views.mk)
 
 .PHONY: help ci function early check-floorplan model-test signoff
 
