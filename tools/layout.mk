@@ -168,15 +168,22 @@ $(FINAL_DIR)/sbb.gds: $(STAMPS)/layout-final.sha build/platform/config.mk
 	cp $(FINAL_RESULTS)/6_final.gds $@
 
 VIEWS_DIR := build/sbb/views
+HAND_OFF_LEFS = $(call layout_setting,TECH_LEF) $(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)
 VIEWS_RESULTS := $(VIEWS_DIR)/work/results/asap7/sbb/base
 
 .PHONY: views
 
 # Hand-off views. Each corner's timing model is written in a session of its
 # own, with that corner alone loaded, and from constraints without the
-# driving cells, which the model would otherwise count into every arc.
+# driving cells, which the model would otherwise count into every arc. The
+# platform's extraction rules have one corner, so both corners' SPEF are the
+# same OpenRCX extraction. Each mode's constraints are written out resolved
+# against the routed tree, without the sign-off helper that they source.
+STAMP_INPUTS_layout-views = $(FINAL_DIR)/sbb.gds $(FINAL_DIR)/sbb.odb constraints/func.sdc constraints/shift.sdc \
+	scripts/openrcx.tcl scripts/hand_off.tcl tools/layout.mk
+$(STAMPS)/layout-views.sha: $(FINAL_DIR)/sbb.gds
 views: $(VIEWS_DIR)/sbb.lef
-$(VIEWS_DIR)/sbb.lef: $(FINAL_DIR)/sbb.gds
+$(VIEWS_DIR)/sbb.lef: $(STAMPS)/layout-views.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_RESULTS)
@@ -188,7 +195,25 @@ $(VIEWS_DIR)/sbb.lef: $(FINAL_DIR)/sbb.gds
 	    test -s $(VIEWS_RESULTS)/sbb_$$corner.lib || exit 1; \
 	    cp $(VIEWS_RESULTS)/sbb_$$corner.lib $(VIEWS_DIR)/sbb_$$corner.lib; \
 	done
-	cp $(FINAL_DIR)/sbb.gds $(FINAL_DIR)/sbb.v $(FINAL_DIR)/sbb.spef $(FINAL_DIR)/sbb.sdc $(VIEWS_DIR)/
+	for corner in $(call layout_setting,CORNERS); do \
+	    { echo "/* Arcs through the SRAMs rest on their typical-only views, so their timing is an estimate. */"; \
+	      cat $(VIEWS_RESULTS)/sbb_$$corner.lib; } > $(VIEWS_DIR)/sbb_$$corner.lib; \
+	done
+	OPENRCX_LEFS="$(HAND_OFF_LEFS)" OPENRCX_DEF=$(FINAL_DIR)/sbb.def OPENRCX_VIAS=build/platform/setRC.tcl \
+	OPENRCX_RULES=$(call layout_setting,RCX_RULES) OPENRCX_SPEF=$(VIEWS_DIR)/sbb.spef \
+	    openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/openrcx.tcl > $(VIEWS_DIR)/openrcx.log 2>&1
+	for corner in $(call layout_setting,CORNERS); do cp $(VIEWS_DIR)/sbb.spef $(VIEWS_DIR)/sbb_$$corner.spef; done
+	rm $(VIEWS_DIR)/sbb.spef
+	for mode in func shift; do \
+	    env HAND_OFF_LEFS="$(HAND_OFF_LEFS)" HAND_OFF_LIBS="$(call layout_setting,SLOW_LIB_FILES)" \
+	    HAND_OFF_DEF=$(FINAL_DIR)/sbb.def HAND_OFF_SPEF=$(VIEWS_DIR)/sbb_slow.spef \
+	    HAND_OFF_SDC=constraints/$$mode.sdc HAND_OFF_OUT=$(VIEWS_DIR)/sbb_$$mode.sdc \
+	    $$(test $$mode = func && echo HAND_OFF_PG_NETLIST=$(VIEWS_DIR)/sbb_pg.v) \
+	        openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/hand_off.tcl \
+	        > $(VIEWS_DIR)/hand_off_$$mode.log 2>&1 || exit 1; \
+	    test -s $(VIEWS_DIR)/sbb_$$mode.sdc || exit 1; \
+	done
+	cp $(FINAL_DIR)/sbb.gds $(FINAL_DIR)/sbb.v $(VIEWS_DIR)/
 	cp $(VIEWS_RESULTS)/sbb.lef $@
 
 PICTURE_DIR := build/sbb/pictures
