@@ -3,6 +3,7 @@
 READ_BACK_DIR ?= build/read_back
 READ_BACK_VIEWS = build/sbb/views
 READ_BACK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/read_back.tcl
+READ_BACK_STA = sta -no_init -no_splash -exit scripts/read_back.tcl
 
 .PHONY: read-back
 
@@ -19,5 +20,5 @@ read-back: build/sbb/views/sbb.lef
 	    READ_BACK_PART=netlist READ_BACK_LIBS="$(call checks_platform,SLOW_LIB_FILES)" \
 	    READ_BACK_NETLIST=$(READ_BACK_VIEWS)/sbb.v READ_BACK_SPEF=$(READ_BACK_VIEWS)/sbb_slow.spef \
 	    READ_BACK_SDC=$(READ_BACK_VIEWS)/sbb_$$mode.sdc \
-	        $(READ_BACK_OPENROAD) 2>&1 | tee $(READ_BACK_DIR)/netlist_$$mode.log || exit 1; \
+	        $(READ_BACK_STA) 2>&1 | tee $(READ_BACK_DIR)/netlist_$$mode.log || exit 1; \
 	done

@@ -1,7 +1,7 @@
 # Hand-off views read back by the tools that consume them: the LEF and a
-# Liberty view as a macro of an empty top, or the routed netlist with its
-# SPEF and one mode's constraints. openroad passes no arguments to a
-# script, so every input comes from a READ_BACK_ variable.
+# Liberty view as a macro of an empty top in openroad, or the routed netlist
+# with its SPEF and one mode's constraints in sta. Neither passes arguments
+# to a script, so every input comes from a READ_BACK_ variable.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,26 +55,27 @@ if {$part eq "macro"} {
     lappend ports [list $name $direction]
   }
 
-  # an empty top with one instance, every signal pin on a port of its own
-  set top [setting READ_BACK_TOP]
-  set stream [open $top w]
-  puts $stream "module top ("
-  set index 0
-  set declarations {}
-  set connections {}
+  # an empty top with one instance, each signal or bus on a port of its own
+  set buses {}
   foreach port $ports {
     lassign $port name direction
-    set wire "p$index"
-    lappend declarations "  [expr {$direction eq "input" ? "input" : "output"}] $wire"
-    lappend connections "    .\\$name ($wire)"
-    incr index
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $bit + 1) : $bit + 1}]
+      dict set buses $base [list $direction $width]
+    } else {
+      dict set buses $name [list $direction 0]
+    }
   }
-  puts $stream "[join [lmap port $declarations {string trim [lindex $port end]}] {, }]);"
-  foreach line $declarations {
-    puts $stream "$line;"
+  set top [setting READ_BACK_TOP]
+  set stream [open $top w]
+  puts $stream "module top ([join [dict keys $buses] {, }]);"
+  dict for {name info} $buses {
+    lassign $info direction width
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $stream "  [expr {$direction eq "input" ? "input" : "output"}] $range$name;"
   }
   puts $stream "  sbb u_sbb ("
-  puts $stream "[join $connections ",\n"]"
+  puts $stream [join [lmap name [dict keys $buses] {string cat "    ." $name "(" $name ")"}] ",\n"]
   puts $stream "  );"
   puts $stream "endmodule"
   close $stream
@@ -99,7 +100,7 @@ if {$part eq "netlist"} {
   read_spef [existing [setting READ_BACK_SPEF]]
   read_sdc [existing [setting READ_BACK_SDC]]
   puts "read_back: [llength [get_cells *]] cells, [llength [get_nets *]] nets, [llength [all_clocks]] clocks"
-  report_wns
+  report_worst_slack -max
   report_tns
   report_worst_slack -min
   exit 0
