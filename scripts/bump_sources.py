@@ -88,7 +88,7 @@ def replace_table(config, text):
     if MARK + "\n" in lines:
         start = lines.index(MARK + "\n")
         end = start + 2
-        while end < len(lines) and not lines[end].startswith("["):
+        while end < len(lines) and not lines[end].startswith(("[", "#")):
             end += 1
         while end > start + 2 and lines[end - 1].strip() == "":
             end -= 1
