@@ -158,12 +158,14 @@ def read_def(path):
                     component["halo"] = [int(v) for v in words[index + 1:index + 5]]
             design["components"][words[1]] = component
         elif section == "PINS":
-            pin = {"name": words[1], "use": "SIGNAL", "layer": None, "x": None, "y": None}
+            pin = {"name": words[1], "use": "SIGNAL", "layer": None, "layers": set(), "x": None, "y": None}
             for index, word in enumerate(words):
                 if word == "USE":
                     pin["use"] = words[index + 1]
-                elif word == "LAYER" and pin["layer"] is None:
-                    pin["layer"] = words[index + 1]
+                elif word == "LAYER":
+                    pin["layers"].add(words[index + 1])
+                    if pin["layer"] is None:
+                        pin["layer"] = words[index + 1]
                 elif word in ("PLACED", "FIXED") and pin["x"] is None:
                     pin["x"] = int(words[index + 2])
                     pin["y"] = int(words[index + 3])
@@ -386,8 +388,9 @@ def check_supply(report, design, platform):
                      f"wires on {' '.join(sorted(layers))}")
     if not design["supply_layers"]:
         report.check("supply", False, "no supply wires")
-    report.check("supply pins", bool(supply_pins) and all(p["layer"] == mesh[-1] for p in supply_pins),
-                 f"{len(supply_pins)} pins on {' '.join(sorted({str(p['layer']) for p in supply_pins}))}")
+    report.check("supply pins", bool(supply_pins) and all(p["layers"] == set(mesh) for p in supply_pins),
+                 f"{len(supply_pins)} pins on " + ", ".join(f"{p['name']} {' '.join(sorted(p['layers']))}"
+                                                          for p in supply_pins))
 
 
 def check_scan(report, design, flow):
