@@ -61,6 +61,27 @@ the run was built from.
      - 48,676
      - 7,504
 
+   * - r05 stage margins, clock layers and layer RC trials (runs A to P)
+     - 297b772 to 8affe13, with settings on the command line
+     - final stage
+     - +32.3 to +180.7
+     - 0
+     - +7.3 to +9.8 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r06 release layout, margins in force, ECO stage
+     - b80d0d5
+     - sign-off, SIGNOFF PASS
+     - +178.3
+     - 0
+     - +9.5 (FF)
+     - 12 edges, one track each
+     - 0
+     - 47,241
+     - 7,188
+
 Records
 -------
 
@@ -71,3 +92,8 @@ Records
 * ``r03_first_full_pass.rst``: the first pass to GDS and sign-off
 * ``r04_signoff_frozen.rst``: the whole sign-off of the frozen RTL, with
   ``signoff.csv``
+* ``r05_closure_flow.rst``: stage margins in the repairs, the clock's layers,
+  three changes of the global-route estimate and the ECO stage
+* ``r06_release.rst``: the release layout, its sign-off and its hand-off
+  views, with ``r06/``
+* ``layer_rc_fit.csv``: the layer RC fit against OpenRCX

@@ -2,143 +2,120 @@
 Setup margins of the stages
 =============================
 
-Each stage of the layout repairs setup against its own estimate of the
-parasitics and clocks. A stage's margin is confirmed when, at the 200 worst
-setup endpoints of the routed layout with extracted parasitics, no endpoint
-falls further below that stage's slack than the margin. The margin needed is
-the largest such drop over the 200 endpoints, rounded up to 5 ps.
+Each stage of the layout repairs setup against its own estimate: placement
+with ideal clocks and placement parasitics, the clock tree with the built
+tree and placement parasitics, and global route with the tree and the
+global-route estimate. Each repair aims at its stage's margin
+(``PLACE_SETUP_MARGIN``, ``CTS_SETUP_MARGIN``, ``GLOBAL_ROUTE_SETUP_MARGIN``
+in ``flow/config.mk``). A margin is confirmed when, at the 200 worst setup
+endpoints of the routed layout with OpenRCX's extraction, no endpoint falls
+further below the stage's slack than the margin.
 
-Run
----
+``scripts/stage_margins.py`` (``make check-stage-margins``, part of
+``make checks``) times the saved database of each stage as the stage did, and
+the routed database under each stage's estimate too. A drop then splits into
+later steps (the stage's slack less its estimate of the routed layout) and
+estimate error (that estimate less the routed slack). The per-endpoint
+figures are in ``stage_margins.csv``, which the script writes.
 
-The layout is the one of the layer RC record, built at 23:21 to 23:22 on
-2026-12-22 from commit 9ffea9c with the clock-tree, route and final settings
-not yet committed. Copies of its databases were timed at the slow corner,
-with ``OPENROAD_EXE`` set to the router that built them, since only it reads
-these databases (see ``tools/``).
+Release layout
+--------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Database
-     - SHA-256 (first 12)
-     - Timed with
-   * - placement
-     - ``place/sbb.odb``
-     - d1c7ad985d6b
-     - placement estimate, ideal clocks
-   * - clock tree
-     - ``cts/sbb.odb``
-     - ae182614d50b
-     - placement estimate, propagated clocks
-   * - global route
-     - ``5_1_grt.odb``
-     - fb0f7afa88cd
-     - global-route estimate, propagated clocks
-   * - routed
-     - ``route/sbb.odb`` with ``final/sbb.spef``
-     - 03db83628477, eecbbf07bb30
-     - extracted parasitics, propagated clocks
-
-Each stage is read with the constraints it wrote and with the kit's layer
-values, which the stages were built with. The database of each stage is the
-one saved at its end, after its own repair.
-
-Results
--------
-
-The 200 worst routed endpoints have 40.4 to 86.5 ps of slack. A drop is the
-stage's slack less the routed slack at the same endpoint.
+Layout r06, built from commit b80d0d5 from an empty ``build/`` and checked by
+``make signoff``, with margins of 180, 65 and 35 ps in force. Its 200 worst
+routed endpoints have 171.5 to 205.5 ps of slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Worst stage slack (ps)
-     - Mean drop (ps)
-     - Largest drop (ps)
-     - Margin needed (ps)
-     - Committed (ps)
+     - Drop, mean and largest (ps)
+     - Later steps, mean and largest (ps)
+     - Estimate error, mean and largest (ps)
+     - Margin (ps)
      - Endpoints beyond it
    * - placement
-     - 34.7
-     - +49.1
-     - +128.1
-     - 130
+     - 202.2
+     - +82.6, +164.6
+     - +64.8, +145.6
+     - +17.8, +145.9
+     - 180
      - 0
-     - 189
    * - clock tree
-     - 30.0
-     - +25.6
-     - +71.0
-     - 75
+     - 175.4
+     - +19.4, +57.2
+     - +30.9, +68.2
+     - -11.4, +22.6
+     - 65
      - 0
-     - 155
    * - global route
-     - 27.9
-     - -10.4
-     - +7.4
-     - 10
+     - 164.0
+     - -8.3, +25.9
+     - 0, 0
+     - -8.3, +25.9
+     - 35
      - 0
-     - 9
 
-The flow's settings hold only ``SETUP_SLACK_MARGIN = 0``, which every
-stage's repair uses, so the check fails at all three stages::
+::
 
-   stage_margins: FAILED: place: 189 endpoints fall more than 0 ps below the stage, by up to 128.1 ps
-   stage_margins: FAILED: cts: 155 endpoints fall more than 0 ps below the stage, by up to 71.0 ps
-   stage_margins: FAILED: global_route: 9 endpoints fall more than 0 ps below the stage, by up to 7.4 ps
+   stage_margins: every stage margin confirmed
 
-The global-route database estimated again with the fitted layer values of
-the layer RC record gives a mean drop of -8.0 ps and a largest drop of
-+12.2 ps, so 15 ps is needed there once those values are in the platform.
-Placement and the clock tree are estimated from ``set_wire_rc -signal``,
-which the fit leaves alone, and their drops move by less than 0.2 ps.
+The largest drop below placement is at ``u_clock_reset.u_throttle_gate.u_icg/ENA``
+(364.3 ps placed, 199.6 ps routed), almost all of it estimate error: with
+ideal clocks placement times the gate's enable against a clock that the tree
+delivers about 190 ps before the registers' mean. Elsewhere the later steps
+dominate at placement: the tree and the hold buffers that follow it (1,422
+after the tree and 1,028 at global route) take up to 145.6 ps from short
+paths such as ``u_port0.s0_addr[*]``. Below the tree the largest drop is at
+``u_throttle.inject[16]`` (57.2 ps, again hold buffers), and below global
+route at the output ``cpy_cmd_dst_frame[10]``, whose port wire the estimate
+puts 25.9 ps short.
 
-The layout rebuilt at 00:12 to 00:13 on 2026-12-23 (placement d1be19d9c49b,
-clock tree aa948c170782, global route 0ce1557fc189, detailed route
-98cb0820e760) needs 130, 85 and 5 ps, with routed slack from 43.0 to
-101.1 ps.
+How the margins were set
+------------------------
 
-Proposed settings
------------------
+The margins were first committed at 130, 85 and 15 ps, derived from a layout
+built with every repair at 0 ps. Once they were in force the clock-tree and
+global-route repairs swapped cells back to slower threshold voltages on
+paths that met and gave back up to 184 ps of placement's slack (record r05,
+layout L). Those two repairs now keep every cell's threshold voltage. From
+then on each margin was derived from the largest drops of layouts built
+with margins in force, and checked on the next:
 
-These margins, one per stage, cover both layouts and the fitted layer values.
-From a settings file that adds them to the flow's, all 200 endpoints are
-confirmed on each layout::
+.. list-table::
+   :header-rows: 1
 
-   export PLACE_SETUP_MARGIN = 130
-   export CTS_SETUP_MARGIN = 85
-   export GLOBAL_ROUTE_SETUP_MARGIN = 15
+   * - Layout
+     - Margins in force (ps)
+     - Largest drops (ps)
+     - Result
+   * - r05-P
+     - 180, 85, 15
+     - 139.1, 51.0, -0.4
+     - confirmed
+   * - r06a (ebd38d5)
+     - 150, 60, 15
+     - 162.8, 51.4, 6.2
+     - placement failed, 7 endpoints beyond
+   * - r06b (8d4cc9b)
+     - 180, 60, 15
+     - 164.6, 57.2, 25.9
+     - global route failed, 2 endpoints beyond
+   * - r06c (c2870fd)
+     - 180, 65, 35
+     - 164.6, 57.2, 25.9
+     - confirmed
+   * - r06 (b80d0d5), supply pins on M8 as well
+     - 180, 65, 35
+     - 164.6, 57.2, 25.9
+     - confirmed
 
-Each stage's check reads its own setting and falls back to
-``SETUP_SLACK_MARGIN`` where that is missing. The clock-tree hook and the
-global-route step repair with ``SETUP_SLACK_MARGIN``, so each must be given
-its stage's value. Placement runs no setup repair in this flow, so its
-margin holds only where a repair after placement is added.
-
-Causes
-------
-
-The large drops are not errors of the estimates. At the clock tree the
-worst drops are at ``u_throttle.bucket[1][*]``, which fall from about 117 ps
-at the clock tree to 37 ps at global route and end at 46.7 ps routed. The
-global-route repair resized 3,792 cells for slack and area, 3,148 of them to
-another threshold voltage and most on paths that met, and added 885 hold
-buffers. At
-placement the clocks are ideal and no setup repair has run yet, and the
-largest drop is at ``u_throttle.bucket[21][17]`` (211.4 ps placed, 83.3 ps
-routed).
-
-From global route to the routed layout the estimate is pessimistic on
-average (mean drop -10.4 ps). Only 9 endpoints fall, by up to 7.4 ps at
-``u_throttle.scale[0]``.
-
-Open
-----
-
-The margins are derived from a layout built without them. Once the flow
-repairs with them and the platform carries the fitted layer values, the
-layout should be rerun from placement and the margins derived again. The
-per-endpoint slacks are in ``stage_margins.csv`` beside this record.
+The placement margin of 180 ps was set from r05-P and r06a and confirmed on
+r06b, r06c and r06. The clock-tree and global-route margins of 65 and 35 ps were
+set after r06b. Both repairs end well above them (175.4 and 164.0 ps worst),
+so r06c came out equal to r06b, the same layout came out again at 6 threads
+instead of 4, and r06, whose only change is the M8 supply pins, differs from
+it by less than 0.1 ps at these endpoints. Their confirmation on r06
+therefore rests on the same drops that set them, with 7.8 and 9.1 ps to
+spare, and no layout with other drops was built with them in force.
