@@ -321,3 +321,84 @@ Cases found by model checking
        edges after the write INFLIGHT0 counts it and STATUS.RUN is still 1,
        RUN falls after its response, and its completion, presented after
        that, leaves the counts at zero.
+
+Cases found in the flow results
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The stage margins were read only by the margin script. Every repair
+       aimed at 0 ps and placement had none, so a layout 90 ps short of its
+       placement margin went on to routing unreported, and the margins
+       measured the later repairs more than the estimates.
+     - high
+     - Each stage's repair aims at its own margin, and the clock-tree and
+       global-route repairs keep threshold voltages, which had given back up
+       to 184 ps of placement's slack on paths that met. The margin script
+       splits each drop into later steps and estimate error, and the margins
+       were derived from layouts built with margins in force.
+     - ``make check-stage-margins`` on the release layout, built with the
+       margins of 180, 65 and 35 ps in force (records r05 and r06, stage
+       margins record).
+   * - L2
+     - The layer RC was correlated against the router's own extraction, not
+       OpenRCX.
+     - medium
+     - The routed DEF is extracted in OpenROAD with the platform's rules and
+       via resistances, as sign-off does, and the fit and the correlation
+       both take that as the reference. The router's extraction is about 2%
+       below it on average and up to 33% on one net.
+     - ``make rc-correlation`` (record r06, layer RC record).
+   * - L3
+     - Neither the record nor the fit said which estimate model the
+       global-route repair used.
+     - medium
+     - The repair's log states that estimates go by the layer values alone
+       and that clock trunks are priced by their routing layers (log excerpt
+       in ``tools/``). The correlation times the flow's ``setRC.tcl`` in the
+       same model and checks that its session printed the same lines.
+     - ``make rc-correlation`` and the log excerpt in ``tools/``.
+   * - L4
+     - Both fits changed layer values only, and 91 of the 1,000 worst-slack
+       nets stayed more than 20% optimistic.
+     - high
+     - Three changes of the estimate or the global route were tried: the
+       rules-based estimate, the worst nets kept on their global-route
+       layers, and estimates from gcell centres. Each missed the per-net
+       bound, because the optimistic nets are short nets whose M1
+       pin-access vias and pin shapes no estimate draws. The item stays
+       open in ``signoff/pending`` with its best figure.
+     - Record r05 (every attempt) and ``make rc-correlation`` on the release
+       layout.
+   * - L5
+     - The clock was estimated on M5 but 47% of its wire was routed on M2
+       and M3, and insertion delay came out 292 to 320 ps against 250 ps
+       planned.
+     - medium
+     - The M5 estimate had no effect, since the router prices clock wires
+       by their routing layers: a layout without it was equal byte for byte,
+       and the line was removed. Keeping all clock nets on M4 and M5 raised
+       insertion from 324 to 356 ps and skew from 31 to 53 ps, so the plan
+       now states what is routed.
+     - Record r05, runs B, C and D, and ``make check-clock-skew`` on the
+       release layout.
+   * - L6
+     - CI ran no coverage although the RTL is frozen.
+     - medium
+     - CI's function step runs lock, design, bench, coverage and mutants.
+     - ``make ci`` (``make function``, about 4 minutes at 4 cores).
+   * - L7
+     - There was no post-route ECO stage.
+     - medium
+     - ``make eco`` repairs timing on the OpenRCX extraction of the routed
+       layout and routes again the nets of the cells it changed, ahead of
+       the final stage, and ``make signoff`` runs it.
+     - The ECO log of the release layout (record r06).

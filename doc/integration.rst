@@ -81,13 +81,157 @@ Window privacy
 * Copy-engine traffic never enters ``fab_req``, so a copy is never drained or
   held behind itself.
 
+Outline and pins
+----------------
+
+The block is a hard macro of 218.97 by 147.42 um (``build/sbb/views/sbb.lef``)
+with the core 2.16 um inside each edge. It is placed in orientation R0 or
+MX on the chip's 0.054 um by 0.27 um placement grid, so that its rows and
+M1 to M7 tracks stay on the chip's. Signal pins are 0.8 um or more apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 10 10 32
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - north
+     - port 0 fabric: ``fab_req0_*``, ``fab_rsp0_*``, ``fab_cpl0_*``
+     - 107
+     - M5
+     - x 27.2 to 109.5
+   * - north
+     - port 1 fabric: ``fab_req1_*``, ``fab_rsp1_*``, ``fab_cpl1_*``
+     - 107
+     - M5
+     - x 109.6 to 166.2
+   * - south
+     - occupancy, ``occ_level`` of channels 0 to 31
+     - 256
+     - M5
+     - x 2.3 to 121.7
+   * - east
+     - seam throttle, ``seam_throttle``, ``seam_inj_*``
+     - 56
+     - M4
+     - y 16.5 to 33.5
+   * - east
+     - copy engine, ``cpy_cmd_*``, ``cpy_done_*``
+     - 29
+     - M4
+     - y 26.3 to 78.2
+   * - west
+     - AXI4-Lite, ``axi_*``
+     - 120
+     - M4
+     - y 0.8 to 67.8
+   * - west
+     - ``clk``, ``clk_axi_en``, ``rst_n``, ``rst_axi_n``, ``irq``
+     - 5
+     - M4
+     - y 32.1 to 50.2
+   * - west
+     - scan, ``scan_in``, ``scan_out``, ``scan_en``
+     - 33
+     - M4
+     - y 4.7 to 144.2
+
+The LEF obstructs M1 to M9 over the whole outline, so the chip routes no
+signal across the block: signals and clocks inside use M1 to M7, and M8 and
+M9 carry the block's supply mesh. A chip wire reaches a pin from outside the
+outline on the pin's own layer.
+
 Power
 -----
 
-The IR-drop budget of 3% on each rail is measured from the bumps over the
-block. The chip provides a bump site for each rail on a 50 um pitch over the
-block, each with a 16 um pad, and the chip's own drop above the bumps is
-outside that budget.
+``VDD`` and ``VSS`` are pins on every M8 and M9 strap of the block's mesh:
+1.6 um straps on a 10.8 um pitch, a pair of VDD and VSS straps in each pitch,
+and half that pitch over the SRAMs. M8 runs horizontally and M9 vertically.
+The chip connects its grid on M9, or on M8 where its own straps run that way.
+
+The IR-drop check feeds each rail at bump sites on a 50 um pitch over the
+block, VSS offset from VDD by half a pitch both ways, each site modelled as
+the points on the M9 straps under a 16 um pad (``[power]`` in
+``signoff/sbb.toml``). The chip must put a bump of each rail at those sites,
+or feed the M9 straps at least as densely.
+
+The block's static drop from those points at the workload is 7.78 mV
+(1.11%) on VDD and 8.74 mV (1.25%) on VSS (runs, record r06). The limit is
+3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so the
+chip's grid and bumps above these points must stay within 11.1 mV (1.77%)
+on VDD and 10.2 mV (1.61%) on VSS. The SRAMs' current comes from their
+Liberty views alone, so the block's figures are estimates.
+
+Clocks at the boundary
+----------------------
+
+``clk`` enters on the west edge and drives one tree. ``axi_clk`` is made
+inside the block by the AXI clock gate, which passes every second ``clk``
+pulse while ``clk_axi_en`` is high, so ``axi_clk`` rises with every second
+rising edge of ``clk``, in phase with it, and is high for half a ``clk``
+period. The AXI ports are timed against ``axi_clk`` at the gate's output.
+The chip's AXI interconnect must be clocked by a gate that the same
+``clk_axi_en`` opens, on the same ``clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree from the ``clk`` pin, release layout
+     - SS
+     - FF
+   * - mean arrival at the registers (sign-off's port budget reference)
+     - 291.8 ps
+     - 172.0 ps
+   * - largest insertion delay to a register
+     - 323.4 ps
+     - 190.8 ps
+   * - skew over every register sink
+     - 22.3 ps
+     - 16.1 ps
+
+The figures are those of the release layout (runs, record r06). The port
+budgets count from the mean clock arrival at the block's registers, so the
+chip's tree must deliver ``clk`` to the block's pin that much earlier than
+to its own registers that exchange data with the block, that is, balance the
+block as a sink with a latency of 291.8 ps at SS and 172.0 ps at FF.
+``axi_clk`` reaches the AXI registers 286.0 ps after the ``clk`` pin at SS,
+so the AXI interconnect's gated clock must be balanced the same way.
+
+Timing views
+------------
+
+``make views`` writes the Liberty views ``sbb_slow.lib`` (SS, 0.63 V,
+100 C) and ``sbb_fast.lib`` (FF), each in a session with that corner alone,
+from the routed layout with its extraction and from the functional
+constraints less their driving cells. They carry the constraints' 5%
+on-chip-variation derate (10% on the SRAMs), 30 ps of setup and 8 ps of hold
+uncertainty, and the port budgets of the plan: 400 ps outside on the fabric
+ports and ``irq``, 550 ps on ``occ_level``, 500 ps on the seam and
+copy-engine ports, 900 ps on AXI against ``axi_clk``, 300 ps on
+``clk_axi_en`` and 500 ps on the scan ports in ``func``. Each mode's
+constraints are also written out resolved against the routed tree
+(``sbb_func.sdc``, ``sbb_shift.sdc``).
+
+The SRAMs have typical-only timing views. Every arc and check that runs
+through an SRAM pin is therefore an estimate at every corner, and so are the
+block's hold figures into the SRAM write data pins. The platform's
+extraction rules have one corner, so ``sbb_slow.spef`` and
+``sbb_fast.spef`` are the same OpenRCX extraction.
+
+Test
+----
+
+The block has 16 scan chains of 602 or 603 flip-flops, from ``scan_in[i]``
+to ``scan_out[i]`` on the west edge. The chip shifts them with ``clk`` at
+100 MHz and ``scan_en`` at 1, in which every clock gate is open and
+``clk_axi_en`` is free. The scan flip-flops have only an inverted output, so
+a chain may invert its data; the scan shift check lists the polarity of
+each chain. In functional operation the chip holds ``scan_en`` at 0 from
+power-up, and the functional constraints time the block with it at 0.
 
 Software
 --------

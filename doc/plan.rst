@@ -1053,33 +1053,33 @@ pins join the register tree after it is built.
    * - skew within the core domain, ``clk`` and ``axi_clk`` sinks, gated or not
      - 80 ps
    * - insertion delay to a leaf
-     - about 300 ps (250 ps planned)
+     - about 320 ps (250 ps first planned)
    * - insertion delay to a clock gate's clock pin
      - about 100 ps
    * - setup uncertainty, hold uncertainty
      - 30 ps, 8 ps
 
-The tree's settings follow from these budgets. Clock wires are estimated with
-M5's values (19.3 ohm/um and 0.172 fF/um) instead of the platform's default
-of 51.4 ohm/um, which would size the tree for far slower wires than it gets.
-The buffers are LVT BUFx12, BUFx8 and BUFx4, with BUFx12 at the root. The
-SRAM clock pins join after the tree is built, so the tree cannot balance them,
+The tree's settings follow from these budgets. The buffers are LVT BUFx12,
+BUFx8 and BUFx4, with BUFx12 at the root. The trunks are routed on M4 to M7
+and the nets into the registers on the signal layers, where the router takes
+them, and the tree is sized for the wires on those layers. Keeping the leaf
+nets on M4 and M5 as well was tried and cost more in via stacks down to the
+registers' pins than the faster wire gained: 356 ps of insertion delay and
+53 ps of skew at SS, against 324 ps and 31 ps (runs, record r05). The SRAM
+clock pins join after the tree is built, so the tree cannot balance them,
 and 15 ps of the 80 ps are kept for them; routed wires come out slower than
-the estimate, and another 15 ps are kept for that. The tree is therefore built
-with a skew bound of 50 ps. Each SRAM clock pin is hung on its unit's gated
-clock through its own copy of the nearest leaf buffer. A hold margin of 10 ps
-in the repair after the tree covers the SRAMs' 50 ps hold requirement with the
-8 ps uncertainty.
+the estimate, and another 15 ps are kept for that. The tree is therefore
+built with a skew bound of 50 ps. Each SRAM clock pin is hung on its unit's
+gated clock through its own copy of the nearest leaf buffer. A hold margin
+of 10 ps in the repair after the tree covers the SRAMs' 50 ps hold
+requirement with the 8 ps uncertainty.
 
-The first routed layout has 359 clock buffers at a depth of six or seven,
-insertion delays of 292 to 320 ps at SS and up to 190 ps at FF, and skew of
-28.6 ps at SS and 22.8 ps at FF over every register sink (runs, records r03
-and r04, the project's skew check). The SRAM pins arrive between 0.4 ps early
-and 34 ps late against the registers' mean at SS, and the clock gates at
-about 106 ps. The insertion delay is over the 250 ps planned. That costs no
-port budget, because budgets count from the mean arrival, and SLVT clock
-buffers could shorten it. Of the clock wire, 47% lies on M2 and M3 although
-the lowest clock layer is M4, so the M5 values are optimistic for the leaves.
+On the release layout the insertion delay is 323 ps at SS and 191 ps at FF,
+and the skew over every register sink is 22.4 ps at SS and 16.1 ps at FF
+(runs, record r06, the project's skew check). The SRAM clock pins spread
+over 29.7 ps at SS. The insertion delay is over the 250 ps first planned.
+That costs no port budget, because budgets count from the mean arrival, and
+the chip's tree matches the latency given in the integration notes.
 
 A gate's enable is launched at a leaf and captured at the gate, whose clock
 arrives about 150 ps earlier. With the gate's setup of about 60 ps at SS, the
@@ -1158,6 +1158,29 @@ there. ``scan_en`` is held constant in each mode (0 in ``func``, 1 in
 and go only to the first synchronizer stage. They carry no budget against a
 clock, but the wire from each pin to its first stage is held within 1.0 ns,
 and it has no hold check.
+
+Stage margins and layer RC
+--------------------------
+
+Each layout stage repairs setup to a margin that covers how far the routed
+slack can fall below its own estimate. Placement times with ideal clocks, so
+its margin must also cover the tree and the hold buffers that come after it.
+These take up to 146 ps from short paths, and the clock gates' enables are
+timed about 190 ps late because the tree clocks the gates early. The clock
+tree's estimate still lacks the global-route hold buffers, and the
+global-route estimate misses by up to 26 ps on long port wires. The margins
+are 180 ps at placement, 65 ps after the tree and 35 ps at global route.
+They were derived from layouts built with margins in force (runs, stage
+margins record). The repairs after placement keep every cell's threshold
+voltage, since otherwise they trade the surplus of paths that met for
+leakage and the margins no longer hold.
+
+The global-route estimate takes its per-layer resistance and capacitance
+from ``flow/layer_rc.tcl``, fitted to OpenRCX's extraction of a routed
+layout. The fit meets the 10% bound on the mean per-net error of the 1,000
+worst-slack nets, but not the bound on single nets, because short nets carry
+pin-access vias and pin shapes on M1 that no estimate counts (runs, layer RC
+record).
 
 Scan
 ----
