@@ -942,7 +942,7 @@ those on the east and west edges on M4, at least 0.8 um apart.
    * - Edge
      - Pins
      - Count
-     - Pitch on the 217.57 by 146.61 um die
+     - Pitch on the 218.97 by 147.42 um die
    * - north
      - ``fab_`` port 0 (107), port 1 (107)
      - 214
@@ -950,11 +950,11 @@ those on the east and west edges on M4, at least 0.8 um apart.
    * - south
      - ``occ_level`` (256)
      - 256
-     - 0.85 um
+     - 0.86 um
    * - east
      - ``seam_`` (56), ``cpy_`` (29)
      - 85
-     - 1.72 um
+     - 1.73 um
    * - west
      - ``axi_`` (120), ``scan_in`` and ``scan_out`` (32), ``clk``,
        ``clk_axi_en``, ``rst_n``, ``rst_axi_n``, ``scan_en``, ``irq``
@@ -999,11 +999,12 @@ made the lookup path cross the band twice.
 
 The centre channel's position sets the width of the AXI column, and the
 migration column takes what is left in the east. Across the height, the band
-and its halos take 89.5 um of 142.29 um. The floorplan script splits the
-remaining 52.8 um between the north band (the two request pipelines) and the
-south band (the filters and throttle) in proportion to their synthesized cell
-area and sets the band on the 2.16 um grid. At ``HOLD_DEPTH`` 16 this leaves
-about 16 um north of the band and 41 um south of it, halos included, instead
+and its halos take 89.5 um of the frozen core's 143.10 um. The floorplan
+script splits the remaining 53.6 um between the north band (the two request
+pipelines) and the south band (the filters and throttle) in proportion to
+their synthesized cell area and sets the band on the 2.16 um grid. At
+``HOLD_DEPTH`` 16 this leaves about 17 um north of the band and 41 um south
+of it, halos included, instead
 of equal bands of about 25 um, and no unit's main nets cross the macro band.
 The band's position and the widths above follow the cell area and are fixed
 with the outline at RTL freeze.
