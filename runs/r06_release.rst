@@ -80,6 +80,12 @@ threshold voltage, which raises the SLVT share to 9.87% (limit 32%) and
 leaves the leakage at 1.35 mW at TT. The placed cell count is 1,435 below
 r04's.
 
+``make xcheck`` (the four-state run after reset) and ``make check-floorplan``
+passed on the same build. The floorplan check then read only the first layer
+of each supply pin; it now reads all of them, passes with ``VDD`` and
+``VSS`` on M8 and M9, and fails on a copy of the placed DEF with the M8 pin
+shapes taken out.
+
 Stage margins and layer RC
 --------------------------
 
