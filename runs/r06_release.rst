@@ -144,6 +144,17 @@ The netlist read back at SS gives the sign-off's setup slack of
 back, and the Liberty views' arcs were counted, not timed against a top's
 paths.
 
+Reproduction
+------------
+
+A clean clone at commit 53aa9bc, with an empty ``build/``, ran ``make
+signoff`` alone from 06:17 to 07:03 UTC. Its final DEF equals that of r06
+byte for byte, and its views differ from r06's only in the date lines of
+the SDC, SPEF and GDS headers. The project's checks passed with the same
+figures, the sign-off run again gave ``SIGNOFF PASS sbb: 28 passed``, and
+the figures it recorded in ``signoff.csv`` are the same as r06's. The layer
+RC correlation printed the same figures (mean +7.3%, 112 nets beyond -20%).
+
 Not checked
 -----------
 
