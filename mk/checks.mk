@@ -66,3 +66,23 @@ check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/scan_shift.py $(CHECKS_NETLIST) --work $(CHECKS_DIR)/scan_shift \
 	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/scan_shift.log
+
+# Power by class, unit and register bank on the workload window. It reads the
+# dump and the extraction that check-idle-power leaves in its folder, so that
+# check runs first. It is not one of CHECKS.
+POWER_BREAKDOWN_INPUTS ?= $(CHECKS_DIR)/idle_power
+
+.PHONY: power-breakdown
+
+power-breakdown: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/power_breakdown.py \
+	    --def $(CHECKS_DEF) \
+	    --lefs $(CHECKS_LEFS) \
+	    --libs $(call checks_platform,TC_NLDM_LIB_FILES) $(CHECKS_MACRO_LIBS) \
+	    --sdc $(CHECKS_SDC) \
+	    --spef $(POWER_BREAKDOWN_INPUTS)/sbb.spef \
+	    --vcd $(POWER_BREAKDOWN_INPUTS)/workload.window.vcd \
+	    --out $(CHECKS_DIR)/power_breakdown \
+	    --threads $(CHECKS_THREADS) \
+	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/power_breakdown.log
