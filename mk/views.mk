@@ -22,3 +22,5 @@ read-back: build/sbb/views/sbb.lef
 	    READ_BACK_SDC=$(READ_BACK_VIEWS)/sbb_$$mode.sdc \
 	        $(READ_BACK_STA) 2>&1 | tee $(READ_BACK_DIR)/netlist_$$mode.log || exit 1; \
 	done
+	set -o pipefail; python3 scripts/read_back_pg.py $(READ_BACK_VIEWS)/sbb_pg.v --netlist $(READ_BACK_VIEWS)/sbb.v \
+	    --lefs $(CHECKS_LEFS) --work $(READ_BACK_DIR)/pg 2>&1 | tee $(READ_BACK_DIR)/pg.log
