@@ -23,7 +23,7 @@ check-idle-power: | build/platform/config.mk
 
 # stage margins against the routed layout, timed in laypnr, which alone
 # reads its databases
-.PHONY: check-stage-margins rc-correlation
+.PHONY: check-stage-margins rc-correlation route-compare
 
 check-stage-margins: build/sbb/eco/sbb.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -40,3 +40,13 @@ rc-correlation: build/sbb/eco/sbb.odb
 	    --record runs/rc_correlation.csv --estimate flow=build/platform/setRC.tcl \
 	    --estimate rules=tools/estimate_rules.tcl --estimate centres=tools/estimate_centres.tcl \
 	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/rc_correlation.log
+
+# Global against detailed routes of the correlation's nets, with the flow's
+# estimate redone in laypnr. It takes the layout as it stands and builds no
+# stage, and the script refuses a table made from other databases.
+route-compare:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; OPENROAD_EXE=$(LAYPNR) python3 scripts/route_compare.py --work $(CHECKS_DIR)/route_compare \
+	    --correlation $(CHECKS_DIR)/rc_correlation --table runs/rc_correlation.csv \
+	    --record runs/route_compare.csv --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
+	    | tee $(CHECKS_DIR)/route_compare.log
