@@ -6,6 +6,7 @@ module sbb_hold_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic [ADDR_W-1:0] push_addr,
   input  logic [CLASS_W-1:0] push_class,
@@ -28,12 +29,23 @@ module sbb_hold_queue
   logic [FILL_W-1:0] count;
 
   // storage
-  // a push into a full queue is only issued with a pop, so it takes the
-  // head's slot, which is read in the same cycle
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_addr[tail] <= push_addr;
-      entry_class[tail] <= push_class;
+  // A push into a full queue is only issued with a pop, so it takes the
+  // head's slot, which is read in the same cycle. An entry is written at
+  // most once in DEPTH cycles, so each has a clock gate that opens only for
+  // a push into it.
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    sbb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && tail == PTR_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_addr[i] <= push_addr;
+      entry_class[i] <= push_class;
     end
   end
 

@@ -6,6 +6,7 @@ module sbb_occ_group
   input  logic clk,
   input  logic gclk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic clk_en,
   input  logic [4:0] phase,
   input  logic [GROUP_CHANNELS*OCC_W-1:0] occ_level,
@@ -101,12 +102,26 @@ module sbb_occ_group
     end
   end
 
+  // Each channel's comb delays and level are written once in 32 cycles, so
+  // every one of them has a clock gate that opens only for that write or a
+  // flush.
+  logic [GROUP_CHANNELS-1:0] delay1_clk;
+  logic [GROUP_CHANNELS-1:0] delay2_clk;
+  logic [GROUP_CHANNELS-1:0] level_clk;
+
   // first comb delay, written at the decimation edge
-  always_ff @(posedge gclk) begin
-    for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
+  for (genvar ch = 0; ch < GROUP_CHANNELS; ch++) begin : g_delay1
+    sbb_clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (flush || (decimate && slot == SLOT_W'(ch))),
+      .test_enable (scan_en),
+      .gated_clk   (delay1_clk[ch])
+    );
+
+    always_ff @(posedge delay1_clk[ch]) begin
       if (flush) begin
         delay1[ch] <= '0;
-      end else if (decimate && slot == SLOT_W'(ch)) begin
+      end else begin
         delay1[ch] <= integrator2[ch];
       end
     end
@@ -143,11 +158,18 @@ module sbb_occ_group
   end
 
   // comb stage 3: second difference
-  always_ff @(posedge gclk) begin
-    for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
+  for (genvar ch = 0; ch < GROUP_CHANNELS; ch++) begin : g_delay2
+    sbb_clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (flush || (difference1_valid && difference1_channel == SLOT_W'(ch))),
+      .test_enable (scan_en),
+      .gated_clk   (delay2_clk[ch])
+    );
+
+    always_ff @(posedge delay2_clk[ch]) begin
       if (flush) begin
         delay2[ch] <= '0;
-      end else if (difference1_valid && difference1_channel == SLOT_W'(ch)) begin
+      end else begin
         delay2[ch] <= difference1;
       end
     end
@@ -183,11 +205,18 @@ module sbb_occ_group
   end
 
   // output and sum, written on the same edge
-  always_ff @(posedge gclk) begin
-    for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
+  for (genvar ch = 0; ch < GROUP_CHANNELS; ch++) begin : g_level
+    sbb_clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (flush || (update_valid && update_channel == SLOT_W'(ch))),
+      .test_enable (scan_en),
+      .gated_clk   (level_clk[ch])
+    );
+
+    always_ff @(posedge level_clk[ch]) begin
       if (flush) begin
         level[ch] <= '0;
-      end else if (update_valid && update_channel == SLOT_W'(ch)) begin
+      end else begin
         level[ch] <= update_level;
       end
     end

@@ -9,6 +9,7 @@ module sbb_port
   input  logic clk,
   input  logic gclk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic clk_en,
 
   input  logic req_valid,
@@ -142,6 +143,7 @@ module sbb_port
   ) u_hold_queue (
     .clk        (gclk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (queue_push),
     .push_addr  (s0_addr),
     .push_class (s0_class),
