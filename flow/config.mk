@@ -26,6 +26,9 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/synth.tcl
 # floorplan
 # floorplan.tcl runs twice: before the rows are made it sets DIE_AREA and
 # CORE_AREA, and in macro placement it places macros, blockages and pins.
+# The outline is frozen: the core of 214.65 x 143.10 um gave the netlist of
+# the RTL freeze 52% utilization at an aspect of 3:2.
+export OUTLINE_CORE = 214.65 143.10
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT = 3 2
 export CORE_MARGIN = 2.16

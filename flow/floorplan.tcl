@@ -43,13 +43,15 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 # outline
-# Before the rows exist the outline is derived from the netlist's area and
-# handed to the flow as DIE_AREA and CORE_AREA.
+# The outline was derived at the RTL freeze from that netlist's area, the
+# starting utilization and the aspect, and is fixed since. Before the rows
+# exist it is handed to the flow as DIE_AREA and CORE_AREA.
 if {![ord::db_has_core_rows]} {
-  lassign $::env(OUTLINE_ASPECT) aspect_width aspect_height
-  set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(OUTLINE_UTILIZATION)}]
-  set core_width [snap [expr {sqrt($core_area * $aspect_width / $aspect_height)}] $site_width]
-  set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  lassign $::env(OUTLINE_CORE) core_width core_height
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+      || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    utl::error FLW 911 "the outline $core_width x $core_height um is off the site grid"
+  }
   set margin $::env(CORE_MARGIN)
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -224,8 +224,11 @@ def check_outline(report, design, masters, flow, netlist):
     width_share, height_share = (float(v) for v in setting(flow, "OUTLINE_ASPECT").split())
     aspect = core_width / core_height
     wanted = width_share / height_share
-    report.check("outline", abs(aspect / wanted - 1) <= 0.01,
-                 f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f} against {wanted:.3f}")
+    frozen_width, frozen_height = (float(v) for v in setting(flow, "OUTLINE_CORE").split())
+    report.check("outline", abs(aspect / wanted - 1) <= 0.01
+                 and abs(core_width - frozen_width) < 1e-3 and abs(core_height - frozen_height) < 1e-3,
+                 f"core {core_width:.2f} x {core_height:.2f} um against the frozen {frozen_width:.2f} x "
+                 f"{frozen_height:.2f}, aspect {aspect:.3f} against {wanted:.3f}")
 
     cell_area = 0.0
     macro_area = 0.0
@@ -238,10 +241,13 @@ def check_outline(report, design, masters, flow, netlist):
         else:
             cell_area += width * height
     start = 100 * (cell_area + macro_area) / core_area
+    # The frozen outline was sized for the freeze's netlist at this
+    # utilization, so a later netlist may start below it, never above.
     target = float(setting(flow, "OUTLINE_UTILIZATION"))
-    report.check("starting utilization", abs(start - target) <= 1.0,
+    report.check("starting utilization", start <= target + 1.0,
                  f"{start:.1f}% of the core from the synthesized netlist "
-                 f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), target {target:.0f}%")
+                 f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), at most {target:.0f}% "
+                 f"as the outline was sized")
 
     placed = 0.0
     cells = 0
