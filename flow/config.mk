@@ -84,6 +84,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_route.tcl
 # post-route ECO on the extracted layout
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0
+# setup slack that the ECO keeps when it gives SLVT cells back to LVT
+export ECO_VT_MARGIN = 25
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final.tcl

@@ -13,6 +13,82 @@ foreach corner $::env(CORNERS) {
 puts "routed, before the ECO"
 report_slacks
 
+# worst setup slack of the design in ps
+proc worst_setup {} {
+  with_output_to_variable text {report_worst_slack -max -digits 3}
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
+    utl::error FLW 963 "cannot read the worst slack from: $text"
+  }
+  return $slack
+}
+
+proc exact {name} {
+  return [string map {\[ \\\[ \] \\\] * \\* ? \\?} $name]
+}
+
+# worst setup slack through a cell's outputs
+proc cell_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [exact [$iterm getName]]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# SLVT cells with setup slack to spare go back to LVT, a batch at a time,
+# and a batch that takes the design below the margin is undone. The kit's
+# flavours share their layout, so the swaps need no new routing.
+set vt_margin $::env(ECO_VT_MARGIN)
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set twin "[string range $master 0 end-2]L"
+  if {[get_lib_cells -quiet $twin] eq ""} {
+    continue
+  }
+  set slack [cell_slack $inst]
+  if {$slack > $vt_margin} {
+    lappend candidates [list $slack [$inst getName] $master $twin]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+proc swap_batch {batch margin} {
+  foreach entry $batch {
+    lassign $entry slack name master twin
+    replace_cell [get_cells [exact $name]] $twin
+  }
+  if {[worst_setup] >= $margin} {
+    return [llength $batch]
+  }
+  foreach entry $batch {
+    lassign $entry slack name master twin
+    replace_cell [get_cells [exact $name]] $master
+  }
+  if {[llength $batch] <= 12} {
+    return 0
+  }
+  set half [expr {[llength $batch] / 2}]
+  return [expr {[swap_batch [lrange $batch 0 [expr {$half - 1}]] $margin]
+                + [swap_batch [lrange $batch $half end] $margin]}]
+}
+
+set swapped 0
+for {set start 0} {$start < [llength $candidates]} {incr start 200} {
+  incr swapped [swap_batch [lrange $candidates $start [expr {$start + 199}]] $vt_margin]
+}
+set undone [expr {[llength $candidates] - $swapped}]
+utl::info FLW 964 "ECO: $swapped of [llength $candidates] SLVT cells with slack over $vt_margin ps swapped to LVT, $undone kept"
+report_slacks
+
 proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,6 +113,12 @@ proc net_state {} {
     dict set state [$net getName] [lsort $pins]
   }
   return $state
+}
+
+# repair settings of the router, where tools/ gives them
+set ::repair_gives_slack 0
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
 }
 
 # repair on the extracted parasitics, fillers out of the way
