@@ -10,6 +10,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard mk/checks.mk)
 include $(wildcard mk/views.mk)
+include $(wildcard mk/latency.mk)
 
 .PHONY: help ci function early check-floorplan model-test signoff
 

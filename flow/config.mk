@@ -53,7 +53,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py).
-export PLACE_SETUP_MARGIN = 180
+export PLACE_SETUP_MARGIN = 200
+export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
 # clock tree
 # The tree is built with ideal port budgets, and timing is repaired in the
@@ -66,8 +67,8 @@ export CTS_MAX_SKEW = 50
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(firstword $(CLOCK_BUFFERS)) \
                   -max_skew $(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
-export CTS_SETUP_MARGIN = 65
+export HOLD_SLACK_MARGIN = 5
+export CTS_SETUP_MARGIN = 95
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl

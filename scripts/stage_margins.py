@@ -15,12 +15,13 @@ STAGE_DIR = Path("results/asap7/sbb/base")
 ROUND_PS = 5
 
 # stage, database and constraints under the build folder, parasitics, clocks,
-# and the flow setting that holds its margin
+# the flow setting that holds its margin, and the one that names the stage's
+# own added constraints
 STAGES = [
-    ("place", "place/sbb.odb", "place/sbb.sdc", "placement", "ideal", "PLACE_SETUP_MARGIN"),
-    ("cts", "cts/sbb.odb", "cts/sbb.sdc", "placement", "propagated", "CTS_SETUP_MARGIN"),
+    ("place", "place/sbb.odb", "place/sbb.sdc", "placement", "ideal", "PLACE_SETUP_MARGIN", "PLACE_CLOCK_GATES_SDC"),
+    ("cts", "cts/sbb.odb", "cts/sbb.sdc", "placement", "propagated", "CTS_SETUP_MARGIN", None),
     ("global_route", f"route/{STAGE_DIR}/5_1_grt.odb", f"route/{STAGE_DIR}/5_1_grt.sdc", "global_routing",
-     "propagated", "GLOBAL_ROUTE_SETUP_MARGIN"),
+     "propagated", "GLOBAL_ROUTE_SETUP_MARGIN", None),
 ]
 
 
@@ -136,8 +137,14 @@ def check(args):
     # the same endpoints at each stage
     stage_slack = {}
     estimate_slack = {}
-    for name, db, sdc, parasitics, clocks, _ in STAGES:
-        session(args, name, {"STAGE_MARGINS_LIBS": libs, "STAGE_MARGINS_DB": args.build / db,
+    for name, db, sdc, parasitics, clocks, _, added_setting in STAGES:
+        added = {}
+        if added_setting:
+            added_sdc = Path(flow_setting(added_setting, args.settings))
+            if not added_sdc.is_file():
+                raise CannotRun(f"{added_sdc} is missing")
+            added = {"STAGE_MARGINS_ADDED_SDC": added_sdc}
+        session(args, name, {**added, "STAGE_MARGINS_LIBS": libs, "STAGE_MARGINS_DB": args.build / db,
                              "STAGE_MARGINS_SDC": args.build / sdc, "STAGE_MARGINS_PARASITICS": parasitics,
                              "STAGE_MARGINS_RC": rc, "STAGE_MARGINS_CLOCKS": clocks,
                              "STAGE_MARGINS_ENDPOINTS": args.work / "endpoints.txt",
@@ -150,7 +157,7 @@ def check(args):
 
         # the routed layout under the stage's own estimate, which splits the
         # drop into what later steps changed and what the estimate missed
-        session(args, f"{name}_on_routed", {"STAGE_MARGINS_LIBS": libs, "STAGE_MARGINS_DB": routed[0],
+        session(args, f"{name}_on_routed", {**added, "STAGE_MARGINS_LIBS": libs, "STAGE_MARGINS_DB": routed[0],
                                              "STAGE_MARGINS_SDC": routed[1], "STAGE_MARGINS_PARASITICS": parasitics,
                                              "STAGE_MARGINS_RC": rc, "STAGE_MARGINS_CLOCKS": clocks,
                                              "STAGE_MARGINS_ENDPOINTS": args.work / "endpoints.txt",
@@ -180,7 +187,7 @@ def check(args):
              "stage  worst stage slack  mean drop  largest drop  margin needed  committed  beyond it  "
              "later steps mean/largest  estimate error mean/largest"]
     failed = []
-    for name, _, _, _, _, variable in STAGES:
+    for name, _, _, _, _, variable, _ in STAGES:
         drops = [stage_slack[name][endpoint] - routed_slack[endpoint] for endpoint in endpoints]
         committed_text = flow_setting(variable, args.settings, required=False)
         source = variable

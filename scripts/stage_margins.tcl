@@ -53,6 +53,9 @@ if {$clocks eq "propagated"} {
 } else {
   unset_propagated_clock [all_clocks]
 }
+if {[info exists ::env(STAGE_MARGINS_ADDED_SDC)]} {
+  read_sdc [existing $::env(STAGE_MARGINS_ADDED_SDC)]
+}
 if {$parasitics eq "spef"} {
   read_spef [existing [setting STAGE_MARGINS_SPEF]]
 } else {

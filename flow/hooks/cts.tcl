@@ -135,9 +135,23 @@ report_slacks
 # Setup and hold repair to the clock tree's margin, both corners. It keeps
 # every cell's threshold voltage, since otherwise it gives back for leakage
 # the slack that placement bought on paths that met.
+# repair settings of the router, where tools/ gives them
+set ::repair_gives_slack 0
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 set ::env(SKIP_VT_SWAP) 1
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold buffers first spend only slack above the placement margin, which the
+# tree and the later stages do not need. The ends that this leaves are
+# padded down to the tree's own margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN)
+repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] .. reports.tcl]
 
+# repair settings of the router, where tools/ gives them
+set ::repair_gives_slack 0
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 # The stage's own repair replaces the stock one, so that it aims at the
 # global route's margin.
 estimate_parasitics -global_routing
@@ -11,7 +17,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 set ::env(SKIP_VT_SWAP) 1
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold buffers above the tree's margin first, then down to this stage's
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+repair_timing_helper -hold
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

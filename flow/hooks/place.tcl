@@ -5,10 +5,27 @@ check_endpoints $::env(REPORTS_DIR)/3_unconstrained.rpt
 check_macros
 check_supplies
 
+# Placement times with ideal clocks, but the tree clocks each gate well ahead
+# of its registers. Each gate gets the latency that the last routed tree gave
+# it, so that its enable is repaired against about the clock to come. The
+# latencies are taken off again before the constraints are written out.
+read_sdc $::env(PLACE_CLOCK_GATES_SDC)
+
+# repair settings of the router, where tools/ gives them
+set ::repair_gives_slack 1
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 # setup repair to the placement margin
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN)
 repair_timing_helper -setup
+
+# Hold at the ports and on short paths is repaired here already, so that
+# this stage's slack counts the delay that the padding costs. It takes no
+# endpoint below the placement margin.
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -18,3 +35,5 @@ report_slacks
 report_tns
 report_wns
 report_checks -path_delay max -corner slow -fields {slew cap fanout}
+
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == CLK || name == GCLK"]
