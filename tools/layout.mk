@@ -20,7 +20,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(LAYOUT_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
-	SDC_FILE=$(abspath $(LAYOUT_SDC))
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	REPAIR_SETTINGS_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl
 
 .PHONY: platform floorplan place
 
@@ -50,7 +51,8 @@ $(FLOORPLAN_DIR)/sbb.odb: $(STAMPS)/layout-floorplan.sha build/platform/config.m
 
 # global placement, scan stitching, repair and legalization
 STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk \
-	flow/scan_stitch.tcl flow/checks.tcl flow/hooks/place.tcl tools/layout.mk
+	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/checks.tcl flow/hooks/place.tcl \
+	tools/hooks/repair_settings.tcl tools/layout.mk
 $(STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
 place: $(PLACE_DIR)/sbb.def
 $(PLACE_DIR)/sbb.def: $(STAMPS)/layout-place.sha build/platform/config.mk
@@ -73,7 +75,7 @@ CTS_RESULTS := $(CTS_DIR)/results/asap7/sbb/base
 
 # clock tree, SRAM clocks and timing repair at both corners
 STAMP_INPUTS_layout-cts = $(PLACE_DIR)/sbb.odb $(PLACE_DIR)/sbb.sdc $(LAYOUT_SDC) flow/config.mk \
-	flow/checks.tcl flow/reports.tcl flow/hooks/pre_cts.tcl flow/hooks/cts.tcl tools/layout.mk
+	flow/checks.tcl flow/reports.tcl flow/hooks/pre_cts.tcl flow/hooks/cts.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(STAMPS)/layout-cts.sha: $(PLACE_DIR)/sbb.def
 cts: $(CTS_DIR)/sbb.def
 $(CTS_DIR)/sbb.def: $(STAMPS)/layout-cts.sha build/platform/config.mk
@@ -98,7 +100,7 @@ ROUTE_REPORTS := $(ROUTE_DIR)/reports/asap7/sbb/base
 # global routing with repair and antenna repair, fillers, detailed routing
 STAMP_INPUTS_layout-route = $(CTS_DIR)/sbb.odb $(CTS_DIR)/sbb.sdc flow/config.mk \
 	flow/reports.tcl flow/hooks/global_route.tcl flow/hooks/pre_route.tcl flow/hooks/route.tcl \
-	tools/layout.mk
+	tools/hooks/repair_settings.tcl tools/hooks/route_layers.tcl tools/layout.mk
 $(STAMPS)/layout-route.sha: $(CTS_DIR)/sbb.def
 route: $(ROUTE_DIR)/sbb.def
 $(ROUTE_DIR)/sbb.def: $(STAMPS)/layout-route.sha build/platform/config.mk
@@ -122,7 +124,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 # extraction of the routed layout by OpenRCX, then timing repair on it and
 # routing of the nets that it touched
 STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk \
-	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/layout.mk
+	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
 $(ECO_DIR)/sbb.odb: $(STAMPS)/layout-eco.sha build/platform/config.mk
