@@ -75,6 +75,16 @@ if {[info exists ::env(STAGE_MARGINS_COUNT)]} {
   }
 }
 
+# every clock gate's enable
+if {[info exists ::env(STAGE_MARGINS_GATES)]} {
+  set list [open $::env(STAGE_MARGINS_GATES) w]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == ENA"] {
+    puts $list [get_full_name $pin]
+    puts $stream [format "%s,%s" [get_full_name $pin] [get_property $pin slack_max]]
+  }
+  close $list
+}
+
 # the listed endpoints
 if {[info exists ::env(STAGE_MARGINS_ENDPOINTS)]} {
   set list [open [existing $::env(STAGE_MARGINS_ENDPOINTS)]]
