@@ -22,8 +22,8 @@ module sbb_hold_queue
   localparam int FILL_W = (DEPTH > 15) ? 5 : 4;
   localparam logic [PTR_W-1:0] LAST = PTR_W'(DEPTH - 1);
 
-  logic [ADDR_W-1:0] entry_addr [DEPTH];
-  logic [CLASS_W-1:0] entry_class [DEPTH];
+  logic [DEPTH-1:0][ADDR_W-1:0] entry_addr;
+  logic [DEPTH-1:0][CLASS_W-1:0] entry_class;
   logic [DEPTH-1:0] head;
   logic [PTR_W-1:0] tail;
   logic [FILL_W-1:0] count;

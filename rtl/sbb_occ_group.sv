@@ -28,9 +28,9 @@ module sbb_occ_group
 
   logic [FILTER_W-1:0] integrator1 [GROUP_CHANNELS];
   logic [FILTER_W-1:0] integrator2 [GROUP_CHANNELS];
-  logic [FILTER_W-1:0] delay1 [GROUP_CHANNELS];
-  logic [FILTER_W-1:0] delay2 [GROUP_CHANNELS];
-  logic [FILTER_W-1:0] level [GROUP_CHANNELS];
+  logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] delay1;
+  logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] delay2;
+  logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] level;
 
   logic sample_valid;
   logic [SLOT_W-1:0] sample_channel;
