@@ -402,3 +402,51 @@ Cases found in the flow results
        layout and routes again the nets of the cells it changed, ahead of
        the final stage, and ``make signoff`` runs it.
      - The ECO log of the release layout (record r06).
+   * - R1
+     - The placement margin fed itself: each rise gave the hold buffers after
+       the tree more setup slack to spend, and placement timed the clock
+       gates' enables against an ideal clock, 140 ps optimistic on average.
+     - high
+     - Placement times each gate against the latency that the last routed
+       tree gave it and pads hold itself. The later hold repairs spend only
+       slack above the stage before's margin, and the later repairs no
+       longer give slack away. What is left below placement is the ports'
+       hold padding, which does not grow with the margin (largest drop
+       197 ps at a margin of 80 ps, 172 ps at 220 ps). The margins were set
+       on layouts r07b and r07c and confirmed on r07.
+     - ``make check-stage-margins`` on r07, with its table of the gates'
+       estimate error (runs, stage margins record and record r07).
+   * - R2
+     - The over-repair cost cells, threshold voltages and power.
+     - medium
+     - The power breakdown named the rarely written register banks, which
+       got clock gates in the RTL. The smallest cell sizes are free, and the
+       ECO gives SLVT cells with slack back to LVT. Standard-cell power,
+       cell area and SLVT share meet the release 1.1 targets.
+     - ``make power-breakdown`` on r06 and r07, and the sign-off and own
+       checks of record r07.
+   * - R3
+     - The layer RC's recorded cause, pin access on short nets, did not
+       explain the longer nets beyond -20%.
+     - medium
+     - ``make route-compare`` splits each miss by the step that loses most.
+       The short nets are pin access; most longer ones drop below the
+       layers of their global wires or take more vias. Keeping the nets on
+       their global wires' layers cured the drop but left the bound unmet,
+       so the item stays open with the corrected cause.
+     - ``make route-compare`` on r06 and r07, attempt 4 of the layer RC
+       record, ``signoff/pending``.
+   * - R4
+     - The README named a release tag that the repository does not carry.
+     - low
+     - Each release is named by its commit in the README and the table of
+       runs.
+     - README, section "Releases", and ``runs/index.rst``.
+   * - R5
+     - The models were not run for the release, and ``sbb_pg.v`` was never
+       read back.
+     - low
+     - ``make model`` was run for release 1.1, and ``make read-back`` now
+       reads ``sbb_pg.v`` in Yosys and checks its supply and signal pins
+       against ``sbb.v``.
+     - Record r07, sections "Models" and "Hand-off views".

@@ -158,11 +158,11 @@ the points on the M9 straps under a 16 um pad (``[power]`` in
 ``signoff/sbb.toml``). The chip must put a bump of each rail at those sites,
 or feed the M9 straps at least as densely.
 
-The block's static drop from those points at the workload is 7.78 mV
-(1.11%) on VDD and 8.74 mV (1.25%) on VSS (runs, record r06). The limit is
+The block's static drop from those points at the workload is 7.71 mV
+(1.10%) on VDD and 7.83 mV (1.12%) on VSS (runs, record r07). The limit is
 3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so the
-chip's grid and bumps above these points must stay within 11.1 mV (1.77%)
-on VDD and 10.2 mV (1.61%) on VSS. The SRAMs' current comes from their
+chip's grid and bumps above these points must stay within 11.2 mV (1.78%)
+on VDD and 11.0 mV (1.76%) on VSS. The SRAMs' current comes from their
 Liberty views alone, so the block's figures are estimates.
 
 Clocks at the boundary
@@ -183,22 +183,22 @@ The chip's AXI interconnect must be clocked by a gate that the same
    * - Tree from the ``clk`` pin, release layout
      - SS
      - FF
-   * - mean arrival at the registers (sign-off's port budget reference)
-     - 291.8 ps
-     - 172.0 ps
+   * - mean arrival at the port registers (sign-off's port budget reference)
+     - 303.1 ps
+     - 177.5 ps
    * - largest insertion delay to a register
-     - 323.4 ps
-     - 190.8 ps
+     - 347.4 ps
+     - 208.5 ps
    * - skew over every register sink
-     - 22.3 ps
-     - 16.1 ps
+     - 35.0 ps
+     - 29.3 ps
 
-The figures are those of the release layout (runs, record r06). The port
+The figures are those of the release 1.1 layout (runs, record r07). The port
 budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver ``clk`` to the block's pin that much earlier than
 to its own registers that exchange data with the block, that is, balance the
-block as a sink with a latency of 291.8 ps at SS and 172.0 ps at FF.
-``axi_clk`` reaches the AXI registers 286.0 ps after the ``clk`` pin at SS,
+block as a sink with a latency of 303.1 ps at SS and 177.5 ps at FF.
+``axi_clk`` reaches the AXI registers 297.0 ps after the ``clk`` pin at SS,
 so the AXI interconnect's gated clock must be balanced the same way.
 
 Timing views

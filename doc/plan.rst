@@ -146,6 +146,18 @@ asserted, so gated registers reset like the others.
        reply cycles, a hardware event pulse, the end of a table read, core
        reset
 
+Two kinds of register bank are written far less often than their unit's
+clock runs, and each of their registers sits behind a second gate below the
+unit's gate. Each entry of a hold queue has a gate whose enable is a push
+into that entry, so an entry is clocked at most once in ``HOLD_DEPTH``
+cycles and never while the queue is unused. Each channel's ``d1``, ``d2``
+and ``level`` have a gate each, whose enable is that register's own write
+(once in 32 cycles) or the group clear. These 128 gates take ``scan_en`` as
+their test enable like the unit gates. In the workload run of release 1.0
+the hold queues' entries drew 1.52 mW and the comb registers 1.95 mW of the
+19.44 mW of standard-cell power, although the entries were never written
+(runs, power record).
+
 The S0 input registers, the ``fab_req*_ready`` registers, the completion
 registers, the in-flight counts, the ``occ_level`` register and the zero
 detectors behind it, the filter phase counter, the injection register and the
@@ -908,9 +920,16 @@ standard-cell footprint (the area that the formula above takes; the synthesis
 report's Liberty area is 15,770 um2 with the macros), from which the floorplan
 script derives a core of 214.65 by 143.10 um (30,716 um2, 52.0% with the
 macros, aspect 1.500) and a die of 218.97 by 147.42 um. The outline, the macro
-band and the pin order are fixed by these figures. After the freeze an RTL
+band and the pin order are fixed by these figures, and the flow takes the
+core size from its settings (``OUTLINE_CORE``) since. After the freeze an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, named in its commit.
+
+Release 1.1 adds the register gates of section "Clock gates", for power, and
+frees the kit's smallest cell sizes (``*xp*``), which the kit's list bars for
+pin access but which route clean here. Its synthesis gives 37,247 standard
+cells, 9,637 of them registers and 137 clock gates, with 5,211 um2 of
+footprint, so the netlist fills 49.0% of the frozen core with the macros.
 
 Floorplan
 ---------
@@ -1040,10 +1059,11 @@ Clock tree
 ----------
 
 There is one tree from the ``clk`` pin on the west edge. Its sinks are about
-9,630 flip-flops at ``HOLD_DEPTH`` 16, the ten SRAM clock pins and the nine
-clock gates. The gates sit on branches near the root, one for each gate in the
-table above, so gated and free-running sinks share one tree. The SRAM clock
-pins join the register tree after it is built.
+9,630 flip-flops at ``HOLD_DEPTH`` 16, the ten SRAM clock pins and the 137
+clock gates. The nine unit gates sit on branches near the root, so gated and
+free-running sinks share one tree, and the 128 register gates sit below their
+unit's gate, beside the registers they clock. The SRAM clock pins join the
+register tree after it is built.
 
 .. list-table::
    :header-rows: 1
@@ -1071,14 +1091,15 @@ clock pins join after the tree is built, so the tree cannot balance them,
 and 15 ps of the 80 ps are kept for them; routed wires come out slower than
 the estimate, and another 15 ps are kept for that. The tree is therefore
 built with a skew bound of 50 ps. Each SRAM clock pin is hung on its unit's
-gated clock through its own copy of the nearest leaf buffer. A hold margin
-of 10 ps in the repair after the tree covers the SRAMs' 50 ps hold
-requirement with the 8 ps uncertainty.
+gated clock through its own copy of the nearest leaf buffer. The repairs
+from placement to global route pad hold to a margin of 5 ps, and the ECO
+stage mends what OpenRCX's extraction still shows short of 0. The SRAMs'
+50 ps hold requirement is met by that padding like any other.
 
-On the release layout the insertion delay is 323 ps at SS and 191 ps at FF,
-and the skew over every register sink is 22.4 ps at SS and 16.1 ps at FF
-(runs, record r06, the project's skew check). The SRAM clock pins spread
-over 29.7 ps at SS. The insertion delay is over the 250 ps first planned.
+On the release 1.1 layout the insertion delay is 347 ps at SS and 209 ps at
+FF, and the skew over every register sink is 35.0 ps at SS and 29.3 ps at
+FF (runs, record r07, the project's skew check). The SRAM clock pins spread
+over 33.6 ps at SS. The insertion delay is over the 250 ps first planned.
 That costs no port budget, because budgets count from the mean arrival, and
 the chip's tree matches the latency given in the integration notes.
 
@@ -1164,24 +1185,58 @@ Stage margins and layer RC
 --------------------------
 
 Each layout stage repairs setup to a margin that covers how far the routed
-slack can fall below its own estimate. Placement times with ideal clocks, so
-its margin must also cover the tree and the hold buffers that come after it.
-These take up to 146 ps from short paths, and the clock gates' enables are
-timed about 190 ps late because the tree clocks the gates early. The clock
-tree's estimate still lacks the global-route hold buffers, and the
-global-route estimate misses by up to 26 ps on long port wires. The margins
-are 180 ps at placement, 65 ps after the tree and 35 ps at global route.
-They were derived from layouts built with margins in force (runs, stage
+slack can fall below its own estimate on the 200 worst routed endpoints.
+Placement times with ideal clocks. Its own constraints give each clock gate
+the latency that the last routed tree gave it against the registers' mean
+(``constraints/place_clock_gates.sdc``, from ``make place-latency``), about
+-110 to -170 ps, so that enables are repaired against the gate's early
+clock; without them the estimate at the gates was 140 ps optimistic on
+average. Placement pads hold as well. The hold repairs of the tree and of
+global route first spend only setup slack above the margin of the stage
+before, and then go down to their own stage's margin.
+
+What remains below placement is the tree itself (skew and the derate on
+about 350 ps of insertion) and the hold padding of the port paths. The
+inputs' hold counts from the registers' mean arrival, while a port register
+is clocked up to 30 ps later and the derate widens that, so the tree and
+global route pad each input path with 100 to 190 ps of setup delay at SS.
+These paths are among the 200 worst routed endpoints, because the rest of
+the block has more slack, so the placement margin must cover their padding.
+It does not grow with the margin: the largest drop below placement was
+197 ps at a margin of 80 ps, 148 ps at 170 ps and 172 ps at 220 ps. The margins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Covers
+   * - placement
+     - 220 ps
+     - the tree and the ports' hold padding, up to 208 ps on layout r07c
+   * - clock tree
+     - 95 ps
+     - the hold padding at global route, 87 ps on layout r07b
+   * - global route
+     - 35 ps
+     - long port wires that the estimate puts short, 26 to 37 ps on earlier
+       layouts
+
+Each was set from the largest drop of a layout before the release with
+10 ps to spare, and confirmed on the release layout r07 (runs, stage
 margins record). The repairs after placement keep every cell's threshold
 voltage, since otherwise they trade the surplus of paths that met for
-leakage and the margins no longer hold.
+leakage, and the ECO stage gives SLVT cells with more than 25 ps of slack
+back to LVT.
 
 The global-route estimate takes its per-layer resistance and capacitance
 from ``flow/layer_rc.tcl``, fitted to OpenRCX's extraction of a routed
 layout. The fit meets the 10% bound on the mean per-net error of the 1,000
-worst-slack nets, but not the bound on single nets, because short nets carry
-pin-access vias and pin shapes on M1 that no estimate counts (runs, layer RC
-record).
+worst-slack nets, but not the bound on single nets (runs, layer RC record).
+Most optimistic nets are short nets, whose pin-access vias no estimate
+counts. Of the longer ones most are routed partly below the layers of their
+global wires, or through more vias. Keeping those nets on the layers of
+their global wires cures the first, but leaves the bound unmet.
 
 Scan
 ----

@@ -82,6 +82,40 @@ the run was built from.
      - 47,241
      - 7,188
 
+   * - r07 trials E to r07b, release 1.1 flow (record r07)
+     - worktrees of 3f76c91 to 8a5f693 with the changes of record r07
+     - GDS and the project's checks
+     - -5.5 to +107.6 (flow's extraction)
+     - 0
+     - +6.4 to +9.8 (FF, flow)
+     - 8 to 15 edges, one track each
+     - 0 (router)
+     - 45,095 to 48,174
+     - 6,534 to 7,272
+   * - r07c release 1.1 candidate, margins 200, 95, 35
+     - 704a5de
+     - ``make checks``, placement margin failed by 7.7 ps
+     - not signed off
+     - 0
+     - not signed off
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r07 release 1.1, clock gates, smallest sizes, margins 220, 95, 35
+     - dd25bd8
+     - sign-off, SIGNOFF PASS
+     - +83.6
+     - 0
+     - +8.5 (FF)
+     - 6 edges, one track each
+     - 0
+     - 45,481
+     - 6,563
+
+Releases: 1.0 is layout r06 from commit b80d0d5, and 1.1 is layout r07 from
+commit dd25bd8.
+
 Records
 -------
 
@@ -97,3 +131,9 @@ Records
 * ``r06_release.rst``: the release layout, its sign-off and its hand-off
   views, with ``r06/``
 * ``layer_rc_fit.csv``: the layer RC fit against OpenRCX
+* ``r07_release.rst``: release 1.1, its trial layouts, sign-off and views,
+  with ``r07/``
+* ``power.rst``: standard-cell power by class, unit and register bank on r06
+  and r07
+* ``route_compare.csv``: the global against the detailed route of the layer
+  RC's nets beyond -20%
