@@ -161,7 +161,7 @@ Trial layouts
 
 Each layout below was built from the sources of the session in a worktree of
 its own, to GDS and through ``make checks``. Setup is the final report's
-(laypnr's own extraction), which reads up to 40 ps below OpenRCX and
+(the router's own extraction), which reads up to 40 ps below OpenRCX and
 sign-off after the ECO's threshold swaps; power is the idle-power check's
 workload figure.
 
