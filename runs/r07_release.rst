@@ -247,6 +247,13 @@ workload figure.
      - 0.00%
      - 14.79
      - 189.3, 86.7, 11.7, failed
+   * - 8a5f693
+     - margins 200, 95, 35
+     - +37.9
+     - 6,584
+     - 0.00%
+     - 14.90
+     - 138.2, 55.4, 6.2, confirmed; sign-off's RTL check failed
 
 The latency of every register from r06's tree (S2), or from a trial with
 the same netlist (S3, 163.6 ps at placement), did not lower the largest
@@ -255,8 +262,10 @@ latencies only. The power recovery of ``repair_timing -recover_power`` took
 back every move it tried at placement and changed nothing. A first build of
 r07 at commit 8a5f693 passed every sign-off check but ``rtl``: sign-off's RTL
 reader took the gated arrays, whose elements have clocks of their own, for
-memories it cannot map, so the arrays became packed vectors (704a5de) and
-r07 was built again.
+memories it cannot map, so the arrays became packed vectors (704a5de). That
+build, r07c, fell 207.7 ps below placement at one scan input against the
+margin of 200 ps, so ``make signoff`` stopped at the stage margins check, and
+the placement margin became 220 ps (dd25bd8), on which r07 was built.
 
 Stage margins and layer RC
 --------------------------
