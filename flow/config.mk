@@ -50,6 +50,29 @@ export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# spare cells
+# Groups are placed after global placement at the centres of each unit's
+# cells. The register file and the control units get more groups for their
+# cells than the datapath, since a change of function is likeliest there.
+# A unit is its name, its weight and its instance patterns.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+# Cover groups are placed last, where cells are still farthest from a group.
+# Every standard cell must lie within SPARE_DISTANCE (um) of a group's centre.
+export SPARE_GROUPS = 38
+export SPARE_COVER_GROUPS = 4
+export SPARE_DISTANCE = 30
+export SPARE_UNITS = {ports 1.5 {u_port0.* u_port1.*}} \
+                     {registers 3 {u_regs.* u_axi_slave.* u_clock_reset.*}} \
+                     {migration 1.5 {u_migration.* u_remap_table.*}} \
+                     {filters 0.5 {u_occ_filter.*}} \
+                     {throttle 1 {u_throttle.*}}
+export SPARE_CELLS = INVx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
+                     NAND2xp5_ASAP7_75t_L 3 NOR2xp33_ASAP7_75t_L 3 AOI21xp5_ASAP7_75t_L 2 \
+                     OAI21xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1 \
+                     SDFHx1_ASAP7_75t_L 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIES = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py).

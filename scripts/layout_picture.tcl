@@ -3,8 +3,9 @@
 # openroad passes no arguments to a script, so the inputs come from the
 # environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_OUT, PICTURE_WIDTH (pixels,
 # default 800) and PICTURE_VIEW, which is "layout" (cells and signal wires),
-# "placement" (cells alone) or "congestion" (cells, with the markers of the
-# global router's congestion report PICTURE_MARKERS).
+# "placement" (cells alone), "spares" (cells, with the spare cells
+# highlighted) or "congestion" (cells, with the markers of the global
+# router's congestion report PICTURE_MARKERS).
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,7 +29,7 @@ proc readable {path} {
 set view [setting PICTURE_VIEW layout]
 set out [setting PICTURE_OUT]
 set width [setting PICTURE_WIDTH 800]
-if {$view ni {layout placement congestion}} {
+if {$view ni {layout placement spares congestion}} {
   puts stderr "layout_picture: cannot run: PICTURE_VIEW is $view"
   exit 2
 }
@@ -55,6 +56,10 @@ proc draw {view width out} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
+  }
+  if {$view eq "spares"} {
+    set count [select -type Inst -name spare_* -highlight 0]
+    puts "layout_picture: $count spare cells highlighted"
   }
   if {$view eq "congestion"} {
     set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::markers]

@@ -114,6 +114,13 @@ dict for {name net_name} $::sram_clock_nets {
 }
 global_connect
 
+# spare flops held again, now that they are sinks
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -5,6 +5,13 @@ check_endpoints $::env(REPORTS_DIR)/3_unconstrained.rpt
 check_macros
 check_supplies
 
+# spares stay where detailed placement put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Placement times with ideal clocks, but the tree clocks each gate well ahead
 # of its registers. Each gate gets the latency that the last routed tree gave
 # it, so that its enable is repaired against about the clock to come. The

@@ -15,3 +15,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 941 "[dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
+
+# A held flop stops the tree builder, so the spare flops are let go until
+# the tree is built and become sinks of the free-running clock.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
+}
