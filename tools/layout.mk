@@ -50,8 +50,8 @@ $(FLOORPLAN_DIR)/sbb.odb: $(STAMPS)/layout-floorplan.sha build/platform/config.m
 	cp $(FLOORPLAN_RESULTS)/2_floorplan.odb $@
 
 # global placement, scan stitching, repair and legalization
-STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk \
-	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/checks.tcl flow/hooks/place.tcl \
+STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk scripts/check_spares.py \
+	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/hooks/place.tcl \
 	tools/hooks/repair_settings.tcl tools/layout.mk
 $(STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
 place: $(PLACE_DIR)/sbb.def
@@ -67,6 +67,7 @@ $(PLACE_DIR)/sbb.def: $(STAMPS)/layout-place.sha build/platform/config.mk
 	cp $(PLACE_RESULTS)/3_place.sdc $(PLACE_DIR)/sbb.sdc
 	cp $(PLACE_RESULTS)/3_place.odb.v $(PLACE_DIR)/sbb.v
 	cp $(PLACE_RESULTS)/3_place.odb.def $@
+	python3 scripts/check_spares.py $@ --unused > $(PLACE_DIR)/spares.txt || { cat $(PLACE_DIR)/spares.txt; rm $@; exit 1; }
 
 CTS_DIR := build/sbb/cts
 CTS_RESULTS := $(CTS_DIR)/results/asap7/sbb/base
@@ -90,6 +91,7 @@ $(CTS_DIR)/sbb.def: $(STAMPS)/layout-cts.sha build/platform/config.mk
 	cp $(CTS_RESULTS)/4_cts.sdc $(CTS_DIR)/sbb.sdc
 	cp $(CTS_RESULTS)/4_cts.odb.v $(CTS_DIR)/sbb.v
 	cp $(CTS_RESULTS)/4_cts.odb.def $@
+	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(CTS_DIR)/spares.txt || { cat $(CTS_DIR)/spares.txt; rm $@; exit 1; }
 
 ROUTE_DIR := build/sbb/route
 ROUTE_RESULTS := $(ROUTE_DIR)/results/asap7/sbb/base
@@ -115,6 +117,7 @@ $(ROUTE_DIR)/sbb.def: $(STAMPS)/layout-route.sha build/platform/config.mk
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_DIR)/sbb.sdc
 	cp $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_DIR)/congestion.rpt
 	cp $(ROUTE_RESULTS)/5_route.odb.def $@
+	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(ROUTE_DIR)/spares.txt || { cat $(ROUTE_DIR)/spares.txt; rm $@; exit 1; }
 
 ECO_DIR := build/sbb/eco
 ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
@@ -164,6 +167,7 @@ $(FINAL_DIR)/sbb.gds: $(STAMPS)/layout-final.sha build/platform/config.mk
 	klayout -b -r flow/gds_pins.py -rd gds=$(FINAL_RESULTS)/6_final.gds
 	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_DIR)/sbb.odb
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/sbb.def
+	python3 scripts/check_spares.py $(FINAL_DIR)/sbb.def --reference $(PLACE_DIR)/sbb.def --unused --clock > $(FINAL_DIR)/spares.txt || { cat $(FINAL_DIR)/spares.txt; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/sbb.v
 	cp $(FINAL_RESULTS)/6_final.sdc $(FINAL_DIR)/sbb.sdc
 	cp $(FINAL_RESULTS)/6_final.spef $(FINAL_DIR)/sbb.spef
@@ -226,13 +230,19 @@ PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_setting,TECH_LEF
 .PHONY: picture
 
 # final layout, placement and global-route congestion
-picture: $(PICTURE_DIR)/final.png $(PICTURE_DIR)/placement.png $(PICTURE_DIR)/congestion.png
+picture: $(PICTURE_DIR)/final.png $(PICTURE_DIR)/placement.png $(PICTURE_DIR)/spares.png $(PICTURE_DIR)/congestion.png
 $(PICTURE_DIR)/final.png: $(FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=layout PICTURE_DEF=$(FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
 $(PICTURE_DIR)/placement.png: $(PLACE_DIR)/sbb.def scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=placement PICTURE_DEF=$(PLACE_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
+$(PICTURE_DIR)/spares.png: $(FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_VIEW=spares PICTURE_DEF=$(FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
+$(PICTURE_DIR)/eco.png: $(ECO_FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_VIEW=layout PICTURE_DEF=$(ECO_FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
 $(PICTURE_DIR)/congestion.png: $(ROUTE_DIR)/sbb.def scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=congestion PICTURE_DEF=$(ROUTE_DIR)/sbb.def PICTURE_MARKERS=$(ROUTE_DIR)/congestion.rpt \
@@ -251,3 +261,74 @@ power-sources: $(FINAL_DIR)/sbb.gds
 signoff: $(FINAL_DIR)/sbb.gds views checks
 	signoff run $(CONFIG) --record
 	-$(MAKE) --no-print-directory rc-correlation
+
+# Functional ECO on the base layout, metal only. The patch list comes from
+# the base synthesis, the new synthesis and the base layout, and must equal
+# the committed eco/patch.tcl. The patch is applied to a copy of the base's
+# final database, every other net's wiring is held as special wiring while
+# the patched nets are routed in a scratch session, and their wiring is
+# spliced back into the patched layout.
+ECO_SYNTH_NETLIST := build/eco/synth/sbb.v
+ECO_LAYOUT_DIR := build/eco/layout
+ECO_FINAL_DIR := build/eco/final
+ECO_FINAL_RESULTS := $(ECO_FINAL_DIR)/results/asap7/sbb/base
+ECO_ROUTING_LAYERS ?= M2-M5
+
+.PHONY: eco-patch eco-layout eco-final
+
+STAMP_INPUTS_eco-patch = $(LAYOUT_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/sbb.def scripts/eco_patch.py eco/patch.tcl
+$(STAMPS)/eco-patch.sha: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/sbb.gds
+eco-patch: build/eco/patch.tcl
+build/eco/patch.tcl: $(STAMPS)/eco-patch.sha build/platform/config.mk
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base-synth $(LAYOUT_NETLIST) --new-synth $(ECO_SYNTH_NETLIST) \
+	    --base-def $(FINAL_DIR)/sbb.def --liberty $(call layout_setting,SLOW_LIB_FILES) --out $@.new
+	cmp -s $@.new eco/patch.tcl || { echo "eco/patch.tcl is not the list that scripts/eco_patch.py gives now ($@.new)"; exit 1; }
+	mv $@.new $@
+
+STAMP_INPUTS_eco-layout = build/eco/patch.tcl $(FINAL_DIR)/sbb.odb flow/eco_apply.tcl flow/eco_route.tcl \
+	flow/eco_database.tcl scripts/eco_wiring.py tools/layout.mk
+$(STAMPS)/eco-layout.sha: build/eco/patch.tcl
+eco-layout: $(ECO_LAYOUT_DIR)/sbb.odb
+$(ECO_LAYOUT_DIR)/sbb.odb: $(STAMPS)/eco-layout.sha build/platform/config.mk
+	test -x "$(LAYPNR)"
+	rm -rf $(ECO_LAYOUT_DIR)
+	mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_BASE_ODB=$(FINAL_DIR)/sbb.odb ECO_PATCH=build/eco/patch.tcl ECO_TOUCHED=$(ECO_LAYOUT_DIR)/touched.txt \
+	ECO_PATCHED_DEF=$(ECO_LAYOUT_DIR)/patched.def \
+	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/eco_apply.tcl > $(ECO_LAYOUT_DIR)/apply.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/apply.log; exit 1; }
+	python3 scripts/eco_wiring.py hold --patched $(ECO_LAYOUT_DIR)/patched.def --touched $(ECO_LAYOUT_DIR)/touched.txt \
+	    --tech-lef $(call layout_setting,TECH_LEF) --out $(ECO_LAYOUT_DIR)/held.def
+	ECO_LEFS="$(HAND_OFF_LEFS)" ECO_HELD_DEF=$(ECO_LAYOUT_DIR)/held.def ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
+	ECO_ROUTE_DRC=$(ECO_LAYOUT_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_LAYOUT_DIR)/routed.def ECO_THREADS=$(LAYOUT_CORES) \
+	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/route.log; exit 1; }
+	python3 scripts/eco_wiring.py splice --patched $(ECO_LAYOUT_DIR)/patched.def --routed $(ECO_LAYOUT_DIR)/routed.def \
+	    --touched $(ECO_LAYOUT_DIR)/touched.txt --out $(ECO_LAYOUT_DIR)/sbb.def
+	ECO_LEFS="$(HAND_OFF_LEFS)" ECO_DEF=$(ECO_LAYOUT_DIR)/sbb.def ECO_ODB=$@ \
+	    $(LAYPNR) -exit -no_init flow/eco_database.tcl > $(ECO_LAYOUT_DIR)/database.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/database.log; exit 1; }
+
+# final report with extraction, netlist, DEF and the GDS merge of the ECO
+STAMP_INPUTS_eco-final = $(ECO_LAYOUT_DIR)/sbb.odb $(FINAL_DIR)/sbb.sdc flow/config.mk \
+	flow/reports.tcl flow/hooks/pre_final.tcl flow/hooks/final.tcl flow/gds_pins.py scripts/check_spares.py tools/layout.mk
+$(STAMPS)/eco-final.sha: $(ECO_LAYOUT_DIR)/sbb.odb
+eco-final: $(ECO_FINAL_DIR)/sbb.gds
+$(ECO_FINAL_DIR)/sbb.gds: $(STAMPS)/eco-final.sha build/platform/config.mk
+	test -x "$(LAYPNR)"
+	rm -rf $(ECO_FINAL_DIR)
+	mkdir -p $(ECO_FINAL_RESULTS)
+	cp $(ECO_LAYOUT_DIR)/sbb.odb $(ECO_FINAL_RESULTS)/5_route.odb
+	cp $(FINAL_DIR)/sbb.sdc $(ECO_FINAL_RESULTS)/5_route.sdc
+	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_FINAL_DIR) do-finish
+	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_FINAL_DIR) do-gds
+	klayout -b -r flow/gds_pins.py -rd gds=$(ECO_FINAL_RESULTS)/6_final.gds
+	cp $(ECO_FINAL_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/sbb.odb
+	cp $(ECO_FINAL_RESULTS)/6_final.def $(ECO_FINAL_DIR)/sbb.def
+	python3 scripts/check_spares.py $(ECO_FINAL_DIR)/sbb.def --reference $(PLACE_DIR)/sbb.def --clock \
+	    > $(ECO_FINAL_DIR)/spares.txt || { cat $(ECO_FINAL_DIR)/spares.txt; exit 1; }
+	cp $(ECO_FINAL_RESULTS)/6_final.v $(ECO_FINAL_DIR)/sbb.v
+	cp $(ECO_FINAL_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/sbb.sdc
+	cp $(ECO_FINAL_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/sbb.spef
+	cp $(ECO_FINAL_RESULTS)/6_final.gds $@
