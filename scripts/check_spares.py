@@ -37,6 +37,8 @@ def unescape(name):
 
 
 def read_def(path):
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} is missing")
     text = Path(path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
