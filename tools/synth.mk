@@ -1,7 +1,7 @@
 # synthesis with gatesyn, equivalence with eqcheck
 include flow/cells.mk
 
-.PHONY: synth eqcheck-synth eqcheck-place
+.PHONY: synth synth-eco eqcheck-synth eqcheck-place
 
 SYNTH_DIR := build/sbb/synth
 SYNTH_THREADS ?= 4
@@ -25,15 +25,21 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) \
 
 STAMP_INPUTS_synth := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk flow/cells.mk
 
-$(SYNTH_DIR)/sbb.v: $(STAMPS)/synth.sha
+# one synthesis run, the same for every copy of the sources
+# $(1): output folder, $(2): sources
+define synth_run
 	@test $(words $(SYNTH_CELL_LIBS)) -eq $$((5 * $(words $(SYNTH_VT_TAGS)))) || \
 	    { echo "synth: expected 5 Liberty files for each of $(ASAP7_USE_VT), found $(words $(SYNTH_CELL_LIBS))" >&2; exit 1; }
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
+	rm -rf $(1)
+	mkdir -p $(1)
 	set -o pipefail; \
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC=$(SYNTH_RC) \
+	SYNTH_OUT=$(1) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC=$(SYNTH_RC) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=constraints/func.sdc \
-	    gatesyn tools/synth.tcl $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	    gatesyn tools/synth.tcl $(2) 2>&1 | tee $(1)/synth.log
+endef
+
+$(SYNTH_DIR)/sbb.v: $(STAMPS)/synth.sha
+	$(call synth_run,$(SYNTH_DIR),$(RTL))
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/sbb.v scripts/cell_count.py
 	python3 scripts/cell_count.py $< $(addprefix --lib ,$(SYNTH_CELL_LIBS)) > $@.new
@@ -41,6 +47,24 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/sbb.v scripts/cell_count.py
 	cat $@
 
 synth: $(SYNTH_DIR)/sbb.v $(SYNTH_DIR)/cells_by_unit.txt
+
+# The revised copy of mk/eco.mk, under the same script and settings. Its
+# sources are only there once the copy is made, so they are hashed after it.
+ECO_SYNTH_DIR := build/eco/synth
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+STAMP_INPUTS_synth-eco := $(ECO_SRC)/design.json $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk \
+    flow/cells.mk
+$(STAMPS)/synth-eco.sha: $(ECO_SRC)/design.json
+
+$(ECO_SYNTH_DIR)/sbb.v: $(STAMPS)/synth-eco.sha
+	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+$(ECO_SYNTH_DIR)/cells_by_unit.txt: $(ECO_SYNTH_DIR)/sbb.v scripts/cell_count.py
+	python3 scripts/cell_count.py $< $(addprefix --lib ,$(SYNTH_CELL_LIBS)) > $@.new
+	mv $@.new $@
+	cat $@
+
+synth-eco: $(ECO_SYNTH_DIR)/sbb.v $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
 # Reference for equivalence: the RTL as word-level cells. The scan outputs are
 # tied low in the RTL and driven by the chains in the layout, so both sides
