@@ -3,8 +3,9 @@
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_RUNS := --run "+test=fullflag +seed=9" --run "+test=fullirq +seed=10"
+ECO_CONFIG := signoff/sbb_eco.toml
 
-.PHONY: eco-src model-test-eco
+.PHONY: eco-src model-test-eco function-eco
 
 ECO_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' | sort)
 STAMP_INPUTS_eco-src := design.json $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py mk/eco.mk
@@ -30,3 +31,7 @@ eco-src: $(ECO_SRC)/design.json
 
 model-test-eco: $(ECO_SRC)/design.json
 	python3 -m pytest -q $(ECO_SRC)/tests
+
+# function group on the revised copy
+function-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/eco/signoff_function
