@@ -732,6 +732,55 @@ The W1C bits are sticky and are set by these events, as the plan's section
 ``irq`` is registered. It is 1 in the cycle after any STATUS bit of 12:8 and
 its IRQ_ENABLE bit are both 1, and 0 in the cycle after none is.
 
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 adds a sticky status bit for a full hold queue and its interrupt
+enable. It is made by a metal-only ECO on the layout of release 1.1, and the
+rest of the interface is as above. The two are told apart by ID, which reads
+0x5BB0_0100 on base layouts and 0x5BB0_0101 on revised ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 8 14 49
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields in revision 1.2
+   * - 0x000
+     - ID
+     - RO
+     - 0x5BB0_0101
+     - 31:0 identification
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x0000_0000
+     - the fields of release 1.1, and W1C: 13 HOLD_FULL
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0800
+     - 13:8 enable of STATUS bits 13:8 into ``irq``
+
+HOLD_FULL is set at the edge after the one at which the count of either
+port's hold queue rises to ``HOLD_DEPTH`` (16). A request taken at edge n
+enters the queue at edge n+1, so when that request fills the queue, HOLD_FULL
+is set at edge n+2 and a read that acts at edge n+3 or later returns it. It is
+set once for each filling, and once when both queues fill at the same edge. A
+queue that stays full, or that takes a push and a pop in the same cycle while
+full, does not set it again. A write of 1 to bit 13 clears it,
+also while the queue stays full, and it is set again only once a queue's count
+has dropped below ``HOLD_DEPTH`` and risen to it.
+
+Like bits 12:8, HOLD_FULL is sticky, and a fill and a write of 1 that act at
+the same edge leave it 1. A core reset clears HOLD_FULL and IRQ_ENABLE bit 13.
+``irq`` is 1 in the cycle after any STATUS bit of 13:8 and its IRQ_ENABLE bit
+are both 1, and 0 in the cycle after none is, so a HOLD_FULL set at edge m
+with its enable at 1 raises ``irq`` at edge m+1.
+
 Locked registers
 ~~~~~~~~~~~~~~~~
 

@@ -1256,6 +1256,61 @@ completes two lookups. The workload run of the testbench prints
 ``FIGURE lookups_per_kcycle N``, the lookups completed per 1,000 cycles, which
 must be 2,000.
 
+Revision 1.2
+------------
+
+Revision 1.2 adds STATUS.HOLD_FULL, its interrupt enable and a new ID (SBB
+interface, section "Revision 1.2"). It is built as a metal-only ECO on the
+layout of release 1.1, whose spare cells take the new logic, so the sources of
+release 1.1 stay as they are and the base layout can still be rebuilt from
+them. The revision is kept as three patches in ``eco/``, for the RTL, for the
+testbench and for the reference model with its tests. ``make eco-src`` copies
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco/src/``, applies the
+patches, which must apply without fuzz or offset, and writes the copy's
+design file with two more bench runs, ``fullflag`` and ``fullirq``.
+``make synth-eco`` synthesizes the copy with the script and settings of the
+base synthesis into ``build/eco/synth/``, and ``signoff/sbb_eco.toml`` is the
+sign-off configuration of the revised block.
+
+The change is kept to a few registers that spare cells can implement. Each
+port registers the edge at which its queue's count rises to ``HOLD_DEPTH``
+and sends that one event to the register file, which is far from the ports.
+Every new register is on the free-running ``clk`` with its enable in logic,
+and HOLD_FULL stays out of ``sticky_set``, so no clock gate's enable changes
+and the registers on gated branches load in the same cycles as in release
+1.1. Every other register keeps its name and next-state function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Register
+     - Clock
+     - Change in revision 1.2
+   * - ``u_port0.hold_fill``, ``u_port1.hold_fill``
+     - ``clk``
+     - new, 1 after the edge at which the port's queue fills
+   * - ``u_regs.hold_full``
+     - ``clk``
+     - new, STATUS.HOLD_FULL
+   * - ``u_regs.hold_full_enable``
+     - ``clk``
+     - new, IRQ_ENABLE bit 13
+   * - ``u_regs.read_low[0]``
+     - ``regs_clk``
+     - next state, for ID bit 0
+   * - ``u_regs.read_low[13]``
+     - ``regs_clk``
+     - next state, for STATUS and IRQ_ENABLE bit 13
+   * - ``u_regs.irq``
+     - ``clk``
+     - next state, HOLD_FULL under its enable
+
+The revised synthesis gives 37,096 standard cells, 9,641 of them registers,
+against 37,247 and 9,637 for release 1.1. Synthesis optimizes the whole
+netlist again, so the revised netlist serves as the reference of the ECO's
+function and not as its layout.
+
 References
 ----------
 
