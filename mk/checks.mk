@@ -69,8 +69,20 @@ check-scan-shift:
 
 # Power by class, unit and register bank on the workload window. It reads the
 # dump and the extraction that check-idle-power leaves in its folder, so that
-# check runs first. It is not one of CHECKS.
+# check runs first. It is not one of CHECKS. POWER_WINDOW=drain takes the
+# drain window of power-drain instead, which must then run first.
+POWER_WINDOW ?= workload
+ifeq ($(POWER_WINDOW),drain)
+POWER_BREAKDOWN_INPUTS ?= $(CHECKS_DIR)/power_drain
+POWER_BREAKDOWN_DUMP = holdfull
+POWER_BREAKDOWN_PREFIX = drain
+POWER_BREAKDOWN_OUT = $(CHECKS_DIR)/power_breakdown_drain
+else
 POWER_BREAKDOWN_INPUTS ?= $(CHECKS_DIR)/idle_power
+POWER_BREAKDOWN_DUMP = workload
+POWER_BREAKDOWN_PREFIX = power
+POWER_BREAKDOWN_OUT = $(CHECKS_DIR)/power_breakdown
+endif
 
 .PHONY: power-breakdown
 
@@ -82,7 +94,34 @@ power-breakdown: | build/platform/config.mk
 	    --libs $(call checks_platform,TC_NLDM_LIB_FILES) $(CHECKS_MACRO_LIBS) \
 	    --sdc $(CHECKS_SDC) \
 	    --spef $(POWER_BREAKDOWN_INPUTS)/sbb.spef \
-	    --vcd $(POWER_BREAKDOWN_INPUTS)/workload.window.vcd \
-	    --out $(CHECKS_DIR)/power_breakdown \
+	    --vcd $(POWER_BREAKDOWN_INPUTS)/$(POWER_BREAKDOWN_DUMP).window.vcd \
+	    --window-log $(POWER_BREAKDOWN_INPUTS)/$(POWER_BREAKDOWN_DUMP).log \
+	    --window-prefix $(POWER_BREAKDOWN_PREFIX) \
+	    --out $(POWER_BREAKDOWN_OUT) \
 	    --threads $(CHECKS_THREADS) \
-	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/power_breakdown.log
+	    --timeout $(CHECKS_TIMEOUT) | tee $(POWER_BREAKDOWN_OUT).log
+
+# Standard-cell power over a drain that fills and replays both ports' hold
+# queues, found in the bench's holdfull run, with the workload figure's
+# simulator, extraction and corner. It is not one of CHECKS and sets no limit.
+DRAIN_SEED ?= 4
+
+.PHONY: power-drain
+
+power-drain: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/drain_power.py $(CHECKS_NETLIST) \
+	    --def $(CHECKS_DEF) \
+	    --lefs $(CHECKS_LEFS) \
+	    --libs $(call checks_platform,TC_NLDM_LIB_FILES) $(CHECKS_MACRO_LIBS) \
+	    --sdc $(CHECKS_SDC) \
+	    --rc $(CHECKS_RC) \
+	    --rcx $(CHECKS_RCX) \
+	    --parasitics $(CHECKS_PARASITICS) \
+	    --bench $(CHECKS_BENCH) \
+	    --include tb \
+	    --simulator '$(CHECKS_SIMULATOR)' \
+	    --seed $(DRAIN_SEED) \
+	    --work $(CHECKS_DIR)/power_drain \
+	    --threads $(CHECKS_THREADS) \
+	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/power_drain.log

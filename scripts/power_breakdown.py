@@ -39,13 +39,13 @@ TOP_LEVEL = "top level, no unit"
 RELATIVE_TOLERANCE = 1e-4
 
 
-def window_from_log(path):
+def window_from_log(path, prefix="power"):
     text = path.read_text()
     edges = []
     for edge in ("from", "to"):
-        found = re.findall(rf"^FIGURE power_{edge}_ns (\d+)$", text, re.M)
+        found = re.findall(rf"^FIGURE {prefix}_{edge}_ns (\d+)$", text, re.M)
         if len(found) != 1:
-            raise CannotRun(f"expected one FIGURE power_{edge}_ns line in {path}, found {len(found)}")
+            raise CannotRun(f"expected one FIGURE {prefix}_{edge}_ns line in {path}, found {len(found)}")
         edges.append(int(found[0]) * 1e-9)
     return edges
 
@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--vcd", type=Path, required=True, help="the idle-power check's workload window dump")
     parser.add_argument("--window-log", type=Path,
                         help="simulation log with the window's FIGURE lines (workload.log beside the VCD)")
+    parser.add_argument("--window-prefix", default="power",
+                        help="name of the window's FIGURE lines, power for the workload and drain for power-drain's")
     parser.add_argument("--scope", help="VCD scope of the netlist, '/'-separated (found in the VCD)")
     parser.add_argument("--clock", default="clk", help="clock whose cycles the change rates count")
     parser.add_argument("--rare", type=float, default=2.0, help="change rate in percent of cycles that counts as rare")
@@ -210,7 +212,7 @@ def main():
 
         # activity of the register outputs
         scope = args.scope or dump_scope(args.vcd)
-        start, stop = window_from_log(window_log)
+        start, stop = window_from_log(window_log, args.window_prefix)
         changes, first, last = register_changes(args.vcd, scope)
         if not changes:
             raise CannotRun(f"{args.vcd}: no cell with a Q or QN pin under the scope {scope}")
