@@ -125,3 +125,23 @@ power-drain: | build/platform/config.mk
 	    --work $(CHECKS_DIR)/power_drain \
 	    --threads $(CHECKS_THREADS) \
 	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/power_drain.log
+
+# The worst setup path at the slow corner on the parasitics of the flow's final
+# report and on OpenRCX's extraction of the same layout, stage by stage.
+PATH_COMPARE_SPEF ?= $(CHECKS_LAYOUT)/sbb.spef
+
+.PHONY: path-compare
+
+path-compare: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/path_compare.py \
+	    --def $(CHECKS_DEF) \
+	    --lefs $(CHECKS_LEFS) \
+	    --libs $(call checks_platform,SLOW_LIB_FILES) \
+	    --sdc $(CHECKS_SDC) \
+	    --flow-spef $(PATH_COMPARE_SPEF) \
+	    --vias $(CHECKS_RC) \
+	    --rules $(CHECKS_RCX) \
+	    --work $(CHECKS_DIR)/path_compare \
+	    --threads $(CHECKS_THREADS) \
+	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/path_compare.log
