@@ -145,3 +145,25 @@ path-compare: | build/platform/config.mk
 	    --work $(CHECKS_DIR)/path_compare \
 	    --threads $(CHECKS_THREADS) \
 	    --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/path_compare.log
+
+# Sign-off's DRC on further --seed draws of its windows, one run at a time,
+# then every draw's windows and results beside the last whole run's. The runs
+# take the layout as it stands and build no stage.
+DRC_SEEDS ?= 2 3 4
+DRC_CORES ?= 4
+DRC_RUN ?= build/signoff/sbb
+
+.PHONY: drc-seeds
+
+drc-seeds:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for seed in $(DRC_SEEDS); do \
+	    signoff run $(CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j $(DRC_CORES) \
+	        || failed="$$failed $$seed"; \
+	done; \
+	set -o pipefail; python3 scripts/drc_draws.py --gds build/sbb/final/sbb.gds --table $(CHECKS_DIR)/drc_draws.csv \
+	    $(if $(wildcard $(DRC_RUN)/report.json),signoff=$(DRC_RUN)) \
+	    $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed_$(seed)) | tee $(CHECKS_DIR)/drc_draws.log \
+	    || failed="$$failed draws"; \
+	if [ -n "$$failed" ]; then echo "drc-seeds failed:$$failed"; exit 1; fi
