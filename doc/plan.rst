@@ -1273,8 +1273,12 @@ base synthesis into ``build/eco/synth/``, and ``signoff/sbb_eco.toml`` is the
 sign-off configuration of the revised block.
 
 The change is kept to a few registers that spare cells can implement. Each
-port registers the edge at which its queue's count rises to ``HOLD_DEPTH``
-and sends that one event to the register file, which is far from the ports.
+port keeps its full flag for a cycle (``full_seen``) and sends the flag's rise
+(``hold_fill``), which is 1 in the cycle after the count rises to
+``HOLD_DEPTH``, to the register file. Taking the rise from the registered
+count rather than from the queue's next-state flag keeps each port's new
+logic to the flag's compare, where the next-state flag would bring about 480
+gates of the push and replay logic into the patch.
 Every new register is on the free-running ``clk`` with its enable in logic,
 and HOLD_FULL stays out of ``sticky_set``, so no clock gate's enable changes
 and the registers on gated branches load in the same cycles as in release
@@ -1287,9 +1291,9 @@ and the registers on gated branches load in the same cycles as in release
    * - Register
      - Clock
      - Change in revision 1.2
-   * - ``u_port0.hold_fill``, ``u_port1.hold_fill``
+   * - ``u_port0.full_seen``, ``u_port1.full_seen``
      - ``clk``
-     - new, 1 after the edge at which the port's queue fills
+     - new, the port's full flag one edge late
    * - ``u_regs.hold_full``
      - ``clk``
      - new, STATUS.HOLD_FULL

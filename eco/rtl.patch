@@ -1,15 +1,17 @@
 Revision 1.2 of the RTL, built as a metal-only ECO on the 1.1 layout.
 
 STATUS bit 13 (HOLD_FULL) is set at the edge after the one at which either
-port's hold queue count rises to HOLD_DEPTH. Each port registers the fill in
-hold_fill on clk at that edge, and the register file sets hold_full from it at
-the next. IRQ_ENABLE bit 13 is hold_full_enable, irq takes HOLD_FULL under
+port's hold queue count rises to HOLD_DEPTH. Each port keeps its full flag a
+cycle in full_seen on clk, hold_fill is the flag's rise, and the register file
+sets hold_full from it at the next edge. IRQ_ENABLE bit 13 is hold_full_enable, irq takes HOLD_FULL under
 it, and ID reads 0x5BB0_0101. The new registers are on the free-running clk
 with their own enables, and no clock gate's enable changes.
 
+diff --git a/rtl/sbb.sv b/rtl/sbb.sv
+index 0120d9b..646b69c 100644
 --- a/rtl/sbb.sv
 +++ b/rtl/sbb.sv
-@@ -177,6 +177,7 @@
+@@ -177,6 +177,7 @@ module sbb
    logic [RANGE_W-1:0] last_hot;
    logic [RANGE_W-1:0] last_cold;
    logic [31:0] sample_drops;
@@ -17,7 +19,7 @@ with their own enables, and no clock gate's enable changes.
  
    sbb_clock_reset u_clock_reset (
      .clk              (clk),
-@@ -242,7 +243,8 @@
+@@ -242,7 +243,8 @@ module sbb
      .slot_request     (slot_request[0]),
      .slot_grant       (slot_grant[0]),
      .sample_valid     (sample_valid[0]),
@@ -27,7 +29,7 @@ with their own enables, and no clock gate's enable changes.
    );
  
    sbb_port #(
-@@ -283,7 +285,8 @@
+@@ -283,7 +285,8 @@ module sbb
      .slot_request     (slot_request[1]),
      .slot_grant       (slot_grant[1]),
      .sample_valid     (sample_valid[1]),
@@ -37,7 +39,7 @@ with their own enables, and no clock gate's enable changes.
    );
  
    sbb_remap_table u_remap_table (
-@@ -478,6 +481,7 @@
+@@ -478,6 +481,7 @@ module sbb
      .last_hot            (last_hot),
      .last_cold           (last_cold),
      .sample_drops        (sample_drops),
@@ -45,9 +47,11 @@ with their own enables, and no clock gate's enable changes.
      .irq                 (irq)
    );
  
+diff --git a/rtl/sbb_port.sv b/rtl/sbb_port.sv
+index a9b7840..ee541fd 100644
 --- a/rtl/sbb_port.sv
 +++ b/rtl/sbb_port.sv
-@@ -47,7 +47,8 @@
+@@ -47,7 +47,8 @@ module sbb_port
    output logic slot_grant,
  
    output logic sample_valid,
@@ -57,28 +61,35 @@ with their own enables, and no clock gate's enable changes.
  );
  
    localparam int SAMPLE_W = 15;
-@@ -155,6 +156,18 @@
+@@ -155,6 +156,23 @@ module sbb_port
      .full_next  (queue_full_next)
    );
  
 +  // fill event for STATUS.HOLD_FULL
-+  // This register is on the free-running clock, so it needs no change to the
-+  // port's gate. A push is only issued while S0 is valid, which holds the gate
-+  // open, so the queue's count rises at the same edge.
++  // The full flag is taken again on the free-running clock, so the port's
++  // gate is unchanged, and hold_fill is 1 in the cycle after the edge at which
++  // the count rose to the depth. Taking the rise from the registered count
++  // keeps the port's new logic to the flag's compare.
++  logic full_seen;
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      hold_fill <= 1'b0;
++      full_seen <= 1'b0;
 +    end else begin
-+      hold_fill <= queue_full_next & !queue_full;
++      full_seen <= queue_full;
 +    end
 +  end
++
++  assign hold_fill = queue_full & !full_seen;
 +
    // ready for the next cycle
    // a request taken while ready is high must find room in the queue in the
    // cycle after, so ready falls as soon as the queue is about to fill
+diff --git a/rtl/sbb_regs.sv b/rtl/sbb_regs.sv
+index cb0d7ea..aa08588 100644
 --- a/rtl/sbb_regs.sv
 +++ b/rtl/sbb_regs.sv
-@@ -56,6 +56,7 @@
+@@ -56,6 +56,7 @@ module sbb_regs
    input  logic [RANGE_W-1:0] last_hot,
    input  logic [RANGE_W-1:0] last_cold,
    input  logic [31:0] sample_drops,
@@ -86,7 +97,7 @@ with their own enables, and no clock gate's enable changes.
    output logic irq
  );
  
-@@ -89,7 +90,7 @@
+@@ -89,7 +90,7 @@ module sbb_regs
    localparam logic [15:0] OFFSET_THROTTLE = 16'h0088;
    localparam logic [15:0] OFFSET_LEVEL = 16'h0100;
  
@@ -95,7 +106,7 @@ with their own enables, and no clock gate's enable changes.
  
    // a burst below 3.0 tokens would keep the throttle bit on for good
    localparam logic [RATE_W-1:0] BURST_FLOOR = 18'h00C00;
-@@ -119,6 +120,9 @@
+@@ -119,6 +120,9 @@ module sbb_regs
    logic [STICKY_W-1:0] sticky;
    logic [STICKY_W-1:0] sticky_set;
    logic [STICKY_W-1:0] sticky_clear;
@@ -105,7 +116,7 @@ with their own enables, and no clock gate's enable changes.
    logic [SUM_W-1:0] far_threshold [3];
    logic [RATE_W-1:0] rate [CLASSES];
    logic [RATE_W-1:0] burst [CLASSES];
-@@ -287,8 +291,8 @@
+@@ -287,8 +291,8 @@ module sbb_regs
  
    // register views
    assign word_ctrl = {20'd0, cfg_sample_shift, 6'd0, cfg_migrate, cfg_enable};
@@ -116,7 +127,7 @@ with their own enables, and no clock gate's enable changes.
    assign word_window = {16'd0, cfg_window_base};
    assign word_die = {18'd0, cfg_die_bit, 7'd0, cfg_die_id};
    assign word_pool_near = {4'd0, cfg_near_count, 5'd0, cfg_near_base};
-@@ -459,11 +463,29 @@
+@@ -459,11 +463,29 @@ module sbb_regs
      end
    end
  
