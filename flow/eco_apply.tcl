@@ -117,20 +117,35 @@ if {$cells_before ne $cells_after} {
   utl::error FLW 985 "ECO: the patch added, removed, moved or resized a cell"
 }
 
-# nets whose pins changed lose their wiring and are routed again
+# Nets whose pins changed are routed again. One that only gained pins keeps
+# its wiring, so that the router adds the branches to it and the layers above
+# the patch stay as they are. One that lost a pin loses its wiring, which
+# would otherwise still reach that pin.
 set touched {}
+set rewired 0
 dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    lappend touched $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
+  }
+  lappend touched $name
+  set lost 1
+  if {[dict exists $nets_before $name]} {
+    set lost 0
+    foreach pin [dict get $nets_before $name] {
+      if {$pin ni $pins} {
+        set lost 1
+      }
     }
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$lost && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
   }
 }
 set stream [open $::env(ECO_TOUCHED) w]
 puts $stream [join [lsort $touched] \n]
 close $stream
-utl::info FLW 986 "ECO: [llength $touched] nets to route, every other net's wiring held"
+utl::info FLW 986 "ECO: [llength $touched] nets to route, $rewired of them from scratch, every other net's wiring held"
 
 write_def $::env(ECO_PATCHED_DEF)

@@ -372,10 +372,6 @@ def cone(new, roots):
     return cells, leaves
 
 
-def verilog_name(net):
-    return "n_" + re.sub(r"\W", "_", net) + "_" + format(abs(hash(net)) % 10 ** 8, "08d")
-
-
 def write_cone(base, new, changed, forms, path):
     """The patch as a Verilog module on the leaves.
 
