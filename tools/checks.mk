@@ -15,7 +15,7 @@ check-idle-power: | build/platform/config.mk
 	    --rcx $(CHECKS_RCX) \
 	    --parasitics $(CHECKS_PARASITICS) \
 	    --bench $(CHECKS_BENCH) \
-	    --include tb \
+	    --include $(CHECKS_INCLUDE) \
 	    --simulator '$(CHECKS_SIMULATOR)' \
 	    --work $(CHECKS_DIR)/idle_power \
 	    --threads $(CHECKS_THREADS) \

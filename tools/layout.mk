@@ -254,12 +254,14 @@ $(PICTURE_DIR)/congestion.png: $(ROUTE_DIR)/sbb.def scripts/layout_picture.tcl
 power-sources: $(FINAL_DIR)/sbb.gds
 	python3 scripts/bump_sources.py $(FINAL_DIR)/sbb.def --config $(CONFIG)
 
-# Every stage to GDS and the project's own checks, then the whole sign-off
-# run, which records its figures. Nothing heavy may run beside it, since it
+# Every stage to GDS and the project's own checks, on the base layout and on
+# its functional ECO, then the whole sign-off run of each, which records its
+# figures. Nothing heavy may run beside it, since it
 # takes over 20 minutes and up to 36 GB. The layer RC correlation is open
 # (signoff/pending), so its result is printed and does not stop the target.
-signoff: $(FINAL_DIR)/sbb.gds views checks
+signoff: $(FINAL_DIR)/sbb.gds views checks $(ECO_FINAL_DIR)/sbb.gds checks-eco
 	signoff run $(CONFIG) --record
+	signoff run $(ECO_CONFIG) --record
 	-$(MAKE) --no-print-directory rc-correlation
 
 # Functional ECO on the base layout, metal only. The patch list comes from
