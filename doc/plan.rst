@@ -1248,6 +1248,77 @@ edge. The clock gates take ``scan_en`` as their test enable. A chain never ends
 on a synchronizer stage. The RTL ties ``scan_out`` low and the scan step
 rewires it.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a change of function after the
+masks are made can be wired in metal alone. They stand in 38 groups of 21
+cells, placed after global placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inverters of two drive strengths
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - buffers of two drive strengths, for long patch nets
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 3, 3
+     - 2-input NAND and NOR
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 2, 2
+     - AND-OR-invert and OR-AND-invert
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with an inverter on its select, since the library has no mux
+   * - ``XOR2xp5``
+     - 1
+     - exclusive OR
+   * - ``SDFHx1``
+     - 2
+     - scan flip-flops
+   * - ``TIELOx1``
+     - 2
+     - ties of the spares' inputs
+
+That is 798 cells, about 1.8% of the placed cells. Each unit of the data flow
+gets groups in proportion to its cells after global placement, weighted by
+how likely a change is to land there: the register file with the AXI slave
+and the reset logic at 3, the ports with their hold queues and the migration
+controller with the remap table at 1.5, the throttle at 1 and the filters at
+0.5. Within a unit the groups sit at the centres of a k-means partition of its
+cells, so the port groups lie along the north edge with the hold queues and
+the register file's groups follow its registers across the south half. Four
+more groups cover the places that are then farthest from any group.
+
+Every standard cell must lie within 30 um of a group's centre. A patch net
+from a spare to the cell it serves is then at most about 42 um of Manhattan
+wire, about 8 fF on M2 to M5, which the weakest spare drives in about 70 ps
+at the slow corner. A patch of four such hops costs about 300 ps, which fits
+in the 1 ns cycle beside the short register-to-register paths that a change
+of function usually adds. The cover groups are placed to 24 um, a fifth
+inside the limit, because the tree and the repairs add cells after placement.
+
+Spare gates, their ties and the tie nets are held (dont_touch) from their
+creation, so no repair resizes, buffers or removes them, and from the end of
+placement they are FIXED. A held flip-flop stops the tree builder, so the
+spare flip-flops are released before the tree is built, become sinks of the
+free-running ``clk`` tree, and are held again once it exists. They sit on the
+scan chains, each after the nearest chain flip-flop, with ``D`` tied low and
+``SE`` on ``scan_en``, so that a register made from one is tested by the
+chains. ``scripts/check_spares.py`` runs after placement, the tree, routing
+and the final report, and fails on a spare whose count, master, place or
+orientation differs from placement's, on a spare input off its tie, on a
+spare output that drives anything, on a spare flip-flop off the chains or
+clocked through a gate, and on a standard cell farther than 30 um from a
+group.
+
 Throughput
 ----------
 
@@ -1261,7 +1332,8 @@ Revision 1.2
 
 Revision 1.2 adds STATUS.HOLD_FULL, its interrupt enable and a new ID (SBB
 interface, section "Revision 1.2"). It is built as a metal-only ECO on the
-layout of release 1.1, whose spare cells take the new logic, so the sources of
+base layout, which is release 1.1's RTL laid out again with spare cells
+(section "Spare cells"). The spares take the new logic, so the sources of
 release 1.1 stay as they are and the base layout can still be rebuilt from
 them. The revision is kept as three patches in ``eco/``, for the RTL, for the
 testbench and for the reference model with its tests. ``make eco-src`` copies
@@ -1310,10 +1382,42 @@ and the registers on gated branches load in the same cycles as in release
      - ``clk``
      - next state, HOLD_FULL under its enable
 
-The revised synthesis gives 37,096 standard cells, 9,641 of them registers,
+The revised synthesis gives 37,243 standard cells, 9,641 of them registers,
 against 37,247 and 9,637 for release 1.1. Synthesis optimizes the whole
 netlist again, so the revised netlist serves as the reference of the ECO's
 function and not as its layout.
+
+The ECO
+~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` makes one
+from the base synthesis, the revised synthesis and the base layout's DEF. It
+simulates both netlists on the same 4,096 random values of every register
+output and input port, and takes as changed each register whose next state
+differs or that is new. A new register's next state is its fan-in cone in
+the revised netlist, down to register outputs and ports. A changed register
+keeps its base next-state net, which the layout has already timed, and the
+patch adds only the difference: where the new function only adds ones, as
+for all three here, its next state becomes ``old | (new & ~old)``, so the
+patch carries the new terms and not a second copy of the old cone. The patch is mapped by Yosys onto
+the spares' functions (NAND2, NOR2, AOI21, OAI21, XOR2 and inverters), new
+registers take the free spare flip-flops nearest their cone, and each gate
+the free spare of its kind nearest the mean of what it connects, in three
+passes. The list that it writes, ``eco/patch.tcl``, is committed, and make
+fails when the script gives another from the current base. The proof that the
+patch is right is sign-off's ``equiv`` against the revised synthesis and
+``rtl`` against the revised RTL, not the simulation.
+
+``flow/eco_apply.tcl`` applies the list to a copy of the base's final
+database. It moves tie and signal connections only and fails if any cell is
+added, removed, moved or resized. A net that lost a pin loses its wiring, and
+one that only gained pins keeps it. The router would move neighbouring wires
+and clock trunks on a routed database, so ``scripts/eco_wiring.py`` turns
+every other net's wiring into special wiring in a scratch DEF, which the
+router takes as fixed shapes. The router then routes the patched nets alone
+on M2 to M5 (``flow/eco_route.tcl``), and their wiring is spliced back into
+the patched DEF, in which every other net keeps its wiring text unchanged.
+The final report, extraction and GDS merge then run as for the base.
 
 References
 ----------
