@@ -5,7 +5,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_RUNS := --run "+test=fullflag +seed=9" --run "+test=fullirq +seed=10"
 ECO_CONFIG := signoff/sbb_eco.toml
 
-.PHONY: eco-src model-test-eco function-eco
+.PHONY: eco-src model-test-eco function-eco eco-masks
 
 ECO_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' | sort)
 STAMP_INPUTS_eco-src := design.json $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py mk/eco.mk
@@ -35,3 +35,7 @@ model-test-eco: $(ECO_SRC)/design.json
 # function group on the revised copy
 function-eco: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/eco/signoff_function
+
+# masks that the ECO changed against the base layout
+eco-masks:
+	python3 scripts/eco_masks.py build/sbb/final/sbb.def build/eco/final/sbb.def | tee build/eco/masks.txt
