@@ -26,6 +26,7 @@ OUTPUT_PINS = ("QN", "Q")
 
 # cells with no unit prefix, by the step that made them
 NO_UNIT = [
+    ("spare cells", re.compile(r"^spare_")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("timing repair", re.compile(r"^(rebuffer|load_slew|split|wire|fanout|clone|remap)\d+$")),
