@@ -129,7 +129,7 @@ power-drain: | build/platform/config.mk
 	    --rcx $(CHECKS_RCX) \
 	    --parasitics $(CHECKS_PARASITICS) \
 	    --bench $(CHECKS_BENCH) \
-	    --include tb \
+	    --include $(CHECKS_INCLUDE) \
 	    --simulator '$(CHECKS_SIMULATOR)' \
 	    --seed $(DRAIN_SEED) \
 	    --work $(CHECKS_DIR)/power_drain \
@@ -162,6 +162,8 @@ path-compare: | build/platform/config.mk
 DRC_SEEDS ?= 2 3 4
 DRC_CORES ?= 4
 DRC_RUN ?= build/signoff/sbb
+DRC_OUT ?= build/drc_seed
+DRC_GDS ?= build/sbb/final/sbb.gds
 
 .PHONY: drc-seeds
 
@@ -169,11 +171,11 @@ drc-seeds:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run $(CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j $(DRC_CORES) \
+	    signoff run $(CONFIG) --only drc --seed $$seed --out $(DRC_OUT)_$$seed -j $(DRC_CORES) \
 	        || failed="$$failed $$seed"; \
 	done; \
-	set -o pipefail; python3 scripts/drc_draws.py --gds build/sbb/final/sbb.gds --table $(CHECKS_DIR)/drc_draws.csv \
+	set -o pipefail; python3 scripts/drc_draws.py --gds $(DRC_GDS) --table $(CHECKS_DIR)/drc_draws.csv \
 	    $(if $(wildcard $(DRC_RUN)/report.json),signoff=$(DRC_RUN)) \
-	    $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed_$(seed)) | tee $(CHECKS_DIR)/drc_draws.log \
+	    $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_OUT)_$(seed)) | tee $(CHECKS_DIR)/drc_draws.log \
 	    || failed="$$failed draws"; \
 	if [ -n "$$failed" ]; then echo "drc-seeds failed:$$failed"; exit 1; fi
