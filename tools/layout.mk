@@ -259,7 +259,7 @@ power-sources: $(FINAL_DIR)/sbb.gds
 # figures. Nothing heavy may run beside it, since it
 # takes over 20 minutes and up to 36 GB. The layer RC correlation is open
 # (signoff/pending), so its result is printed and does not stop the target.
-signoff: $(FINAL_DIR)/sbb.gds views checks $(ECO_FINAL_DIR)/sbb.gds checks-eco
+signoff: $(FINAL_DIR)/sbb.gds views checks build/eco/final/sbb.gds checks-eco
 	signoff run $(CONFIG) --record
 	signoff run $(ECO_CONFIG) --record
 	-$(MAKE) --no-print-directory rc-correlation
