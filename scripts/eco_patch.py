@@ -35,6 +35,7 @@ GATES = {
 YOSYS_PINS = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"],
               "$_AOI3_": ["A", "B", "C"], "$_OAI3_": ["A", "B", "C"], "$_XOR_": ["A", "B"]}
 SPARE_FLOP = "SDFHx1"
+LONG_NET_UM = 20.0
 
 
 class CannotRun(Exception):
@@ -671,6 +672,30 @@ def main():
         if unplaced:
             raise CannotRun(f"{len(unplaced)} gates have no place")
 
+        # A gate whose output net spans more than LONG_NET_UM drives it through
+        # the free spare buffer nearest to it, strongest first, to keep the
+        # net's slew within the limit.
+        buffer_of = {}
+        for index, (kind, pins) in enumerate(gates):
+            output = pins["Y"]
+            points = [position[index]] + [position[load] for load in loads.get(output, [])]
+            points += root_places.get(output, [])
+            span = max(p[0] for p in points) - min(p[0] for p in points) + \
+                max(p[1] for p in points) - min(p[1] for p in points)
+            if span <= LONG_NET_UM:
+                continue
+            x0, y0 = position[index]
+            for prefix in ("BUFx4", "BUFx2"):
+                candidates = [(name, x, y) for master, group in spares.items() if master.startswith(prefix)
+                              for name, x, y in group if name not in used]
+                if candidates:
+                    break
+            if not candidates:
+                raise CannotRun(f"no spare buffer left for a net of {span:.1f} um")
+            name, x, y = min(candidates, key=lambda c: math.hypot(c[1] - x0, c[2] - y0))
+            used.add(name)
+            buffer_of[index] = name
+
         # connections
         net_of_wire = {}
         for index, (kind, pins) in enumerate(gates):
@@ -712,11 +737,19 @@ def main():
 
         for index, (kind, pins) in enumerate(gates):
             lines.append(tcl(["patch_net", net_of_wire[pins["Y"]]]))
+            if index in buffer_of:
+                lines.append(tcl(["patch_net", net_of_wire[pins["Y"]] + "_drive"]))
         for index, (kind, pins) in enumerate(gates):
             spare = assignment[index]
             master = components[spare][0]
             spare_pins = GATES[kind][1]
-            lines.append(tcl(["patch_connect", spare, "Y", "net", net_of_wire[pins["Y"]]]))
+            if index in buffer_of:
+                drive = net_of_wire[pins["Y"]] + "_drive"
+                lines.append(tcl(["patch_connect", spare, "Y", "net", drive]))
+                lines.append(tcl(["patch_connect", buffer_of[index], "A", "net", drive]))
+                lines.append(tcl(["patch_connect", buffer_of[index], "Y", "net", net_of_wire[pins["Y"]]]))
+            else:
+                lines.append(tcl(["patch_connect", spare, "Y", "net", net_of_wire[pins["Y"]]]))
             for yosys_pin, spare_pin in zip(YOSYS_PINS[kind], spare_pins):
                 lines.append(tcl(["patch_connect", spare, spare_pin] + source_of(pins[yosys_pin])))
         for wire, key in sorted(root_wire.items(), key=lambda item: int(item[0][4:])):
@@ -725,6 +758,8 @@ def main():
         by_kind = defaultdict(int)
         for index in assignment:
             by_kind[components[assignment[index]][0]] += 1
+        for index in buffer_of:
+            by_kind[components[buffer_of[index]][0]] += 1
         for master, count in sorted(by_kind.items()):
             lines.append(f"# uses {count} {master}")
         longest = 0.0
