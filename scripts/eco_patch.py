@@ -36,6 +36,8 @@ YOSYS_PINS = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"],
               "$_AOI3_": ["A", "B", "C"], "$_OAI3_": ["A", "B", "C"], "$_XOR_": ["A", "B"]}
 SPARE_FLOP = "SDFHx1"
 LONG_NET_UM = 20.0
+BUFFER_REACH_UM = 10.0
+HEAVY_FANOUT = 6
 
 
 class CannotRun(Exception):
@@ -672,29 +674,37 @@ def main():
         if unplaced:
             raise CannotRun(f"{len(unplaced)} gates have no place")
 
-        # A gate whose output net spans more than LONG_NET_UM drives it through
-        # the free spare buffer nearest to it, strongest first, to keep the
-        # net's slew within the limit.
+        # A gate whose output net spans more than LONG_NET_UM, or that drives
+        # more than HEAVY_FANOUT pins, drives it through
+        # a free spare buffer within BUFFER_REACH_UM of it, strongest first, to
+        # keep the net's slew within the limit. The longest nets choose first,
+        # and a net with no buffer in reach stays as it is.
         buffer_of = {}
+        unbuffered = 0
+        spans = []
         for index, (kind, pins) in enumerate(gates):
             output = pins["Y"]
             points = [position[index]] + [position[load] for load in loads.get(output, [])]
             points += root_places.get(output, [])
             span = max(p[0] for p in points) - min(p[0] for p in points) + \
                 max(p[1] for p in points) - min(p[1] for p in points)
-            if span <= LONG_NET_UM:
-                continue
+            if span > LONG_NET_UM or len(points) - 1 > HEAVY_FANOUT:
+                spans.append((-span, index))
+        for _, index in sorted(spans):
             x0, y0 = position[index]
+            chosen = None
             for prefix in ("BUFx4", "BUFx2"):
-                candidates = [(name, x, y) for master, group in spares.items() if master.startswith(prefix)
-                              for name, x, y in group if name not in used]
+                candidates = [(math.hypot(x - x0, y - y0), name) for master, group in spares.items()
+                              if master.startswith(prefix) for name, x, y in group
+                              if name not in used and math.hypot(x - x0, y - y0) <= BUFFER_REACH_UM]
                 if candidates:
+                    chosen = min(candidates)[1]
                     break
-            if not candidates:
-                raise CannotRun(f"no spare buffer left for a net of {span:.1f} um")
-            name, x, y = min(candidates, key=lambda c: math.hypot(c[1] - x0, c[2] - y0))
-            used.add(name)
-            buffer_of[index] = name
+            if chosen is None:
+                unbuffered += 1
+                continue
+            used.add(chosen)
+            buffer_of[index] = chosen
 
         # connections
         net_of_wire = {}
@@ -768,6 +778,7 @@ def main():
             if place:
                 longest = max(longest, math.hypot(place[0] - position[index][0], place[1] - position[index][1]))
         lines.append(f"# farthest spare {longest:.1f} um from the mean of what it connects")
+        lines.append(f"# {len(buffer_of)} long or heavy nets buffered, {unbuffered} with no buffer in reach")
         Path(args.out).write_text("\n".join(lines) + "\n")
         for line in lines:
             if line.startswith("#"):
