@@ -253,7 +253,7 @@ def main():
         figures = {}
         for key, pattern in [("period", r"^PERIOD (\S+)$"),
                              ("activity", r"^ACTIVITY annotated (\d+) unannotated (\d+)$"),
-                             ("spef", r"^SPEF nets (\d+) unannotated_drivers (\d+)$"),
+                             ("spef", r"^SPEF nets (\d+) unannotated_drivers (\d+) open_outputs (\d+)$"),
                              ("cells", r"^CELLS (\d+)$")]:
             found = re.findall(pattern, text, re.M)
             if len(found) != 1:
@@ -261,14 +261,15 @@ def main():
             figures[key] = found[0]
         period = float(figures["period"])
         annotated, unannotated = map(int, figures["activity"])
-        nets, unextracted = map(int, figures["spef"])
+        nets, unextracted, open_outputs = map(int, figures["spef"])
         if annotated == 0:
             raise CannotRun(f"the dump annotates no pins under the scope {scope}")
         coverage = 100.0 * annotated / (annotated + unannotated)
         if coverage < 95.0:
             raise CannotRun(f"the dump gives the activity of only {coverage:.1f}% of the pins")
-        # Outputs that drive no net have no parasitics, which leaves a few
-        # drivers unannotated on a good extraction.
+        # Outputs whose net joins no other pin (open spare outputs) have
+        # nothing to extract and are counted apart; a few other drivers,
+        # such as unread input ports, stay unannotated on a good extraction.
         if unextracted > 0.01 * nets:
             raise CannotRun(f"{unextracted} of {nets} drivers have no parasitics in {args.spef}")
         if period <= 0:
@@ -394,7 +395,8 @@ def main():
                 f"(all in {args.out / 'bank.csv'})", header, bank_rows[:args.top])
 
     print(f"\n{cycles:.0f} cycles of {args.clock} ({period * 1e9:g} ns), {annotated} pins annotated "
-          f"({coverage:.1f}%), {unextracted} of {nets} drivers without parasitics")
+          f"({coverage:.1f}%), {unextracted} of {nets} drivers without parasitics, "
+          f"{open_outputs} open outputs")
     print(f"registers in DFF and SDF cells: {sum(bank['bits'] for bank in banks.values())} bits in "
           f"{len(banks)} banks, {register_power * 1e3:.4f} mW")
     print(f"FIGURE rare_bank_mw {rare_power * 1e3:.4f}")

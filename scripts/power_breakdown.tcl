@@ -29,11 +29,26 @@ foreach lib [setting POWER_BREAKDOWN_LIBS] {
 # parasitics
 read_spef [setting POWER_BREAKDOWN_SPEF]
 with_output_to_variable parasitics report_parasitic_annotation
-if {![regexp -line {^Found (\d+) unannotated drivers} $parasitics -> unextracted]} {
+if {![regexp -line {^Found (\d+) unannotated drivers} $parasitics -> listed]} {
   fail_to_run "cannot read the parasitic annotation:\n$parasitics"
 }
+# A cell output whose net joins no other pin (a spare cell's output, an
+# unread SRAM bit) has no wire to extract and is counted apart; every other
+# unannotated driver counts against the extraction.
+set open_outputs 0
+foreach pin [get_pins -quiet -of_objects [get_cells *] -filter "direction == output"] {
+  # an output on no net gives the null object
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    incr open_outputs
+  }
+}
+if {$open_outputs > $listed} {
+  fail_to_run "$open_outputs open outputs but only $listed unannotated drivers"
+}
+set unextracted [expr {$listed - $open_outputs}]
 set nets [llength [get_nets *]]
-puts "SPEF nets $nets unannotated_drivers $unextracted"
+puts "SPEF nets $nets unannotated_drivers $unextracted open_outputs $open_outputs"
 
 set ::clock_tree_built 1
 read_sdc [setting POWER_BREAKDOWN_SDC]
