@@ -450,3 +450,92 @@ Cases found in the flow results
        reads ``sbb_pg.v`` in Yosys and checks its supply and signal pins
        against ``sbb.v``.
      - Record r07, sections "Models" and "Hand-off views".
+   * - V1
+     - The placement margin of 220 ps is set by about 200 port-path
+       endpoints, whose drop is hold padding after the tree: their input
+       delays count from the registers' mean clock arrival, the port
+       registers are clocked up to 30 ps after it, and padding sized at FF
+       costs about twice as much at SS. Placement therefore repairs the whole
+       core to 220 ps to cover them.
+     - medium
+     - Open. What would be tried: clocking the port registers ahead of the
+       mean within the port-skew limit, or repairing the port paths as a
+       group of their own with their own margin. Release 1.2 keeps the
+       margins of 1.1, which the base layout confirms again.
+     - ``make check-stage-margins`` on r08 (record r08).
+   * - V2
+     - The kit's smallest sizes (``*xp*``), which its own list bars for pin
+       access, are used, while sign-off's DRC judged 66 of 330 windows.
+     - medium
+     - Sign-off's DRC was run with further window draws, on release 1.1
+       and on the base and ECO layouts of release 1.2. Every draw passed;
+       the windows that no draw reached are listed.
+     - ``make drc-seeds`` on r07 (record of findings V2, V4 and V5), on r08
+       and on r09 (records r08 and r09).
+   * - V3
+     - Release 1.1 was signed off without ``--release``.
+     - low
+     - The ECO configuration of release 1.2 was run once with ``--release``,
+       and its verdict is given as printed.
+     - Record r09, section "Release run".
+   * - V4
+     - The workload never writes the hold queues, so the 1.52 mW that their
+       gates saved was measured where they are idle.
+     - low
+     - A second standard-cell power figure over a drain that pushes and
+       replays both queues (bench run ``holdfull``), which sets no target.
+     - ``make power-drain`` on r07 (record of findings V2, V4 and V5).
+   * - V5
+     - The flow's final report reads up to 40 ps below OpenRCX after the
+       ECO's threshold swaps.
+     - low
+     - Cause named from one path timed both ways: the router's extraction,
+       which the final report reads, gives the data nets 5 to 26% more
+       capacitance than OpenRCX and none of it as coupling, and the swaps
+       leave the worst paths as chains of LVT cells, where the difference
+       adds up. Sign-off times with OpenRCX, so no limit moves.
+     - ``make path-compare`` on r07 (record of findings V2, V4 and V5).
+   * - E1
+     - Editing the RTL and scripts in place for the change of function would
+       leave the checkout unable to rebuild or sign off the base.
+     - high
+     - The change is kept as patches in ``eco/`` that make applies to a copy
+       under ``build/eco/src/``, with its own synthesis and sign-off
+       configuration; the base's sources and scripts are unchanged.
+     - ``make signoff`` from one clean clone builds and signs off both
+       layouts (records r08 and r09).
+   * - E2
+     - A held spare flip-flop stops the tree builder.
+     - high
+     - Spare flip-flops are released before the tree and held again once it
+       is built, as sinks of the free-running clock.
+     - The spare check after placement, the tree, routing and the final
+       report, which traces every spare flip-flop's clock to the ``clk``
+       port (record r08).
+   * - E3
+     - Holding "the supply layers" would hold M1, M2 and M5 to M7, which
+       carry rails, straps and pin access, while the router moves clock
+       trunks.
+     - high
+     - The frozen check holds the layers that the patched nets do not use
+       (M8, M9 and their vias), and every other net's wiring is held as
+       special wiring while the patched nets are routed, so no clock net is
+       rerouted.
+     - ``frozen`` with its layers, and skew measured again on the ECO
+       layout (record r09).
+   * - E4
+     - A new event in a clock gate's enable would break equivalence of the
+       unchanged registers on that gated clock.
+     - high
+     - Every new register is on the free-running clock with its own enable,
+       HOLD_FULL stays out of ``sticky_set``, and the patch generator fails
+       if any clock gate's or macro's input changes.
+     - ``equiv`` and ``rtl`` on the ECO layout (record r09).
+   * - E5
+     - A level-set HOLD_FULL under a set-wins rule cannot be cleared during
+       a long drain, so the interrupt stays high.
+     - medium
+     - HOLD_FULL is set once for each filling, on the rise of the queue's
+       full flag.
+     - Bench run ``fullflag``: a clear while the queue stays full holds
+       until the queue drops below ``HOLD_DEPTH`` and fills again.

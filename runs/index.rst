@@ -113,8 +113,30 @@ the run was built from.
      - 45,481
      - 6,563
 
-Releases: 1.0 is layout r06 from commit b80d0d5, and 1.1 is layout r07 from
-commit dd25bd8.
+   * - r08 release 1.2 base, 798 spare cells in 38 groups
+     - 711a789 (base inputs as at 9ef6e5d)
+     - sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +6.0 (FF, ``shift``)
+     - 7 edges, one track each
+     - 0
+     - 46,067
+     - 6,624
+   * - r09 release 1.2, metal-only ECO on r08 (98 spares, 166 nets)
+     - 711a789
+     - sign-off, SIGNOFF PASS, ``frozen`` against r08
+     - +30.7
+     - 0
+     - +6.0 (FF, ``shift``)
+     - not routed globally
+     - 0
+     - 46,067
+     - 6,624
+
+Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
+commit dd25bd8, and 1.2 is layout r09, the ECO of the base r08, from commit
+711a789.
 
 Records
 -------
@@ -137,3 +159,9 @@ Records
   and r07
 * ``route_compare.csv``: the global against the detailed route of the layer
   RC's nets beyond -20%
+* ``review_v2_v4_v5.rst``: findings V2, V4 and V5 of release 1.1's review on
+  r07
+* ``r08_spares_base.rst``: the base layout of release 1.2 with spare cells,
+  with ``r08/``
+* ``r09_eco_release.rst``: release 1.2 as a metal-only ECO on r08, its
+  patch, masks, sign-off and release run, with ``r09/``
