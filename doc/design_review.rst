@@ -467,9 +467,11 @@ Cases found in the flow results
      - The kit's smallest sizes (``*xp*``), which its own list bars for pin
        access, are used, while sign-off's DRC judged 66 of 330 windows.
      - medium
-     - Sign-off's DRC was run with further window draws, on release 1.1
-       and on the base and ECO layouts of release 1.2. Every draw passed;
-       the windows that no draw reached are listed.
+     - Sign-off's DRC was run with further window draws (seeds 2, 3 and
+       4), on release 1.1 and on the base and ECO layouts of release 1.2.
+       Every draw passed with no judged marker, and together with the whole
+       run's draw they reached 147 of the 330 windows on each layout; the
+       other 183 windows were checked by no run, and the records map them.
      - ``make drc-seeds`` on r07 (record of findings V2, V4 and V5), on r08
        and on r09 (records r08 and r09).
    * - V3

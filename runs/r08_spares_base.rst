@@ -81,6 +81,11 @@ first run of the scan-shift check found that each spare tie net had the name
 of its tie cell, which the netlist simulator refuses, so the nets are named
 ``*_low0`` and ``*_low1``.
 
+The power breakdown below and the further DRC draws of the results were
+run in a second clean clone of 711a789, whose base DEF equals the release
+clone's byte for byte and whose GDS holds the same layout (KLayout's
+layout compare).
+
 Power of the spares comes from ``make power-breakdown`` on r08 (the
 workload window of the idle-power check, typical corner, OpenRCX's
 extraction), in ``r08/power_unit.csv``, row "spare cells": 0.0959 mW of
@@ -188,6 +193,28 @@ flip-flops of one group on their scan chain
 in ``func`` and +6.0 ps in ``shift``. The idle share rose from 8.69% to
 10.16% because the 76 spare flip-flops are clocked on the free-running
 tree. Every 1.1 target still holds, and the outline is the frozen one.
+
+Further DRC draws (finding V2)
+------------------------------
+
+Sign-off's DRC judges 66 of the die's 330 windows of about 10 um, drawn by
+its seed. ``make drc-seeds DRC_SEEDS="2 3 4"`` ran ``signoff run
+signoff/sbb.toml --only drc --seed N`` on the base GDS, each with its own
+``--out``, and ``scripts/drc_draws.py`` put the draws beside the whole
+run's (``r08/drc_draws.txt``)::
+
+    run        status   windows  new  union  judged   stock  seconds
+    signoff    pass     66/330    66     66       0   45430    537.9
+    seed2      pass     66/330    41    107       0   48491    675.9
+    seed3      pass     66/330    26    133       0   47677    548.4
+    seed4      pass     66/330    14    147       0   47828    562.3
+
+    147 of 330 windows checked by at least one run
+
+Every draw passed with no judged marker, on 147 of the 330 windows. The
+other 183 windows were not checked by any run; the file gives the map of
+the windows that each run drew. "Stock" counts the markers in the rules
+that the kit's own blocks break too, which sign-off does not judge.
 
 Not run on r08: ``make model`` and the hand-off views' read-back (the views
 were built by ``make signoff`` and not read back).

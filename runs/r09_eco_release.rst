@@ -7,10 +7,14 @@ Release 1.2 adds STATUS.HOLD_FULL, IRQ_ENABLE bit 13 and ID 0x5BB0_0101
 change to any cell: the new logic is wired from the base's spare cells. The
 revised sources are patches in ``eco/``, applied to a copy under
 ``build/eco/src/`` and synthesized there with the base's script (plan,
-section "Revision 1.2"). Layout r09 was built in the clean clone of record
-r08, whose base layout it starts from, at commit 711a789, by ``make
-build/eco/final/sbb.gds checks-eco`` and ``signoff run signoff/sbb_eco.toml
---record``, at the default 4 threads, on 2026-12-23.
+section "Revision 1.2"). Layout r09 was built by the same two ``make signoff`` calls as the base
+r08 (record r08), in a clean clone of commit 711a789 with an empty
+``build/``, at the default 4 threads, on 2026-12-23: the ECO's patch list,
+layout and final report after the base, ``make checks-eco``, and ``signoff
+run signoff/sbb_eco.toml --record``. The first call gave ``sbb_eco: 28
+passed`` with ``lock`` not applicable, since the clone had no copy of the
+locked limits beside it; the second, with the copy in place, rebuilt no
+stage and gave the figures below.
 
 Runs that failed
 ----------------
@@ -248,6 +252,28 @@ sign-off reports at SS passes through a spare. The worst hold path is the
 base's, between two unused spare flip-flops on a chain. The skew at SS rose by 2.9 ps with no change
 to the tree's cells, places or wiring: the patched wires add coupling to the
 clock nets beside them. Sign-off's own clock check gives 34.2 ps.
+
+Further DRC draws (finding V2)
+------------------------------
+
+``make drc-seeds DRC_SEEDS="2 3 4" CONFIG=signoff/sbb_eco.toml
+DRC_OUT=build/eco/drc_seed DRC_GDS=build/eco/final/sbb.gds
+CHECKS_DIR=build/eco/checks`` ran sign-off's DRC on the ECO GDS with three
+further draws, each with its own ``--out``, in a second clean clone of
+711a789 whose ECO DEF equals the release clone's byte for byte and whose
+GDS holds the same layout (KLayout's layout compare). Beside the whole
+run's draw (``r09/drc_draws.txt``)::
+
+    run        status   windows  new  union  judged   stock  seconds
+    signoff    pass     66/330    66     66       0   45424    635.4
+    seed2      pass     66/330    41    107       0   48488    685.1
+    seed3      pass     66/330    26    133       0   47664    675.6
+    seed4      pass     66/330    14    147       0   47821    636.9
+
+    147 of 330 windows checked by at least one run
+
+Each seed draws the same windows as on the base, and every draw passed
+with no judged marker; 183 windows were checked by no run.
 
 Release run
 -----------
