@@ -240,7 +240,7 @@ $(PICTURE_DIR)/placement.png: $(PLACE_DIR)/sbb.def scripts/layout_picture.tcl
 $(PICTURE_DIR)/spares.png: $(FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=spares PICTURE_DEF=$(FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
-$(PICTURE_DIR)/eco.png: $(ECO_FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
+$(PICTURE_DIR)/eco.png: build/eco/final/sbb.gds scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=layout PICTURE_DEF=$(ECO_FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
 $(PICTURE_DIR)/congestion.png: $(ROUTE_DIR)/sbb.def scripts/layout_picture.tcl
