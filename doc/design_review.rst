@@ -477,8 +477,9 @@ Cases found in the flow results
    * - V3
      - Release 1.1 was signed off without ``--release``.
      - low
-     - The ECO configuration of release 1.2 was run once with ``--release``,
-       and its verdict is given as printed.
+     - The ECO configuration of release 1.2 was run once with
+       ``--release``: ``SIGNOFF PASS sbb_eco: 30 passed``, ``record``
+       included. Release 1.1 was not run again.
      - Record r09, section "Release run".
    * - V4
      - The workload never writes the hold queues, so the 1.52 mW that their

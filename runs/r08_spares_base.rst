@@ -194,6 +194,14 @@ in ``func`` and +6.0 ps in ``shift``. The idle share rose from 8.69% to
 10.16% because the 76 spare flip-flops are clocked on the free-running
 tree. Every 1.1 target still holds, and the outline is the frozen one.
 
+The layer RC correlation that ``make signoff`` runs last gave, on the
+base's global route against OpenRCX on the 1,000 worst-slack nets, a mean
+error of +6.3% and 78 nets beyond -20%, the worst -64.1% (r07: +5.3%, 76,
+-70.9%), so its per-net bound stays open (``signoff/pending``). The calls
+rewrote ``signoff.csv`` (rows ``sbb`` and ``sbb_eco``),
+``stage_margins.csv`` and ``rc_correlation.csv`` from r08 and r09, and
+they are committed as the second call left them.
+
 Further DRC draws (finding V2)
 ------------------------------
 

@@ -278,7 +278,19 @@ with no judged marker; 183 windows were checked by no run.
 Release run
 -----------
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/sbb_eco.toml --release --out
+build/signoff/sbb_eco_release`` ran once on the ECO layout, in the same
+clone after its two ``make signoff`` calls, with the locked limits' copy in
+place. Its verdict, as printed (``r09/release_summary.txt``)::
+
+    SIGNOFF PASS sbb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release run adds ``record``, which compared the run's 21 figures with
+those of ``sbb_eco`` in ``runs/signoff.csv`` and passed; every figure
+equals the ``--record`` run's. The open layer RC item is one of the
+project's own checks (``signoff/pending``), and it did not make the
+release run fail; it stays open (README, section
+"Closed and open").
 
 Not run on r09: the hand-off views of the revised block (``make views``
 writes those of the base only), ``make model`` (the protocol models do not

@@ -5,16 +5,35 @@ sbb,bench_lookup_latency_max,4
 sbb,bench_lookups_per_kcycle,2000
 sbb,bench_power_from_ns,4137
 sbb,bench_power_to_ns,8137
-sbb,cell_area_um2,6562.81
+sbb,cell_area_um2,6623.96
 sbb,core_area_um2,30716.4
 sbb,die_area_um2,32280.6
 sbb,excepted_endpoints,8
 sbb,exceptions,6
-sbb,hold_slack_ns,0.008502
+sbb,hold_slack_ns,0.006009
 sbb,max_delays_ns,1
 sbb,period_ns,1
-sbb,power_mw,51.971
-sbb,setup_slack_ns,0.083628
+sbb,power_mw,52.1572
+sbb,setup_slack_ns,0.03072
 sbb,synth_cells,37247
-sbb,timed_endpoints,41248
-sbb,wire_length_um,319344
+sbb,timed_endpoints,41400
+sbb,wire_length_um,322409
+sbb_eco,bench_idle_from_ns,1565
+sbb_eco,bench_idle_to_ns,21565
+sbb_eco,bench_lookup_latency_max,4
+sbb_eco,bench_lookups_per_kcycle,2000
+sbb_eco,bench_power_from_ns,4137
+sbb_eco,bench_power_to_ns,8137
+sbb_eco,cell_area_um2,6623.96
+sbb_eco,core_area_um2,30716.4
+sbb_eco,die_area_um2,32280.6
+sbb_eco,excepted_endpoints,8
+sbb_eco,exceptions,6
+sbb_eco,hold_slack_ns,0.005977
+sbb_eco,max_delays_ns,1
+sbb_eco,period_ns,1
+sbb_eco,power_mw,52.1638
+sbb_eco,setup_slack_ns,0.03072
+sbb_eco,synth_cells,37243
+sbb_eco,timed_endpoints,41408
+sbb_eco,wire_length_um,324360
