@@ -136,7 +136,8 @@ the run was built from.
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, and 1.2 is layout r09, the ECO of the base r08, from commit
-711a789.
+711a789. Layout r07 was built again from dd25bd8 in a clean clone
+while release 1.2 was made, with the same sign-off figures.
 
 Records
 -------
