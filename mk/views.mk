@@ -1,13 +1,13 @@
 # hand-off views read back by the tools that take them
 
 READ_BACK_DIR ?= build/read_back
-READ_BACK_VIEWS = build/sbb/views
+READ_BACK_VIEWS ?= build/sbb/views
 READ_BACK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/read_back.tcl
 READ_BACK_STA = sta -no_init -no_splash -exit scripts/read_back.tcl
 
 .PHONY: read-back
 
-read-back: build/sbb/views/sbb.lef
+read-back: $(READ_BACK_VIEWS)/sbb.lef
 	@mkdir -p $(READ_BACK_DIR)
 	set -o pipefail; klayout -b -r scripts/read_back_gds.py -rd gds=$(READ_BACK_VIEWS)/sbb.gds \
 	    -rd lef=$(READ_BACK_VIEWS)/sbb.lef 2>&1 | tee $(READ_BACK_DIR)/gds.log
