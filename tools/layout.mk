@@ -240,9 +240,6 @@ $(PICTURE_DIR)/placement.png: $(PLACE_DIR)/sbb.def scripts/layout_picture.tcl
 $(PICTURE_DIR)/spares.png: $(FINAL_DIR)/sbb.gds scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=spares PICTURE_DEF=$(FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
-$(PICTURE_DIR)/eco.png: build/eco/final/sbb.gds scripts/layout_picture.tcl
-	mkdir -p $(@D)
-	PICTURE_VIEW=layout PICTURE_DEF=$(ECO_FINAL_DIR)/sbb.def PICTURE_OUT=$@ $(PICTURE)
 $(PICTURE_DIR)/congestion.png: $(ROUTE_DIR)/sbb.def scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	PICTURE_VIEW=congestion PICTURE_DEF=$(ROUTE_DIR)/sbb.def PICTURE_MARKERS=$(ROUTE_DIR)/congestion.rpt \
@@ -254,83 +251,10 @@ $(PICTURE_DIR)/congestion.png: $(ROUTE_DIR)/sbb.def scripts/layout_picture.tcl
 power-sources: $(FINAL_DIR)/sbb.gds
 	python3 scripts/bump_sources.py $(FINAL_DIR)/sbb.def --config $(CONFIG)
 
-# Every stage to GDS and the project's own checks, on the base layout and on
-# its functional ECO, then the whole sign-off run of each, which records its
-# figures. Nothing heavy may run beside it, since it
-# takes over 20 minutes and up to 36 GB. The layer RC correlation is open
+# Every stage to GDS, the hand-off views and the project's own checks, then
+# the whole sign-off run, which records its figures. Nothing heavy may run
+# beside it, since it takes about 20 minutes and up to 36 GB. The layer RC correlation is open
 # (signoff/pending), so its result is printed and does not stop the target.
-signoff: $(FINAL_DIR)/sbb.gds views checks build/eco/final/sbb.gds checks-eco
+signoff: $(FINAL_DIR)/sbb.gds views checks
 	signoff run $(CONFIG) --record
-	signoff run $(ECO_CONFIG) --record
 	-$(MAKE) --no-print-directory rc-correlation
-
-# Functional ECO on the base layout, metal only. The patch list comes from
-# the base synthesis, the new synthesis and the base layout, and must equal
-# the committed eco/patch.tcl. The patch is applied to a copy of the base's
-# final database, every other net's wiring is held as special wiring while
-# the patched nets are routed in a scratch session, and their wiring is
-# spliced back into the patched layout.
-ECO_SYNTH_NETLIST := build/eco/synth/sbb.v
-ECO_LAYOUT_DIR := build/eco/layout
-ECO_FINAL_DIR := build/eco/final
-ECO_FINAL_RESULTS := $(ECO_FINAL_DIR)/results/asap7/sbb/base
-ECO_ROUTING_LAYERS ?= M2-M5
-
-.PHONY: eco-patch eco-layout eco-final
-
-STAMP_INPUTS_eco-patch = $(LAYOUT_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/sbb.def scripts/eco_patch.py eco/patch.tcl
-$(STAMPS)/eco-patch.sha: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/sbb.gds
-eco-patch: build/eco/patch.tcl
-build/eco/patch.tcl: $(STAMPS)/eco-patch.sha build/platform/config.mk
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --base-synth $(LAYOUT_NETLIST) --new-synth $(ECO_SYNTH_NETLIST) \
-	    --base-def $(FINAL_DIR)/sbb.def --liberty $(call layout_setting,SLOW_LIB_FILES) --out $@.new
-	cmp -s $@.new eco/patch.tcl || { echo "eco/patch.tcl is not the list that scripts/eco_patch.py gives now ($@.new)"; exit 1; }
-	mv $@.new $@
-
-STAMP_INPUTS_eco-layout = build/eco/patch.tcl $(FINAL_DIR)/sbb.odb flow/eco_apply.tcl flow/eco_route.tcl \
-	flow/eco_database.tcl scripts/eco_wiring.py tools/layout.mk
-$(STAMPS)/eco-layout.sha: build/eco/patch.tcl
-eco-layout: $(ECO_LAYOUT_DIR)/sbb.odb
-$(ECO_LAYOUT_DIR)/sbb.odb: $(STAMPS)/eco-layout.sha build/platform/config.mk
-	test -x "$(LAYPNR)"
-	rm -rf $(ECO_LAYOUT_DIR)
-	mkdir -p $(ECO_LAYOUT_DIR)
-	ECO_BASE_ODB=$(FINAL_DIR)/sbb.odb ECO_PATCH=build/eco/patch.tcl ECO_TOUCHED=$(ECO_LAYOUT_DIR)/touched.txt \
-	ECO_PATCHED_DEF=$(ECO_LAYOUT_DIR)/patched.def \
-	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/eco_apply.tcl > $(ECO_LAYOUT_DIR)/apply.log 2>&1 \
-	    || { tail -20 $(ECO_LAYOUT_DIR)/apply.log; exit 1; }
-	python3 scripts/eco_wiring.py hold --patched $(ECO_LAYOUT_DIR)/patched.def --touched $(ECO_LAYOUT_DIR)/touched.txt \
-	    --tech-lef $(call layout_setting,TECH_LEF) --out $(ECO_LAYOUT_DIR)/held.def
-	ECO_LEFS="$(HAND_OFF_LEFS)" ECO_HELD_DEF=$(ECO_LAYOUT_DIR)/held.def ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
-	ECO_ROUTE_DRC=$(ECO_LAYOUT_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_LAYOUT_DIR)/routed.def ECO_THREADS=$(LAYOUT_CORES) \
-	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 \
-	    || { tail -20 $(ECO_LAYOUT_DIR)/route.log; exit 1; }
-	python3 scripts/eco_wiring.py splice --patched $(ECO_LAYOUT_DIR)/patched.def --routed $(ECO_LAYOUT_DIR)/routed.def \
-	    --touched $(ECO_LAYOUT_DIR)/touched.txt --out $(ECO_LAYOUT_DIR)/sbb.def
-	ECO_LEFS="$(HAND_OFF_LEFS)" ECO_DEF=$(ECO_LAYOUT_DIR)/sbb.def ECO_ODB=$@ \
-	    $(LAYPNR) -exit -no_init flow/eco_database.tcl > $(ECO_LAYOUT_DIR)/database.log 2>&1 \
-	    || { tail -20 $(ECO_LAYOUT_DIR)/database.log; exit 1; }
-
-# final report with extraction, netlist, DEF and the GDS merge of the ECO
-STAMP_INPUTS_eco-final = $(ECO_LAYOUT_DIR)/sbb.odb $(FINAL_DIR)/sbb.sdc flow/config.mk \
-	flow/reports.tcl flow/hooks/pre_final.tcl flow/hooks/final.tcl flow/gds_pins.py scripts/check_spares.py tools/layout.mk
-$(STAMPS)/eco-final.sha: $(ECO_LAYOUT_DIR)/sbb.odb
-eco-final: $(ECO_FINAL_DIR)/sbb.gds
-$(ECO_FINAL_DIR)/sbb.gds: $(STAMPS)/eco-final.sha build/platform/config.mk
-	test -x "$(LAYPNR)"
-	rm -rf $(ECO_FINAL_DIR)
-	mkdir -p $(ECO_FINAL_RESULTS)
-	cp $(ECO_LAYOUT_DIR)/sbb.odb $(ECO_FINAL_RESULTS)/5_route.odb
-	cp $(FINAL_DIR)/sbb.sdc $(ECO_FINAL_RESULTS)/5_route.sdc
-	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_FINAL_DIR) do-finish
-	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_FINAL_DIR) do-gds
-	klayout -b -r flow/gds_pins.py -rd gds=$(ECO_FINAL_RESULTS)/6_final.gds
-	cp $(ECO_FINAL_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/sbb.odb
-	cp $(ECO_FINAL_RESULTS)/6_final.def $(ECO_FINAL_DIR)/sbb.def
-	python3 scripts/check_spares.py $(ECO_FINAL_DIR)/sbb.def --reference $(PLACE_DIR)/sbb.def --clock \
-	    > $(ECO_FINAL_DIR)/spares.txt || { cat $(ECO_FINAL_DIR)/spares.txt; exit 1; }
-	cp $(ECO_FINAL_RESULTS)/6_final.v $(ECO_FINAL_DIR)/sbb.v
-	cp $(ECO_FINAL_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/sbb.sdc
-	cp $(ECO_FINAL_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/sbb.spef
-	cp $(ECO_FINAL_RESULTS)/6_final.gds $@

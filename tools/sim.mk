@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_MODELS := $(BENCH_DIR)/models
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_STARTS ?= 1 2 3
-BENCH_PERIOD := +period_ns=1
+BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POPPY_BENCH := poppy sim -nospecify --timescale 1ns/1ps --top sbb_tb -f $(BENCH_DIR)/files.f
 
 # a run passes when its last line is BENCH PASS, nothing says BENCH FAIL and the simulator exits 0

@@ -1,7 +1,7 @@
 # synthesis with gatesyn, equivalence with eqcheck
 include flow/cells.mk
 
-.PHONY: synth synth-eco eqcheck-synth eqcheck-place
+.PHONY: synth eqcheck-synth eqcheck-place
 
 SYNTH_DIR := build/sbb/synth
 SYNTH_THREADS ?= 4
@@ -47,24 +47,6 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/sbb.v scripts/cell_count.py
 	cat $@
 
 synth: $(SYNTH_DIR)/sbb.v $(SYNTH_DIR)/cells_by_unit.txt
-
-# The revised copy of mk/eco.mk, under the same script and settings. Its
-# sources are only there once the copy is made, so they are hashed after it.
-ECO_SYNTH_DIR := build/eco/synth
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-STAMP_INPUTS_synth-eco := $(ECO_SRC)/design.json $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk \
-    flow/cells.mk
-$(STAMPS)/synth-eco.sha: $(ECO_SRC)/design.json
-
-$(ECO_SYNTH_DIR)/sbb.v: $(STAMPS)/synth-eco.sha
-	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL))
-
-$(ECO_SYNTH_DIR)/cells_by_unit.txt: $(ECO_SYNTH_DIR)/sbb.v scripts/cell_count.py
-	python3 scripts/cell_count.py $< $(addprefix --lib ,$(SYNTH_CELL_LIBS)) > $@.new
-	mv $@.new $@
-	cat $@
-
-synth-eco: $(ECO_SYNTH_DIR)/sbb.v $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
 # Reference for equivalence: the RTL as word-level cells. The scan outputs are
 # tied low in the RTL and driven by the chains in the layout, so both sides
