@@ -2,11 +2,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-CONFIG := signoff/sbb.toml
+CONFIG := signoff/sbb_1g25.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include mk/stamp.mk
-include mk/eco.mk
 include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard mk/checks.mk)
@@ -21,7 +20,6 @@ help:
 	@echo "make place     floorplan, grid, scan and global placement"
 	@echo "make signoff   every stage to GDS, then the whole sign-off run"
 	@echo "make model     protocol and pipeline model checking (outside CI)"
-	@echo "make eco-src   revised copy of the sources under build/eco/src"
 
 # function group on the sources, with coverage since the rtl freeze
 function:

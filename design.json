@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {
@@ -59,7 +59,9 @@
       "+test=filters +seed=5",
       "+test=throttle +seed=6",
       "+test=axi +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=fullflag +seed=9",
+      "+test=fullirq +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

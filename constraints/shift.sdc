@@ -76,6 +76,6 @@ set_output_delay {*}$clk_reference -min 0 [get_ports irq]
 # resets
 # rst_n and rst_axi_n are asynchronous and enter only the first flop of their
 # two-stage synchronizers. Their wires are held within one functional clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
 # The synchronizer takes a reset edge at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]

@@ -26,7 +26,7 @@ CHECKS_MACRO_LIBS = $(call checks_platform,MACRO_LIB_FILES)
 # check-idle-power and check-stage-margins are defined in tools/
 CHECKS = check-slvt-share check-clock-skew check-scan-shift check-idle-power check-stage-margins
 
-.PHONY: checks checks-eco $(CHECKS)
+.PHONY: checks $(CHECKS)
 
 checks:
 	@failed=""; \
@@ -35,15 +35,6 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CHECKS)"
-
-# The same checks on the ECO layout, with the revised bench. The stage margins
-# belong to the base layout's stages, which the ECO does not rerun.
-ECO_CHECKS = check-slvt-share check-clock-skew check-scan-shift check-idle-power
-
-checks-eco: build/eco/final/sbb.gds build/eco/src/design.json
-	$(MAKE) --no-print-directory checks CHECKS="$(ECO_CHECKS)" CHECKS_LAYOUT=build/eco/final \
-	    CHECKS_DIR=build/eco/checks CHECKS_INCLUDE=build/eco/src/tb \
-	    CHECKS_BENCH="build/eco/src/tb/sbb_tb_pkg.sv build/eco/src/tb/sbb_tb.sv"
 
 check-slvt-share: | build/platform/config.mk
 	@mkdir -p $(CHECKS_DIR)

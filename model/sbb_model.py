@@ -30,6 +30,14 @@ HOLD_DEPTH = 12
 HOLD_DEPTH_MIN = 8
 HOLD_DEPTH_MAX = 16
 
+# registers
+ID_VALUE = 0x5BB0_0101
+STATUS_SWAP_DONE = 8
+STATUS_HOLD_FULL = 13
+STICKY_MASK = 0x1F00
+IRQ_MASK = 0x3F00
+IRQ_ENABLE_RESET = 0x0800
+
 # occupancy filters
 CHANNELS = 32
 GROUP_CHANNELS = 16
@@ -492,6 +500,7 @@ class PortFlow:
         self.next_id = 0
         self.counted = {}
         self.max_count = 0
+        self.filled = False
 
     def step(self, offer, target=None, completions=(), enable=True):
         ready = self.ready_reg
@@ -501,6 +510,7 @@ class PortFlow:
             self.next_id += 1
 
         counts_before = list(self.count)
+        queued_before = len(self.queue)
 
         # replay of the head, or S0 into S1 or the queue
         enter = None
@@ -516,6 +526,7 @@ class PortFlow:
                 enter = request
             self.s0 = None
         self.s0 = accepted
+        self.filled = queued_before < self.hold_depth and len(self.queue) == self.hold_depth
 
         # counted once, on entering S1
         if enter is not None:
@@ -543,3 +554,31 @@ class PortFlow:
 
     def end_drain(self):
         self.drain = set()
+
+
+# status and interrupt
+
+class StatusFlags:
+    # STATUS 13:8, IRQ_ENABLE 13:8 and irq, one clk edge a step. A queue's fill
+    # is registered at the edge at which its count reaches the depth, and
+    # HOLD_FULL is set at the next edge.
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.status = 0
+        self.irq_enable = IRQ_ENABLE_RESET
+        self.fill = False
+        self.irq = False
+
+    def step(self, events=0, filled=(), clear=0, enable=None, core_reset=False):
+        if core_reset:
+            self.reset()
+            return
+        irq = bool(self.status & self.irq_enable & IRQ_MASK)
+        sets = (events & STICKY_MASK) | (int(self.fill) << STATUS_HOLD_FULL)
+        self.status = (self.status & ~(clear & IRQ_MASK)) | sets
+        self.fill = any(filled)
+        if enable is not None:
+            self.irq_enable = enable & IRQ_MASK
+        self.irq = irq

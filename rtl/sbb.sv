@@ -177,6 +177,7 @@ module sbb
   logic [RANGE_W-1:0] last_hot;
   logic [RANGE_W-1:0] last_cold;
   logic [31:0] sample_drops;
+  logic [1:0] hold_fill;
 
   sbb_clock_reset u_clock_reset (
     .clk              (clk),
@@ -242,7 +243,8 @@ module sbb
     .slot_request     (slot_request[0]),
     .slot_grant       (slot_grant[0]),
     .sample_valid     (sample_valid[0]),
-    .sample_range     (sample_range[0*RANGE_W +: RANGE_W])
+    .sample_range     (sample_range[0*RANGE_W +: RANGE_W]),
+    .hold_fill        (hold_fill[0])
   );
 
   sbb_port #(
@@ -283,7 +285,8 @@ module sbb
     .slot_request     (slot_request[1]),
     .slot_grant       (slot_grant[1]),
     .sample_valid     (sample_valid[1]),
-    .sample_range     (sample_range[1*RANGE_W +: RANGE_W])
+    .sample_range     (sample_range[1*RANGE_W +: RANGE_W]),
+    .hold_fill        (hold_fill[1])
   );
 
   sbb_remap_table u_remap_table (
@@ -478,6 +481,7 @@ module sbb
     .last_hot            (last_hot),
     .last_cold           (last_cold),
     .sample_drops        (sample_drops),
+    .hold_fill           (hold_fill),
     .irq                 (irq)
   );
 

@@ -47,7 +47,8 @@ module sbb_port
   output logic slot_grant,
 
   output logic sample_valid,
-  output logic [RANGE_W-1:0] sample_range
+  output logic [RANGE_W-1:0] sample_range,
+  output logic hold_fill
 );
 
   localparam int SAMPLE_W = 15;
@@ -154,6 +155,23 @@ module sbb_port
     .full       (queue_full),
     .full_next  (queue_full_next)
   );
+
+  // fill event for STATUS.HOLD_FULL
+  // The full flag is taken again on the free-running clock, so the port's
+  // gate is unchanged, and hold_fill is 1 in the cycle after the edge at which
+  // the count rose to the depth. Taking the rise from the registered count
+  // keeps the port's new logic to the flag's compare.
+  logic full_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_seen <= 1'b0;
+    end else begin
+      full_seen <= queue_full;
+    end
+  end
+
+  assign hold_fill = queue_full & !full_seen;
 
   // ready for the next cycle
   // a request taken while ready is high must find room in the queue in the

@@ -56,6 +56,7 @@ module sbb_regs
   input  logic [RANGE_W-1:0] last_hot,
   input  logic [RANGE_W-1:0] last_cold,
   input  logic [31:0] sample_drops,
+  input  logic [1:0] hold_fill,
   output logic irq
 );
 
@@ -89,7 +90,7 @@ module sbb_regs
   localparam logic [15:0] OFFSET_THROTTLE = 16'h0088;
   localparam logic [15:0] OFFSET_LEVEL = 16'h0100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5BB0_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5BB0_0101;
 
   // a burst below 3.0 tokens would keep the throttle bit on for good
   localparam logic [RATE_W-1:0] BURST_FLOOR = 18'h00C00;
@@ -119,6 +120,9 @@ module sbb_regs
   logic [STICKY_W-1:0] sticky;
   logic [STICKY_W-1:0] sticky_set;
   logic [STICKY_W-1:0] sticky_clear;
+  logic hold_full;
+  logic hold_full_clear;
+  logic hold_full_enable;
   logic [SUM_W-1:0] far_threshold [3];
   logic [RATE_W-1:0] rate [CLASSES];
   logic [RATE_W-1:0] burst [CLASSES];
@@ -287,8 +291,8 @@ module sbb_regs
 
   // register views
   assign word_ctrl = {20'd0, cfg_sample_shift, 6'd0, cfg_migrate, cfg_enable};
-  assign word_status = {19'd0, sticky, 3'd0, table_occupied, cur_gen, drain_active, migration_busy, run};
-  assign word_irq_enable = {19'd0, irq_enable, 8'd0};
+  assign word_status = {18'd0, hold_full, sticky, 3'd0, table_occupied, cur_gen, drain_active, migration_busy, run};
+  assign word_irq_enable = {18'd0, hold_full_enable, irq_enable, 8'd0};
   assign word_window = {16'd0, cfg_window_base};
   assign word_die = {18'd0, cfg_die_bit, 7'd0, cfg_die_id};
   assign word_pool_near = {4'd0, cfg_near_count, 5'd0, cfg_near_base};
@@ -459,11 +463,29 @@ module sbb_regs
     end
   end
 
+  // HOLD_FULL and its enable
+  // Both are on the free-running clock with their own enables, and a fill
+  // stays out of sticky_set, so that the register file's gate opens in
+  // exactly the cycles it did before.
+  assign hold_full_clear = write_enable & sel_status & cmd_strb[1] & cmd_wdata[13];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_full <= 1'b0;
+      hold_full_enable <= 1'b0;
+    end else begin
+      hold_full <= (hold_full & !hold_full_clear) | (|hold_fill);
+      if (write_enable && sel_irq_enable) begin
+        hold_full_enable <= next_irq_enable[13];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(sticky & irq_enable);
+      irq <= |(sticky & irq_enable) | (hold_full & hold_full_enable);
     end
   end
 

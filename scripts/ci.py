@@ -7,8 +7,6 @@ import time
 STEPS = [
     ("reference model", ["make", "model-test"]),
     ("lock, design, bench, coverage and mutants", ["make", "function"]),
-    ("reference model of revision 1.2", ["make", "model-test-eco"]),
-    ("lock, design, bench, coverage and mutants of revision 1.2", ["make", "function-eco"]),
     ("synthesis and placement", ["make", "place"]),
     ("placed netlist against the RTL", ["make", "equiv-place"]),
     ("early sign-off on the placed layout", ["make", "early"]),

@@ -300,7 +300,7 @@ module sbb_tb;
     logic [31:0] value;
     case (addr)
       REG_CTRL: m_ctrl = merge_strobes(m_ctrl, data, strb) & 32'h0000_0F03;
-      REG_IRQ_ENABLE: m_irq_enable = merge_strobes(m_irq_enable, data, strb) & STICKY_MASK;
+      REG_IRQ_ENABLE: m_irq_enable = merge_strobes(m_irq_enable, data, strb) & IRQ_MASK;
       default: begin
         if (addr >= REG_FAR_THRESHOLD && addr < REG_FAR_THRESHOLD + 16'hC) begin
           int t;
@@ -633,6 +633,149 @@ module sbb_tb;
       end else
         drive_req_valid[p] = 1'b0;
     end
+  endtask
+
+  // HOLD_FULL and irq model
+  // While a port is tracked, every request it takes goes to its hold queue,
+  // which starts empty: the test sends only to draining ranges during a copy.
+  // The count rises at the edge after the request is taken, the port's fill
+  // register follows at that edge and HOLD_FULL at the next.
+
+  bit full_watch;
+  bit full_track [2];
+  int full_count [2];
+  bit full_s0 [2];
+  bit full_fill [2];
+  bit full_taken [2];
+  bit m_hold_full;
+  bit m_hold_full_seen [256];
+  bit m_irq;
+  bit other_known;
+  logic [4:0] m_other;
+  logic [31:0] enable_before;
+  bit full_clear_now;
+  logic [4:0] other_clear_now;
+  int full_sets;
+  longint full_set_edge;
+  int full_meets;
+  int irq_rises;
+  longint irq_rise_edge;
+  int irq_falls;
+  longint irq_fall_edge;
+  bit irq_previous;
+  int release_port;
+  int release_offset;
+  logic [47:0] release_addr;
+
+  function automatic void full_model_reset();
+    full_watch = 0;
+    for (int p = 0; p < 2; p++) begin
+      full_track[p] = 0;
+      full_count[p] = 0;
+      full_s0[p] = 0;
+      full_fill[p] = 0;
+      full_taken[p] = 0;
+    end
+    m_hold_full = 0;
+    for (int t = 0; t < 256; t++)
+      m_hold_full_seen[t] = 0;
+    m_irq = 0;
+    other_known = 1;
+    m_other = '0;
+    enable_before = IRQ_ENABLE_RESET;
+    full_sets = 0;
+    full_set_edge = -1;
+    full_meets = 0;
+    irq_rises = 0;
+    irq_rise_edge = -1;
+    irq_falls = 0;
+    irq_fall_edge = -1;
+    irq_previous = 0;
+    release_port = -1;
+    release_offset = 0;
+  endfunction
+
+  // checks on the state before the edge, and what acts at it
+  task automatic hold_full_check();
+    longint now;
+    now = cycle;
+    if (monitors_on && !core_acting) begin
+      if (irq === 1'b1 && !irq_previous) begin
+        irq_rises++;
+        irq_rise_edge = now;
+      end
+      if (irq === 1'b0 && irq_previous) begin
+        irq_falls++;
+        irq_fall_edge = now;
+      end
+      if (full_watch && (other_known || enable_before[12:8] == 5'd0) && irq !== m_irq)
+        error($sformatf("irq %0d, the model gives %0d (HOLD_FULL %0d, STATUS 12:8 %b, IRQ_ENABLE %h)",
+                        irq, m_irq, m_hold_full, m_other, enable_before));
+    end
+    irq_previous = irq === 1'b1;
+    enable_before = m_irq_enable;
+    full_clear_now = 0;
+    other_clear_now = '0;
+    foreach (write_effects[i])
+      if (write_effects[i].act == now && write_effects[i].addr == REG_STATUS && write_effects[i].strb[1]) begin
+        full_clear_now |= write_effects[i].data[ST_HOLD_FULL];
+        other_clear_now |= write_effects[i].data[12:8];
+      end
+    for (int p = 0; p < 2; p++)
+      full_taken[p] = monitors_on && req_valid[p] && req_ready[p] === 1'b1;
+
+    // the last request of a fill is presented so that HOLD_FULL is set
+    // release_offset edges after the edge at which a clear of it acts
+    if (release_port >= 0)
+      foreach (write_effects[i])
+        if (write_effects[i].addr == REG_STATUS && write_effects[i].data[ST_HOLD_FULL] &&
+            write_effects[i].act == now + 3 - release_offset) begin
+          directed[release_port].push_back(release_addr);
+          release_port = -1;
+          break;
+        end
+  endtask
+
+  // state after the edge
+  task automatic hold_full_update();
+    longint now;
+    bit set_now;
+    now = cycle;
+    set_now = full_fill[0] | full_fill[1];
+    m_irq = |({m_hold_full, m_other} & enable_before[13:8]);
+    if (set_now) begin
+      full_sets++;
+      full_set_edge = now;
+      if (full_clear_now)
+        full_meets++;
+    end
+    m_hold_full = (m_hold_full & !full_clear_now) | set_now;
+    m_other = m_other & ~other_clear_now;
+    for (int p = 0; p < 2; p++) begin
+      bit rise;
+      rise = 0;
+      if (full_track[p]) begin
+        if (full_s0[p] && full_count[p] < HOLD_DEPTH) begin
+          full_count[p]++;
+          full_s0[p] = 0;
+          rise = full_count[p] == HOLD_DEPTH;
+        end
+        if (full_taken[p]) begin
+          if (full_s0[p])
+            error($sformatf("port %0d took a request while one waited in S0 for a full queue", p));
+          full_s0[p] = 1;
+        end
+      end
+      full_fill[p] = rise;
+    end
+    if (core_acting) begin
+      m_irq = 0;
+      m_hold_full = 0;
+      m_other = '0;
+      full_fill[0] = 0;
+      full_fill[1] = 0;
+    end
+    m_hold_full_seen[now & 255] = m_hold_full;
   endtask
 
   // fabric completions
@@ -1174,6 +1317,7 @@ module sbb_tb;
     end
     axi_clock_check(this_edge_axi);
 
+    hold_full_check();
     for (int p = 0; p < 2; p++)
       port_cycle(p);
     for (int p = 0; p < 2; p++)
@@ -1211,6 +1355,7 @@ module sbb_tb;
       if (copy_outstanding)
         copy_orphaned = 1;
     end
+    hold_full_update();
     enable_after[cycle & 63] = enabled();
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d: rst %b%b acting %b%b ready %b rsp %b gen %b cpl %b%b axi aw%b w%b ar%b b%b r%b copy %b/%b done %b throttle %h",
@@ -1537,8 +1682,8 @@ module sbb_tb;
     read_status(status);
     if ((status & STICKY_MASK) !== bits)
       error($sformatf("%s: sticky status %h, expected %h", what, status & STICKY_MASK, bits));
-    if (irq !== |(status & STICKY_MASK & m_irq_enable))
-      error($sformatf("%s: irq %0d with sticky status %h and IRQ_ENABLE %h", what, irq, status & STICKY_MASK, m_irq_enable));
+    if (irq !== |(status & IRQ_MASK & m_irq_enable))
+      error($sformatf("%s: irq %0d with status %h and IRQ_ENABLE %h", what, irq, status & IRQ_MASK, m_irq_enable));
   endtask
 
   task automatic clear_sticky();
@@ -1884,6 +2029,7 @@ module sbb_tb;
       stop_probe_taken[p] = -1;
     end
     irq_seen = 0;
+    full_model_reset();
     copy_error_current = 0;
     copy_orphaned = 0;
     stray_done_pulses = 0;
@@ -2054,7 +2200,8 @@ module sbb_tb;
     tests_started = 0;
     init_bench();
     note($sformatf("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
-    if (!(test_name inside {"workload", "xcheck", "idle", "migrate", "holdfull", "filters", "throttle", "axi", "resets"})) begin
+    if (!(test_name inside {"workload", "xcheck", "idle", "migrate", "holdfull", "filters", "throttle", "axi", "resets",
+                           "fullflag", "fullirq"})) begin
       error($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL unknown test");
       $finish;
@@ -2134,6 +2281,22 @@ module sbb_tb;
     wait (tests_started);
     if (test_name == "resets") begin
       test_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "fullflag") begin
+      test_fullflag();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "fullirq") begin
+      test_fullirq();
       test_finished = 1;
     end
   end

@@ -28,7 +28,7 @@ package sbb_tb_pkg;
   localparam logic [15:0] REG_THROTTLE = 16'h088;
   localparam logic [15:0] REG_LEVEL = 16'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5BB0_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5BB0_0101;
 
   // status bits
   localparam int ST_RUN = 0;
@@ -41,7 +41,9 @@ package sbb_tb_pkg;
   localparam int ST_DRAIN_TIMEOUT = 10;
   localparam int ST_COPY_LATE = 11;
   localparam int ST_COPY_ERROR = 12;
+  localparam int ST_HOLD_FULL = 13;
   localparam logic [31:0] STICKY_MASK = 32'h0000_1F00;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_3F00;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

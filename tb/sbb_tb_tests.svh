@@ -1162,7 +1162,7 @@
 
     phase = "read and write";
     regs.push_back('{REG_CTRL, 32'h0000_0F02, CTRL_RESET});
-    regs.push_back('{REG_IRQ_ENABLE, 32'h0000_1F00, IRQ_ENABLE_RESET});
+    regs.push_back('{REG_IRQ_ENABLE, 32'h0000_3F00, IRQ_ENABLE_RESET});
     regs.push_back('{REG_WINDOW, 32'h0000_FFFF, 32'h0});
     regs.push_back('{REG_DIE, 32'h0000_3F01, DIE_RESET});
     regs.push_back('{REG_POOL_NEAR, 32'h0FFF_07FF, POOL_NEAR_RESET});
@@ -1714,4 +1714,341 @@
     expect_inflight_zero("at the end");
     expect_remap(1300, "at the end");
     expect_remap(1, "at the end");
+  endtask
+
+  // HOLD_FULL: hold queues filled while a copy holds the drain
+
+  int held_swaps;
+
+  // a swap of ranges 500 and 3, each way in turn, whose copy takes delay cycles
+  function automatic int held_hot();
+    return held_swaps % 2 == 0 ? 500 : 3;
+  endfunction
+
+  function automatic int held_cold();
+    return held_swaps % 2 == 0 ? 3 : 500;
+  endfunction
+
+  task automatic held_swap_start(input int delay);
+    int empty [$];
+    set_ranking(held_hot(), 1000, held_cold(), empty);
+    arm_swap(held_hot(), held_cold());
+    plan_copy(delay, 0);
+    set_ctrl(1, 1, 15);
+    wait_copy_command(10000, phase);
+    set_ctrl(1, 0, 15);
+  endtask
+
+  // SWAP_DONE is set with the flip at an edge that the bench does not model
+  task automatic held_swap_end();
+    logic [31:0] status;
+    wait_copy_done(2000, phase);
+    other_known = 0;
+    full_track[0] = 0;
+    full_track[1] = 0;
+    wait_drain_end(phase);
+    while (directed[0].size() > 0 || directed[1].size() > 0)
+      tick();
+    req_on[0] = 0;
+    req_on[1] = 0;
+    expect_swap_state(held_hot(), held_cold(), phase);
+    cpy_allowed = 0;
+    quiesce();
+    held_swaps++;
+    read_status(status);
+    m_other = status[12:8];
+    m_irq = |({m_hold_full, m_other} & m_irq_enable[13:8]);
+    other_known = 1;
+  endtask
+
+  // port p sends count requests back to back to the draining ranges
+  task automatic send_held(input int p, input int count);
+    full_track[p] = 1;
+    full_count[p] = 0;
+    full_s0[p] = 0;
+    for (int i = 0; i < count; i++)
+      directed[p].push_back(window_addr(i % 2 == 0 ? held_hot() : held_cold()));
+    req_on[p] = 1;
+  endtask
+
+  task automatic wait_held(input int p, input int queued, input bit waiting);
+    longint start;
+    start = cycle;
+    while (full_count[p] != queued || full_s0[p] != waiting) begin
+      tick();
+      if (cycle - start > 200) begin
+        error($sformatf("port %0d: %0d requests queued and %0d in S0, expected %0d and %0d", p, full_count[p],
+                        full_s0[p], queued, waiting));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_full_set(input int sets, input string what);
+    longint start;
+    start = cycle;
+    while (full_sets < sets) begin
+      tick();
+      if (cycle - start > 200) begin
+        error($sformatf("%s: the queue did not fill", what));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // STATUS.HOLD_FULL against the model as it stood before the edge at which the read acts
+  task automatic expect_hold_full(input bit value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[ST_HOLD_FULL] !== m_hold_full_seen[int'((read_act - 1) & 255)])
+      error($sformatf("%s: HOLD_FULL reads %0d, the model gives %0d before edge %0d", what, status[ST_HOLD_FULL],
+                      m_hold_full_seen[int'((read_act - 1) & 255)], read_act));
+    else if (status[ST_HOLD_FULL] !== value)
+      error($sformatf("%s: HOLD_FULL reads %0d, expected %0d", what, status[ST_HOLD_FULL], value));
+  endtask
+
+  task automatic clear_hold_full();
+    reg_write(REG_STATUS, 32'h1 << ST_HOLD_FULL, 4'h2);
+  endtask
+
+  task automatic held_setup();
+    bring_up(16'h0777, 1, 35, 1500, 4, 4);
+    data_check = 1;
+    reg_write(REG_EPOCH, 32'd2000);
+    swap_window = 1;
+    held_swaps = 0;
+    set_ctrl(1, 0, 15);
+    full_watch = 1;
+  endtask
+
+  task automatic test_fullflag();
+    int sets;
+
+    watchdog_cycles = 200000;
+    phase = "setup";
+    set_irq_enable(32'h1 << ST_HOLD_FULL);
+    held_setup();
+
+    phase = "one entry short of full";
+    for (int p = 0; p < 2; p++) begin
+      held_swap_start(200);
+      send_held(p, HOLD_DEPTH - 1);
+      wait_held(p, HOLD_DEPTH - 1, 0);
+      wait_cycles(4);
+      expect_hold_full(0, phase);
+      held_swap_end();
+      expect_hold_full(0, phase);
+    end
+    if (full_sets != 0 || irq_rises != 0)
+      error($sformatf("%0d fills and %0d irq rises with queues one entry short of full", full_sets, irq_rises));
+
+    // set at the second edge after the request that fills the queue is taken,
+    // then cleared while the queue stays full, and not set again by the
+    // replay, in which the request waiting in S0 enters with the first pop
+    for (int p = 0; p < 2; p++) begin
+      phase = $sformatf("fill of port %0d", p);
+      sets = full_sets;
+      held_swap_start(500);
+      send_held(p, HOLD_DEPTH + 1);
+      wait_full_set(sets + 1, phase);
+      wait_held(p, HOLD_DEPTH, 1);
+      if (irq_rise_edge != full_set_edge + 2)
+        error($sformatf("HOLD_FULL set at edge %0d, irq first seen high at %0d", full_set_edge, irq_rise_edge));
+      expect_hold_full(1, phase);
+
+      phase = $sformatf("writes that leave HOLD_FULL on port %0d", p);
+      reg_write(REG_STATUS, 32'hFFFF_DFFF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hD);
+      reg_write(REG_HYSTERESIS, 32'h0000_2010);
+      reg_write(REG_HYSTERESIS, HYSTERESIS_RESET);
+      expect_hold_full(1, phase);
+
+      phase = $sformatf("clear with port %0d full", p);
+      clear_hold_full();
+      wait_cycles(4);
+      if (irq_fall_edge != write_act + 2)
+        error($sformatf("HOLD_FULL cleared at edge %0d, irq first seen low at %0d", write_act, irq_fall_edge));
+      expect_hold_full(0, phase);
+      wait_cycles(40);
+      expect_hold_full(0, phase);
+      if (!copy_outstanding)
+        error("the copy finished before the queue was seen full after the clear");
+
+      phase = $sformatf("replay of port %0d", p);
+      held_swap_end();
+      expect_hold_full(0, phase);
+      if (full_sets != sets + 1)
+        error($sformatf("%0d fills of port %0d's queue, expected 1", full_sets - sets, p));
+    end
+
+    // the last request is presented so that HOLD_FULL is set at the edge at
+    // which a clear acts, then one edge after it
+    for (int offset = 0; offset < 2; offset++) begin
+      int p;
+      p = offset;
+      phase = $sformatf("set and clear, offset %0d, port %0d", offset, p);
+      sets = full_sets;
+      held_swap_start(500);
+      send_held(p, HOLD_DEPTH - 1);
+      wait_held(p, HOLD_DEPTH - 1, 0);
+      release_addr = window_addr(held_cold());
+      release_offset = offset;
+      release_port = p;
+      clear_hold_full();
+      wait_full_set(sets + 1, phase);
+      if (full_set_edge != write_act + offset)
+        error($sformatf("HOLD_FULL set at edge %0d, %0d edges after the clear acted, expected %0d", full_set_edge,
+                        full_set_edge - write_act, offset));
+      expect_hold_full(1, phase);
+      clear_hold_full();
+      expect_hold_full(0, phase);
+      held_swap_end();
+    end
+    if (full_meets == 0)
+      error("no fill met a clear at the same edge");
+
+    // both queues fill together, and a core reset clears HOLD_FULL
+    phase = "both ports";
+    sets = full_sets;
+    held_swap_start(500);
+    send_held(0, HOLD_DEPTH + 1);
+    send_held(1, HOLD_DEPTH + 1);
+    wait_full_set(sets + 1, phase);
+    wait_held(0, HOLD_DEPTH, 1);
+    wait_held(1, HOLD_DEPTH, 1);
+    expect_hold_full(1, phase);
+    held_swap_end();
+    expect_hold_full(1, phase);
+    if (irq !== 1'b1)
+      error("irq low with HOLD_FULL set and enabled");
+
+    phase = "core reset";
+    pulse_core_reset();
+    wait_cycles(8);
+    expect_hold_full(0, phase);
+    reg_expect(REG_IRQ_ENABLE, IRQ_ENABLE_RESET, 32'hFFFF_FFFF, " (IRQ_ENABLE after a core reset)");
+    if (irq !== 1'b0)
+      error("irq high after a core reset");
+  endtask
+
+  // IRQ_ENABLE bit 13 and irq from HOLD_FULL, alone and with bits 12:8
+
+  task automatic expect_irq_edge(input bit rises, input string what);
+    longint edge_seen;
+    wait_cycles(4);
+    edge_seen = rises ? irq_rise_edge : irq_fall_edge;
+    if (edge_seen != write_act + 2)
+      error($sformatf("%s: irq %s first seen at edge %0d, the write acted at %0d", what, rises ? "high" : "low", edge_seen,
+                      write_act));
+    if (irq !== rises)
+      error($sformatf("%s: irq %0d", what, irq));
+  endtask
+
+  task automatic expect_irq_steady(input bit value, input string what);
+    int rises;
+    int falls;
+    rises = irq_rises;
+    falls = irq_falls;
+    wait_cycles(6);
+    if (irq !== value || irq_rises != rises || irq_falls != falls)
+      error($sformatf("%s: irq %0d after %0d rises and %0d falls, expected to stay %0d", what, irq, irq_rises - rises,
+                      irq_falls - falls, value));
+  endtask
+
+  task automatic test_fullirq();
+    int sets;
+
+    watchdog_cycles = 200000;
+    phase = "ID";
+    reg_expect(REG_ID, 32'h5BB0_0101);
+
+    phase = "IRQ_ENABLE bit 13";
+    reg_expect(REG_IRQ_ENABLE, IRQ_ENABLE_RESET);
+    set_irq_enable(32'h0000_2000);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_2000);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_DFFF, 4'hD);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_2000);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_DFFF, 4'h2);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_1F00);
+    set_irq_enable(32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_3F00);
+    set_irq_enable(32'h0000_2000);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_HYSTERESIS, 32'h0000_DFFF);
+    reg_write(REG_HYSTERESIS, HYSTERESIS_RESET);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_2000);
+    reg_expect(REG_STATUS, 32'h0);
+    set_irq_enable(32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+
+    phase = "setup";
+    held_setup();
+
+    // HOLD_FULL alone, with the enable written while it is set
+    phase = "HOLD_FULL without its enable";
+    sets = full_sets;
+    held_swap_start(600);
+    send_held(0, HOLD_DEPTH + 1);
+    wait_full_set(sets + 1, phase);
+    expect_irq_steady(0, phase);
+    phase = "enable set";
+    set_irq_enable(32'h0000_2000);
+    expect_irq_edge(1, phase);
+    phase = "enable cleared";
+    set_irq_enable(32'h0000_1F00);
+    expect_irq_edge(0, phase);
+    phase = "enable set again";
+    set_irq_enable(32'h0000_3F00);
+    expect_irq_edge(1, phase);
+    phase = "HOLD_FULL cleared";
+    clear_hold_full();
+    expect_irq_edge(0, phase);
+    set_irq_enable(32'h0000_2000);
+    held_swap_end();
+    if (m_other != 5'b00001)
+      error($sformatf("STATUS 12:8 reads %b after a swap, expected SWAP_DONE alone", m_other));
+
+    // HOLD_FULL and SWAP_DONE both enabled: irq follows whichever is left
+    phase = "SWAP_DONE enabled";
+    set_irq_enable(32'h0000_2100);
+    expect_irq_edge(1, phase);
+    phase = "HOLD_FULL with SWAP_DONE";
+    sets = full_sets;
+    held_swap_start(600);
+    send_held(1, HOLD_DEPTH + 1);
+    wait_full_set(sets + 1, phase);
+    expect_irq_steady(1, phase);
+    phase = "HOLD_FULL cleared, SWAP_DONE left";
+    clear_hold_full();
+    expect_irq_steady(1, phase);
+    phase = "SWAP_DONE cleared";
+    reg_write(REG_STATUS, 32'h1 << ST_SWAP_DONE, 4'h2);
+    expect_irq_edge(0, phase);
+    held_swap_end();
+
+    phase = "SWAP_DONE with HOLD_FULL";
+    sets = full_sets;
+    held_swap_start(600);
+    expect_irq_steady(1, phase);
+    send_held(0, HOLD_DEPTH + 1);
+    wait_full_set(sets + 1, phase);
+    phase = "SWAP_DONE cleared, HOLD_FULL left";
+    reg_write(REG_STATUS, 32'h1 << ST_SWAP_DONE, 4'h2);
+    expect_irq_steady(1, phase);
+    phase = "HOLD_FULL enable cleared";
+    set_irq_enable(32'h0000_0100);
+    expect_irq_edge(0, phase);
+    phase = "HOLD_FULL enable set with SWAP_DONE enabled";
+    set_irq_enable(32'h0000_2100);
+    expect_irq_edge(1, phase);
+    phase = "HOLD_FULL cleared last";
+    clear_hold_full();
+    expect_irq_edge(0, phase);
+    held_swap_end();
+
+    phase = "end";
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_sticky(32'h0, phase);
+    expect_hold_full(0, phase);
   endtask
