@@ -76,7 +76,7 @@ export SPARE_TIES = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py).
-export PLACE_SETUP_MARGIN = 220
+export PLACE_SETUP_MARGIN = 120
 export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
 # clock tree
