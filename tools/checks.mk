@@ -50,3 +50,19 @@ route-compare:
 	    --correlation $(CHECKS_DIR)/rc_correlation --table runs/rc_correlation.csv \
 	    --record runs/route_compare.csv --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
 	    | tee $(CHECKS_DIR)/route_compare.log
+
+# Worst setup endpoints of the placed layout by unit, with ideal clocks at
+# the slow corner, as placement repairs them. It builds no stage.
+TRIAL_MARGIN ?= $(call checks_platform,PLACE_SETUP_MARGIN)
+TRIAL_COUNT ?= 3000
+
+.PHONY: trial-paths
+
+trial-paths:
+	@mkdir -p $(CHECKS_DIR)
+	test -s build/sbb/place/sbb.odb
+	TRIAL_LIBS="$(call checks_platform,SLOW_LIB_FILES)" TRIAL_RC=$(CHECKS_RC) TRIAL_DB=build/sbb/place/sbb.odb \
+	TRIAL_SDC=build/sbb/place/sbb.sdc TRIAL_COUNT=$(TRIAL_COUNT) TRIAL_OUT=$(CHECKS_DIR)/trial_paths.txt \
+	    $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) scripts/trial_paths.tcl > $(CHECKS_DIR)/trial_paths.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/trial_paths.log; exit 1; }
+	python3 scripts/trial_paths.py $(CHECKS_DIR)/trial_paths.txt --margin $(TRIAL_MARGIN) | tee $(CHECKS_DIR)/trial_paths.rpt
