@@ -82,7 +82,6 @@ module sbb_migration
     ST_DECIDE,
     ST_DRAIN,
     ST_COPY,
-    ST_COPY_WAIT,
     ST_FLIP
   } state_t;
 
@@ -119,8 +118,18 @@ module sbb_migration
   logic drain_settled;
   logic [31:0] copy_left;
   logic copy_late_sent;
+  logic swap_start;
+  logic copy_issue;
+  logic copy_issued;
+  logic copy_held;
+  logic copy_valid;
+  logic ready_q;
   logic done_q;
   logic error_q;
+  logic src_die;
+  logic [FRAME_W-1:0] src_frame;
+  logic dst_die;
+  logic [FRAME_W-1:0] dst_frame;
 
   // ranking pipeline
   logic [1:0] counter_row_valid;
@@ -362,15 +371,13 @@ module sbb_migration
     end
   end
 
-  // copy engine completion
+  // copy engine handshake
+  // The completion flops have no reset, so each input goes straight to its
+  // flop. They are read only in ST_COPY, long after reset.
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      done_q <= 1'b0;
-      error_q <= 1'b0;
-    end else begin
-      done_q <= cpy_done_valid;
-      error_q <= cpy_done_error;
-    end
+    ready_q <= cpy_cmd_ready;
+    done_q <= cpy_done_valid;
+    error_q <= cpy_done_error;
   end
 
   // ranking pipeline
@@ -494,6 +501,44 @@ module sbb_migration
 
   assign swap_wanted = migrate_on & best_hot_found & best_cold_found & near_ok & ({1'b0, best_hot_count} > cold_limit);
   assign scan_start = (state == ST_IDLE) & epoch_pending & migrate_on & (job_state == JOB_IDLE) & !cmd_pending;
+  assign swap_start = (state == ST_DECIDE) & swap_wanted & gen_idle[!cur_gen];
+  assign copy_issue = (state == ST_DRAIN) & drain_settled & gen_idle[!cur_gen];
+
+  // copy command ports
+  // Each port register drives only its pin, and cpy_cmd_ready reaches only
+  // cpy_cmd_valid and ready_q, so all of them are placed at the copy
+  // engine's edge. The swap sequence keeps its own copy of the command.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cpy_cmd_valid <= 1'b0;
+      cpy_cmd_src_die <= 1'b0;
+      cpy_cmd_src_frame <= '0;
+      cpy_cmd_dst_die <= 1'b0;
+      cpy_cmd_dst_frame <= '0;
+    end else begin
+      cpy_cmd_valid <= copy_issue | (cpy_cmd_valid & !cpy_cmd_ready);
+      if (swap_start) begin
+        cpy_cmd_src_die <= !cfg_die_id;
+        cpy_cmd_src_frame <= best_hot_frame;
+        cpy_cmd_dst_die <= cfg_die_id;
+        cpy_cmd_dst_frame <= best_cold_frame;
+      end
+    end
+  end
+
+  // copy_valid rebuilds cpy_cmd_valid from the sampled ready and equals it in
+  // every cycle, so no state logic waits on the ready pin
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      copy_issued <= 1'b0;
+      copy_held <= 1'b0;
+    end else begin
+      copy_issued <= copy_issue;
+      copy_held <= copy_valid;
+    end
+  end
+
+  assign copy_valid = copy_issued | (copy_held & !ready_q);
 
   // swap sequence
   always_ff @(posedge gclk) begin
@@ -511,11 +556,10 @@ module sbb_migration
       drain_settled <= 1'b0;
       copy_left <= '0;
       copy_late_sent <= 1'b0;
-      cpy_cmd_valid <= 1'b0;
-      cpy_cmd_src_die <= 1'b0;
-      cpy_cmd_src_frame <= '0;
-      cpy_cmd_dst_die <= 1'b0;
-      cpy_cmd_dst_frame <= '0;
+      src_die <= 1'b0;
+      src_frame <= '0;
+      dst_die <= 1'b0;
+      dst_frame <= '0;
       event_swap_done <= 1'b0;
       event_swap_skipped <= 1'b0;
       event_drain_timeout <= 1'b0;
@@ -566,10 +610,10 @@ module sbb_migration
             cur_gen <= !cur_gen;
             last_hot <= best_hot_range;
             last_cold <= best_cold_range;
-            cpy_cmd_src_die <= !cfg_die_id;
-            cpy_cmd_src_frame <= best_hot_frame;
-            cpy_cmd_dst_die <= cfg_die_id;
-            cpy_cmd_dst_frame <= best_cold_frame;
+            src_die <= !cfg_die_id;
+            src_frame <= best_hot_frame;
+            dst_die <= cfg_die_id;
+            dst_frame <= best_cold_frame;
             drain_left <= cfg_drain_timeout;
             drain_settled <= 1'b0;
             state <= ST_DRAIN;
@@ -582,7 +626,6 @@ module sbb_migration
         ST_DRAIN: begin
           drain_settled <= 1'b1;
           if (drain_settled && gen_idle[!cur_gen]) begin
-            cpy_cmd_valid <= 1'b1;
             copy_left <= cfg_copy_wait;
             copy_late_sent <= 1'b0;
             state <= ST_COPY;
@@ -596,25 +639,13 @@ module sbb_migration
         end
 
         // copy command and completion
+        // a completion counts only once the command has been taken
         ST_COPY: begin
-          if (cpy_cmd_ready) begin
-            cpy_cmd_valid <= 1'b0;
-            state <= ST_COPY_WAIT;
-          end
-          if (!copy_late_sent && copy_left == '0) begin
-            event_copy_late <= 1'b1;
-            copy_late_sent <= 1'b1;
-          end else if (!copy_late_sent) begin
-            copy_left <= copy_left - 1'b1;
-          end
-        end
-
-        ST_COPY_WAIT: begin
-          if (done_q && error_q) begin
+          if (!copy_valid && done_q && error_q) begin
             drain_active <= 1'b0;
             event_copy_error <= 1'b1;
             state <= ST_IDLE;
-          end else if (done_q) begin
+          end else if (!copy_valid && done_q) begin
             state <= ST_FLIP;
           end else if (!copy_late_sent && copy_left == '0) begin
             event_copy_late <= 1'b1;
@@ -753,10 +784,10 @@ module sbb_migration
   assign cold_row = drain_range1[RANGE_W-1:2];
   assign cmd_row = cmd_index[RANGE_W-1:2];
   assign cmd_slot = cmd_index[1:0];
-  assign hot_entry = {1'b1, cpy_cmd_dst_die, 3'b000, cpy_cmd_dst_frame};
-  assign cold_entry = {1'b1, cpy_cmd_src_die, 3'b000, cpy_cmd_src_frame};
+  assign hot_entry = {1'b1, dst_die, 3'b000, dst_frame};
+  assign cold_entry = {1'b1, src_die, 3'b000, src_frame};
   assign owner_entry = {1'b1, 4'b0000, drain_range0};
-  assign owner_index = job_flip ? cpy_cmd_dst_frame : cmd_index;
+  assign owner_index = job_flip ? dst_frame : cmd_index;
 
   // initialisation rows: near pool first, then far pool
   always_ff @(posedge gclk) begin
@@ -872,7 +903,7 @@ module sbb_migration
       op_halve_next = 1'b0;
       op_row_next = hot_row;
       op_mask_next = 8'b0000_0010 << {drain_range0[1:0], 1'b0};
-      op_data_next = {4{4'b0000, cpy_cmd_dst_frame, 1'b1, 16'h0000}};
+      op_data_next = {4{4'b0000, dst_frame, 1'b1, 16'h0000}};
     end
     if (flip_run && job_step == 10'd2) begin
       op_valid_next = 2'b11;
@@ -880,7 +911,7 @@ module sbb_migration
       op_halve_next = 1'b0;
       op_row_next = cold_row;
       op_mask_next = 8'b0000_0010 << {drain_range1[1:0], 1'b0};
-      op_data_next = {4{4'b0000, cpy_cmd_src_frame, 1'b0, 16'h0000}};
+      op_data_next = {4{4'b0000, src_frame, 1'b0, 16'h0000}};
     end
     if (count_run && job_step == 10'd0) begin
       op_valid_next = (job_table == TABLE_COUNT1) ? 2'b10 : 2'b01;
