@@ -116,6 +116,7 @@ module sbb
   logic [31:0] cfg_copy_wait;
   logic [FRAME_W-1:0] cfg_near_base;
   logic [RANGE_W:0] cfg_near_count;
+  logic [RANGE_W:0] cfg_near_end;
   logic [FRAME_W-1:0] cfg_far_base;
   logic [CLASSES*RATE_W-1:0] cfg_rate;
   logic [CLASSES*RATE_W-1:0] cfg_burst;
@@ -321,6 +322,7 @@ module sbb
     .cfg_die_id          (cfg_die_id),
     .cfg_near_base       (cfg_near_base),
     .cfg_near_count      (cfg_near_count),
+    .cfg_near_end        (cfg_near_end),
     .cfg_far_base        (cfg_far_base),
     .near_sum            (near_sum),
     .drain_active        (drain_active),
@@ -453,6 +455,7 @@ module sbb
     .cfg_copy_wait       (cfg_copy_wait),
     .cfg_near_base       (cfg_near_base),
     .cfg_near_count      (cfg_near_count),
+    .cfg_near_end        (cfg_near_end),
     .cfg_far_base        (cfg_far_base),
     .cfg_rate            (cfg_rate),
     .cfg_burst           (cfg_burst),

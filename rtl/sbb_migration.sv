@@ -20,6 +20,7 @@ module sbb_migration
   input  logic cfg_die_id,
   input  logic [FRAME_W-1:0] cfg_near_base,
   input  logic [RANGE_W:0] cfg_near_count,
+  input  logic [RANGE_W:0] cfg_near_end,
   input  logic [FRAME_W-1:0] cfg_far_base,
   input  logic [SUM_W-1:0] near_sum,
 
@@ -256,6 +257,7 @@ module sbb_migration
   logic [3:0] init_near;
   logic [FRAME_W-1:0] init_frame [4];
   logic [FRAME_W-1:0] init_owned [4];
+  logic [3:0] init_in_pool;
   logic [63:0] init_remap;
   logic [127:0] init_count;
   logic [63:0] init_owner;
@@ -804,9 +806,11 @@ module sbb_migration
         init_frame[slot] = far_offset + init_index[slot];
       end
       init_owned[slot] = init_index[slot] - cfg_near_base;
+      init_in_pool[slot] = cfg_near_count[RANGE_W] | ({1'b1, init_index[slot]} < cfg_near_end)
+                         | ((init_index[slot] >= cfg_near_base) & ({1'b0, init_index[slot]} < cfg_near_end));
       init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, 3'b000, init_frame[slot]};
       init_count[32*slot +: 32] = {4'b0000, init_frame[slot], init_near[slot], 16'h0000};
-      if ({1'b0, init_owned[slot]} < cfg_near_count) begin
+      if (init_in_pool[slot]) begin
         init_owner[16*slot +: 16] = {1'b1, 4'b0000, init_owned[slot]};
       end else begin
         init_owner[16*slot +: 16] = 16'h0000;

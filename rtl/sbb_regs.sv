@@ -28,6 +28,7 @@ module sbb_regs
   output logic [31:0] cfg_copy_wait,
   output logic [FRAME_W-1:0] cfg_near_base,
   output logic [RANGE_W:0] cfg_near_count,
+  output logic [RANGE_W:0] cfg_near_end,
   output logic [FRAME_W-1:0] cfg_far_base,
   output logic [CLASSES*RATE_W-1:0] cfg_rate,
   output logic [CLASSES*RATE_W-1:0] cfg_burst,
@@ -347,6 +348,7 @@ module sbb_regs
       cfg_die_bit <= 6'd32;
       cfg_near_base <= '0;
       cfg_near_count <= 12'd1024;
+      cfg_near_end <= 12'd1024;
       cfg_far_base <= '0;
       cfg_epoch_len <= 32'd65536;
       cfg_hysteresis <= 17'd16;
@@ -373,6 +375,7 @@ module sbb_regs
       if (sel_pool_near) begin
         cfg_near_base <= next_pool_near[10:0];
         cfg_near_count <= next_pool_near[27:16];
+        cfg_near_end <= next_pool_near[27:16] + 12'(next_pool_near[10:0]);
       end
       if (sel_pool_far) begin
         cfg_far_base <= next_pool_far[10:0];
