@@ -112,6 +112,7 @@ module sbb_migration
   logic scan_start;
   logic [10:0] scan_count;
   logic [1:0] gen_idle;
+  logic [1:0] gen_idle_next;
   logic [17:0] cold_limit;
   logic near_ok;
   logic swap_wanted;
@@ -121,12 +122,15 @@ module sbb_migration
   logic copy_late_sent;
   logic swap_start;
   logic copy_issue;
-  logic copy_issued;
-  logic copy_held;
-  logic copy_valid;
-  logic ready_q;
-  logic done_q;
+  logic copy_issue_next;
+  logic command_valid_next;
+  logic copy_done;
   logic error_q;
+  logic port_valid_n;
+  logic port_src_die_n;
+  logic [FRAME_W-1:0] port_src_frame_n;
+  logic port_dst_die_n;
+  logic [FRAME_W-1:0] port_dst_frame_n;
   logic src_die;
   logic [FRAME_W-1:0] src_frame;
   logic dst_die;
@@ -364,23 +368,17 @@ module sbb_migration
   // generation counts
   // Sampled a cycle late. The generation being checked only counts down
   // after the flip, so a late zero is still a true zero.
+  assign gen_idle_next[0] = (inflight[0*INFLIGHT_W +: INFLIGHT_W] == '0) & (inflight[2*INFLIGHT_W +: INFLIGHT_W] == '0);
+  assign gen_idle_next[1] = (inflight[1*INFLIGHT_W +: INFLIGHT_W] == '0) & (inflight[3*INFLIGHT_W +: INFLIGHT_W] == '0);
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       gen_idle <= 2'b00;
     end else begin
-      gen_idle[0] <= (inflight[0*INFLIGHT_W +: INFLIGHT_W] == '0) & (inflight[2*INFLIGHT_W +: INFLIGHT_W] == '0);
-      gen_idle[1] <= (inflight[1*INFLIGHT_W +: INFLIGHT_W] == '0) & (inflight[3*INFLIGHT_W +: INFLIGHT_W] == '0);
+      gen_idle <= gen_idle_next;
     end
   end
 
-  // copy engine handshake
-  // The completion flops have no reset, so each input goes straight to its
-  // flop. They are read only in ST_COPY, long after reset.
-  always_ff @(posedge gclk) begin
-    ready_q <= cpy_cmd_ready;
-    done_q <= cpy_done_valid;
-    error_q <= cpy_done_error;
-  end
 
   // ranking pipeline
   // Stage one adds the two replicas' counts, the next two pick the hottest
@@ -504,43 +502,58 @@ module sbb_migration
   assign swap_wanted = migrate_on & best_hot_found & best_cold_found & near_ok & ({1'b0, best_hot_count} > cold_limit);
   assign scan_start = (state == ST_IDLE) & epoch_pending & migrate_on & (job_state == JOB_IDLE) & !cmd_pending;
   assign swap_start = (state == ST_DECIDE) & swap_wanted & gen_idle[!cur_gen];
-  assign copy_issue = (state == ST_DRAIN) & drain_settled & gen_idle[!cur_gen];
 
   // copy command ports
   // Each port register drives only its pin, and cpy_cmd_ready reaches only
-  // cpy_cmd_valid and ready_q, so all of them are placed at the copy
+  // the valid and completion flops, so all of them are placed at the copy
   // engine's edge. The swap sequence keeps its own copy of the command.
+  // The port registers hold the complement because the kit's flops have
+  // only an inverted output, which then drives the pin with no inverter.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      cpy_cmd_valid <= 1'b0;
-      cpy_cmd_src_die <= 1'b0;
-      cpy_cmd_src_frame <= '0;
-      cpy_cmd_dst_die <= 1'b0;
-      cpy_cmd_dst_frame <= '0;
+      port_valid_n <= 1'b1;
+      port_src_die_n <= 1'b1;
+      port_src_frame_n <= '1;
+      port_dst_die_n <= 1'b1;
+      port_dst_frame_n <= '1;
     end else begin
-      cpy_cmd_valid <= copy_issue | (cpy_cmd_valid & !cpy_cmd_ready);
+      port_valid_n <= !command_valid_next;
       if (swap_start) begin
-        cpy_cmd_src_die <= !cfg_die_id;
-        cpy_cmd_src_frame <= best_hot_frame;
-        cpy_cmd_dst_die <= cfg_die_id;
-        cpy_cmd_dst_frame <= best_cold_frame;
+        port_src_die_n <= cfg_die_id;
+        port_src_frame_n <= ~best_hot_frame;
+        port_dst_die_n <= !cfg_die_id;
+        port_dst_frame_n <= ~best_cold_frame;
       end
     end
   end
 
-  // copy_valid rebuilds cpy_cmd_valid from the sampled ready and equals it in
-  // every cycle, so no state logic waits on the ready pin
+  assign cpy_cmd_valid = !port_valid_n;
+  assign cpy_cmd_src_die = !port_src_die_n;
+  assign cpy_cmd_src_frame = ~port_src_frame_n;
+  assign cpy_cmd_dst_die = !port_dst_die_n;
+  assign cpy_cmd_dst_frame = ~port_dst_frame_n;
+
+  // copy_issue is the drain's exit test, computed a cycle early from the
+  // drain cycle that stays in ST_DRAIN and the next generation counts
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      copy_issued <= 1'b0;
-      copy_held <= 1'b0;
+      copy_issue <= 1'b0;
     end else begin
-      copy_issued <= copy_issue;
-      copy_held <= copy_valid;
+      copy_issue <= copy_issue_next;
     end
   end
 
-  assign copy_valid = copy_issued | (copy_held & !ready_q);
+  assign copy_issue_next = (state == ST_DRAIN) & !(drain_settled & gen_idle[!cur_gen]) & (drain_left != '0) & gen_idle_next[!cur_gen];
+  assign command_valid_next = copy_issue | (cpy_cmd_valid & !cpy_cmd_ready);
+
+  // completion
+  // copy_done is a completion seen once the command has been taken. The
+  // flops have no reset, so each input goes straight to its flop, and they
+  // are read only in ST_COPY, long after reset.
+  always_ff @(posedge gclk) begin
+    copy_done <= cpy_done_valid & !command_valid_next;
+    error_q <= cpy_done_error;
+  end
 
   // swap sequence
   always_ff @(posedge gclk) begin
@@ -641,13 +654,12 @@ module sbb_migration
         end
 
         // copy command and completion
-        // a completion counts only once the command has been taken
         ST_COPY: begin
-          if (!copy_valid && done_q && error_q) begin
+          if (copy_done && error_q) begin
             drain_active <= 1'b0;
             event_copy_error <= 1'b1;
             state <= ST_IDLE;
-          end else if (!copy_valid && done_q) begin
+          end else if (copy_done) begin
             state <= ST_FLIP;
           end else if (!copy_late_sent && copy_left == '0) begin
             event_copy_late <= 1'b1;
@@ -830,11 +842,6 @@ module sbb_migration
     remap_write_next = 1'b0;
     remap_row_next = remap_row;
     remap_wdata_next = remap_wdata;
-    if (init_load) begin
-      remap_write_next = 1'b1;
-      remap_row_next = job_step[9:1];
-      remap_wdata_next = init_remap;
-    end
     if (flip_run && job_step == 10'd0) begin
       remap_read_next = 1'b1;
       remap_row_next = hot_row;
@@ -861,6 +868,13 @@ module sbb_migration
       remap_write_next = 1'b1;
       remap_row_next = cmd_row;
       remap_wdata_next = put_entry(remap_cmd_base, cmd_slot, cmd_wdata[ENTRY_W-1:0]);
+    end
+    // An init job excludes every other arm here and in the two blocks below,
+    // so its rows are tested last and pass through one mux only.
+    if (init_load) begin
+      remap_write_next = 1'b1;
+      remap_row_next = job_step[9:1];
+      remap_wdata_next = init_remap;
     end
   end
 
@@ -893,14 +907,6 @@ module sbb_migration
       op_halve_next = 1'b1;
       op_row_next = scan_count[9:1];
     end
-    if (init_load) begin
-      op_valid_next = 2'b11;
-      op_write_next = 1'b1;
-      op_halve_next = 1'b0;
-      op_row_next = job_step[9:1];
-      op_mask_next = 8'hff;
-      op_data_next = init_count;
-    end
     if (flip_run && job_step == 10'd0) begin
       op_valid_next = 2'b11;
       op_write_next = 1'b1;
@@ -924,6 +930,14 @@ module sbb_migration
       op_row_next = cmd_row;
       op_mask_next = 8'b0000_0011 << {cmd_slot, 1'b0};
       op_data_next = {4{cmd_wdata}};
+    end
+    if (init_load) begin
+      op_valid_next = 2'b11;
+      op_write_next = 1'b1;
+      op_halve_next = 1'b0;
+      op_row_next = job_step[9:1];
+      op_mask_next = 8'hff;
+      op_data_next = init_count;
     end
   end
 
@@ -949,12 +963,6 @@ module sbb_migration
     owner_write_next = 1'b0;
     owner_addr_next = owner_addr;
     owner_wdata_next = owner_wdata;
-    if (init_load) begin
-      owner_enable_next = job_step[9] ? 2'b10 : 2'b01;
-      owner_write_next = 1'b1;
-      owner_addr_next = job_step[8:1];
-      owner_wdata_next = init_owner;
-    end
     if ((flip_run || owner_run) && job_step == 10'd0) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_addr_next = owner_index[RANGE_W-2:2];
@@ -970,6 +978,12 @@ module sbb_migration
       owner_write_next = 1'b1;
       owner_addr_next = owner_index[RANGE_W-2:2];
       owner_wdata_next = put_entry(owner_q, owner_index[1:0], cmd_wdata[ENTRY_W-1:0]);
+    end
+    if (init_load) begin
+      owner_enable_next = job_step[9] ? 2'b10 : 2'b01;
+      owner_write_next = 1'b1;
+      owner_addr_next = job_step[8:1];
+      owner_wdata_next = init_owner;
     end
   end
 
