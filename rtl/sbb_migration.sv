@@ -135,6 +135,10 @@ module sbb_migration
   logic [FRAME_W-1:0] src_frame;
   logic dst_die;
   logic [FRAME_W-1:0] dst_frame;
+  logic src_die_next;
+  logic [FRAME_W-1:0] src_frame_next;
+  logic dst_die_next;
+  logic [FRAME_W-1:0] dst_frame_next;
 
   // ranking pipeline
   logic [1:0] counter_row_valid;
@@ -503,10 +507,30 @@ module sbb_migration
   assign scan_start = (state == ST_IDLE) & epoch_pending & migrate_on & (job_state == JOB_IDLE) & !cmd_pending;
   assign swap_start = (state == ST_DECIDE) & swap_wanted & gen_idle[!cur_gen];
 
+  // copy command
+  assign src_die_next = swap_start ? !cfg_die_id : src_die;
+  assign src_frame_next = swap_start ? best_hot_frame : src_frame;
+  assign dst_die_next = swap_start ? cfg_die_id : dst_die;
+  assign dst_frame_next = swap_start ? best_cold_frame : dst_frame;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      src_die <= 1'b0;
+      src_frame <= '0;
+      dst_die <= 1'b0;
+      dst_frame <= '0;
+    end else begin
+      src_die <= src_die_next;
+      src_frame <= src_frame_next;
+      dst_die <= dst_die_next;
+      dst_frame <= dst_frame_next;
+    end
+  end
+
   // copy command ports
-  // Each port register drives only its pin, and cpy_cmd_ready reaches only
-  // the valid and completion flops, so all of them are placed at the copy
-  // engine's edge. The swap sequence keeps its own copy of the command.
+  // Each port register drives only its pin and loads from the next value of
+  // the swap sequence's copy, and cpy_cmd_ready reaches only the valid and
+  // completion flops, so all of them are placed at the copy engine's edge.
   // The port registers hold the complement because the kit's flops have
   // only an inverted output, which then drives the pin with no inverter.
   always_ff @(posedge gclk) begin
@@ -518,12 +542,10 @@ module sbb_migration
       port_dst_frame_n <= '1;
     end else begin
       port_valid_n <= !command_valid_next;
-      if (swap_start) begin
-        port_src_die_n <= cfg_die_id;
-        port_src_frame_n <= ~best_hot_frame;
-        port_dst_die_n <= !cfg_die_id;
-        port_dst_frame_n <= ~best_cold_frame;
-      end
+      port_src_die_n <= !src_die_next;
+      port_src_frame_n <= ~src_frame_next;
+      port_dst_die_n <= !dst_die_next;
+      port_dst_frame_n <= ~dst_frame_next;
     end
   end
 
@@ -571,10 +593,6 @@ module sbb_migration
       drain_settled <= 1'b0;
       copy_left <= '0;
       copy_late_sent <= 1'b0;
-      src_die <= 1'b0;
-      src_frame <= '0;
-      dst_die <= 1'b0;
-      dst_frame <= '0;
       event_swap_done <= 1'b0;
       event_swap_skipped <= 1'b0;
       event_drain_timeout <= 1'b0;
@@ -625,10 +643,6 @@ module sbb_migration
             cur_gen <= !cur_gen;
             last_hot <= best_hot_range;
             last_cold <= best_cold_range;
-            src_die <= !cfg_die_id;
-            src_frame <= best_hot_frame;
-            dst_die <= cfg_die_id;
-            dst_frame <= best_cold_frame;
             drain_left <= cfg_drain_timeout;
             drain_settled <= 1'b0;
             state <= ST_DRAIN;
