@@ -555,8 +555,9 @@ module sbb_migration
   assign cpy_cmd_dst_die = !port_dst_die_n;
   assign cpy_cmd_dst_frame = ~port_dst_frame_n;
 
-  // copy_issue is the drain's exit test, computed a cycle early from the
-  // drain cycle that stays in ST_DRAIN and the next generation counts
+  // copy_issue equals the exit test of the ST_DRAIN arm below, set a cycle
+  // early from a drain cycle that stays and the next generation counts. A
+  // change to that arm must be made here as well.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       copy_issue <= 1'b0;
@@ -832,6 +833,8 @@ module sbb_migration
         init_frame[slot] = far_offset + init_index[slot];
       end
       init_owned[slot] = init_index[slot] - cfg_near_base;
+      // The owner index minus the base, taken modulo 2048, is below the
+      // count. The compare of the index plus 2048 covers a pool that wraps.
       init_in_pool[slot] = cfg_near_count[RANGE_W] | ({1'b1, init_index[slot]} < cfg_near_end)
                          | ((init_index[slot] >= cfg_near_base) & ({1'b0, init_index[slot]} < cfg_near_end));
       init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, 3'b000, init_frame[slot]};
