@@ -152,6 +152,9 @@ module sbb
   logic [SUM_W-1:0] near_sum;
   logic [SUM_W-1:0] far_sum;
 
+  // throttle bits for the register file
+  logic [31:0] throttle_status;
+
   // register bus between axi_clk and clk
   logic bus_req;
   logic bus_write;
@@ -388,6 +391,7 @@ module sbb
     .inj_valid         (seam_inj_valid),
     .inj_class         (seam_inj_class),
     .throttle          (seam_throttle),
+    .throttle_status   (throttle_status),
     .cfg_rate          (cfg_rate),
     .cfg_burst         (cfg_burst),
     .cfg_far_threshold (cfg_far_threshold),
@@ -468,7 +472,7 @@ module sbb
     .occ_filtered        (occ_filtered),
     .near_sum            (near_sum),
     .far_sum             (far_sum),
-    .seam_throttle       (seam_throttle),
+    .seam_throttle       (throttle_status),
     .table_cmd_valid     (table_cmd_valid),
     .table_cmd_op        (table_cmd_op),
     .table_cmd_table     (table_cmd_table),
