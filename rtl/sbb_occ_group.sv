@@ -15,6 +15,9 @@ module sbb_occ_group
 );
 
   localparam int SLOT_W = $clog2(GROUP_CHANNELS);
+  localparam int LOW_W = FILTER_W / 2;
+  localparam int HIGH_W = FILTER_W - LOW_W;
+  localparam int SUM_HIGH_W = SUM_W - LOW_W;
 
   logic [GROUP_CHANNELS*OCC_W-1:0] occ;
   logic nonzero;
@@ -26,31 +29,44 @@ module sbb_occ_group
   logic decimate;
   logic [SLOT_W-1:0] slot;
 
-  logic [FILTER_W-1:0] integrator1 [GROUP_CHANNELS];
-  logic [FILTER_W-1:0] integrator2 [GROUP_CHANNELS];
-  logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] delay1;
+  logic [LOW_W-1:0] integrator1_low [GROUP_CHANNELS];
+  logic [HIGH_W-1:0] integrator1_high [GROUP_CHANNELS];
+  logic [GROUP_CHANNELS-1:0] integrator1_carry;
+  logic [LOW_W-1:0] integrator2_low [GROUP_CHANNELS];
+  logic [HIGH_W-1:0] integrator2_high [GROUP_CHANNELS];
+  logic [GROUP_CHANNELS-1:0] integrator2_carry;
   logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] delay2;
   logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] level;
 
   logic sample_valid;
   logic [SLOT_W-1:0] sample_channel;
-  logic [FILTER_W-1:0] sample;
-  logic [FILTER_W-1:0] sample_delay1;
+  logic [LOW_W-1:0] sample_low;
+  logic [LOW_W-1:0] sample_delay2_low;
 
   logic difference1_valid;
   logic [SLOT_W-1:0] difference1_channel;
   logic [FILTER_W-1:0] difference1;
-  logic [FILTER_W-1:0] difference1_delay2;
+  logic [HIGH_W-1:0] difference1_delay2_high;
+  logic [LOW_W-1:0] difference2_low;
+  logic difference2_borrow;
+  logic [LOW_W-1:0] old_level_low;
 
   logic difference2_valid;
   logic [SLOT_W-1:0] difference2_channel;
   logic [FILTER_W-1:0] difference2;
-  logic [FILTER_W-1:0] old_level;
+  logic [HIGH_W-1:0] old_level_high;
+  logic [LOW_W-1:0] update_delta_low;
+  logic update_borrow;
 
   logic update_valid;
   logic [SLOT_W-1:0] update_channel;
   logic [FILTER_W-1:0] update_level;
-  logic [FILTER_W:0] update_delta;
+  logic [HIGH_W:0] update_delta_high;
+  logic [LOW_W-1:0] next_sum_low;
+  logic sum_carry;
+
+  logic [SUM_HIGH_W-1:0] sum_high;
+  logic [LOW_W-1:0] sum_low;
 
   // south-edge input register, never gated
   always_ff @(posedge clk) begin
@@ -90,74 +106,87 @@ module sbb_occ_group
   assign slot = phase[SLOT_W-1:0];
 
   // integrators
+  // Every adder is split into halves, and the high half adds the low half's
+  // carry one edge later, so each high register lags its low one by a cycle.
+  // Integrator 2 restarts from integrator 1 at its channel's decimation, so it
+  // holds i2 - d1 and its value at the decimation is already the first comb
+  // output.
   always_ff @(posedge gclk) begin
     for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
       if (flush) begin
-        integrator1[ch] <= '0;
-        integrator2[ch] <= '0;
+        integrator1_low[ch] <= '0;
+        integrator1_high[ch] <= '0;
+        integrator1_carry[ch] <= 1'b0;
+        integrator2_low[ch] <= '0;
+        integrator2_high[ch] <= '0;
+        integrator2_carry[ch] <= 1'b0;
       end else begin
-        integrator1[ch] <= integrator1[ch] + FILTER_W'(occ[OCC_W*ch +: OCC_W]);
-        integrator2[ch] <= integrator2[ch] + integrator1[ch];
+        {integrator1_carry[ch], integrator1_low[ch]} <=
+            integrator1_low[ch] + (LOW_W+1)'(occ[OCC_W*ch +: OCC_W]);
+        integrator1_high[ch] <= integrator1_high[ch] + HIGH_W'(integrator1_carry[ch]);
+
+        if (decimate && slot == SLOT_W'(ch)) begin
+          integrator2_low[ch] <= integrator1_low[ch];
+          integrator2_carry[ch] <= 1'b0;
+        end else begin
+          {integrator2_carry[ch], integrator2_low[ch]} <=
+              integrator2_low[ch] + (LOW_W+1)'(integrator1_low[ch]);
+        end
+
+        if (sample_valid && sample_channel == SLOT_W'(ch)) begin
+          integrator2_high[ch] <= integrator1_high[ch];
+        end else begin
+          integrator2_high[ch] <= integrator2_high[ch] + integrator1_high[ch]
+                                  + HIGH_W'(integrator2_carry[ch]);
+        end
       end
     end
   end
 
-  // Each channel's comb delays and level are written once in 32 cycles, so
-  // every one of them has a clock gate that opens only for that write or a
-  // flush.
-  logic [GROUP_CHANNELS-1:0] delay1_clk;
-  logic [GROUP_CHANNELS-1:0] delay2_clk;
-  logic [GROUP_CHANNELS-1:0] level_clk;
+  // The comb's low halves run one edge ahead of the high halves and reach
+  // the level and sum on the same edge. Delay 2 and the level are read early
+  // for the low half, which is safe because they are rewritten only 32 cycles
+  // apart.
 
-  // first comb delay, written at the decimation edge
-  for (genvar ch = 0; ch < GROUP_CHANNELS; ch++) begin : g_delay1
-    sbb_clock_gate u_gate (
-      .clk         (gclk),
-      .enable      (flush || (decimate && slot == SLOT_W'(ch))),
-      .test_enable (scan_en),
-      .gated_clk   (delay1_clk[ch])
-    );
-
-    always_ff @(posedge delay1_clk[ch]) begin
-      if (flush) begin
-        delay1[ch] <= '0;
-      end else begin
-        delay1[ch] <= integrator2[ch];
-      end
-    end
-  end
-
-  // comb stage 1: select the decimating channel
+  // comb stage 1: low half of the first difference
   always_ff @(posedge gclk) begin
     if (flush) begin
       sample_valid <= 1'b0;
       sample_channel <= '0;
-      sample <= '0;
-      sample_delay1 <= '0;
+      sample_low <= '0;
+      sample_delay2_low <= '0;
     end else begin
       sample_valid <= decimate;
       sample_channel <= slot;
-      sample <= integrator2[slot];
-      sample_delay1 <= delay1[slot];
+      sample_low <= integrator2_low[slot];
+      sample_delay2_low <= delay2[slot][LOW_W-1:0];
     end
   end
 
-  // comb stage 2: first difference
+  // comb stage 2: first difference whole
   always_ff @(posedge gclk) begin
     if (flush) begin
       difference1_valid <= 1'b0;
       difference1_channel <= '0;
       difference1 <= '0;
-      difference1_delay2 <= '0;
+      difference1_delay2_high <= '0;
+      difference2_low <= '0;
+      difference2_borrow <= 1'b0;
+      old_level_low <= '0;
     end else begin
       difference1_valid <= sample_valid;
       difference1_channel <= sample_channel;
-      difference1 <= sample - sample_delay1;
-      difference1_delay2 <= delay2[sample_channel];
+      difference1 <= {integrator2_high[sample_channel], sample_low};
+      difference1_delay2_high <= delay2[sample_channel][FILTER_W-1:LOW_W];
+      {difference2_borrow, difference2_low} <= {1'b0, sample_low} - {1'b0, sample_delay2_low};
+      old_level_low <= level[sample_channel][LOW_W-1:0];
     end
   end
 
   // comb stage 3: second difference
+  logic [GROUP_CHANNELS-1:0] delay2_clk;
+  logic [GROUP_CHANNELS-1:0] level_clk;
+
   for (genvar ch = 0; ch < GROUP_CHANNELS; ch++) begin : g_delay2
     sbb_clock_gate u_gate (
       .clk         (gclk),
@@ -180,12 +209,16 @@ module sbb_occ_group
       difference2_valid <= 1'b0;
       difference2_channel <= '0;
       difference2 <= '0;
-      old_level <= '0;
+      old_level_high <= '0;
+      update_delta_low <= '0;
+      update_borrow <= 1'b0;
     end else begin
       difference2_valid <= difference1_valid;
       difference2_channel <= difference1_channel;
-      difference2 <= difference1 - difference1_delay2;
-      old_level <= level[difference1_channel];
+      difference2 <= {difference1[FILTER_W-1:LOW_W] - difference1_delay2_high
+                      - HIGH_W'(difference2_borrow), difference2_low};
+      old_level_high <= level[difference1_channel][FILTER_W-1:LOW_W];
+      {update_borrow, update_delta_low} <= {1'b0, difference2_low} - {1'b0, old_level_low};
     end
   end
 
@@ -195,12 +228,22 @@ module sbb_occ_group
       update_valid <= 1'b0;
       update_channel <= '0;
       update_level <= '0;
-      update_delta <= '0;
+      update_delta_high <= '0;
     end else begin
       update_valid <= difference2_valid;
       update_channel <= difference2_channel;
       update_level <= difference2;
-      update_delta <= {1'b0, difference2} - {1'b0, old_level};
+      update_delta_high <= {1'b0, difference2[FILTER_W-1:LOW_W]} - {1'b0, old_level_high}
+                           - (HIGH_W+1)'(update_borrow);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (flush) begin
+      next_sum_low <= '0;
+      sum_carry <= 1'b0;
+    end else if (difference2_valid) begin
+      {sum_carry, next_sum_low} <= next_sum_low + (LOW_W+1)'(update_delta_low);
     end
   end
 
@@ -224,11 +267,16 @@ module sbb_occ_group
 
   always_ff @(posedge gclk) begin
     if (flush) begin
-      sum <= '0;
+      sum_high <= '0;
+      sum_low <= '0;
     end else if (update_valid) begin
-      sum <= sum + {{(SUM_W-FILTER_W-1){update_delta[FILTER_W]}}, update_delta};
+      sum_high <= sum_high + {{(SUM_HIGH_W-HIGH_W-1){update_delta_high[HIGH_W]}}, update_delta_high}
+                  + SUM_HIGH_W'(sum_carry);
+      sum_low <= next_sum_low;
     end
   end
+
+  assign sum = {sum_high, sum_low};
 
   always_comb begin
     for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
