@@ -17,7 +17,7 @@ module sbb_occ_group
   localparam int SLOT_W = $clog2(GROUP_CHANNELS);
   localparam int LOW_W = FILTER_W / 2;
   localparam int HIGH_W = FILTER_W - LOW_W;
-  localparam int SUM_HIGH_W = SUM_W - LOW_W;
+  localparam int SUM_TOP_W = SUM_W - FILTER_W;
 
   logic [GROUP_CHANNELS*OCC_W-1:0] occ;
   logic nonzero;
@@ -42,6 +42,7 @@ module sbb_occ_group
   logic [SLOT_W-1:0] sample_channel;
   logic [LOW_W-1:0] sample_low;
   logic [LOW_W-1:0] sample_delay2_low;
+  logic [LOW_W-1:0] sample_level_low;
 
   logic difference1_valid;
   logic [SLOT_W-1:0] difference1_channel;
@@ -49,24 +50,31 @@ module sbb_occ_group
   logic [HIGH_W-1:0] difference1_delay2_high;
   logic [LOW_W-1:0] difference2_low;
   logic difference2_borrow;
-  logic [LOW_W-1:0] old_level_low;
+  logic [LOW_W-1:0] delta_low;
+  logic delta_borrow;
+  logic [HIGH_W-1:0] old_level_high;
 
   logic difference2_valid;
   logic [SLOT_W-1:0] difference2_channel;
   logic [FILTER_W-1:0] difference2;
-  logic [HIGH_W-1:0] old_level_high;
-  logic [LOW_W-1:0] update_delta_low;
-  logic update_borrow;
+  logic [HIGH_W:0] delta_high;
 
   logic update_valid;
   logic [SLOT_W-1:0] update_channel;
   logic [FILTER_W-1:0] update_level;
-  logic [HIGH_W:0] update_delta_high;
-  logic [LOW_W-1:0] next_sum_low;
-  logic sum_carry;
+  logic delta_sign;
 
-  logic [SUM_HIGH_W-1:0] sum_high;
+  logic [LOW_W-1:0] partial_sum_low;
+  logic [LOW_W-1:0] partial_sum_low_delayed;
+  logic sum_low_carry;
+  logic [HIGH_W-1:0] partial_sum_middle;
+  logic sum_middle_carry;
   logic [LOW_W-1:0] sum_low;
+  logic [HIGH_W-1:0] sum_middle;
+  logic [SUM_TOP_W-1:0] sum_top;
+
+  logic [LOW_W:0] low_difference;
+  logic [HIGH_W-1:0] high_difference;
 
   // south-edge input register, never gated
   always_ff @(posedge clk) begin
@@ -144,9 +152,11 @@ module sbb_occ_group
   end
 
   // The comb's low halves run one edge ahead of the high halves and reach
-  // the level and sum on the same edge. Delay 2 and the level are read early
-  // for the low half, which is safe because they are rewritten only 32 cycles
-  // apart.
+  // the level on the same edge as before. The change of the sum is taken from
+  // the first difference, delay 2 and the old level, a stage earlier, and the
+  // sum is added in three parts that lead one another by an edge. Delay 2 and
+  // the level are read up to two edges early, which is safe because each is
+  // rewritten only 32 cycles apart.
 
   // comb stage 1: low half of the first difference
   always_ff @(posedge gclk) begin
@@ -155,15 +165,19 @@ module sbb_occ_group
       sample_channel <= '0;
       sample_low <= '0;
       sample_delay2_low <= '0;
+      sample_level_low <= '0;
     end else begin
       sample_valid <= decimate;
       sample_channel <= slot;
       sample_low <= integrator2_low[slot];
       sample_delay2_low <= delay2[slot][LOW_W-1:0];
+      sample_level_low <= level[slot][LOW_W-1:0];
     end
   end
 
-  // comb stage 2: first difference whole
+  // comb stage 2: first difference whole, low halves of the second and of the change
+  assign low_difference = {1'b0, sample_low} - {1'b0, sample_delay2_low};
+
   always_ff @(posedge gclk) begin
     if (flush) begin
       difference1_valid <= 1'b0;
@@ -172,14 +186,17 @@ module sbb_occ_group
       difference1_delay2_high <= '0;
       difference2_low <= '0;
       difference2_borrow <= 1'b0;
-      old_level_low <= '0;
+      delta_low <= '0;
+      delta_borrow <= 1'b0;
+      old_level_high <= '0;
     end else begin
       difference1_valid <= sample_valid;
       difference1_channel <= sample_channel;
       difference1 <= {integrator2_high[sample_channel], sample_low};
       difference1_delay2_high <= delay2[sample_channel][FILTER_W-1:LOW_W];
-      {difference2_borrow, difference2_low} <= {1'b0, sample_low} - {1'b0, sample_delay2_low};
-      old_level_low <= level[sample_channel][LOW_W-1:0];
+      {difference2_borrow, difference2_low} <= low_difference;
+      {delta_borrow, delta_low} <= {1'b0, low_difference[LOW_W-1:0]} - {1'b0, sample_level_low};
+      old_level_high <= level[sample_channel][FILTER_W-1:LOW_W];
     end
   end
 
@@ -204,46 +221,64 @@ module sbb_occ_group
     end
   end
 
+  assign high_difference = difference1[FILTER_W-1:LOW_W] - difference1_delay2_high
+                           - HIGH_W'(difference2_borrow);
+
   always_ff @(posedge gclk) begin
     if (flush) begin
       difference2_valid <= 1'b0;
       difference2_channel <= '0;
       difference2 <= '0;
-      old_level_high <= '0;
-      update_delta_low <= '0;
-      update_borrow <= 1'b0;
+      delta_high <= '0;
     end else begin
       difference2_valid <= difference1_valid;
       difference2_channel <= difference1_channel;
-      difference2 <= {difference1[FILTER_W-1:LOW_W] - difference1_delay2_high
-                      - HIGH_W'(difference2_borrow), difference2_low};
-      old_level_high <= level[difference1_channel][FILTER_W-1:LOW_W];
-      {update_borrow, update_delta_low} <= {1'b0, difference2_low} - {1'b0, old_level_low};
+      difference2 <= {high_difference, difference2_low};
+      delta_high <= {1'b0, high_difference} - {1'b0, old_level_high}
+                    - (HIGH_W+1)'(delta_borrow);
     end
   end
 
-  // comb stage 4: change of the group sum
+  // comb stage 4: level to write
   always_ff @(posedge gclk) begin
     if (flush) begin
       update_valid <= 1'b0;
       update_channel <= '0;
       update_level <= '0;
-      update_delta_high <= '0;
+      delta_sign <= 1'b0;
     end else begin
       update_valid <= difference2_valid;
       update_channel <= difference2_channel;
       update_level <= difference2;
-      update_delta_high <= {1'b0, difference2[FILTER_W-1:LOW_W]} - {1'b0, old_level_high}
-                           - (HIGH_W+1)'(update_borrow);
+      delta_sign <= delta_high[HIGH_W];
+    end
+  end
+
+  // sum parts ahead of the output
+  always_ff @(posedge gclk) begin
+    if (flush) begin
+      partial_sum_low <= '0;
+      sum_low_carry <= 1'b0;
+    end else if (difference1_valid) begin
+      {sum_low_carry, partial_sum_low} <= partial_sum_low + (LOW_W+1)'(delta_low);
     end
   end
 
   always_ff @(posedge gclk) begin
     if (flush) begin
-      next_sum_low <= '0;
-      sum_carry <= 1'b0;
+      partial_sum_middle <= '0;
+      sum_middle_carry <= 1'b0;
     end else if (difference2_valid) begin
-      {sum_carry, next_sum_low} <= next_sum_low + (LOW_W+1)'(update_delta_low);
+      {sum_middle_carry, partial_sum_middle} <= partial_sum_middle + (HIGH_W+1)'(delta_high[HIGH_W-1:0])
+                                                + (HIGH_W+1)'(sum_low_carry);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (flush) begin
+      partial_sum_low_delayed <= '0;
+    end else begin
+      partial_sum_low_delayed <= partial_sum_low;
     end
   end
 
@@ -267,16 +302,19 @@ module sbb_occ_group
 
   always_ff @(posedge gclk) begin
     if (flush) begin
-      sum_high <= '0;
       sum_low <= '0;
-    end else if (update_valid) begin
-      sum_high <= sum_high + {{(SUM_HIGH_W-HIGH_W-1){update_delta_high[HIGH_W]}}, update_delta_high}
-                  + SUM_HIGH_W'(sum_carry);
-      sum_low <= next_sum_low;
+      sum_middle <= '0;
+      sum_top <= '0;
+    end else begin
+      sum_low <= partial_sum_low_delayed;
+      sum_middle <= partial_sum_middle;
+      if (update_valid) begin
+        sum_top <= sum_top + {SUM_TOP_W{delta_sign}} + SUM_TOP_W'(sum_middle_carry);
+      end
     end
   end
 
-  assign sum = {sum_high, sum_low};
+  assign sum = {sum_top, sum_middle, sum_low};
 
   always_comb begin
     for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
