@@ -24,6 +24,7 @@ module sbb_occ_group
   logic [6:0] zero_count;
   logic idle;
   logic clear;
+  logic clear_pending;
   logic flush;
 
   logic decimate;
@@ -104,11 +105,22 @@ module sbb_occ_group
     end
   end
 
-  // clear on the edge that ends the 128th zero cycle
-  // every level is zero by then, so state, levels and sum clear together and a comb write on that edge is dropped
+  // clear at the edge after the 128th zero cycle
+  // Every level and the sum are already zero a cycle earlier, so only
+  // integrator 1 must take that cycle's input. The clear is registered to keep
+  // the zero detector off the reset of every filter register.
   assign clear = !idle && !nonzero && (&zero_count);
-  assign flush = !rst_n || clear;
-  assign clk_en = !rst_n || nonzero || !idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= clear;
+    end
+  end
+
+  assign flush = !rst_n || clear_pending;
+  assign clk_en = !rst_n || nonzero || !idle || clear_pending;
 
   assign decimate = phase[4] == GROUP;
   assign slot = phase[SLOT_W-1:0];
@@ -122,7 +134,7 @@ module sbb_occ_group
   always_ff @(posedge gclk) begin
     for (int ch = 0; ch < GROUP_CHANNELS; ch++) begin
       if (flush) begin
-        integrator1_low[ch] <= '0;
+        integrator1_low[ch] <= rst_n ? LOW_W'(occ[OCC_W*ch +: OCC_W]) : '0;
         integrator1_high[ch] <= '0;
         integrator1_carry[ch] <= 1'b0;
         integrator2_low[ch] <= '0;
