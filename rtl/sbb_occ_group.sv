@@ -29,6 +29,7 @@ module sbb_occ_group
 
   logic decimate;
   logic [SLOT_W-1:0] slot;
+  logic [SLOT_W-1:0] next_slot;
 
   logic [LOW_W-1:0] integrator1_low [GROUP_CHANNELS];
   logic [HIGH_W-1:0] integrator1_high [GROUP_CHANNELS];
@@ -39,11 +40,16 @@ module sbb_occ_group
   logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] delay2;
   logic [GROUP_CHANNELS-1:0][FILTER_W-1:0] level;
 
+  logic [LOW_W-1:0] early_delay2_low;
+  logic [LOW_W-1:0] early_level_low;
+
   logic sample_valid;
   logic [SLOT_W-1:0] sample_channel;
   logic [LOW_W-1:0] sample_low;
   logic [LOW_W-1:0] sample_delay2_low;
-  logic [LOW_W-1:0] sample_level_low;
+  logic [LOW_W:0] sample_subtrahend_low;
+  logic [HIGH_W-1:0] sample_delay2_high;
+  logic [HIGH_W-1:0] sample_level_high;
 
   logic difference1_valid;
   logic [SLOT_W-1:0] difference1_channel;
@@ -53,7 +59,7 @@ module sbb_occ_group
   logic difference2_borrow;
   logic [LOW_W-1:0] delta_low;
   logic delta_borrow;
-  logic [HIGH_W-1:0] old_level_high;
+  logic [HIGH_W:0] subtrahend_high;
 
   logic difference2_valid;
   logic [SLOT_W-1:0] difference2_channel;
@@ -76,6 +82,8 @@ module sbb_occ_group
 
   logic [LOW_W:0] low_difference;
   logic [HIGH_W-1:0] high_difference;
+  logic high_borrow;
+  logic [HIGH_W:0] delta_high_unwrapped;
 
   // south-edge input register, never gated
   always_ff @(posedge clk) begin
@@ -124,6 +132,7 @@ module sbb_occ_group
 
   assign decimate = phase[4] == GROUP;
   assign slot = phase[SLOT_W-1:0];
+  assign next_slot = slot + SLOT_W'(1);
 
   // integrators
   // Every adder is split into halves, and the high half adds the low half's
@@ -165,10 +174,21 @@ module sbb_occ_group
 
   // The comb's low halves run one edge ahead of the high halves and reach
   // the level on the same edge as before. The change of the sum is taken from
-  // the first difference, delay 2 and the old level, a stage earlier, and the
-  // sum is added in three parts that lead one another by an edge. Delay 2 and
-  // the level are read up to two edges early, which is safe because each is
-  // rewritten only 32 cycles apart.
+  // the first difference less delay 2 and the old level, a stage earlier, and
+  // the sum is added in three parts that lead one another by an edge. Delay 2
+  // and the level are read up to three edges early and summed before they are
+  // needed, which is safe because each is rewritten only 32 cycles apart.
+
+  // next channel's low halves
+  always_ff @(posedge gclk) begin
+    if (flush) begin
+      early_delay2_low <= '0;
+      early_level_low <= '0;
+    end else begin
+      early_delay2_low <= delay2[next_slot][LOW_W-1:0];
+      early_level_low <= level[next_slot][LOW_W-1:0];
+    end
+  end
 
   // comb stage 1: low half of the first difference
   always_ff @(posedge gclk) begin
@@ -177,17 +197,23 @@ module sbb_occ_group
       sample_channel <= '0;
       sample_low <= '0;
       sample_delay2_low <= '0;
-      sample_level_low <= '0;
+      sample_subtrahend_low <= '0;
+      sample_delay2_high <= '0;
+      sample_level_high <= '0;
     end else begin
       sample_valid <= decimate;
       sample_channel <= slot;
       sample_low <= integrator2_low[slot];
-      sample_delay2_low <= delay2[slot][LOW_W-1:0];
-      sample_level_low <= level[slot][LOW_W-1:0];
+      sample_delay2_low <= early_delay2_low;
+      sample_subtrahend_low <= early_delay2_low + (LOW_W+1)'(early_level_low);
+      sample_delay2_high <= delay2[slot][FILTER_W-1:LOW_W];
+      sample_level_high <= level[slot][FILTER_W-1:LOW_W];
     end
   end
 
   // comb stage 2: first difference whole, low halves of the second and of the change
+  // The carry out of the low subtrahend is moved to the high one, so each
+  // half of the change is a plain subtraction with one borrow.
   assign low_difference = {1'b0, sample_low} - {1'b0, sample_delay2_low};
 
   always_ff @(posedge gclk) begin
@@ -200,15 +226,16 @@ module sbb_occ_group
       difference2_borrow <= 1'b0;
       delta_low <= '0;
       delta_borrow <= 1'b0;
-      old_level_high <= '0;
+      subtrahend_high <= '0;
     end else begin
       difference1_valid <= sample_valid;
       difference1_channel <= sample_channel;
       difference1 <= {integrator2_high[sample_channel], sample_low};
-      difference1_delay2_high <= delay2[sample_channel][FILTER_W-1:LOW_W];
+      difference1_delay2_high <= sample_delay2_high;
       {difference2_borrow, difference2_low} <= low_difference;
-      {delta_borrow, delta_low} <= {1'b0, low_difference[LOW_W-1:0]} - {1'b0, sample_level_low};
-      old_level_high <= level[sample_channel][FILTER_W-1:LOW_W];
+      {delta_borrow, delta_low} <= {1'b0, sample_low} - {1'b0, sample_subtrahend_low[LOW_W-1:0]};
+      subtrahend_high <= sample_delay2_high + (HIGH_W+1)'(sample_level_high)
+                         + (HIGH_W+1)'(sample_subtrahend_low[LOW_W]);
     end
   end
 
@@ -233,8 +260,14 @@ module sbb_occ_group
     end
   end
 
-  assign high_difference = difference1[FILTER_W-1:LOW_W] - difference1_delay2_high
-                           - HIGH_W'(difference2_borrow);
+  assign {high_borrow, high_difference} = {1'b0, difference1[FILTER_W-1:LOW_W]}
+                                         - {1'b0, difference1_delay2_high}
+                                         - (HIGH_W+1)'(difference2_borrow);
+
+  // The second difference wraps at 18 bits, so a borrow out of it adds 2^18
+  // to the change.
+  assign delta_high_unwrapped = {1'b0, difference1[FILTER_W-1:LOW_W]}
+                                - subtrahend_high - (HIGH_W+1)'(delta_borrow);
 
   always_ff @(posedge gclk) begin
     if (flush) begin
@@ -246,8 +279,7 @@ module sbb_occ_group
       difference2_valid <= difference1_valid;
       difference2_channel <= difference1_channel;
       difference2 <= {high_difference, difference2_low};
-      delta_high <= {1'b0, high_difference} - {1'b0, old_level_high}
-                    - (HIGH_W+1)'(delta_borrow);
+      delta_high <= delta_high_unwrapped ^ {high_borrow, {HIGH_W{1'b0}}};
     end
   end
 
