@@ -8,6 +8,7 @@ flops on the free-running clock and on the scan chains.
 """
 import argparse
 import math
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -104,6 +105,14 @@ def main():
         settings = flow_settings(args.settings)
         dbu, components, nets = read_def(args.def_file)
         spares = {name: c for name, c in components.items() if SPARE.match(name)}
+        # A layout made with SPARE_GROUPS=0 on make's command line, for a
+        # comparison, passes only when the same setting is given here.
+        if os.environ.get("SPARE_GROUPS", "").strip() == "0":
+            if spares:
+                print(f"spare check failed: SPARE_GROUPS=0, but {len(spares)} spare cells were placed")
+                return 1
+            print("spare check passed: no spare cells, as SPARE_GROUPS=0 asks")
+            return 0
         if not spares:
             raise CannotRun(f"{args.def_file} holds no spare cell")
 
