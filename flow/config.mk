@@ -52,15 +52,17 @@ export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # spare cells
-# Groups are placed after global placement at the centres of each unit's
-# cells. The register file and the control units get more groups for their
-# cells than the datapath, since a change of function is likeliest there.
-# A unit is its name, its weight and its instance patterns.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
-# Cover groups are placed last, where cells are still farthest from a group.
-# Every standard cell must lie within SPARE_DISTANCE (um) of a group's centre.
+# The placement hook adds the groups once repair and legalization are done,
+# in free space near each unit's cells, and legalizes them with every other
+# cell locked. The register file and the control units get more groups for
+# their cells than the datapath, since a change of function is likeliest
+# there. A unit is its name, its weight and its instance patterns. Cover
+# groups go last, where cells are still beyond 0.8 of SPARE_DISTANCE from a
+# group. Every standard cell must lie within SPARE_DISTANCE (um) of a group's
+# centre. SPARE_GROUPS = 0 places the same netlist without spares, for
+# comparison only, and the spare check then passes only without spares.
 export SPARE_GROUPS = 38
-export SPARE_COVER_GROUPS = 4
+export SPARE_COVER_GROUPS = 6
 export SPARE_DISTANCE = 30
 export SPARE_UNITS = {ports 1.5 {u_port0.* u_port1.*}} \
                      {registers 3 {u_regs.* u_axi_slave.* u_clock_reset.*}} \

@@ -1,17 +1,6 @@
 source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-check_endpoints $::env(REPORTS_DIR)/3_unconstrained.rpt
-check_macros
-check_supplies
-
-# spares stay where detailed placement put them
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
 # Placement times with ideal clocks, but the tree clocks each gate well ahead
 # of its registers. Each gate gets the latency that the last routed tree gave
 # it, so that its enable is repaired against about the clock to come. The
@@ -34,6 +23,18 @@ repair_timing_helper -setup
 # endpoint below the placement margin.
 repair_timing_helper -hold
 detailed_placement
+
+# The spares come last, into the free space that repair and legalization
+# left, so that they move no placed cell and the repair buffers count in
+# their reach. SPARE_GROUPS = 0 leaves them out, to compare the same
+# netlist placed without them.
+if {$::env(SPARE_GROUPS) > 0} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+}
+
+check_endpoints $::env(REPORTS_DIR)/3_unconstrained.rpt
+check_macros
+check_supplies
 check_placement -verbose
 estimate_parasitics -placement
 
