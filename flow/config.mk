@@ -77,7 +77,10 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIES = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
-# fall from its estimate to the routed slack (scripts/stage_margins.py).
+# fall from its estimate to the routed slack (scripts/stage_margins.py). At
+# 0.800 ns the trial layout t0 fell by up to 129.4, 89.7 and 7.4 ps from
+# placement, the tree and global route. The tree's and global route's
+# margins are set from it, and placement's is held at the planned 120.
 export PLACE_SETUP_MARGIN = 120
 export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
@@ -93,7 +96,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(firstword $(CLOCK_BUF
                   -max_skew $(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
-export CTS_SETUP_MARGIN = 95
+export CTS_SETUP_MARGIN = 90
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
@@ -101,7 +104,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # least setup slack in ps at global route for detailed routing to go on
 export GLOBAL_ROUTE_SLACK_FLOOR = -50
-export GLOBAL_ROUTE_SETUP_MARGIN = 35
+export GLOBAL_ROUTE_SETUP_MARGIN = 10
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route.tcl
 # The platform's decap cells carry M1 shapes, so the rows are filled ahead of
 # detailed routing, which then routes around them.
