@@ -375,13 +375,20 @@ if {[llength $chain_flops] == 0} {
 }
 
 # Each unit group takes the nearest bin with twice its area free, within
-# four bins of its k-means centre.
+# four bins of its k-means centre, or further out where a centre falls on a
+# macro and no bin with room lies that near.
 set need [expr {2 * $group_area}]
 set created 0
 dict for {unit count} $unit_groups {
   set group 0
   foreach point [kmeans [dict get $unit_cells $unit] $count] {
-    set bin [free_bin_near $point $free $need $bin_size $origin 4]
+    set bin ""
+    for {set radius 4} {$bin eq "" && $radius <= 64} {incr radius 4} {
+      set bin [free_bin_near $point $free $need $bin_size $origin $radius]
+    }
+    if {$bin eq ""} {
+      utl::error FLW 976 "no free row space near the spare group centre $point"
+    }
     dict incr free $bin [expr {-$group_area}]
     incr created [add_group $block spare_${unit}_${group} [bin_centre $bin $bin_size $origin] \
       $masters $tie_master $ties_per_group $clock_net $chain_flops]
@@ -441,6 +448,9 @@ for {set cover 0} {$cover < $::env(SPARE_COVER_GROUPS)} {incr cover} {
   if {$best eq ""} {
     set best [free_bin_near $far $free $need $bin_size $origin 8]
     set best_count 0
+  }
+  if {$best eq ""} {
+    utl::error FLW 977 "no free row space near the cell at $far for a cover group"
   }
   dict incr free $best [expr {-$group_area}]
   set centre [bin_centre $best $bin_size $origin]
