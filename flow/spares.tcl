@@ -205,8 +205,9 @@ proc add_group {block prefix centre masters tie_master ties_per_group clock_net 
     incr slot
   }
 
-  # Each spare flop goes into the chain after the nearest chain flop and
-  # takes that flop's branch of the scan enable tree. A leaf far away would
+  # Each spare flop goes into the chain after the nearest chain flop that
+  # no other spare follows, and takes that flop's branch of the scan enable
+  # tree. A leaf far away would
   # add a long wire to a net that repair has already buffered.
   foreach inst $members {
     set scan_input [$inst findITerm SI]
@@ -217,12 +218,16 @@ proc add_group {block prefix centre masters tie_master ties_per_group clock_net 
     set best 0
     foreach entry $chain_flops {
       lassign $entry flop x y
+      if {[dict exists $::spare_chain_taken [$flop getName]]} {
+        continue
+      }
       set distance [expr {abs($x - $cx) + abs($y - $cy)}]
       if {$nearest eq "" || $distance < $best} {
         set nearest $flop
         set best $distance
       }
     }
+    dict set ::spare_chain_taken [$nearest getName] 1
     [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
     set chain_net [[$nearest findITerm QN] getNet]
     set output_net [odb::dbNet_create $block "[$inst getName]_scan_out"]
@@ -373,6 +378,7 @@ foreach inst [$block getInsts] {
 if {[llength $chain_flops] == 0} {
   utl::error FLW 972 "no stitched scan chain to take the spare flops"
 }
+set ::spare_chain_taken {}
 
 # Each unit group takes the nearest bin with twice its area free, within
 # four bins of its k-means centre, or further out where a centre falls on a
@@ -387,7 +393,7 @@ dict for {unit count} $unit_groups {
       set bin [free_bin_near $point $free $need $bin_size $origin $radius]
     }
     if {$bin eq ""} {
-      utl::error FLW 976 "no free row space near the spare group centre $point"
+      utl::error FLW 979 "no free row space near the spare group centre $point"
     }
     dict incr free $bin [expr {-$group_area}]
     incr created [add_group $block spare_${unit}_${group} [bin_centre $bin $bin_size $origin] \
@@ -450,7 +456,7 @@ for {set cover 0} {$cover < $::env(SPARE_COVER_GROUPS)} {incr cover} {
     set best_count 0
   }
   if {$best eq ""} {
-    utl::error FLW 977 "no free row space near the cell at $far for a cover group"
+    utl::error FLW 980 "no free row space near the cell at $far for a cover group"
   }
   dict incr free $best [expr {-$group_area}]
   set centre [bin_centre $best $bin_size $origin]
