@@ -49,19 +49,48 @@ module sbb_hold_queue
     end
   end
 
-  // the head pointer is one-hot, so the read is a plain and-or
+  // head copy
+  // The head entry is held in a register of its own to keep the 16-way read
+  // off the hold decision. It takes the pushed request when that request
+  // becomes the only entry, and is stale while the queue is empty.
+  logic [DEPTH-1:0] head_after;
+  logic [ADDR_W-1:0] after_addr;
+  logic [CLASS_W-1:0] after_class;
+  logic one;
+  logic take_push;
+
+  assign head_after = {head[DEPTH-2:0], head[DEPTH-1]};
+
   always_comb begin
-    head_addr = '0;
-    head_class = '0;
+    after_addr = '0;
+    after_class = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (head[i]) begin
-        head_addr = head_addr | entry_addr[i];
-        head_class = head_class | entry_class[i];
+      if (head_after[i]) begin
+        after_addr = after_addr | entry_addr[i];
+        after_class = after_class | entry_class[i];
       end
     end
   end
 
+  assign take_push = push & (empty | (one & pop));
+
+  always_ff @(posedge clk) begin
+    if (take_push) begin
+      head_addr <= push_addr;
+      head_class <= push_class;
+    end else if (pop) begin
+      head_addr <= after_addr;
+      head_class <= after_class;
+    end
+  end
+
   // pointers and fill level
+  logic [FILL_W-1:0] count_up;
+  logic [FILL_W-1:0] count_down;
+
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= DEPTH'(1);
@@ -69,20 +98,21 @@ module sbb_hold_queue
       count <= '0;
     end else begin
       if (pop) begin
-        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+        head <= head_after;
       end
       if (push) begin
         tail <= (tail == LAST) ? '0 : tail + 1'b1;
       end
       if (push && !pop) begin
-        count <= count + 1'b1;
+        count <= count_up;
       end else if (pop && !push) begin
-        count <= count - 1'b1;
+        count <= count_down;
       end
     end
   end
 
   assign empty = count == '0;
+  assign one = count == FILL_W'(1);
   assign full = count == FILL_W'(DEPTH);
   assign full_next = full ? !(pop && !push) : (count == FILL_W'(DEPTH - 1)) && push && !pop;
 

@@ -210,23 +210,34 @@ module sbb_port
   assign count_up[0] = s1_load & !cur_gen;
   assign count_up[1] = s1_load & cur_gen;
 
+  // next values are formed ahead of the S1 load, which only selects one
+  logic [INFLIGHT_W-1:0] inflight0_loaded;
+  logic [INFLIGHT_W-1:0] inflight0_idle;
+  logic [INFLIGHT_W-1:0] inflight1_loaded;
+  logic [INFLIGHT_W-1:0] inflight1_idle;
+
+  assign inflight0_loaded = count_down[0] ? inflight0 : inflight0 + 1'b1;
+  assign inflight0_idle = count_down[0] ? inflight0 - 1'b1 : inflight0;
+  assign inflight1_loaded = count_down[1] ? inflight1 : inflight1 + 1'b1;
+  assign inflight1_idle = count_down[1] ? inflight1 - 1'b1 : inflight1;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       inflight0 <= '0;
-    end else if (count_up[0] && !count_down[0]) begin
-      inflight0 <= inflight0 + 1'b1;
-    end else if (count_down[0] && !count_up[0]) begin
-      inflight0 <= inflight0 - 1'b1;
+    end else if (count_up[0]) begin
+      inflight0 <= inflight0_loaded;
+    end else begin
+      inflight0 <= inflight0_idle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       inflight1 <= '0;
-    end else if (count_up[1] && !count_down[1]) begin
-      inflight1 <= inflight1 + 1'b1;
-    end else if (count_down[1] && !count_up[1]) begin
-      inflight1 <= inflight1 - 1'b1;
+    end else if (count_up[1]) begin
+      inflight1 <= inflight1_loaded;
+    end else begin
+      inflight1 <= inflight1_idle;
     end
   end
 
