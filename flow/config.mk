@@ -79,9 +79,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py). At
 # 0.800 ns the trial layout t0 fell by up to 129.4, 89.7 and 7.4 ps from
-# placement, the tree and global route. The tree's and global route's
-# margins are set from it, and placement's is held at the planned 120.
-export PLACE_SETUP_MARGIN = 120
+# placement, the tree and global route, which set the tree's and global
+# route's margins. The first layout of the revised RTL, L1, fell by up to
+# 159.5 ps from placement, at the scan and data inputs whose hold padding
+# the tree adds, which sets placement's.
+export PLACE_SETUP_MARGIN = 160
 export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
 # clock tree
