@@ -6,16 +6,19 @@ The seam bandwidth balancer (SBB) sits beside the seam port of each compute die
 of a split-die GPU, so the chip carries two of them. It remaps fabric requests
 that fall in a 4 GB migratable window, moves hot 2 MB ranges from far to near
 memory once an epoch, smooths the queue occupancy of 32 memory channels and
-throttles cross-die injection by class. It is built in ASAP7 and closed at
-1.0 GHz at SS, 0.63 V, 100 C with OCV, with hold checked at FF as well.
+throttles cross-die injection by class. It is built in ASAP7 and timed at
+1.25 GHz (0.800 ns) at SS, 0.63 V, 100 C with OCV, with hold checked at FF as
+well.
 
 The block is one flat level named ``sbb`` with top module ``sbb``. Every unit
 shares either the request pipeline or the macros, so a partition would cut the
 busiest nets. Because the block is flat, its own timing is its flat timing and
 no separate flat analysis across levels is needed. This document is the
-specification. The ports and registers are
-given in the SBB interface, and the conditions on the rest of the chip and on
-software in the SBB integration notes.
+specification of release 1.3, which is revision 1.2 of the block (ID
+0x5BB0_0101) at the 1.25 GHz speed grade. The 1.0 GHz release 1.2 is built
+from commit 711a789. The ports and registers are given in the SBB interface,
+and the conditions on the rest of the chip and on software in the SBB
+integration notes.
 
 Units
 -----
@@ -33,7 +36,8 @@ Units
        generation tag and in-flight counts, sampling, response composition
    * - Hold queue (two)
      - ``sbb_hold_queue``
-     - ``HOLD_DEPTH`` entries of address and class, in order
+     - ``HOLD_DEPTH`` entries of address and class, in order, and a register
+       holding the head entry
    * - Remap table
      - ``sbb_remap_table``
      - replica A (banks 0 and 1) for port 0, replica B (banks 2 and 3) for
@@ -43,8 +47,9 @@ Units
      - sampled read-modify-write of one port's count banks
    * - Migration controller
      - ``sbb_migration``
-     - epoch timer, ranking scan, drain, copy command, flip, owner map,
-       table initialisation and indirect table access
+     - epoch timer, ranking scan, drain, copy command and its port
+       registers, flip, owner map, table initialisation and indirect table
+       access
    * - Occupancy filters
      - ``sbb_occ_filter``
      - 32 second-order integrate-and-decimate channels in two groups of 16,
@@ -77,11 +82,11 @@ Clocks and modes
      - Sinks
    * - ``clk``
      - port ``clk``
-     - 1.000 ns in ``func``, 10.0 ns in ``shift``
+     - 0.800 ns in ``func``, 10.0 ns in ``shift``
      - every unit but the AXI slave
    * - ``axi_clk``
      - output of the AXI clock gate, ``clk`` gated by ``clk_axi_en``
-     - 2.000 ns, defined in ``func`` only
+     - 1.600 ns, defined in ``func`` only
      - the AXI slave
 
 The SoC clock controller drives ``clk_axi_en`` high in every second ``clk``
@@ -123,11 +128,11 @@ asserted, so gated registers reset like the others.
      - S0 holds a request, S1 to S4 hold a valid lookup, the hold queue is not
        empty, ``slot_request`` or ``slot_grant`` is high, core reset
    * - near filters, far filters
-     - integrators, comb pipeline and levels of one group of 16 channels
-     - a registered input of the group is nonzero, the group is not idle
-       (not yet cleared), core reset
+     - integrators, comb pipeline, levels and sum of one group of 16 channels
+     - a registered input of the group is nonzero, the group is not idle,
+       the group's registered clear is set, core reset
    * - throttle
-     - buckets, throttle bits and the copies of the class parameters
+     - buckets, throttle bits and their status copies, class registers
      - a bucket is below its burst, a registered injection is valid, a BURST
        value differs from its copy or did so in the cycle before, core reset
    * - counters
@@ -150,21 +155,33 @@ Two kinds of register bank are written far less often than their unit's
 clock runs, and each of their registers sits behind a second gate below the
 unit's gate. Each entry of a hold queue has a gate whose enable is a push
 into that entry, so an entry is clocked at most once in ``HOLD_DEPTH``
-cycles and never while the queue is unused. Each channel's ``d1``, ``d2``
-and ``level`` have a gate each, whose enable is that register's own write
-(once in 32 cycles) or the group clear. These 128 gates take ``scan_en`` as
-their test enable like the unit gates. In the workload run of release 1.0
+cycles and never while the queue is unused. Each channel's ``d2`` and
+``level`` have a gate each, whose enable is that register's own write (once
+in 32 cycles) or the group clear. The filters keep no ``d1`` (section
+"Occupancy filters"), so there is no gate for it. These 96 register gates
+take ``scan_en`` as their test enable like the unit gates, and with the nine
+unit gates the block has 105 clock gates. In the workload run of release 1.0
 the hold queues' entries drew 1.52 mW and the comb registers 1.95 mW of the
 19.44 mW of standard-cell power, although the entries were never written
 (runs, power record).
 
-The S0 input registers, the ``fab_req*_ready`` registers, the completion
-registers, the in-flight counts, the ``occ_level`` register and the zero
-detectors behind it, the filter phase counter, the injection register and the
-rate scale of the throttle, the epoch timer, RUN, ``irq``, the register file's
-handshake with the AXI slave, and the reset synchronizers and core reset
-register are on free-running branches, so no event is lost while a branch is
-gated. In the idle case (no requests, all channel queues empty) only these
+The following registers are on free-running branches, so no event is lost
+while a branch is gated:
+
+* in each port, the S0 input registers, the ``fab_req*_ready`` register,
+  the completion registers, the in-flight counts and the copy of the hold
+  queue's full flag (``full_seen``);
+* in the filters, the ``occ_level`` register, the phase counter, and each
+  group's zero detector, idle flag and registered clear;
+* in the throttle, the injection registers (valid and class of each seam
+  port) and the rate scale;
+* the migration controller's epoch timer;
+* in the register file, RUN and its quiet flag, HOLD_FULL and its enable,
+  ``irq``, the handshake with the AXI slave, and the table command's valid,
+  busy and read-pending flags;
+* the reset synchronizers and the core reset registers.
+
+In the idle case (no requests, all channel queues empty) only these
 registers are clocked.
 
 Resets
@@ -226,19 +243,21 @@ falls. ``clk_axi_en`` must keep toggling while either reset is asserted,
 because the AXI synchronizer is clocked by ``axi_clk``.
 
 A core reset (``rst_n``) returns every register of the ``clk`` domain that has
-a reset to its reset value: the configuration returns to its reset values
-with ENABLE at 0, the request pipelines and hold queues are emptied (their
-requests get no response), the in-flight counts and SAMPLE_DROPS return to 0,
-the migration controller returns to idle and abandons any swap, table
-operation or copy command, the filters and sums return to zero with both
-filter groups idle, every bucket returns to the reset burst (16.0 tokens) with
-its throttle bit at 0, and the status, the event bits and ``irq`` return to 0.
-Registers that are always loaded before they are read have no reset: the
-addresses and classes in the pipelines and hold queues, the response fields,
-the latched table command and its data, and the throttle's copies of the class
-parameters. The SRAM contents survive. Because a swap can be cut between the
-copy and the flip, software treats the window's contents as lost after a core
-reset (see the integration notes, section "Software"). The AXI slave keeps
+a reset to its reset value: the configuration returns to its reset values with
+ENABLE at 0, the request pipelines and hold queues are emptied (their requests
+get no response), the in-flight counts and SAMPLE_DROPS return to 0, the
+migration controller returns to idle and abandons any swap, table operation or
+copy command, the filters and sums return to zero with both filter groups
+idle, every bucket returns to the reset burst (16.0 tokens) with its throttle
+bit at 0, and the status, the event bits and ``irq`` return to 0. Registers
+that are always loaded before they are read have no reset, among them the
+addresses and classes in the pipelines and hold queues (the head register
+included), the response fields, the latched table command and its data, the
+throttle's injection classes and class registers, and the migration
+controller's copy done and error registers, which are read only in its copy
+state. The SRAM contents survive. Because a swap can be cut between the copy
+and the flip, software treats the window's contents as lost after a core reset
+(see the integration notes, section "Software"). The AXI slave keeps
 ``BVALID`` and ``RVALID`` that are already high, and its ready outputs stay
 low during the core reset.
 
@@ -335,7 +354,11 @@ is accepted only while RUN is 0. For range r, with frame numbers taken modulo
      - count 0, near 0, frame ``far_base + r - near_count``
 
 The owner word of near frame ``near_base + r`` is {valid, range r} for every
-``r < near_count``, and every other owner word is 0. Spare bits are written 0.
+``r < near_count``, and every other owner word is 0. The register file keeps
+the near pool's end (``near_base + near_count``, 12 bits) beside the pool
+register, written with it, so the owner rows test each frame against the base
+and the end by compares alone. A pool that wraps past frame 2047 is covered
+by a compare of the frame plus 2048. Spare bits are written 0.
 A near count above 2048 is a reserved value and initialises the tables as 2048
 does. Initialisation holds the bank slots and writes one row every two
 cycles, the same row number in both remap replicas, both ports' count tables
@@ -387,6 +410,13 @@ never blocked. When the queue is not empty and its head does not hit a
 draining range, the head re-enters S1 ahead of new requests and is counted
 then. Replay pauses while ``slot_request`` is high.
 
+The queue keeps its head entry (address and class) in a register of its own,
+so the window and drain compares of the hold decision start at a register
+and not at a read of the 16 entries. The register is loaded with the pushed
+request when that request becomes the only entry, and with the entry behind
+the head on a pop. It is stale only while the queue is empty, when no
+decision reads it, and it has no reset.
+
 ``fab_req*_ready`` is a register, loaded at every edge with 1 unless one of
 the conditions below holds, and the pin is that register ANDed with
 ``core_rst_n``. Ready is therefore low in every cycle of a core reset and in
@@ -413,7 +443,11 @@ presented in cycle t is therefore applied at the edge that ends cycle t+1.
 A completion presented in a cycle in which RUN is 0 is dropped at the pin
 register, and while RUN is 0 the counts are held at zero. A request counted
 and a completion of the same generation applied at the same edge leave the
-count unchanged.
+count unchanged. Each counter forms both of its next values, with and
+without a request entering S1, from its own register and the registered
+completion, and the S1 load only selects one of them, so the hold decision
+does not reach the counters' carry chains. The hold queue's fill count steps
+the same way.
 
 Ready drops at 4064 and not at the maximum count so that the count cannot
 wrap. When ready is last high the count is at most 4064, and at most
@@ -461,6 +495,40 @@ the maintenance access. A lookup already past S1 completes unchanged, so an
 accepted lookup is never delayed. Row maintenance runs only while both grants
 are high. A row read returns the row of replica A two cycles later, and a row
 write writes both replicas in the same cycle.
+
+Full hold queue
+~~~~~~~~~~~~~~~
+
+Each filling of a hold queue sets STATUS.HOLD_FULL, whose timing and
+interrupt enable (IRQ_ENABLE bit 13) are given in the SBB interface, section
+"Revision 1.2". Each port registers its queue's full flag again on the
+free-running clock (``full_seen``) and sends the flag's rise (``hold_fill``)
+to the register file. The rise is 1 in the cycle after the edge at which the
+count rose to ``HOLD_DEPTH``. It is taken from the registered count and not
+from the queue's next-state flag, which keeps the push and replay logic out
+of it. HOLD_FULL and its enable bit are on the free-running clock, and a fill
+is not part of the sticky set that opens the register file's gate, so no
+clock gate opens for a fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_port0.full_seen``, ``u_port1.full_seen``
+     - ``clk``
+     - the port's full flag one edge late
+   * - ``u_regs.hold_full``
+     - ``clk``
+     - STATUS.HOLD_FULL
+   * - ``u_regs.hold_full_enable``
+     - ``clk``
+     - IRQ_ENABLE bit 13
+   * - ``u_regs.irq``
+     - ``clk``
+     - ``irq``, from STATUS bits 12:8 and HOLD_FULL under their enables
 
 Migration
 ---------
@@ -548,6 +616,31 @@ The generation bit stays flipped after an abandoned swap, so the next epoch
 reuses the generation that may still hold the timed-out requests. Step 1 then
 skips the swap until they have completed.
 
+Copy engine port
+~~~~~~~~~~~~~~~~
+
+The controller's states are idle, scan, sum, decide, drain, copy and flip.
+The copy state covers both waits of step 4, for the engine to take the
+command and for the done. ``cpy_cmd_ready`` goes only to the register of
+``cpy_cmd_valid`` and to the done register, and never to the state
+registers.
+
+Every copy command output but ``cpy_cmd_swap``, which is tied to 1, has a port
+register that drives only its pin, so these registers are placed at the east
+edge. Each holds the complement of its output, because the kit's flip-flops
+have only an inverted output, which then drives the pin with no inverter. The
+field registers load at every edge from the next value of the controller's own
+copy of the command, which the flip reads. ``cpy_cmd_valid`` is loaded from an
+issue flag, and holds while ``cpy_cmd_ready`` is low. The issue flag is set in
+the drain cycle before the one that ends the drain, from the drain's exit test
+taken a cycle early on the next values of the zero flags, so a change to the
+drain's exit must be made in both places.
+
+A done is taken into the done register only in a cycle after which no
+command waits for acceptance, so a done presented in the cycle in which the
+command is accepted or later is taken, as step 4 requires. The done and
+error registers have no reset, since they are read only in the copy state.
+
 Table commands
 ~~~~~~~~~~~~~~
 
@@ -620,13 +713,24 @@ that ends cycle D. Measured from the cycle in which the input register holds a
 sample to cycle D, the impulse response has 63 nonzero taps at lags 2 to 64,
 rising from 1 to 32 and falling back to 1.
 
+The RTL gives the same levels from a different state. Each integrator is split
+into a low and a high half of 9 bits. The low half adds at every edge and its
+carry is registered and added into the high half at the next edge, so each
+high half lags its low half by one cycle. Integrator 2 restarts from
+integrator 1 at its channel's decimation (the low half at the edge that ends
+cycle D, the high half one edge later), so it holds ``i2 - d1[c]``, which at
+the decimation is already ``y1``. The channels therefore have no ``d1``
+register and no first comb subtraction, and each channel's comb state is
+``d2[c]``, one 18-bit register, beside its level.
+
 Each group of 16 channels has its own comb pipeline, which decimates its
 channels in turn: the near group in phases 0 to 15 and the far group in
-phases 16 to 31. Each channel's comb state is two 18-bit registers. The
-pipeline has five register stages, so ``level[c]`` is written at the edge
-that ends cycle D+4, four cycles after the reference timing, and holds its
-value from cycle D+5 to the next write. With x(n) the registered input in
-cycle n (the pin value of cycle n-1), the level read from cycle D+5 is
+phases 16 to 31. Its low halves run one edge ahead of its high halves, with
+the borrows registered between them. The pipeline has five register stages,
+so ``level[c]`` is written at the edge that ends cycle D+4, four cycles
+after the reference timing, and holds its value from cycle D+5 to the next
+write. With x(n) the registered input in cycle n (the pin value of cycle
+n-1), the level read from cycle D+5 is
 
 ``level[c] = sum for k = 0 to 62 of h[k] x(D-2-k)``, with ``h[k] = k+1`` for
 ``k <= 31`` and ``h[k] = 63-k`` for ``k >= 31``.
@@ -635,7 +739,13 @@ cycle n (the pin value of cycle n-1), the level read from cycle D+5 is
 to 15 and FAR_SUM the sum of channels 16 to 31, each at most
 ``16 x 261,120 = 4,177,920``, within 22 bits. Each sum is updated with the
 change of the level at the same edge as the level, so it is exact in every
-cycle, and it is cleared with its group.
+cycle, and it is cleared with its group. The change is formed a stage ahead
+of the level, as the first difference less ``d2[c]`` and the old level.
+These two are read for the next channel an edge early and added before the
+first difference arrives, which is safe because each is rewritten only once
+in 32 cycles. The sum is added in parts of 9, 9 and 4 bits, each an edge
+ahead of the next with its carry registered, and the parts are aligned again
+at the output, so no adder of the sum is wider than 9 bits.
 
 Group clear
 ~~~~~~~~~~~
@@ -644,26 +754,32 @@ Channels 0 to 15 (near) and 16 to 31 (far) form two groups, each on its own
 clock gate. A zero detector for each group, a 7-bit counter and an idle flag
 on the free-running branch, counts the cycles in which all 16 registered
 inputs of the group are zero. A group whose inputs have been zero for 128
-consecutive cycles is cleared: at the edge that ends the 128th zero cycle its
-integrators, comb pipeline, levels and sum become zero, the group becomes
-idle, and a level written at that edge is dropped. The clear takes priority
-over every other update. The group's clock then stays off until a registered
-input of the group is nonzero. A core reset leaves both groups idle, with the
-same all-zero state as a clear, so a group's clock stays off after a reset
-until its first nonzero input.
+consecutive cycles is cleared. At the edge that ends the 128th zero cycle the
+group becomes idle and the clear is registered on the free-running branch. At
+the next edge the group's integrators, comb pipeline, levels and sum become
+zero, except that integrator 1 takes that cycle's registered input as it would
+from a cleared state, and a level written at that edge is dropped. The clear
+takes priority over every other update. The registered clear holds the group's
+clock on for that edge, and the clock then stays off until a registered input
+of the group is nonzero. The clear is registered to keep the zero detector,
+which reads 128 input bits, off the reset of every filter register. A core
+reset leaves both groups idle, with the same all-zero state as a clear, so a
+group's clock stays off after a reset until its first nonzero input.
 
 The clear is exact, meaning that every level and sum equals that of a filter
 that is never cleared or gated, in every cycle. After the last nonzero
 registered input, in cycle j, every high-rate output is zero from lag 65 on,
 so every channel has decimated a zero by cycle j+96 and has had its zero level
 written by the edge that ends cycle j+100. The clear at the edge that ends
-cycle j+128 leaves 28 cycles of margin, and any zero run of at least 100
-cycles would be exact. The state left behind (``i1`` constant, ``i2`` rising
-by that constant, ``d1`` and ``d2`` on the same ramp) produces only zero
-outputs for all later zero inputs. The arithmetic is linear modulo ``2^18``, so
-replacing that state by zero changes no later output. The reference model
-checks this against the ungated filter with the input dropping to zero at each
-of the 32 phases.
+cycle j+129 leaves 29 cycles of margin, and any zero run of at least 100
+cycles would be exact. The state left behind (``i1`` constant, integrator 2
+rising by that constant from each restart, ``d2`` at 32 times the constant)
+produces only zero outputs for all later zero inputs. The arithmetic is
+linear modulo ``2^18``, so replacing that state by zero changes no later
+output. The reference model clears at the edge that ends the 128th zero
+cycle, one edge before the RTL, and since both clears are exact the levels
+and sums agree. The model checks its clear against the ungated filter with
+the input dropping to zero at each of the 32 phases.
 
 Throttle
 --------
@@ -694,26 +810,28 @@ thresholds:
      - ``RATE << 3``
 
 The scale is a register on the free-running branch, loaded at every edge from
-FAR_SUM and the thresholds. The buckets use copies of each class's scaled rate
-and BURST, loaded at every edge of the throttle's clock. A change of RATE or
-BURST therefore acts on the bucket update at the second edge after the
-register changes, and a change of FAR_SUM at the third. Each bucket is a
-22-bit two's complement number with 13 fraction bits (-256.0 to just below
-+256.0). At every edge it is capped and then spent:
+FAR_SUM and the thresholds. The buckets use a register set for each class,
+loaded at every edge of the throttle's clock from RATE, BURST and the scale. A
+change of RATE or BURST therefore acts on the bucket update at the second edge
+after the register changes, and a change of FAR_SUM at the third. Each bucket
+is a 22-bit two's complement number with 13 fraction bits (-256.0 to just
+below +256.0). At every edge it is capped and then spent:
 
 ``bucket <- min(bucket + scaled_rate, BURST << 3) - injection``
 
 where ``injection`` is 1 token if the registered ``seam_inj_valid`` of the
-port is high with the bucket's class, and 0 otherwise. The injections are
-registered on the free-running branch, so an injection presented in cycle t
-is counted at the edge that ends cycle t+1. The cap keeps every bucket at or
+port is high with the bucket's class, and 0 otherwise. ``seam_inj_valid`` and
+``seam_inj_class`` go straight into registers on the free-running branch and
+the class is decoded after them, so an injection presented in cycle t is
+counted at the edge that ends cycle t+1. The cap keeps every bucket at or
 below BURST, so only the lower limit can be reached, and the result saturates
 at -256.0. ``seam_throttle[b]`` is registered at the same edge from the new
 value and is 1 while the bucket holds fewer than 3.0 tokens, so it shows an
-injection of cycle t from cycle t+2. At reset each bucket is loaded with its
-class's BURST, 16.0 tokens with the reset values, and every throttle bit is
-0. The throttle applies the same floor of 3.0 tokens to BURST as the register
-does, for the cap and for the reset value.
+injection of cycle t from cycle t+2. Its register drives only the pin, and the
+register file reads a copy loaded from the same next value. At reset each
+bucket is loaded with its class's BURST, 16.0 tokens with the reset values,
+and every throttle bit is 0. The throttle applies the same floor of 3.0 tokens
+to BURST as the register does, for the cap and for the reset value.
 
 The threshold of three tokens comes from the two injections that the bucket
 does not yet see when its throttle bit rises: the one in the injection
@@ -725,6 +843,15 @@ zero. For the same reason BURST reads back as 3.0 when a smaller value is
 written, since a smaller burst would hold the throttle bit high for good. The
 scales are 1, 1/2, 1/4 and 1/8, never 0, so no class is ever stopped by the
 scale alone.
+
+No decision of the update compares the new bucket after the add. Each class
+register set holds, besides the floored BURST and the scaled rate, the rate
+less one token, BURST less the rate (the cap's threshold), 3.0 and 4.0 tokens
+less the rate, the floor of -256.0 plus one token less the rate, and a flag
+for a BURST below 4.0. Each decision (the cap, the floor and the throttle bit,
+with and without an injection) compares the registered bucket with one of
+these, beside the two sums of the bucket with the rate and with the rate less
+one token, and its result only selects among the sums and the capped values.
 
 Model checking
 --------------
@@ -1058,12 +1185,12 @@ abstract macro views and are therefore estimates.
 Clock tree
 ----------
 
-There is one tree from the ``clk`` pin on the west edge. Its sinks are about
-9,630 flip-flops at ``HOLD_DEPTH`` 16, the ten SRAM clock pins and the 137
-clock gates. The nine unit gates sit on branches near the root, so gated and
-free-running sinks share one tree, and the 128 register gates sit below their
-unit's gate, beside the registers they clock. The SRAM clock pins join the
-register tree after it is built.
+There is one tree from the ``clk`` pin on the west edge. Its sinks are the
+flip-flops (9,639 on layout L1, the spare flip-flops included), the ten SRAM
+clock pins and the 105 clock gates. The nine unit gates sit on branches near
+the root, so gated and free-running sinks share one tree, and the 96 register
+gates sit below their unit's gate, beside the registers they clock. The SRAM
+clock pins join the register tree after it is built.
 
 .. list-table::
    :header-rows: 1
@@ -1092,9 +1219,9 @@ and 15 ps of the 80 ps are kept for them; routed wires come out slower than
 the estimate, and another 15 ps are kept for that. The tree is therefore
 built with a skew bound of 50 ps. Each SRAM clock pin is hung on its unit's
 gated clock through its own copy of the nearest leaf buffer. The repairs
-from placement to global route pad hold to a margin of 5 ps, and the ECO
-stage mends what OpenRCX's extraction still shows short of 0. The SRAMs'
-50 ps hold requirement is met by that padding like any other.
+from placement to global route pad hold to a margin of 5 ps, and the
+post-route ECO stage mends what OpenRCX's extraction still shows short of 0.
+The SRAMs' 50 ps hold requirement is met by that padding like any other.
 
 On the release 1.1 layout the insertion delay is 347 ps at SS and 209 ps at
 FF, and the skew over every register sink is 35.0 ps at SS and 29.3 ps at
@@ -1105,11 +1232,11 @@ the chip's tree matches the latency given in the integration notes.
 
 A gate's enable is launched at a leaf and captured at the gate, whose clock
 arrives about 150 ps earlier. With the gate's setup of about 60 ps at SS, the
-enable logic has ``1000 - 150 - 60 - 30 = 760`` ps including clock-to-output,
+enable logic has ``800 - 150 - 60 - 30 = 560`` ps including clock-to-output,
 which the registered enables of the table above meet. The AXI gate's enable
 comes from the pin. Its 300 ps outside count from the mean clock arrival at the
 registers (section "Port budgets"), so the gate's earlier clock costs the path
-the same 150 ps, which leaves ``1000 - 300 - 150 - 60 - 30 = 460`` ps.
+the same 150 ps, which leaves ``800 - 300 - 150 - 60 - 30 = 260`` ps.
 
 Port budgets
 ------------
@@ -1135,38 +1262,38 @@ the same figures hold. Every port is registered at its edge.
    * - ``fab_`` in and out
      - ``clk``
      - 400 ps
-     - 570 ps
-     - 480 ps
+     - 370 ps
+     - 280 ps
    * - ``occ_`` in
      - ``clk``
      - 550 ps
-     - 420 ps
+     - 220 ps
      - none (inputs only)
    * - ``seam_`` and ``cpy_`` in and out
      - ``clk``
      - 500 ps
-     - 470 ps
-     - 380 ps
+     - 270 ps
+     - 180 ps
    * - ``irq`` out
      - ``clk``
      - 400 ps
-     - 570 ps
-     - 480 ps
+     - 370 ps
+     - 280 ps
    * - ``axi_`` in and out
      - ``axi_clk``
      - 900 ps
-     - 1,070 ps
-     - 980 ps
+     - 670 ps
+     - 580 ps
    * - ``clk_axi_en`` in
      - ``clk``
      - 300 ps
-     - 670 ps, 460 ps after the gate's earlier clock and setup
+     - 470 ps, 260 ps after the gate's earlier clock and setup
      - none (to the AXI gate's enable)
    * - ``scan_in``, ``scan_out`` in ``func``
      - ``clk``
      - 500 ps
-     - 470 ps
-     - 380 ps
+     - 270 ps
+     - 180 ps
    * - ``scan_in``, ``scan_out`` in ``shift``
      - ``clk``
      - 2.0 ns
@@ -1178,8 +1305,8 @@ In ``shift`` the functional ports keep their ``func`` budgets, all against
 there. ``scan_en`` is held constant in each mode (0 in ``func``, 1 in
 ``shift``) and carries no budget. ``rst_n`` and ``rst_axi_n`` are asynchronous
 and go only to the first synchronizer stage. They carry no budget against a
-clock, but the wire from each pin to its first stage is held within 1.0 ns,
-and it has no hold check.
+clock, but the wire from each pin to its first stage is held within one
+``clk`` period (0.8 ns), and it has no hold check.
 
 Stage margins and layer RC
 --------------------------
@@ -1188,22 +1315,24 @@ Each layout stage repairs setup to a margin that covers how far the routed
 slack can fall below its own estimate on the 200 worst routed endpoints.
 Placement times with ideal clocks. Its own constraints give each clock gate
 the latency that the last routed tree gave it against the registers' mean
-(``constraints/place_clock_gates.sdc``, from ``make place-latency``), about
--110 to -170 ps, so that enables are repaired against the gate's early
-clock; without them the estimate at the gates was 140 ps optimistic on
-average. Placement pads hold as well. The hold repairs of the tree and of
-global route first spend only setup slack above the margin of the stage
-before, and then go down to their own stage's margin.
+(``constraints/place_clock_gates.sdc``, from ``make place-latency`` on layout
+L1), -106 to -207 ps for the unit gates and -66 to -105 ps for the register
+gates at SS, so that enables are repaired against the gate's early clock.
+Without them the estimate at the gates was 140 ps optimistic on average.
+Placement pads hold as well. The hold repairs of the tree and of global route
+first spend only setup slack above the margin of the stage before, and then
+go down to their own stage's margin.
 
-What remains below placement is the tree itself (skew and the derate on
-about 350 ps of insertion) and the hold padding of the port paths. The
-inputs' hold counts from the registers' mean arrival, while a port register
-is clocked up to 30 ps later and the derate widens that, so the tree and
-global route pad each input path with 100 to 190 ps of setup delay at SS.
-These paths are among the 200 worst routed endpoints, because the rest of
-the block has more slack, so the placement margin must cover their padding.
-It does not grow with the margin: the largest drop below placement was
-197 ps at a margin of 80 ps, 148 ps at 170 ps and 172 ps at 220 ps. The margins are:
+The 200 worst routed endpoints are input and scan-in paths, because the
+rest of the block has more slack, and what they lose below placement is the
+tree itself and their hold padding. On trial layout t0 the derate on the two
+clock paths cost about 37 ps at SS. The free-running input registers are
+clocked after the registers' mean (about 19 ps at FF on t0), while the inputs'
+hold counts from the mean, so the tree's repair pads each input path with
+hold buffers sized at FF, and a buffer of 31 ps at FF costs 78 ps at SS.
+The placement margin must cover that padding. Clocking the input registers
+ahead of the mean gains less than 10 ps within the port skew limit of 30 ps,
+and the flow does not do it (runs, record r11). The margins are:
 
 .. list-table::
    :header-rows: 1
@@ -1212,22 +1341,26 @@ It does not grow with the margin: the largest drop below placement was
      - Margin
      - Covers
    * - placement
-     - 220 ps
-     - the tree and the ports' hold padding, up to 208 ps on layout r07c
+     - 160 ps
+     - the tree and the inputs' hold padding, 159.5 ps on layout L1
    * - clock tree
-     - 95 ps
-     - the hold padding at global route, 87 ps on layout r07b
+     - 90 ps
+     - the fall from the built tree to the routed slack, 89.7 ps on trial
+       layout t0
    * - global route
-     - 35 ps
-     - long port wires that the estimate puts short, 26 to 37 ps on earlier
-       layouts
+     - 10 ps
+     - the fall from the global-route estimate to the routed slack, 7.4 ps on
+       trial layout t0
 
-Each was set from the largest drop of a layout before the release with
-10 ps to spare, and confirmed on the release layout r07 (runs, stage
-margins record). The repairs after placement keep every cell's threshold
-voltage, since otherwise they trade the surplus of paths that met for
-leakage, and the ECO stage gives SLVT cells with more than 25 ps of slack
-back to LVT.
+Each is the largest drop of the layout named, rounded up to 5 ps (runs,
+records r11 and r12). Trial layout t0 is the folded revision 1.2 before any
+change for the speed grade, and L1 the first layout of this release's RTL,
+placed to a margin of 120 ps. On L1 the tree and global route fell by at
+most 76.1 and 0.8 ps, within their margins. The placement margin of 160 ps
+has not yet been confirmed on a layout placed with it. The repairs after
+placement keep every cell's threshold voltage, since otherwise they trade
+the surplus of paths that met for leakage, and the post-route ECO stage
+gives SLVT cells with more than 25 ps of slack back to LVT.
 
 The global-route estimate takes its per-layer resistance and capacitance
 from ``flow/layer_rc.tcl``, fitted to OpenRCX's extraction of a routed
@@ -1251,9 +1384,8 @@ rewires it.
 Spare cells
 -----------
 
-The base layout carries spare cells, so that a change of function after the
-masks are made can be wired in metal alone. They stand in 38 groups of 21
-cells, placed after global placement:
+The layout carries spare cells, so that a change of function after the masks
+are made can be wired in metal alone. They stand in 38 groups of 21 cells:
 
 .. list-table::
    :header-rows: 1
@@ -1287,37 +1419,55 @@ cells, placed after global placement:
      - 2
      - ties of the spares' inputs
 
-That is 798 cells, about 1.8% of the placed cells. Each unit of the data flow
-gets groups in proportion to its cells after global placement, weighted by
-how likely a change is to land there: the register file with the AXI slave
-and the reset logic at 3, the ports with their hold queues and the migration
-controller with the remap table at 1.5, the throttle at 1 and the filters at
-0.5. Within a unit the groups sit at the centres of a k-means partition of its
-cells, so the port groups lie along the north edge with the hold queues and
-the register file's groups follow its registers across the south half. Four
-more groups cover the places that are then farthest from any group.
+That is 798 cells, about 1.6% of the cells at placement. The groups are
+made at the end of placement, after its setup and hold repair and detailed
+placement, in the free row space that these leave, and are legalized with
+every other cell locked. No placed cell moves or changes master for them, so
+the repaired timing stands and the repair buffers count in the groups'
+reach. Of the 38 groups, 32 are unit groups and 6 cover groups.
+
+Each unit of the data flow gets unit groups in proportion to its cells,
+weighted by how likely a change is to land there: the register file with the
+AXI slave and the reset logic at 3, the ports with their hold queues and the
+migration controller with the remap table at 1.5, the throttle at 1 and the
+filters at 0.5. Within a unit the groups go near the centres of a k-means
+partition of its cells, each to the nearest bin of free row space (square
+bins of 12 rows) with twice the group's area free within four bins of its
+centre. A group whose centre falls on a macro searches further out. The port
+groups thus lie along the north edge with the hold queues, and the register
+file's groups follow its registers across the south half. The cover groups
+come last, each in the free bin within 24 um of the farthest cell that takes
+in the most cells still beyond 24 um of every group, repair buffers included,
+and they are legalized in the same way.
 
 Every standard cell must lie within 30 um of a group's centre. A patch net
 from a spare to the cell it serves is then at most about 42 um of Manhattan
 wire, about 8 fF on M2 to M5, which the weakest spare drives in about 70 ps
 at the slow corner. A patch of four such hops costs about 300 ps, which fits
-in the 1 ns cycle beside the short register-to-register paths that a change
-of function usually adds. The cover groups are placed to 24 um, a fifth
-inside the limit, because the tree and the repairs add cells after placement.
+in the 0.8 ns cycle beside the short register-to-register paths that a change
+of function usually adds. The cover groups reach to 24 um, a fifth inside
+the limit, because the tree and the routing repairs add cells after
+placement. With six cover groups the farthest cell lies 24.4 um from a group
+at placement and 24.9 um after routing.
 
 Spare gates, their ties and the tie nets are held (dont_touch) from their
-creation, so no repair resizes, buffers or removes them, and from the end of
-placement they are FIXED. A held flip-flop stops the tree builder, so the
-spare flip-flops are released before the tree is built, become sinks of the
-free-running ``clk`` tree, and are held again once it exists. They sit on the
-scan chains, each after the nearest chain flip-flop, with ``D`` tied low and
-``SE`` on ``scan_en``, so that a register made from one is tested by the
-chains. ``scripts/check_spares.py`` runs after placement, the tree, routing
-and the final report, and fails on a spare whose count, master, place or
-orientation differs from placement's, on a spare input off its tie, on a
-spare output that drives anything, on a spare flip-flop off the chains or
-clocked through a gate, and on a standard cell farther than 30 um from a
-group.
+creation, so no later repair resizes, buffers or removes them, and from the
+end of placement they are FIRM. A held flip-flop stops the tree builder, so
+the spare flip-flops are released before the tree is built, become sinks of
+the free-running ``clk`` tree, and are held again once it exists. They sit on
+the scan chains with ``D`` tied low, so that a register made from one is
+tested by the chains. Each follows the nearest chain flip-flop that no other
+spare follows, because a second spare after the same flip-flop would rewire
+the first, which is held. Its ``SE`` takes that flip-flop's branch of the
+scan-enable tree, because a far leaf would add a long wire to a net that
+repair has already buffered. ``scripts/check_spares.py`` runs after
+placement, the tree, routing and the final report, and fails on a spare whose
+count, master, place or orientation differs from placement's, on a spare
+input off its tie, on a spare output that drives anything, on a spare
+flip-flop off the chains or clocked through a gate, and on a standard cell
+farther than 30 um from a group. ``SPARE_GROUPS`` set to 0 places the same
+netlist without spares, for comparison only, and such a layout passes the
+check only when the check is given the same setting.
 
 Throughput
 ----------
@@ -1326,98 +1476,6 @@ With back-to-back requests on both ports and no range draining, every cycle
 completes two lookups. The workload run of the testbench prints
 ``FIGURE lookups_per_kcycle N``, the lookups completed per 1,000 cycles, which
 must be 2,000.
-
-Revision 1.2
-------------
-
-Revision 1.2 adds STATUS.HOLD_FULL, its interrupt enable and a new ID (SBB
-interface, section "Revision 1.2"). It is built as a metal-only ECO on the
-base layout, which is release 1.1's RTL laid out again with spare cells
-(section "Spare cells"). The spares take the new logic, so the sources of
-release 1.1 stay as they are and the base layout can still be rebuilt from
-them. The revision is kept as three patches in ``eco/``, for the RTL, for the
-testbench and for the reference model with its tests. ``make eco-src`` copies
-``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco/src/``, applies the
-patches, which must apply without fuzz or offset, and writes the copy's
-design file with two more bench runs, ``fullflag`` and ``fullirq``.
-``make synth-eco`` synthesizes the copy with the script and settings of the
-base synthesis into ``build/eco/synth/``, and ``signoff/sbb_eco.toml`` is the
-sign-off configuration of the revised block.
-
-The change is kept to a few registers that spare cells can implement. Each
-port keeps its full flag for a cycle (``full_seen``) and sends the flag's rise
-(``hold_fill``), which is 1 in the cycle after the count rises to
-``HOLD_DEPTH``, to the register file. Taking the rise from the registered
-count rather than from the queue's next-state flag keeps each port's new
-logic to the flag's compare, where the next-state flag would bring about 480
-gates of the push and replay logic into the patch.
-Every new register is on the free-running ``clk`` with its enable in logic,
-and HOLD_FULL stays out of ``sticky_set``, so no clock gate's enable changes
-and the registers on gated branches load in the same cycles as in release
-1.1. Every other register keeps its name and next-state function.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 50
-
-   * - Register
-     - Clock
-     - Change in revision 1.2
-   * - ``u_port0.full_seen``, ``u_port1.full_seen``
-     - ``clk``
-     - new, the port's full flag one edge late
-   * - ``u_regs.hold_full``
-     - ``clk``
-     - new, STATUS.HOLD_FULL
-   * - ``u_regs.hold_full_enable``
-     - ``clk``
-     - new, IRQ_ENABLE bit 13
-   * - ``u_regs.read_low[0]``
-     - ``regs_clk``
-     - next state, for ID bit 0
-   * - ``u_regs.read_low[13]``
-     - ``regs_clk``
-     - next state, for STATUS and IRQ_ENABLE bit 13
-   * - ``u_regs.irq``
-     - ``clk``
-     - next state, HOLD_FULL under its enable
-
-The revised synthesis gives 37,243 standard cells, 9,641 of them registers,
-against 37,247 and 9,637 for release 1.1. Synthesis optimizes the whole
-netlist again, so the revised netlist serves as the reference of the ECO's
-function and not as its layout.
-
-The ECO
-~~~~~~~
-
-No tool computes a functional patch, so ``scripts/eco_patch.py`` makes one
-from the base synthesis, the revised synthesis and the base layout's DEF. It
-simulates both netlists on the same 4,096 random values of every register
-output and input port, and takes as changed each register whose next state
-differs or that is new. A new register's next state is its fan-in cone in
-the revised netlist, down to register outputs and ports. A changed register
-keeps its base next-state net, which the layout has already timed, and the
-patch adds only the difference: where the new function only adds ones, as
-for all three here, its next state becomes ``old | (new & ~old)``, so the
-patch carries the new terms and not a second copy of the old cone. The patch is mapped by Yosys onto
-the spares' functions (NAND2, NOR2, AOI21, OAI21, XOR2 and inverters), new
-registers take the free spare flip-flops nearest their cone, and each gate
-the free spare of its kind nearest the mean of what it connects, in three
-passes. The list that it writes, ``eco/patch.tcl``, is committed, and make
-fails when the script gives another from the current base. The proof that the
-patch is right is sign-off's ``equiv`` against the revised synthesis and
-``rtl`` against the revised RTL, not the simulation.
-
-``flow/eco_apply.tcl`` applies the list to a copy of the base's final
-database. It moves tie and signal connections only and fails if any cell is
-added, removed, moved or resized. A net that lost a pin loses its wiring, and
-one that only gained pins keeps it. The router would move neighbouring wires
-and clock trunks on a routed database, so ``scripts/eco_wiring.py`` turns
-every other net's wiring into special wiring in a scratch DEF, which the
-router takes as fixed shapes. The router then routes the patched nets alone
-on M2 to M5 (``flow/eco_route.tcl``), and their wiring is spliced back into
-the patched DEF, in which every other net keeps its wiring text unchanged.
-The final report, extraction and GDS merge then run as for the base.
 
 References
 ----------
