@@ -297,7 +297,7 @@ West edge
      - in
      - root
      - none
-     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - core clock, 1.25 GHz in ``func``, 100 MHz in ``shift``
    * - ``clk_axi_en``
      - 1
      - in
@@ -310,14 +310,14 @@ West edge
      - async
      - none
      - core reset, active low, at least 4 ``clk`` cycles. The wire to the
-       synchronizer is held within 1.0 ns.
+       synchronizer is held within 0.8 ns.
    * - ``rst_axi_n``
      - 1
      - in
      - async
      - none
      - AXI reset, active low, at least 4 ``axi_clk`` cycles. The wire to the
-       synchronizer is held within 1.0 ns.
+       synchronizer is held within 0.8 ns.
    * - ``scan_en``
      - 1
      - in
@@ -736,9 +736,10 @@ Revision 1.2
 ~~~~~~~~~~~~
 
 Revision 1.2 adds a sticky status bit for a full hold queue and its interrupt
-enable. It is made by a metal-only ECO on the layout of release 1.1, and the
-rest of the interface is as above. The two are told apart by ID, which reads
-0x5BB0_0100 on base layouts and 0x5BB0_0101 on revised ones.
+enable, and the rest of the interface is as above. Release 1.2 made it by a
+metal-only ECO on the layout of release 1.1, and release 1.3 is built from
+sources that contain it. The two revisions are told apart by ID, which reads
+0x5BB0_0100 in revision 1.1 and 0x5BB0_0101 in revision 1.2.
 
 .. list-table::
    :header-rows: 1
