@@ -57,12 +57,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # cell locked. The register file and the control units get more groups for
 # their cells than the datapath, since a change of function is likeliest
 # there. A unit is its name, its weight and its instance patterns. Cover
-# groups go last, where cells are still beyond 0.8 of SPARE_DISTANCE from a
-# group. Every standard cell must lie within SPARE_DISTANCE (um) of a group's
+# groups go last, where cells and the SRAMs' input pins, which the tree's
+# hold repair buffers, are still beyond 0.8 of SPARE_DISTANCE from a group.
+# Every standard cell must lie within SPARE_DISTANCE (um) of a group's
 # centre. SPARE_GROUPS = 0 places the same netlist without spares, for
 # comparison only, and the spare check then passes only without spares.
-export SPARE_GROUPS = 38
-export SPARE_COVER_GROUPS = 6
+export SPARE_GROUPS = 40
+export SPARE_COVER_GROUPS = 8
 export SPARE_DISTANCE = 30
 export SPARE_UNITS = {ports 1.5 {u_port0.* u_port1.*}} \
                      {registers 3 {u_regs.* u_axi_slave.* u_clock_reset.*}} \

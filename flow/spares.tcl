@@ -353,6 +353,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree's hold repair buffers the SRAMs' inputs beside their pins, in
+# channels where placement may have put no cell, so those pins count as
+# cells to be reached.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+
 # clock and chain flops for the spare flops
 set clock_net [[$block findBTerm clk] getNet]
 set chain_flops {}
