@@ -1,6 +1,7 @@
 # idle power check: the bench runs in poppy, the rest as in mk/checks.mk
 
-CHECKS_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) --top {top} -f {files}
+# The bench's clock is design.json's period, as sign-off runs it.
+CHECKS_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) --top {top} -f {files} $(BENCH_PERIOD)
 
 .PHONY: check-idle-power
 
