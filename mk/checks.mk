@@ -152,7 +152,7 @@ path-compare: | build/platform/config.mk
 # take the layout as it stands and build no stage.
 DRC_SEEDS ?= 2 3 4
 DRC_CORES ?= 4
-DRC_RUN ?= build/signoff/sbb
+DRC_RUN ?= build/signoff/$(basename $(notdir $(CONFIG)))
 DRC_OUT ?= build/drc_seed
 DRC_GDS ?= build/sbb/final/sbb.gds
 
@@ -170,3 +170,12 @@ drc-seeds:
 	    $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_OUT)_$(seed)) | tee $(CHECKS_DIR)/drc_draws.log \
 	    || failed="$$failed draws"; \
 	if [ -n "$$failed" ]; then echo "drc-seeds failed:$$failed"; exit 1; fi
+
+# worst port slack by interface, from the last whole sign-off run
+PORT_SLACK_RUN ?= build/signoff/$(basename $(notdir $(CONFIG)))
+
+.PHONY: port-slack
+
+port-slack:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/port_slack.py $(PORT_SLACK_RUN)/timing/func | tee $(CHECKS_DIR)/port_slack.txt
