@@ -81,12 +81,15 @@ proc swap_batch {batch margin} {
                 + [swap_batch [lrange $batch $half end] $margin]}]
 }
 
+# A design already under the margin keeps its own worst slack instead, or
+# no batch could ever pass.
+set keep [expr {min($vt_margin, [worst_setup])}]
 set swapped 0
 for {set start 0} {$start < [llength $candidates]} {incr start 200} {
-  incr swapped [swap_batch [lrange $candidates $start [expr {$start + 199}]] $vt_margin]
+  incr swapped [swap_batch [lrange $candidates $start [expr {$start + 199}]] $keep]
 }
 set undone [expr {[llength $candidates] - $swapped}]
-utl::info FLW 964 "ECO: $swapped of [llength $candidates] SLVT cells with slack over $vt_margin ps swapped to LVT, $undone kept"
+utl::info FLW 964 "ECO: $swapped of [llength $candidates] SLVT cells with slack over $vt_margin ps swapped to LVT, $undone kept, worst setup held at [format %.1f $keep] ps"
 report_slacks
 
 proc cell_state {} {
