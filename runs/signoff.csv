@@ -24,19 +24,19 @@ sbb_1g25,bench_lookup_latency_max,4
 sbb_1g25,bench_lookups_per_kcycle,2000
 sbb_1g25,bench_power_from_ns,3309
 sbb_1g25,bench_power_to_ns,6509
-sbb_1g25,cell_area_um2,6900.09
+sbb_1g25,cell_area_um2,6897.59
 sbb_1g25,core_area_um2,30716.4
 sbb_1g25,die_area_um2,32280.6
 sbb_1g25,excepted_endpoints,8
 sbb_1g25,exceptions,6
-sbb_1g25,hold_slack_ns,0.006782
+sbb_1g25,hold_slack_ns,0.006699
 sbb_1g25,max_delays_ns,0.8
 sbb_1g25,period_ns,0.8
-sbb_1g25,power_mw,66.1415
-sbb_1g25,setup_slack_ns,0.012096
+sbb_1g25,power_mw,65.9414
+sbb_1g25,setup_slack_ns,0.011849
 sbb_1g25,synth_cells,39525
 sbb_1g25,timed_endpoints,41844
-sbb_1g25,wire_length_um,349448
+sbb_1g25,wire_length_um,349429
 sbb_eco,bench_idle_from_ns,1565
 sbb_eco,bench_idle_to_ns,21565
 sbb_eco,bench_lookup_latency_max,4
