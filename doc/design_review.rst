@@ -458,11 +458,23 @@ Cases found in the flow results
        costs about twice as much at SS. Placement therefore repairs the whole
        core to 220 ps to cover them.
      - medium
-     - Open. What would be tried: clocking the port registers ahead of the
-       mean within the port-skew limit, or repairing the port paths as a
-       group of their own with their own margin. Release 1.2 keeps the
-       margins of 1.1, which the base layout confirms again.
-     - ``make check-stage-margins`` on r08 (record r08).
+     - Open. At 0.800 ns the same padding sets the placement margin at
+       160 ps, over the 120 ps planned for release 1.3. Four ways of clocking
+       the input registers ahead of the mean were tried in the tree's hook
+       and none is kept: a leaf skipped (39 to 49 ps, past the port skew
+       limit), a light copy of the leaf (no gain), a two-buffer branch (67
+       registers 13 to 23 ps ahead, no gain) and the buffer or pair nearest
+       22 ps ahead (239 registers, routed slack 14 ps worse, largest drop
+       147 ps against 129). The free-running input registers come 19 ps
+       after the mean at FF but not at SS, and a register moved ahead by d
+       at SS moves about d/1.9 at FF, so within the 30 ps port skew limit
+       the padding saved is worth less than the setup given up. What is left
+       to try: a tree whose free-running branches track the gated ones
+       between corners, or less insertion delay, which shrinks the derate
+       between the mean and each register.
+     - ``make check-stage-margins`` on r08 (record r08); trial record r11,
+       section "Port hold padding"; the stage margins of layouts L1 and L2
+       and of the release layout (record r12).
    * - V2
      - The kit's smallest sizes (``*xp*``), which its own list bars for pin
        access, are used, while sign-off's DRC judged 66 of 330 windows.
@@ -542,3 +554,98 @@ Cases found in the flow results
        full flag.
      - Bench run ``fullflag``: a clear while the queue stays full holds
        until the queue drops below ``HOLD_DEPTH`` and fills again.
+
+Cases found on release 1.2 and on the speed grade's plan
+--------------------------------------------------------
+
+Rows W1 to W4 are findings of the review of release 1.2. Rows S1 to S5 were
+found on the plan of the 1.25 GHz speed grade, release 1.3, and are not the
+rows S1 to S5 of the revised plan above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The spare groups placed among the throttle's cells moved the worst
+       path's cells in legalization and took it from +83.6 to +30.7 ps (r07
+       to r08), which 0.800 ns cannot afford.
+     - medium
+     - Spares are made after placement's repair and legalization, in free
+       row space near each unit's cells, and legalized with every other cell
+       locked, so that no placed cell moves. Cover groups go where cells,
+       repair buffers included, are still over 24 um from a group.
+     - One netlist placed with and without spares: worst placed path
+       +44.5 ps in both and no other cell moved
+       (``scripts/placement_diff.py``). At the tree the spare flops are
+       sinks and change it: worst setup after the tree's repair -1.1 ps
+       against +6.4 ps, 7.5 ps (record r12, ``r12/w1/``). The spare check
+       after every stage of the release layout.
+   * - W2
+     - Release 1.2's hand-off views were the base layout's, so an integrator
+       of 1.2 would connect and time a block without HOLD_FULL.
+     - medium
+     - Release 1.2.1: the views of the ECO layout r09, built by commit
+       6079288 one corner a session and read back.
+     - Record r10.
+   * - W3
+     - After four DRC draws, 183 of the 330 windows of the 1.2 layouts were
+       checked by no run.
+     - low
+     - On the release 1.3 layout further seeds are drawn until a draw adds
+       fewer than three new windows, and the windows that no draw reached
+       are listed.
+     - ``make drc-seeds`` on the release layout (record r12).
+   * - W4
+     - The 1.2 ECO changed the masks of M1 to M7 and V1 to V6, and a
+       metal-only change is costed by its masks.
+     - low
+     - Open, not for release 1.3. A next metal ECO would route the patched
+       nets on M2 and M3 with pin access on M1, hold every other net as
+       special wiring as release 1.2 did, and keep the nets it must reroute
+       off M4 to M7, so that fewer masks change. The ECO flow of release 1.2
+       builds from 711a789.
+     - None yet.
+   * - S1
+     - Port budgets scaled with the period would let the block sign off
+       against neighbours that keep 80 to 180 ps less than the chip gives
+       them.
+     - high
+     - The budgets stay in picoseconds (fabric 400, occupancy 550, seam and
+       copy engine 500, AXI 900).
+     - Sign-off's port budgets on the release layout, with the worst input
+       and output slack by interface (``make port-slack``, record r12).
+   * - S2
+     - A 120 ps placement margin met by counting the port paths apart would
+       redefine the check while the real worst endpoints break it.
+     - high
+     - Margins are set and confirmed over all 200 worst endpoints, ports
+       included. The placement margin is 160 ps, which V1 explains.
+     - ``make check-stage-margins`` on L1, L2 and the release layout (record
+       r12).
+   * - S3
+     - Stopping the RTL work at placed timing within 5% of the period would
+       leave 160 ps or more for sizing and threshold swaps.
+     - medium
+     - The RTL work ran until placement without SLVT cells had no endpoint
+       under the planned 120 ps.
+     - Trial record r11, one row for each RTL change.
+   * - S4
+     - A landing between the views of 1.2.1 and the fold of revision 1.2
+       would fail ``lock``.
+     - medium
+     - Both land together.
+     - CI on that landing.
+   * - S5
+     - Folding only ``rtl/``, ``model/`` and ``tb/`` would drop the
+       ``fullflag`` and ``fullirq`` runs and the model test hunk, so nothing
+       would test HOLD_FULL.
+     - medium
+     - Every hunk of the patches and both runs are folded in.
+     - The bench runs in ``design.json`` (13 of 13 bench items pass) and the
+       model tests on the folded sources (82 passed).

@@ -155,14 +155,14 @@ The chip connects its grid on M9, or on M8 where its own straps run that way.
 The IR-drop check feeds each rail at bump sites on a 50 um pitch over the
 block, VSS offset from VDD by half a pitch both ways, each site modelled as
 the points on the M9 straps under a 16 um pad (``[power]`` in
-``signoff/sbb.toml``). The chip must put a bump of each rail at those sites,
+``signoff/sbb_1g25.toml``). The chip must put a bump of each rail at those sites,
 or feed the M9 straps at least as densely.
 
-The block's static drop from those points at the workload is 7.71 mV
-(1.10%) on VDD and 7.83 mV (1.12%) on VSS (runs, record r07). The limit is
-3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so the
-chip's grid and bumps above these points must stay within 11.2 mV (1.78%)
-on VDD and 11.0 mV (1.76%) on VSS. The SRAMs' current comes from their
+The block's static drop from those points at the workload at 0.800 ns is
+9.58 mV on VDD and 9.71 mV on VSS, 1.37% and 1.39% as sign-off gives them
+(runs, record r12). The limit is 3% of 0.63 V on each rail, 18.9 mV, and the
+drops of the levels add, so the chip's grid and bumps above these points
+must stay within 9.3 mV on VDD and 9.2 mV on VSS. The SRAMs' current comes from their
 Liberty views alone, so the block's figures are estimates.
 
 Clocks at the boundary
@@ -184,21 +184,22 @@ The chip's AXI interconnect must be clocked by a gate that the same
      - SS
      - FF
    * - mean arrival at the port registers (sign-off's port budget reference)
-     - 303.1 ps
-     - 177.5 ps
+     - 314.7 ps
+     - 182.2 ps
    * - largest insertion delay to a register
-     - 347.4 ps
-     - 208.5 ps
+     - 349.7 ps
+     - 208.4 ps
    * - skew over every register sink
-     - 35.0 ps
-     - 29.3 ps
+     - 33.6 ps
+     - 27.4 ps
 
-The figures are those of the release 1.1 layout (runs, record r07). The port
+The figures are those of the release 1.3 layout at 0.800 ns (runs, record
+r12, layout L6). The port
 budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver ``clk`` to the block's pin that much earlier than
 to its own registers that exchange data with the block, that is, balance the
-block as a sink with a latency of 303.1 ps at SS and 177.5 ps at FF.
-``axi_clk`` reaches the AXI registers 297.0 ps after the ``clk`` pin at SS,
+block as a sink with a latency of 314.7 ps at SS and 182.2 ps at FF.
+``axi_clk`` reaches the AXI registers 306.0 ps after the ``clk`` pin at SS,
 so the AXI interconnect's gated clock must be balanced the same way.
 
 Timing views
