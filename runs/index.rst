@@ -133,11 +133,83 @@ the run was built from.
      - 0
      - 46,067
      - 6,624
+   * - r11 t0, revision 1.2 folded, 0.800 ns, no SLVT
+     - 61cdf35
+     - post-route ECO
+     - +27.6
+     - 0
+     - -1.2 (FF, 2 ends)
+     - not read
+     - not run
+     - see record
+     - see record
+   * - r12 L1, the revised RTL at 0.800 ns
+     - 2f733f2
+     - final report
+     - +4.8
+     - 0
+     - +6.4 (FF)
+     - not read
+     - not run
+     - see record
+     - see record
+   * - r12 L2
+     - f59078b
+     - sign-off, SIGNOFF PASS
+     - +16.0
+     - 0
+     - +5.7 (FF)
+     - not read
+     - 0
+     - see record
+     - 6,908
+   * - r12 L3, layer RC fitted on L2
+     - 08536ae
+     - checks, tree margin passed
+     - see record
+     - see record
+     - see record
+     - not read
+     - not run
+     - see record
+     - see record
+   * - r12 L4
+     - 0baa0c6
+     - checks, tree margin passed
+     - see record
+     - see record
+     - see record
+     - not read
+     - not run
+     - see record
+     - see record
+   * - r12 L5
+     - b2e4427
+     - sign-off, SIGNOFF PASS
+     - +12.1
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - see record
+     - 6,900
+   * - r12 L6, release 1.3
+     - 517f8c0
+     - sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +6.7 (FF)
+     - not read
+     - 0
+     - 49,772
+     - 6,898
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
-commit dd25bd8, and 1.2 is layout r09, the ECO of the base r08, from commit
-711a789. Layout r07 was built again from dd25bd8 in a clean clone
-while release 1.2 was made, with the same sign-off figures.
+commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
+711a789, 1.2.1 is r09 with its own views from commit 6079288 (record r10),
+and 1.3 is layout L6 of record r12 from commit 517f8c0. Layout r07 was built
+again from dd25bd8 in a clean clone while release 1.2 was made, with the
+same sign-off figures. Slack of the r11 and r12 rows is at 0.800 ns.
 
 Records
 -------
@@ -166,3 +238,9 @@ Records
   with ``r08/``
 * ``r09_eco_release.rst``: release 1.2 as a metal-only ECO on r08, its
   patch, masks, sign-off and release run, with ``r09/``
+* ``r10_hand_off_1_2_1.rst``: release 1.2.1, the hand-off views of the ECO
+  layout r09, with ``r10/``
+* ``r11_speed_trial.rst``: the trial at 0.800 ns, one placement per RTL
+  change, and the attempts at clocking input registers ahead, with ``r11/``
+* ``r12_release_1_3.rst``: release 1.3, layouts L1 to L6, its sign-off,
+  margins, port slack, power, DRC draws and views, with ``r12/``
