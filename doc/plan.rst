@@ -1344,9 +1344,9 @@ and the flow does not do it (runs, record r11). The margins are:
      - 160 ps
      - the tree and the inputs' hold padding, 159.5 ps on layout L1
    * - clock tree
-     - 90 ps
-     - the fall from the built tree to the routed slack, 89.7 ps on trial
-       layout t0
+     - 105 ps
+     - the fall from the built tree to the routed slack, 102.6 ps on layout
+       L3
    * - global route
      - 10 ps
      - the fall from the global-route estimate to the routed slack, 7.4 ps on
@@ -1354,13 +1354,14 @@ and the flow does not do it (runs, record r11). The margins are:
 
 Each is the largest drop of the layout named, rounded up to 5 ps (runs,
 records r11 and r12). Trial layout t0 is the folded revision 1.2 before any
-change for the speed grade, and L1 the first layout of this release's RTL,
-placed to a margin of 120 ps. On L1 the tree and global route fell by at
-most 76.1 and 0.8 ps, within their margins. The placement margin of 160 ps
-has not yet been confirmed on a layout placed with it. The repairs after
+change for the speed grade, L1 the first layout of this release's RTL,
+placed to a margin of 120 ps, and L3 a layout with the spares' present
+cover. The release layout L6 confirms all three, with largest drops of
+136.6, 97.4 and 6.9 ps. The repairs after
 placement keep every cell's threshold voltage, since otherwise they trade
 the surplus of paths that met for leakage, and the post-route ECO stage
-gives SLVT cells with more than 25 ps of slack back to LVT.
+gives SLVT cells with more than 25 ps of slack back to LVT, keeping the
+design's worst slack where that is under 25 ps.
 
 The global-route estimate takes its per-layer resistance and capacitance
 from ``flow/layer_rc.tcl``, fitted to OpenRCX's extraction of a routed
@@ -1369,7 +1370,9 @@ worst-slack nets, but not the bound on single nets (runs, layer RC record).
 Most optimistic nets are short nets, whose pin-access vias no estimate
 counts. Of the longer ones most are routed partly below the layers of their
 global wires, or through more vias. Keeping those nets on the layers of
-their global wires cures the first, but leaves the bound unmet.
+their global wires cures the first, but leaves the bound unmet. A fit taken
+again on a layout of release 1.3 gave no better mean and is not used (runs,
+record r12).
 
 Scan
 ----
@@ -1385,7 +1388,7 @@ Spare cells
 -----------
 
 The layout carries spare cells, so that a change of function after the masks
-are made can be wired in metal alone. They stand in 38 groups of 21 cells:
+are made can be wired in metal alone. They stand in 40 groups of 21 cells:
 
 .. list-table::
    :header-rows: 1
@@ -1419,12 +1422,12 @@ are made can be wired in metal alone. They stand in 38 groups of 21 cells:
      - 2
      - ties of the spares' inputs
 
-That is 798 cells, about 1.6% of the cells at placement. The groups are
+That is 840 cells, 1.69% of the placed cells of the release layout. The groups are
 made at the end of placement, after its setup and hold repair and detailed
 placement, in the free row space that these leave, and are legalized with
 every other cell locked. No placed cell moves or changes master for them, so
 the repaired timing stands and the repair buffers count in the groups'
-reach. Of the 38 groups, 32 are unit groups and 6 cover groups.
+reach. Of the 40 groups, 32 are unit groups and 8 cover groups.
 
 Each unit of the data flow gets unit groups in proportion to its cells,
 weighted by how likely a change is to land there: the register file with the
@@ -1438,7 +1441,10 @@ groups thus lie along the north edge with the hold queues, and the register
 file's groups follow its registers across the south half. The cover groups
 come last, each in the free bin within 24 um of the farthest cell that takes
 in the most cells still beyond 24 um of every group, repair buffers included,
-and they are legalized in the same way.
+and they are legalized in the same way. The SRAMs' input pins count as cells
+there, because the tree's hold repair buffers them in channels that may hold
+no cell at placement: without them one such buffer lay 32.5 um from every
+group.
 
 Every standard cell must lie within 30 um of a group's centre. A patch net
 from a spare to the cell it serves is then at most about 42 um of Manhattan
@@ -1447,8 +1453,8 @@ at the slow corner. A patch of four such hops costs about 300 ps, which fits
 in the 0.8 ns cycle beside the short register-to-register paths that a change
 of function usually adds. The cover groups reach to 24 um, a fifth inside
 the limit, because the tree and the routing repairs add cells after
-placement. With six cover groups the farthest cell lies 24.4 um from a group
-at placement and 24.9 um after routing.
+placement. With eight cover groups the farthest cell of the release layout
+lies 24.5 um from a group at placement and after routing.
 
 Spare gates, their ties and the tie nets are held (dont_touch) from their
 creation, so no later repair resizes, buffers or removes them, and from the
