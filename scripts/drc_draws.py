@@ -114,11 +114,17 @@ def main():
     try:
         outline, columns, rows, pitch_x, pitch_y = grid(args.gds)
         runs = {}
+        unread = {}
         for entry in args.runs:
             label, _, folder = entry.partition("=")
             if not folder:
                 raise CannotRun(f"{entry!r} is not LABEL=FOLDER")
-            runs[label] = read_run(Path(folder), outline, pitch_x, pitch_y)
+            # A run whose cuts cannot be put on windows is left out and named,
+            # and the script then fails.
+            try:
+                runs[label] = read_run(Path(folder), outline, pitch_x, pitch_y)
+            except CannotRun as problem:
+                unread[label] = str(problem)
     except (OSError, ValueError, KeyError, RuntimeError, CannotRun) as problem:
         print(f"drc_draws: cannot run: {problem}", file=sys.stderr)
         return 2
@@ -134,7 +140,9 @@ def main():
               f"{run['violations']!s:>7} {run['stock']!s:>7} {run['seconds']!s:>8}")
         for item in run["failed"]:
             print(f"{'':10} failed: {item}")
-    print(f"\n{len(union)} of {columns * rows} windows checked by at least one run")
+    for label, problem in unread.items():
+        print(f"{label:10} not read: {problem}")
+    print(f"\n{len(union)} of {columns * rows} windows checked by at least one run read here")
 
     # markers by rule, judged or not
     print(f"\n{'rule':14}" + "".join(f" {label:>8}" for label in runs))
@@ -161,6 +169,9 @@ def main():
                     writer.writerow([label, column, row, f"{outline.left + column * pitch_x:.3f}",
                                      f"{outline.bottom + row * pitch_y:.3f}"])
 
+    if unread:
+        print(f"drc_draws: runs not read: {', '.join(unread)}", file=sys.stderr)
+        return 2
     bad = [label for label, run in runs.items() if run["status"] != "pass" or run["violations"] != 0]
     if bad:
         print(f"drc failed in: {', '.join(bad)}")
