@@ -597,10 +597,12 @@ rows S1 to S5 of the revised plan above.
      - After four DRC draws, 183 of the 330 windows of the 1.2 layouts were
        checked by no run.
      - low
-     - On the release 1.3 layout further seeds are drawn until a draw adds
-       fewer than three new windows, and the windows that no draw reached
-       are listed.
-     - ``make drc-seeds`` on the release layout (record r12).
+     - On the release 1.3 layout seeds 2 to 13 were drawn, all passing:
+       seed 10 added one window, and 207 of 330 windows are reached. Of the
+       123 left, 73 lie mostly over the SRAMs and 44 hold none; seed 6's
+       cuts could not be put on windows and it is counted in none.
+     - ``make drc-seeds`` on the release layout (record r12,
+       ``r12/drc_draws.txt``).
    * - W4
      - The 1.2 ECO changed the masks of M1 to M7 and V1 to V6, and a
        metal-only change is costed by its masks.
