@@ -2,7 +2,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-CONFIG := signoff/sbb_1g25.toml
+# outline built: standard or compact (flow/outline/)
+OUTLINE ?= standard
+export OUTLINE
+include flow/outline/$(OUTLINE).mk
+LAYOUT := $(OUTLINE_LAYOUT)
+CONFIG := $(OUTLINE_CONFIG)
+OUTLINES := standard compact
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include mk/stamp.mk
@@ -12,13 +18,14 @@ include $(wildcard mk/checks.mk)
 include $(wildcard mk/views.mk)
 include $(wildcard mk/latency.mk)
 
-.PHONY: help ci function early check-floorplan model-test signoff
+.PHONY: help ci function early check-floorplan model-test signoff place-all early-all check-floorplan-all
 
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     floorplan, grid, scan and global placement"
-	@echo "make signoff   every stage to GDS, then the whole sign-off run"
+	@echo "make signoff   both outlines to GDS, each followed by its whole sign-off run"
+	@echo "               (OUTLINE=standard or compact picks the outline of the other targets)"
 	@echo "make model     protocol and pipeline model checking (outside CI)"
 
 # function group on the sources, with coverage since the rtl freeze
@@ -26,11 +33,17 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # constraints and taps on the placed layout
-early: build/sbb/place/sbb.def
-	signoff run $(CONFIG) --early build/sbb/place/sbb.def
+early: $(LAYOUT)/place/sbb.def
+	signoff run $(CONFIG) --early $(LAYOUT)/place/sbb.def
 
-check-floorplan: build/sbb/place/sbb.def
-	python3 scripts/check_floorplan.py build/sbb/place/sbb.def
+check-floorplan: $(LAYOUT)/place/sbb.def
+	python3 scripts/check_floorplan.py $(LAYOUT)/place/sbb.def --outline $(OUTLINE)
+
+# Both outlines, one after the other: a whole sign-off run takes up to 36 GB.
+signoff place-all early-all check-floorplan-all:
+	@for outline in $(OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline $(patsubst %-all,%,$(subst signoff,signoff-outline,$@)) || exit 1; \
+	done
 
 model-test:
 	python3 -m pytest -q tests

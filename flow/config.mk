@@ -26,16 +26,19 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/synth.tcl
 # floorplan
 # floorplan.tcl runs twice: before the rows are made it sets DIE_AREA and
 # CORE_AREA, and in macro placement it places macros, blockages and pins.
-# The outline is frozen: the core of 214.65 x 143.10 um gave the netlist of
-# the RTL freeze 52% utilization at an aspect of 3:2.
-export OUTLINE_CORE = 214.65 143.10
-export OUTLINE_UTILIZATION = 52
+# Each outline's size is in its own file, and OUTLINE names the one built.
+export OUTLINE ?= standard
+include $(FLOW_DIR)/outline/$(OUTLINE).mk
 export OUTLINE_ASPECT = 3 2
 export CORE_MARGIN = 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export MACRO_CHANNEL_MIN = 8
 export MACRO_CHANNEL_DENSITY = 0.6
+# pins at least this far apart on one layer, a second layer where an edge is short
+export PIN_SPACING = 0.8
+export PIN_LAYERS_H = M4
+export PIN_LAYERS_V = M5 M7
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl

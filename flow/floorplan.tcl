@@ -17,6 +17,7 @@ proc snap_up {value grid} {
 # standard-cell and macro area of the netlist, and cell area by unit
 set cell_area 0.0
 set macro_area 0.0
+set controller_area 0.0
 array set unit_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   set unit [lindex [split [$inst getName] .] 0]
+  if {$unit == "u_migration" && ![string match u_migration.u_counter* [$inst getName]]} {
+    set controller_area [expr {$controller_area + $area}]
+  }
   if {![info exists unit_area($unit)]} {
     set unit_area($unit) 0.0
   }
@@ -164,13 +168,23 @@ foreach column $columns {
 # The centre channel sits on the die's vertical centre line, between the two
 # halves of the north edge that carry port 0's and port 1's fabric pins, so
 # that both ports' S1 registers are near it. The AXI column takes the space
-# that is left in the west and the migration column that in the east.
+# that is left in the west and the migration column that in the east. Where
+# the east column would be narrower than the migration controller needs at
+# the channel density, the band moves west by the difference, so an outline
+# with room in the east keeps its band centred.
 set offset [snap_up [lindex $columns 2 2] $grid_x]
 foreach column [lrange $columns 0 1] {
   set offset [expr {$offset + [snap_up [lindex $column 2] $grid_x] + [lindex $column 3]}]
 }
 set west_width [snap [expr {($core_x1 - $core_x0 - $channel) / 2 - $offset}] $grid_x]
+set east_need [expr {$controller_area / ($band_height * $::env(MACRO_CHANNEL_DENSITY))}]
 set east_width [expr {$core_x1 - $core_x0 - $west_width - $band_width}]
+if {$east_width < $east_need} {
+  set west_width [expr {$west_width - [snap_up [expr {$east_need - $east_width}] $grid_x]}]
+  set east_width [expr {$core_x1 - $core_x0 - $west_width - $band_width}]
+}
+utl::info FLW 918 [format "east column %.2f um, the migration controller needs %.2f um (%.1f um2)" \
+  $east_width $east_need $controller_area]
 if {$west_width < $channel || $east_width < $channel} {
   utl::error FLW 913 [format "the macro band leaves %.1f um in the west and %.1f um in the east" \
     $west_width $east_width]
@@ -225,33 +239,108 @@ utl::info FLW 916 [format "band %.3f to %.3f, north %.2f um, south %.2f um, west
 
 # pins by edge
 # Port 0's fabric pins take the west half of the north edge and port 1's the
-# east half. Occupancy channels 0 to 15 enter the west half of the south edge.
+# east half. Occupancy pins lie along the filters' share of the south edge,
+# channels 0 to 15 in its west half. Seam and copy-engine pins are packed at
+# the least pitch from the south end of the east edge, beside the throttle
+# and the migration controller, which both place in the south. The rest are
+# on the west edge, where each chain's scan ports sit at its sixteenth of the
+# edge, beside the band of flops that the stitching gives that chain. Each
+# part carries its pins in dictionary order of their names, west to east and
+# south to north, a whole number of tracks apart and evenly over the part.
+# Where one layer's pitch would fall under PIN_SPACING, they alternate
+# between two layers.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
-set middle [format %.3f [expr {$die_width / 2}]]
-set edges [dict create]
+set die_height [microns [$die yMax]]
+set middle [expr {$die_width / 2}]
+set spacing $::env(PIN_SPACING)
+set vertical_track [microns [[$tech findLayer [lindex $::env(PIN_LAYERS_V) 0]] getPitch]]
+set pair_pitch [expr {ceil($spacing / 2 / $vertical_track - 1e-6) * $vertical_track}]
+set occupancy_pins [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^occ_level\[}]]
+set occupancy_span [expr {max([area_of $areas u_occ_filter] / $south_area * ($core_x1 - $core_x0), \
+  $occupancy_pins * $pair_pitch)}]
+set occupancy_middle [expr {$core_x0 + $occupancy_span / 2}]
+set horizontal_track [microns [[$tech findLayer [lindex $::env(PIN_LAYERS_H) 0]] getPitch]]
+set east_pins [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(seam|cpy)_}]]
+set east_end [expr {$core_y0 + $east_pins * ceil($spacing / $horizontal_track - 1e-6) * $horizontal_track}]
+set chains $::env(SCAN_CHAINS)
+
+set parts [dict create]
+set others {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   if {[regexp {^fab_(req|rsp|cpl)0_} $name]} {
-    set edge top:0-$middle
+    dict lappend parts [list top $core_x0 $middle] $name
   } elseif {[regexp {^fab_(req|rsp|cpl)1_} $name]} {
-    set edge top:$middle-$die_width
+    dict lappend parts [list top $middle $core_x1] $name
   } elseif {[regexp {^occ_level\[(\d+)\]$} $name -> bit]} {
-    set edge [expr {$bit < 128 ? "bottom:0-$middle" : "bottom:$middle-$die_width"}]
+    if {$bit < $occupancy_pins / 2} {
+      dict lappend parts [list bottom $core_x0 $occupancy_middle] $name
+    } else {
+      dict lappend parts [list bottom $occupancy_middle [expr {$core_x0 + $occupancy_span}]] $name
+    }
   } elseif {[regexp {^(seam|cpy)_} $name]} {
-    set edge right:*
-  } elseif {[regexp {^(axi_|scan_|clk$|clk_axi_en$|rst_n$|rst_axi_n$|irq$)} $name]} {
-    set edge left:*
+    dict lappend parts [list right $core_y0 $east_end] $name
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> end chain]} {
+    lappend others [list [expr {($chain + ($end == "in" ? 0.25 : 0.75)) / $chains}] $name]
+  } elseif {[regexp {^(axi_|scan_en$|clk$|clk_axi_en$|rst_n$|rst_axi_n$|irq$)} $name]} {
+    lappend others [list {} $name]
   } else {
     utl::error FLW 917 "port $name has no edge in the floorplan"
   }
-  dict lappend edges $edge $name
 }
-dict for {edge names} $edges {
-  set_io_pin_constraint -pin_names $names -region $edge
+
+# west edge: other pins by rank, scan ports by chain
+set ranked [lsort -dictionary [lmap entry $others {
+  if {[lindex $entry 0] != {}} continue
+  lindex $entry 1
+}]]
+set west {}
+foreach entry $others {
+  lassign $entry place name
+  if {$place == {}} {
+    set place [expr {([lsearch -exact $ranked $name] + 0.5) / [llength $ranked]}]
+  }
+  lappend west [list $place $name]
+}
+dict set parts [list left $core_y0 $core_y1] [lmap entry [lsort -real -index 0 $west] {lindex $entry 1}]
+
+dict for {part names} $parts {
+  lassign $part edge start end
+  if {$edge != "left"} {
+    set names [lsort -dictionary $names]
+  }
+  set count [llength $names]
+  set layers [expr {$edge in {top bottom} ? $::env(PIN_LAYERS_V) : $::env(PIN_LAYERS_H)}]
+  set track [microns [[$tech findLayer [lindex $layers 0]] getPitch]]
+  set pitch [expr {floor(abs($end - $start) / $count / $track + 1e-6) * $track}]
+  set used [expr {$pitch >= $spacing ? 1 : 2}]
+  set second [lindex $layers end]
+  set shift [expr {$used == 1 ? 0 : [microns [[$tech findLayer $second] getPitch]]}]
+  if {$used > [llength $layers] || $used * $pitch - $shift < $spacing} {
+    utl::error FLW 919 [format "%d pins on the %s edge from %.2f to %.2f um are under %.2f um apart" \
+      $count $edge $start $end $spacing]
+  }
+  set direction [expr {$end > $start ? 1 : -1}]
+  set first [snap [expr {($start + $end - $direction * ($count - 1) * $pitch) / 2}] $track]
+  utl::info FLW 920 [format "%d pins on the %s edge from %.2f um, %.3f um apart on %s" \
+    $count $edge $first $pitch [lrange $layers 0 [expr {$used - 1}]]]
+  set index 0
+  foreach name $names {
+    set along [expr {$first + $direction * $index * $pitch}]
+    set layer [lindex $layers [expr {$index % $used}]]
+    switch $edge {
+      top {set location [list $along $die_height]}
+      bottom {set location [list $along 0]}
+      left {set location [list 0 $along]}
+      right {set location [list $die_width $along]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
 }
 
 check_macros

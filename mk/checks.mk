@@ -3,11 +3,11 @@
 # They run on the routed layout by default. On the placed one, for example:
 #   make checks CHECKS_LAYOUT=build/sbb/place CHECKS_PARASITICS=estimate
 
-CHECKS_LAYOUT ?= build/sbb/final
+CHECKS_LAYOUT ?= $(LAYOUT)/final
 CHECKS_DEF ?= $(CHECKS_LAYOUT)/sbb.def
 CHECKS_NETLIST ?= $(CHECKS_LAYOUT)/sbb.v
 CHECKS_PARASITICS ?= extract
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LAYOUT)/checks
 CHECKS_TIMEOUT ?= 3600
 CHECKS_THREADS ?= 4
 CHECKS_SDC ?= constraints/func.sdc
@@ -153,8 +153,8 @@ path-compare: | build/platform/config.mk
 DRC_SEEDS ?= 2 3 4
 DRC_CORES ?= 4
 DRC_RUN ?= build/signoff/$(basename $(notdir $(CONFIG)))
-DRC_OUT ?= build/drc_seed
-DRC_GDS ?= build/sbb/final/sbb.gds
+DRC_OUT ?= $(LAYOUT)/drc_seed
+DRC_GDS ?= $(LAYOUT)/final/sbb.gds
 
 .PHONY: drc-seeds
 

@@ -1,7 +1,7 @@
 # placement stage's clock latencies, from a routed layout's tree
 
-LATENCY_LAYOUT ?= build/sbb/final
-LATENCY_DIR ?= build/latency
+LATENCY_LAYOUT ?= $(LAYOUT)/final
+LATENCY_DIR ?= $(LAYOUT)/latency
 LATENCY_SDC ?= constraints/place_clock_gates.sdc
 LATENCY_NAME ?= the layout in $(LATENCY_LAYOUT)
 

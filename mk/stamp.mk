@@ -4,11 +4,20 @@
 # reruns nothing whose inputs are unchanged.
 STAMPS := build/stamps
 
-$(STAMPS)/%.sha: FORCE
+define stamp_recipe
 	@mkdir -p $(@D)
 	@test -n "$(strip $(STAMP_INPUTS_$*))" || { echo "stamp $*: no inputs listed" >&2; exit 1; }
 	@sha256sum $(STAMP_INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/%.sha: FORCE
+	$(stamp_recipe)
+
+# layout stages, one folder an outline
+LAYOUT_STAMPS := $(STAMPS)/$(OUTLINE)
+$(LAYOUT_STAMPS)/%.sha: FORCE
+	$(stamp_recipe)
 
 .PHONY: FORCE
 FORCE:

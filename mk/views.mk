@@ -1,7 +1,7 @@
 # hand-off views read back by the tools that take them
 
-READ_BACK_DIR ?= build/read_back
-READ_BACK_VIEWS ?= build/sbb/views
+READ_BACK_DIR ?= $(LAYOUT)/read_back
+READ_BACK_VIEWS ?= $(LAYOUT)/views
 READ_BACK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/read_back.tcl
 READ_BACK_STA = sta -no_init -no_splash -exit scripts/read_back.tcl
 

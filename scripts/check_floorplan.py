@@ -227,8 +227,16 @@ def check_outline(report, design, masters, flow, netlist):
     frozen_width, frozen_height = (float(v) for v in setting(flow, "OUTLINE_CORE").split())
     report.check("outline", abs(aspect / wanted - 1) <= 0.01
                  and abs(core_width - frozen_width) < 1e-3 and abs(core_height - frozen_height) < 1e-3,
-                 f"core {core_width:.2f} x {core_height:.2f} um against the frozen {frozen_width:.2f} x "
-                 f"{frozen_height:.2f}, aspect {aspect:.3f} against {wanted:.3f}")
+                 f"core {core_width:.3f} x {core_height:.3f} um against {frozen_width:.3f} x "
+                 f"{frozen_height:.3f}, aspect {aspect:.4f} against {wanted:.4f} "
+                 f"({100 * (aspect / wanted - 1):+.2f}%)")
+    die = design["die"]
+    die_width = (die[2] - die[0]) / unit
+    die_height = (die[3] - die[1]) / unit
+    die_limit = float(setting(flow, "OUTLINE_DIE_AREA_MAX"))
+    report.check("die area", die_width * die_height <= die_limit,
+                 f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.1f} um2, "
+                 f"at most {die_limit:,.0f}")
 
     cell_area = 0.0
     macro_area = 0.0
@@ -344,16 +352,72 @@ def expected_edge(name, die):
         return "north", lambda pin: pin["x"] <= middle, "west half"
     if re.match(r"^fab_(req|rsp|cpl)1_", name):
         return "north", lambda pin: pin["x"] >= middle, "east half"
-    match = re.match(r"^occ_level\[(\d+)\]$", name)
-    if match:
-        if int(match.group(1)) < 128:
-            return "south", lambda pin: pin["x"] <= middle, "west half"
-        return "south", lambda pin: pin["x"] >= middle, "east half"
+    if re.match(r"^occ_level\[(\d+)\]$", name):
+        return "south", lambda pin: True, ""
     if re.match(r"^(seam|cpy)_", name):
         return "east", lambda pin: True, ""
     if re.match(r"^(axi_|scan_|clk$|clk_axi_en$|rst_n$|rst_axi_n$|irq$)", name):
         return "west", lambda pin: True, ""
     return None, None, None
+
+
+def dictionary_key(name):
+    """Sort key of Tcl's lsort -dictionary: digit runs compare as numbers."""
+    return [(0, int(run), "") if run.isdigit() else (1, 0, run.lower())
+            for run in re.findall(r"\d+|\D+", name)]
+
+
+def west_key(name, names, chains):
+    """Place of a west pin as a share of the edge: scan ports by chain, the
+    rest by dictionary rank."""
+    match = re.match(r"^scan_(in|out)\[(\d+)\]$", name)
+    if match:
+        return (int(match.group(2)) + (0.25 if match.group(1) == "in" else 0.75)) / chains
+    ranked = sorted((n for n in names if not re.match(r"^scan_(in|out)\[", n)), key=dictionary_key)
+    return (ranked.index(name) + 0.5) / len(ranked)
+
+
+def check_pin_order(report, design, flow):
+    """Pins in dictionary order of their names on each part of an edge, west
+    to east and south to north, the scan ports of chain k at the k-th share
+    of the west edge; and PIN_SPACING apart on one layer."""
+    die = design["die"]
+    unit = design["units"]
+    spacing = float(setting(flow, "PIN_SPACING"))
+    chains = int(setting(flow, "SCAN_CHAINS"))
+    parts = defaultdict(list)
+    layers = defaultdict(list)
+    for pin in design["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        edge, part, where = expected_edge(pin["name"], die)
+        along = pin["x"] if edge in ("north", "south") else pin["y"]
+        parts[(edge, where)].append((along, pin["name"]))
+        layers[(pin_edge(pin, die), pin["layer"])].append(along)
+    disorder = []
+    for (edge, where), pins in sorted(parts.items()):
+        placed = [name for _, name in sorted(pins)]
+        if edge == "west":
+            wanted = sorted(placed, key=lambda name: west_key(name, placed, chains))
+        else:
+            wanted = sorted(placed, key=dictionary_key)
+        if placed != wanted:
+            first = next(index for index, (a, b) in enumerate(zip(placed, wanted)) if a != b)
+            disorder.append(f"{edge} edge {where}".rstrip() + f": {placed[first]} in place of {wanted[first]}")
+    for line in disorder[:10]:
+        print(f"      {line}")
+    report.check("pin order", not disorder and bool(parts),
+                 f"{len(parts)} edge parts in order" if not disorder
+                 else f"{len(disorder)} edge parts out of order")
+
+    closest = []
+    for (edge, layer), places in sorted(layers.items()):
+        places.sort()
+        gaps = [(b - a) / unit for a, b in zip(places, places[1:])]
+        closest.append((min(gaps) if gaps else float("inf"), edge, layer, len(places)))
+    report.check("pin spacing", bool(closest) and all(gap >= spacing - 1e-6 for gap, *_ in closest),
+                 ", ".join(f"{edge} {layer} {count} pins {gap:.3f} um" for gap, edge, layer, count in closest)
+                 + f", at least {spacing:.2f} um on one layer")
 
 
 def check_pins(report, design, platform):
@@ -486,11 +550,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="placed DEF")
     parser.add_argument("--netlist", type=Path, help="synthesized netlist (default: the flow's)")
+    parser.add_argument("--outline", default="standard", help="outline whose settings apply (flow/outline/NAME.mk)")
     args = parser.parse_args()
 
     report = Report()
     try:
         flow = read_make_variables(ROOT / "flow" / "config.mk")
+        outline = ROOT / "flow" / "outline" / f"{args.outline}.mk"
+        if not outline.exists():
+            raise Fault(f"no outline {args.outline} in flow/outline")
+        flow.update(read_make_variables(outline))
+        print(f"      outline {args.outline}")
         platform_dir = Path(setting(flow, "PLATFORM_DIR"))
         platform = read_make_variables(platform_dir / "config.mk")
         netlist = args.netlist or Path(setting(flow, "SYNTH_NETLIST_FILES"))
@@ -508,6 +578,7 @@ def main():
         core = check_outline(report, design, masters, flow, netlist)
         check_macros(report, design, masters, flow, core)
         check_pins(report, design, platform)
+        check_pin_order(report, design, flow)
         check_supply(report, design, platform)
         check_scan(report, design, flow)
     except (Fault, OSError, ValueError, IndexError, KeyError) as error:

@@ -7,11 +7,14 @@ import time
 STEPS = [
     ("reference model", ["make", "model-test"]),
     ("lock, design, bench, coverage and mutants", ["make", "function"]),
-    ("synthesis and placement", ["make", "place"]),
-    ("placed netlist against the RTL", ["make", "equiv-place"]),
-    ("early sign-off on the placed layout", ["make", "early"]),
-    ("floorplan and scan targets", ["make", "check-floorplan"]),
 ]
+for outline in ("standard", "compact"):
+    STEPS += [
+        (f"synthesis and placement, {outline} outline", ["make", f"OUTLINE={outline}", "place"]),
+        (f"placed netlist against the RTL, {outline} outline", ["make", f"OUTLINE={outline}", "equiv-place"]),
+        (f"early sign-off on the placed layout, {outline} outline", ["make", f"OUTLINE={outline}", "early"]),
+        (f"floorplan and scan targets, {outline} outline", ["make", f"OUTLINE={outline}", "check-floorplan"]),
+    ]
 
 
 def main():
