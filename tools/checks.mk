@@ -26,19 +26,19 @@ check-idle-power: | build/platform/config.mk
 # reads its databases
 .PHONY: check-stage-margins rc-correlation route-compare
 
-check-stage-margins: build/sbb/eco/sbb.odb
+check-stage-margins: $(LAYOUT)/eco/sbb.odb
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; OPENROAD_EXE=$(LAYPNR) python3 scripts/stage_margins.py --work $(CHECKS_DIR)/stage_margins \
-	    --record runs/stage_margins.csv --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
+	    --build $(LAYOUT) --record runs/stage_margins$(OUTLINE_SUFFIX).csv --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
 	    | tee $(CHECKS_DIR)/stage_margins.log
 
 # Global-route wire delay of the worst-slack nets against OpenRCX: the flow's
 # estimate first, then laypnr's estimate from the extraction rules and its
 # estimate from gcell centres, as OpenROAD makes it.
-rc-correlation: build/sbb/eco/sbb.odb
+rc-correlation: $(LAYOUT)/eco/sbb.odb
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; OPENROAD_EXE=$(LAYPNR) python3 scripts/rc_correlation.py --work $(CHECKS_DIR)/rc_correlation \
-	    --record runs/rc_correlation.csv --estimate flow=build/platform/setRC.tcl \
+	    --build $(LAYOUT) --record runs/rc_correlation$(OUTLINE_SUFFIX).csv --estimate flow=build/platform/setRC.tcl \
 	    --estimate rules=tools/estimate_rules.tcl --estimate centres=tools/estimate_centres.tcl \
 	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) | tee $(CHECKS_DIR)/rc_correlation.log
 
@@ -61,9 +61,21 @@ TRIAL_COUNT ?= 3000
 
 trial-paths:
 	@mkdir -p $(CHECKS_DIR)
-	test -s build/sbb/place/sbb.odb
-	TRIAL_LIBS="$(call checks_platform,SLOW_LIB_FILES)" TRIAL_RC=$(CHECKS_RC) TRIAL_DB=build/sbb/place/sbb.odb \
-	TRIAL_SDC=build/sbb/place/sbb.sdc TRIAL_COUNT=$(TRIAL_COUNT) TRIAL_OUT=$(CHECKS_DIR)/trial_paths.txt \
+	test -s $(LAYOUT)/place/sbb.odb
+	TRIAL_LIBS="$(call checks_platform,SLOW_LIB_FILES)" TRIAL_RC=$(CHECKS_RC) TRIAL_DB=$(LAYOUT)/place/sbb.odb \
+	TRIAL_SDC=$(LAYOUT)/place/sbb.sdc TRIAL_COUNT=$(TRIAL_COUNT) TRIAL_OUT=$(CHECKS_DIR)/trial_paths.txt \
 	    $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) scripts/trial_paths.tcl > $(CHECKS_DIR)/trial_paths.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/trial_paths.log; exit 1; }
 	python3 scripts/trial_paths.py $(CHECKS_DIR)/trial_paths.txt --margin $(TRIAL_MARGIN) | tee $(CHECKS_DIR)/trial_paths.rpt
+
+.PHONY: trial-route
+
+trial-route:
+	@mkdir -p $(CHECKS_DIR)
+	test -s $(LAYOUT)/place/sbb.odb
+	TRIAL_DB=$(LAYOUT)/place/sbb.odb TRIAL_FASTROUTE=build/platform/fastroute.tcl \
+	TRIAL_CONGESTION=$(CHECKS_DIR)/trial_route.rpt \
+	MIN_ROUTING_LAYER=$(call checks_platform,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call checks_platform,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call checks_platform,MIN_CLK_ROUTING_LAYER) \
+	    $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) scripts/trial_route.tcl > $(CHECKS_DIR)/trial_route.log 2>&1; \
+	status=$$?; grep -E 'GRT-0(096|101|102|103|119)|FLW-0961|Total|overflow' $(CHECKS_DIR)/trial_route.log | tail -n 14; exit $$status

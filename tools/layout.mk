@@ -9,13 +9,14 @@ LAYOUT_SDC ?= constraints/func.sdc
 layout_setting = $(strip $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk \
 	-f build/platform/config.mk --eval 'layout-print: ; @echo $$($(1))' layout-print))
 
-FLOORPLAN_DIR := build/sbb/floorplan
-PLACE_DIR := build/sbb/place
+FLOORPLAN_DIR := $(LAYOUT)/floorplan
+PLACE_DIR := $(LAYOUT)/place
 FLOORPLAN_RESULTS := $(FLOORPLAN_DIR)/results/asap7/sbb/base
 PLACE_RESULTS := $(PLACE_DIR)/results/asap7/sbb/base
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	OUTLINE=$(OUTLINE) \
 	PLATFORM_DIR=$(CURDIR)/build/platform \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(LAYOUT_CORES) \
@@ -35,9 +36,9 @@ build/platform/config.mk: $(STAMPS)/layout-platform.sha
 STAMP_INPUTS_layout-floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/cells.mk \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/checks.tcl \
 	flow/hooks/synth.tcl flow/hooks/floorplan.tcl flow/hooks/pdn.tcl tools/layout.mk
-$(STAMPS)/layout-floorplan.sha: $(LAYOUT_NETLIST)
+$(LAYOUT_STAMPS)/layout-floorplan.sha: $(LAYOUT_NETLIST)
 floorplan: $(FLOORPLAN_DIR)/sbb.odb
-$(FLOORPLAN_DIR)/sbb.odb: $(STAMPS)/layout-floorplan.sha build/platform/config.mk
+$(FLOORPLAN_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-floorplan.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_RESULTS)
@@ -53,9 +54,9 @@ $(FLOORPLAN_DIR)/sbb.odb: $(STAMPS)/layout-floorplan.sha build/platform/config.m
 STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk scripts/check_spares.py \
 	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/hooks/place.tcl \
 	tools/hooks/repair_settings.tcl tools/layout.mk
-$(STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
+$(LAYOUT_STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
 place: $(PLACE_DIR)/sbb.def
-$(PLACE_DIR)/sbb.def: $(STAMPS)/layout-place.sha build/platform/config.mk
+$(PLACE_DIR)/sbb.def: $(LAYOUT_STAMPS)/layout-place.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_RESULTS)
@@ -69,7 +70,7 @@ $(PLACE_DIR)/sbb.def: $(STAMPS)/layout-place.sha build/platform/config.mk
 	cp $(PLACE_RESULTS)/3_place.odb.def $@
 	python3 scripts/check_spares.py $@ --unused > $(PLACE_DIR)/spares.txt || { cat $(PLACE_DIR)/spares.txt; rm $@; exit 1; }
 
-CTS_DIR := build/sbb/cts
+CTS_DIR := $(LAYOUT)/cts
 CTS_RESULTS := $(CTS_DIR)/results/asap7/sbb/base
 
 .PHONY: cts
@@ -77,9 +78,9 @@ CTS_RESULTS := $(CTS_DIR)/results/asap7/sbb/base
 # clock tree, SRAM clocks and timing repair at both corners
 STAMP_INPUTS_layout-cts = $(PLACE_DIR)/sbb.odb $(PLACE_DIR)/sbb.sdc $(LAYOUT_SDC) flow/config.mk \
 	flow/checks.tcl flow/reports.tcl flow/hooks/pre_cts.tcl flow/hooks/cts.tcl tools/hooks/repair_settings.tcl tools/layout.mk
-$(STAMPS)/layout-cts.sha: $(PLACE_DIR)/sbb.def
+$(LAYOUT_STAMPS)/layout-cts.sha: $(PLACE_DIR)/sbb.def
 cts: $(CTS_DIR)/sbb.def
-$(CTS_DIR)/sbb.def: $(STAMPS)/layout-cts.sha build/platform/config.mk
+$(CTS_DIR)/sbb.def: $(LAYOUT_STAMPS)/layout-cts.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_RESULTS)
@@ -93,7 +94,7 @@ $(CTS_DIR)/sbb.def: $(STAMPS)/layout-cts.sha build/platform/config.mk
 	cp $(CTS_RESULTS)/4_cts.odb.def $@
 	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(CTS_DIR)/spares.txt || { cat $(CTS_DIR)/spares.txt; rm $@; exit 1; }
 
-ROUTE_DIR := build/sbb/route
+ROUTE_DIR := $(LAYOUT)/route
 ROUTE_RESULTS := $(ROUTE_DIR)/results/asap7/sbb/base
 ROUTE_REPORTS := $(ROUTE_DIR)/reports/asap7/sbb/base
 
@@ -103,9 +104,9 @@ ROUTE_REPORTS := $(ROUTE_DIR)/reports/asap7/sbb/base
 STAMP_INPUTS_layout-route = $(CTS_DIR)/sbb.odb $(CTS_DIR)/sbb.sdc flow/config.mk \
 	flow/reports.tcl flow/hooks/global_route.tcl flow/hooks/pre_route.tcl flow/hooks/route.tcl \
 	tools/hooks/repair_settings.tcl tools/hooks/route_layers.tcl tools/layout.mk
-$(STAMPS)/layout-route.sha: $(CTS_DIR)/sbb.def
+$(LAYOUT_STAMPS)/layout-route.sha: $(CTS_DIR)/sbb.def
 route: $(ROUTE_DIR)/sbb.def
-$(ROUTE_DIR)/sbb.def: $(STAMPS)/layout-route.sha build/platform/config.mk
+$(ROUTE_DIR)/sbb.def: $(LAYOUT_STAMPS)/layout-route.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(ROUTE_DIR)
 	mkdir -p $(ROUTE_RESULTS)
@@ -119,7 +120,7 @@ $(ROUTE_DIR)/sbb.def: $(STAMPS)/layout-route.sha build/platform/config.mk
 	cp $(ROUTE_RESULTS)/5_route.odb.def $@
 	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(ROUTE_DIR)/spares.txt || { cat $(ROUTE_DIR)/spares.txt; rm $@; exit 1; }
 
-ECO_DIR := build/sbb/eco
+ECO_DIR := $(LAYOUT)/eco
 ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 
 .PHONY: eco
@@ -128,9 +129,9 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 # routing of the nets that it touched
 STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk \
 	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
-$(STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
+$(LAYOUT_STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
-$(ECO_DIR)/sbb.odb: $(STAMPS)/layout-eco.sha build/platform/config.mk
+$(ECO_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-eco.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS)
@@ -146,7 +147,7 @@ $(ECO_DIR)/sbb.odb: $(STAMPS)/layout-eco.sha build/platform/config.mk
 	cp $(ECO_RESULTS)/5_eco.sdc $(ECO_DIR)/sbb.sdc
 	cp $(ECO_RESULTS)/5_eco.odb $@
 
-FINAL_DIR := build/sbb/final
+FINAL_DIR := $(LAYOUT)/final
 FINAL_RESULTS := $(FINAL_DIR)/results/asap7/sbb/base
 
 .PHONY: final
@@ -154,9 +155,9 @@ FINAL_RESULTS := $(FINAL_DIR)/results/asap7/sbb/base
 # final report with extraction, netlist, DEF and the GDS merge
 STAMP_INPUTS_layout-final = $(ECO_DIR)/sbb.odb $(ECO_DIR)/sbb.sdc flow/config.mk \
 	flow/reports.tcl flow/hooks/pre_final.tcl flow/hooks/final.tcl flow/gds_pins.py tools/layout.mk
-$(STAMPS)/layout-final.sha: $(ECO_DIR)/sbb.odb
+$(LAYOUT_STAMPS)/layout-final.sha: $(ECO_DIR)/sbb.odb
 final: $(FINAL_DIR)/sbb.gds
-$(FINAL_DIR)/sbb.gds: $(STAMPS)/layout-final.sha build/platform/config.mk
+$(FINAL_DIR)/sbb.gds: $(LAYOUT_STAMPS)/layout-final.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_RESULTS)
@@ -173,7 +174,7 @@ $(FINAL_DIR)/sbb.gds: $(STAMPS)/layout-final.sha build/platform/config.mk
 	cp $(FINAL_RESULTS)/6_final.spef $(FINAL_DIR)/sbb.spef
 	cp $(FINAL_RESULTS)/6_final.gds $@
 
-VIEWS_DIR := build/sbb/views
+VIEWS_DIR := $(LAYOUT)/views
 HAND_OFF_LEFS = $(call layout_setting,TECH_LEF) $(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)
 VIEWS_RESULTS := $(VIEWS_DIR)/work/results/asap7/sbb/base
 
@@ -187,9 +188,9 @@ VIEWS_RESULTS := $(VIEWS_DIR)/work/results/asap7/sbb/base
 # against the routed tree, without the sign-off helper that they source.
 STAMP_INPUTS_layout-views = $(FINAL_DIR)/sbb.gds $(FINAL_DIR)/sbb.odb constraints/func.sdc constraints/shift.sdc \
 	scripts/openrcx.tcl scripts/hand_off.tcl tools/layout.mk
-$(STAMPS)/layout-views.sha: $(FINAL_DIR)/sbb.gds
+$(LAYOUT_STAMPS)/layout-views.sha: $(FINAL_DIR)/sbb.gds
 views: $(VIEWS_DIR)/sbb.lef
-$(VIEWS_DIR)/sbb.lef: $(STAMPS)/layout-views.sha build/platform/config.mk
+$(VIEWS_DIR)/sbb.lef: $(LAYOUT_STAMPS)/layout-views.sha build/platform/config.mk
 	test -x "$(LAYPNR)"
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_RESULTS)
@@ -222,7 +223,7 @@ $(VIEWS_DIR)/sbb.lef: $(STAMPS)/layout-views.sha build/platform/config.mk
 	cp $(FINAL_DIR)/sbb.gds $(FINAL_DIR)/sbb.v $(VIEWS_DIR)/
 	cp $(VIEWS_RESULTS)/sbb.lef $@
 
-PICTURE_DIR := build/sbb/pictures
+PICTURE_DIR := $(LAYOUT)/pictures
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_setting,TECH_LEF) \
 	$(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/layout_picture.tcl
@@ -255,6 +256,6 @@ power-sources: $(FINAL_DIR)/sbb.gds
 # the whole sign-off run, which records its figures. Nothing heavy may run
 # beside it, since it takes about 20 minutes and up to 36 GB. The layer RC correlation is open
 # (signoff/pending), so its result is printed and does not stop the target.
-signoff: $(FINAL_DIR)/sbb.gds views checks
+signoff-outline: $(FINAL_DIR)/sbb.gds views checks
 	signoff run $(CONFIG) --record
 	-$(MAKE) --no-print-directory rc-correlation

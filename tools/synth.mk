@@ -104,8 +104,8 @@ eqcheck-synth: $(SYNTH_DIR)/sbb.v $(EQCHECK_DIR)/reference/sbb.v
 
 # The last netlist of the CI flow: placed, scan flops swapped, chains stitched.
 # The placement step writes it beside its DEF.
-eqcheck-place: build/sbb/place/sbb.def $(SYNTH_DIR)/sbb.v $(EQCHECK_DIR)/reference/sbb.v
-	$(call eqcheck_job,place,build/sbb/place/sbb.v)
+eqcheck-place: $(LAYOUT)/place/sbb.def $(SYNTH_DIR)/sbb.v $(EQCHECK_DIR)/reference/sbb.v
+	$(call eqcheck_job,place_$(OUTLINE),$(LAYOUT)/place/sbb.v)
 
 # the placed netlist's proof under a name that the project's scripts may use
 .PHONY: equiv-place
