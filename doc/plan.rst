@@ -634,7 +634,9 @@ copy of the command, which the flip reads. ``cpy_cmd_valid`` is loaded from an
 issue flag, and holds while ``cpy_cmd_ready`` is low. The issue flag is set in
 the drain cycle before the one that ends the drain, from the drain's exit test
 taken a cycle early on the next values of the zero flags, so a change to the
-drain's exit must be made in both places.
+drain's exit must be made in both places. An assertion in the RTL compares the
+flag with the exit test at every edge of the controller's clock in simulation
+except the first, whose state may be a random start. Synthesis ignores it.
 
 A done is taken into the done register only in a cycle after which no
 command waits for acceptance, so a done presented in the cycle in which the

@@ -569,6 +569,14 @@ module sbb_migration
   assign copy_issue_next = (state == ST_DRAIN) & !(drain_settled & gen_idle[!cur_gen]) & (drain_left != '0) & gen_idle_next[!cur_gen];
   assign command_valid_next = copy_issue | (cpy_cmd_valid & !cpy_cmd_ready);
 
+  // The flag is compared with the arm's test alone, because reset may
+  // override the arm in a cycle in which the flag is set. An edge is checked
+  // only after an edge with a known reset level, so a random or unknown start
+  // state is never judged.
+  copy_issue_is_exit: assert property (
+    @(posedge gclk) !$isunknown(rst_n) |=> copy_issue == ((state == ST_DRAIN) && drain_settled && gen_idle[!cur_gen])
+  );
+
   // completion
   // copy_done is a completion seen once the command has been taken. The
   // flops have no reset, so each input goes straight to its flop, and they
