@@ -5,7 +5,8 @@ BENCH_MODELS := $(BENCH_DIR)/models
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_STARTS ?= 1 2 3
 BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-POPPY_BENCH := poppy sim -nospecify --timescale 1ns/1ps --top sbb_tb -f $(BENCH_DIR)/files.f
+POPPY_SIM := poppy sim -nospecify --timescale 1ns/1ps --top sbb_tb
+POPPY_BENCH := $(POPPY_SIM) -f $(BENCH_DIR)/files.f
 
 # a run passes when its last line is BENCH PASS, nothing says BENCH FAIL and the simulator exits 0
 define bench_run
@@ -18,7 +19,7 @@ else \
 fi
 endef
 
-.PHONY: bench-fast xcheck random-start
+.PHONY: bench-fast xcheck random-start copy-issue-assert
 
 # run-time copies of the kit's models; the fakeram models OR a write into the old word, which is corrected here
 $(BENCH_MODELS)/fakeram_%.v: $(BENCH_KIT)/fakeram_%.v
@@ -62,4 +63,32 @@ random-start: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	    $(call bench_run,--seed $$start --two-state=random:$$start --two-state-module sbb $$run $(BENCH_PERIOD),$(BENCH_DIR)/start$$start.$$name.log); \
 	  done < $(BENCH_DIR)/runs.txt; \
 	done; \
+	exit $$fails
+
+# The copy issue assertion is shown to fire once. The migrate run must pass on
+# the RTL and fail on the assertion in a copy whose flag takes the next
+# generation's count inverted, which breaks the flag in every drain.
+ASSERT_DIR := build/assert
+ASSERT_RUN := --seed 3 +test=migrate +seed=3 $(BENCH_PERIOD)
+ASSERT_SCOPE := u_migration.copy_issue_is_exit
+
+copy-issue-assert: $(BENCH_DIR)/files.f
+	rm -rf $(ASSERT_DIR)
+	mkdir -p $(ASSERT_DIR)/rtl
+	cp rtl/*.sv $(ASSERT_DIR)/rtl/
+	sed -i 's/& gen_idle_next\[!cur_gen\];/\& !gen_idle_next[!cur_gen];/' $(ASSERT_DIR)/rtl/sbb_migration.sv
+	diff rtl/sbb_migration.sv $(ASSERT_DIR)/rtl/sbb_migration.sv > $(ASSERT_DIR)/mutation.diff; test $$? -eq 1
+	test $$(grep -c '^>' $(ASSERT_DIR)/mutation.diff) -eq 1
+	cat $(ASSERT_DIR)/mutation.diff
+	sed 's|^rtl/|$(ASSERT_DIR)/rtl/|' $(BENCH_DIR)/files.f > $(ASSERT_DIR)/files.f
+	@fails=0; \
+	$(call bench_run,$(ASSERT_RUN),$(ASSERT_DIR)/original.log); \
+	$(POPPY_SIM) -f $(ASSERT_DIR)/files.f $(ASSERT_RUN) > $(ASSERT_DIR)/mutated.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'ProcAssertFail' $(ASSERT_DIR)/mutated.log \
+	    && grep -q 'Scope: .*$(ASSERT_SCOPE)$$' $(ASSERT_DIR)/mutated.log; then \
+	  echo "pass  assertion fired on the mutated flag, exit status $$status"; \
+	else \
+	  echo "FAIL  assertion not seen on the mutated flag, exit status $$status"; fails=$$((fails + 1)); \
+	fi; \
+	grep -m 1 -A 1 'ProcAssertFail' $(ASSERT_DIR)/mutated.log; \
 	exit $$fails
