@@ -81,13 +81,8 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIES = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
-# fall from its estimate to the routed slack (scripts/stage_margins.py). At
-# 0.800 ns the trial layout t0 fell by up to 7.4 ps from global route,
-# which sets that margin. The first layout of the revised RTL, L1, fell by
-# up to 159.5 ps from placement, at the scan and data inputs whose hold
-# padding the tree adds, which sets placement's. The tree's 90 ps from t0
-# was passed by L3 (102.6 ps) and L4 (99.2 ps), and L3 sets it.
-export PLACE_SETUP_MARGIN = 160
+# fall from its estimate to the routed slack (scripts/stage_margins.py).
+# The margins are set per outline, in its file.
 export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
 # clock tree
@@ -102,7 +97,6 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(firstword $(CLOCK_BUF
                   -max_skew $(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
-export CTS_SETUP_MARGIN = 105
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
@@ -110,7 +104,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # least setup slack in ps at global route for detailed routing to go on
 export GLOBAL_ROUTE_SLACK_FLOOR = -50
-export GLOBAL_ROUTE_SETUP_MARGIN = 10
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route.tcl
 # The platform's decap cells carry M1 shapes, so the rows are filled ahead of
 # detailed routing, which then routes around them.

@@ -14,8 +14,8 @@ endef
 $(STAMPS)/%.sha: FORCE
 	$(stamp_recipe)
 
-# layout stages, one folder an outline
-LAYOUT_STAMPS := $(STAMPS)/$(OUTLINE)
+# layout stages, in the layout's own folder
+LAYOUT_STAMPS := $(LAYOUT)/stamps
 $(LAYOUT_STAMPS)/%.sha: FORCE
 	$(stamp_recipe)
 

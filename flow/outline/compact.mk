@@ -9,3 +9,11 @@ export OUTLINE_CORE = 195.642 130.68
 export OUTLINE_UTILIZATION = 60
 export OUTLINE_DIE_AREA_MAX = 27000
 OUTLINE_SUFFIX = _compact
+
+# stage margins in ps, the larger drop of the first two compact layouts at
+# each stage: K1 fell by up to 163.4 ps from placement, 96.7 from the tree
+# and 4.7 from global route, and K2, built with those, by 181.0, 122.1 and
+# 11.1
+export PLACE_SETUP_MARGIN = 185
+export CTS_SETUP_MARGIN = 125
+export GLOBAL_ROUTE_SETUP_MARGIN = 15
