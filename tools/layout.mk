@@ -6,7 +6,7 @@ LAYOUT_NETLIST ?= build/sbb/synth/sbb.v
 LAYOUT_SDC ?= constraints/func.sdc
 
 # a variable of the run-time platform, as the flow sees it
-layout_setting = $(strip $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk \
+layout_setting = $(strip $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk flow/outline/$(OUTLINE).mk \
 	-f build/platform/config.mk --eval 'layout-print: ; @echo $$($(1))' layout-print))
 
 FLOORPLAN_DIR := $(LAYOUT)/floorplan
@@ -33,7 +33,7 @@ build/platform/config.mk: $(STAMPS)/layout-platform.sha
 	python3 flow/platform.py --kit $(FLOW_HOME)/platforms/asap7 --cells flow/cells.mk --out build/platform
 
 # floorplan, scan swap and power grid, from the synthesized netlist
-STAMP_INPUTS_layout-floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/cells.mk \
+STAMP_INPUTS_layout-floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/outline/$(OUTLINE).mk flow/cells.mk \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/checks.tcl \
 	flow/hooks/synth.tcl flow/hooks/floorplan.tcl flow/hooks/pdn.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-floorplan.sha: $(LAYOUT_NETLIST)
@@ -51,7 +51,7 @@ $(FLOORPLAN_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-floorplan.sha build/platform/c
 	cp $(FLOORPLAN_RESULTS)/2_floorplan.odb $@
 
 # global placement, scan stitching, repair and legalization
-STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk scripts/check_spares.py \
+STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk flow/outline/$(OUTLINE).mk scripts/check_spares.py \
 	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/hooks/place.tcl \
 	tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
@@ -76,7 +76,7 @@ CTS_RESULTS := $(CTS_DIR)/results/asap7/sbb/base
 .PHONY: cts
 
 # clock tree, SRAM clocks and timing repair at both corners
-STAMP_INPUTS_layout-cts = $(PLACE_DIR)/sbb.odb $(PLACE_DIR)/sbb.sdc $(LAYOUT_SDC) flow/config.mk \
+STAMP_INPUTS_layout-cts = $(PLACE_DIR)/sbb.odb $(PLACE_DIR)/sbb.sdc $(LAYOUT_SDC) flow/config.mk flow/outline/$(OUTLINE).mk \
 	flow/checks.tcl flow/reports.tcl flow/hooks/pre_cts.tcl flow/hooks/cts.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-cts.sha: $(PLACE_DIR)/sbb.def
 cts: $(CTS_DIR)/sbb.def
@@ -101,7 +101,7 @@ ROUTE_REPORTS := $(ROUTE_DIR)/reports/asap7/sbb/base
 .PHONY: route
 
 # global routing with repair and antenna repair, fillers, detailed routing
-STAMP_INPUTS_layout-route = $(CTS_DIR)/sbb.odb $(CTS_DIR)/sbb.sdc flow/config.mk \
+STAMP_INPUTS_layout-route = $(CTS_DIR)/sbb.odb $(CTS_DIR)/sbb.sdc flow/config.mk flow/outline/$(OUTLINE).mk \
 	flow/reports.tcl flow/hooks/global_route.tcl flow/hooks/pre_route.tcl flow/hooks/route.tcl \
 	tools/hooks/repair_settings.tcl tools/hooks/route_layers.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-route.sha: $(CTS_DIR)/sbb.def
@@ -127,7 +127,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 
 # extraction of the routed layout by OpenRCX, then timing repair on it and
 # routing of the nets that it touched
-STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk \
+STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk flow/outline/$(OUTLINE).mk \
 	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
@@ -153,7 +153,7 @@ FINAL_RESULTS := $(FINAL_DIR)/results/asap7/sbb/base
 .PHONY: final
 
 # final report with extraction, netlist, DEF and the GDS merge
-STAMP_INPUTS_layout-final = $(ECO_DIR)/sbb.odb $(ECO_DIR)/sbb.sdc flow/config.mk \
+STAMP_INPUTS_layout-final = $(ECO_DIR)/sbb.odb $(ECO_DIR)/sbb.sdc flow/config.mk flow/outline/$(OUTLINE).mk \
 	flow/reports.tcl flow/hooks/pre_final.tcl flow/hooks/final.tcl flow/gds_pins.py tools/layout.mk
 $(LAYOUT_STAMPS)/layout-final.sha: $(ECO_DIR)/sbb.odb
 final: $(FINAL_DIR)/sbb.gds
