@@ -115,3 +115,29 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Timing repair may remove the buffer of an input port and join the port to
+# logic, which sign-off refuses, so each such port gets a buffer again.
+# An inverter counts as a buffer there.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set mended 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer_net
+      incr mended
+    }
+  }
+  utl::info FLW 907 "$mended input ports buffered again after repair"
+}

@@ -132,6 +132,7 @@ global_route -start_incremental
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper
+buffer_bare_inputs
 detailed_placement
 set cells_after [cell_state]
 set nets_after [net_state]

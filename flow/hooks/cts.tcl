@@ -159,6 +159,7 @@ set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN)
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper -hold
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
 # repair settings of the router, where tools/ gives them
@@ -11,6 +12,7 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 
@@ -26,6 +28,7 @@ set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 repair_timing_helper -hold
 
 global_route -start_incremental
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -22,6 +22,7 @@ repair_timing_helper -setup
 # this stage's slack counts the delay that the padding costs. It takes no
 # endpoint below the placement margin.
 repair_timing_helper -hold
+buffer_bare_inputs
 detailed_placement
 
 # The spares come last, into the free space that repair and legalization
