@@ -102,7 +102,7 @@ ROUTE_REPORTS := $(ROUTE_DIR)/reports/asap7/sbb/base
 
 # global routing with repair and antenna repair, fillers, detailed routing
 STAMP_INPUTS_layout-route = $(CTS_DIR)/sbb.odb $(CTS_DIR)/sbb.sdc flow/config.mk flow/outline/$(OUTLINE).mk \
-	flow/reports.tcl flow/hooks/global_route.tcl flow/hooks/pre_route.tcl flow/hooks/route.tcl \
+	flow/reports.tcl flow/checks.tcl flow/hooks/global_route.tcl flow/hooks/pre_route.tcl flow/hooks/route.tcl \
 	tools/hooks/repair_settings.tcl tools/hooks/route_layers.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-route.sha: $(CTS_DIR)/sbb.def
 route: $(ROUTE_DIR)/sbb.def
