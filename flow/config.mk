@@ -111,7 +111,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_route.tcl
 
 # post-route ECO on the extracted layout
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 0
 # setup slack that the ECO keeps when it gives SLVT cells back to LVT
 export ECO_VT_MARGIN = 25
 

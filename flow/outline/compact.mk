@@ -10,10 +10,14 @@ export OUTLINE_UTILIZATION = 60
 export OUTLINE_DIE_AREA_MAX = 27000
 OUTLINE_SUFFIX = _compact
 
-# stage margins in ps, the larger drop of the first two compact layouts at
-# each stage: K1 fell by up to 163.4 ps from placement, 96.7 from the tree
-# and 4.7 from global route, and K2, built with those, by 181.0, 122.1 and
-# 11.1
-export PLACE_SETUP_MARGIN = 185
+# stage margins in ps, the largest drop at each stage of the compact
+# layouts K1 to K4 rounded up to 5 ps: placement 192.5 on K4, the tree 122.1
+# and global route 11.1 on K2
+export PLACE_SETUP_MARGIN = 195
 export CTS_SETUP_MARGIN = 125
 export GLOBAL_ROUTE_SETUP_MARGIN = 15
+
+# Hold slack in ps that the post-route ECO leaves. Sign-off read the
+# occupancy inputs of K5 up to 5.6 ps worse at FF than the ECO's estimate
+# after it had repaired them to 0, so the ECO pads them further.
+export ECO_HOLD_MARGIN = 10

@@ -10,9 +10,12 @@ OUTLINE_SUFFIX =
 
 # stage margins in ps
 # Release 1.3 set 160, 105 and 10 on L1, L3 and t0. The evenly spaced pins
-# of release 1.4 lengthen the input and scan paths, and the first layout of
-# this floorplan, S1, fell by up to 176.1 ps from placement, which sets
-# placement's margin. The tree's and global route's stand (S1 needs 65 and 5).
-export PLACE_SETUP_MARGIN = 180
-export CTS_SETUP_MARGIN = 105
+# of release 1.4 lengthen the input and scan paths. Each margin is the
+# largest drop of the layouts S1 to S4 of this floorplan, rounded up to 5 ps:
+# placement 190.9 on S4, the tree 107.2 and global route 8.6 on S3 and S4.
+export PLACE_SETUP_MARGIN = 195
+export CTS_SETUP_MARGIN = 110
 export GLOBAL_ROUTE_SETUP_MARGIN = 10
+
+# hold slack in ps that the post-route ECO leaves
+export ECO_HOLD_MARGIN = 0
