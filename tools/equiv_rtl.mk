@@ -1,0 +1,99 @@
+# revision 1.3 RTL against revision 1.2 with eqcheck, unit by unit from reset
+.PHONY: equiv-rtl
+
+EQUIV_RTL_DIR := build/equiv_rtl
+EQUIV_RTL_BASE := e9c9272
+EQUIV_RTL_BUDGET ?= 1200
+EQUIV_RTL_THREADS ?= 4
+
+# the clock gate's kit cell and the SRAM views; synthesis also wants an
+# inverter, a buffer and a NAND to hand
+EQUIV_RTL_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_RTL_LIBS = $(EQUIV_RTL_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(EQUIV_RTL_NLDM)/fakeram_256x64.lib $(EQUIV_RTL_NLDM)/fakeram_256x128.lib
+EQUIV_RTL_GATE_LIBS = $(EQUIV_RTL_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $(EQUIV_RTL_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(EQUIV_RTL_LIBS)
+
+EQUIV_RTL_REFERENCE = $(addprefix $(EQUIV_RTL_DIR)/reference/,$(notdir $(RTL)))
+
+# proofs that must pass, and the one that must fail
+EQUIV_RTL_PROOFS := port port_counts filter throttle migration
+EQUIV_RTL_FAILS := near_end_zero
+
+# reference sources, as committed in revision 1.2
+$(EQUIV_RTL_DIR)/reference/%.sv: design.json
+	mkdir -p $(@D)
+	git show $(EQUIV_RTL_BASE):rtl/$*.sv > $@
+
+# One job in its own folder, inputs one level down; eqcheck refuses a path
+# through a link, so it runs in the resolved folder.
+# $(1): job, $(2): wrapper (top), $(3): reference sources, $(4): candidate
+# sources, $(5): relation of tools/equiv_hints.py, $(6): reference defines
+define equiv_rtl_job
+	rm -rf $(EQUIV_RTL_DIR)/$(1)
+	mkdir -p $(EQUIV_RTL_DIR)/$(1)/in/hints
+	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(6) \
+	    --findings $(EQUIV_RTL_DIR)/$(1)/in/findings.txt -o $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
+	    $(3) tb/equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/reference.log 2>&1
+	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
+	    gatesyn tools/equiv_rtl.tcl $(2) $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v \
+	    $(4) tb/equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/candidate.log 2>&1
+	$(if $(5),python3 tools/equiv_hints.py $(5) $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
+	    $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v $(EQUIV_RTL_DIR)/$(1)/in/hints/hints.lec)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
+	  echo "  - ['in/candidate.gates.v', 'in/golden.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_RTL_LIBS),'$(lib)'))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 1"; \
+	  echo "unset_registers: coupled"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(5),echo "hints: ['in/hints']";) \
+	  echo "threads: $(EQUIV_RTL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_RTL_BUDGET)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "trace_vcd: 'difference.vcd'"; \
+	} > $(EQUIV_RTL_DIR)/$(1)/job.yaml
+	cd "$$(readlink -f $(EQUIV_RTL_DIR)/$(1))" || exit 1; start=$$(date +%s); \
+	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	echo "$$status $$(( $$(date +%s) - start ))" > status; \
+	grep -m 1 'Verdict' eqcheck.log | sed 's/^.*Verdict: //' | cut -c 1-160
+endef
+
+# a scratch copy of the 1.3 register file whose near pool end stays 0
+$(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv: rtl/sbb_regs.sv
+	mkdir -p $(@D)
+	sed "s/cfg_near_end <= .*;/cfg_near_end <= '0;/" $< > $@
+	test $$(grep -c "cfg_near_end <= '0;" $@) -eq 2
+
+equiv-rtl: $(EQUIV_RTL_REFERENCE) $(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv
+	@echo "== fabric port and hold queue"
+	$(call equiv_rtl_job,port,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(RTL),port)
+	@echo "== fabric port with the 1.2 hold queue"
+	$(call equiv_rtl_job,port_counts,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(subst rtl/sbb_hold_queue.sv,$(EQUIV_RTL_DIR)/reference/sbb_hold_queue.sv,$(RTL)))
+	@echo "== occupancy filter"
+	$(call equiv_rtl_job,filter,sbb_equiv_filter,$(EQUIV_RTL_REFERENCE),$(RTL))
+	@echo "== seam throttle"
+	$(call equiv_rtl_job,throttle,sbb_equiv_throttle,$(EQUIV_RTL_REFERENCE),$(RTL),throttle,-D SBB_REVISION_1_2)
+	@echo "== register file and migration controller"
+	$(call equiv_rtl_job,migration,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(RTL))
+	@echo "== the same with cfg_near_end held at 0, which must fail"
+	$(call equiv_rtl_job,near_end_zero,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(subst rtl/sbb_regs.sv,$(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv,$(RTL)))
+	@# exit 0 passes, 1 is a difference, 2 no answer; the negative job must end in 1
+	@failed=0; \
+	for job in $(EQUIV_RTL_PROOFS) $(EQUIV_RTL_FAILS); do \
+	  read -r status seconds < $(EQUIV_RTL_DIR)/$$job/status; \
+	  case " $(EQUIV_RTL_FAILS) " in *" $$job "*) want=1;; *) want=0;; esac; \
+	  case $$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict="no answer";; *) verdict="error $$status";; esac; \
+	  if [ "$$status" = "$$want" ]; then result=ok; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  printf '%-14s %-12s %6s s  %s\n' $$job "$$verdict" $$seconds $$result; \
+	done | tee $(EQUIV_RTL_DIR)/summary.txt; \
+	! grep -q FAILED $(EQUIV_RTL_DIR)/summary.txt
