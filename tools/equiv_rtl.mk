@@ -34,10 +34,10 @@ define equiv_rtl_job
 	mkdir -p $(EQUIV_RTL_DIR)/$(1)/in/hints
 	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(6) \
 	    --findings $(EQUIV_RTL_DIR)/$(1)/in/findings.txt -o $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
-	    $(3) tb/equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/reference.log 2>&1
+	    $(3) equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/reference.log 2>&1
 	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
 	    gatesyn tools/equiv_rtl.tcl $(2) $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v \
-	    $(4) tb/equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/candidate.log 2>&1
+	    $(4) equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/candidate.log 2>&1
 	$(if $(5),python3 tools/equiv_hints.py $(5) $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
 	    $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v $(EQUIV_RTL_DIR)/$(1)/in/hints/hints.lec)
 	{ echo "input_paths:"; \
