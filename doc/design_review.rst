@@ -651,3 +651,163 @@ rows S1 to S5 of the revised plan above.
      - Every hunk of the patches and both runs are folded in.
      - The bench runs in ``design.json`` (13 of 13 bench items pass) and the
        model tests on the folded sources (82 passed).
+
+Cases found on release 1.3 and on the compact outline's plan
+------------------------------------------------------------
+
+Rows X1 to X4 are findings of the review of release 1.3. Rows C1 to C5 were
+found on the plan of the compact outline, release 1.4. Rows P1 to P5 were
+found while both outlines were laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - The RTL changes of release 1.3 in seven modules were held to revision
+       1.2's behaviour only by the locked bench and a simulation comparison
+       outside the project.
+     - medium
+     - ``make equiv-rtl`` compares each changed unit with its revision 1.2
+       source from commit e9c9272, from the end of a reset with registers
+       free to move, each in a wrapper of ``equiv/`` with its clock gates,
+       and the register file together with the migration controller, between
+       which ``cfg_near_end`` moved. Partly open.
+     - Equivalent: the throttle (with written relations for the registers
+       that 1.3 added) and the port's in-flight counts (the port with the
+       1.2 hold queue). No answer within 1,200 s each: the port with its hold
+       queue, the filter, and the register file with the migration
+       controller, so those changes stay unproven. No difference was found.
+       3,147 s in all (``tools/logs/equiv_rtl.log``, record r14).
+   * - X2
+     - The throttle's 452 precomputed threshold registers are clocked in
+       every cycle, while their sources change only on a register write
+       (0.70 mW of 20.03 mW on L6).
+     - medium
+     - Open, since the RTL does not change for the outline. A power job
+       would put the threshold registers behind a register gate whose
+       enable is a write to the throttle's configuration registers, held
+       high for the one cycle after it in which the registers load, as the
+       filters' ``level`` gates are.
+     - None yet.
+   * - X3
+     - The pipeline model was not run for release 1.3, although the ports'
+       hold decision starts from a registered head entry and the in-flight
+       counters changed.
+     - low
+     - ``make model`` on the sources of release 1.3: both models pass with
+       every cover hit (migration 980,911 states in 38 s, pipeline 9,689,018
+       states in 103 s). Each stall and bypass rule of the pipeline model
+       was read against the 1.3 RTL and still holds. The registered head
+       entry is below the model's level.
+     - Record r14, model results.
+   * - X4
+     - The migration controller's early copy-issue flag repeats the drain
+       arm's exit test a cycle ahead, tied to it by a comment only.
+     - low
+     - An assertion in ``sbb_migration`` (``copy_issue_is_exit``) compares
+       the flag with the arm's exit test on every edge after one with a
+       known reset level, in every bench run. The synthesized netlist is
+       unchanged (equal byte for byte).
+     - Bench 13 of 13 and coverage with the assertion. ``make
+       copy-issue-assert`` inverts one term of the flag in a copy of the RTL
+       and passes only when the assertion fires (at 9,874.8 ns in the
+       ``migrate`` run, seed 3).
+   * - C1
+     - Ending the compact placement work at 160 ps of placed slack, the
+       placement margin, would never end, since no outline reaches it.
+     - high
+     - The compact placement is judged against the standard placement of
+       the same commit, by unit.
+     - Both trial path tables side by side (``make trial-paths``,
+       ``scripts/trial_compare.py``, record r13).
+   * - C2
+     - 256 occupancy pins on a south edge about 200 um long would stand
+       0.78 um apart on one layer, under the 0.8 um of the integration notes.
+     - medium
+     - Pins are placed by rule at least 0.8 um apart on each layer, on M5
+       and M7 alternately on the south edge, and the floorplan check
+       measures same-layer spacing and order on every edge.
+     - ``make check-floorplan`` on both outlines. It fails on L6 of release
+       1.3, whose pins were 0.096 um apart (row P1).
+   * - C3
+     - Sizing the east column from the migration controller's area would
+       move the standard band by up to 5 um and lose L6.
+     - medium
+     - The band moves west only where the east column would be narrower
+       than the controller needs at the channel density, 14.34 um. The
+       standard's is 19.39 um and stays.
+     - The standard floorplan of the changed scripts against L6: die, rows,
+       macros, halos and blockages equal (``scripts/floorplan_compare.py``,
+       record r13). Its pins differ (row P1).
+   * - C4
+     - A proof of the migration controller alone against its revision 1.2
+       source fails on correct RTL, because ``cfg_near_end`` moved into the
+       register file.
+     - medium
+     - Changes that cross a module boundary are proved at the smallest level
+       that holds both sides.
+     - The pair with ``cfg_near_end`` held at 0 in a copy of the register
+       file differs, as it must (the owner SRAM's write data, seven cycles
+       after an initialisation). The pair proof itself has no answer yet
+       (X1), so only the failing half of the contrast is shown.
+   * - C5
+     - A 3:2 outline within 1% did not say of what.
+     - low
+     - The core is 3:2 within 1%, and the die area is the limit's.
+     - The floorplan check prints both outlines' core aspect and die area:
+       1.5000 and 32,280.6 um2, 1.4971 (-0.19%) and 26,994.9 um2.
+   * - P1
+     - Release 1.3 left pin placement to the pin placer, which packed the
+       pins 0.096 um apart, where the plan and the integration notes give
+       0.8 um, and nothing measured it.
+     - medium
+     - The floorplan script places every pin by rule on both outlines, and
+       the standard outline is laid out and signed off again with its 1.3
+       targets (S2). Input and scan paths grew longer, so its placement
+       margin rose from 160 to 180 ps.
+     - The floorplan check on both outlines, and on L6, where it fails
+       (record r13).
+   * - P2
+     - A trial layout in another build folder rewrote the outline's stamps,
+       so the next build of the outline itself redid every stage.
+     - low
+     - Each layout folder keeps its own stamps.
+     - None beyond the builds of this release.
+   * - P3
+     - The compact outline's global route overflows by one or two tracks in
+       11 to 22 gcells, beside the channel mouths and under the M5 straps,
+       where the routes of the south region run east and west.
+     - low
+     - Open. Three changes at the cause gained nothing: routes aimed at 90%
+       of capacity in placement (13), global routing without timing and
+       with 100 rounds (9 and 16), and M5 straps at twice the pitch (11).
+       Detailed routing ends with no violation.
+     - Record r14, ``signoff/pending``.
+   * - P4
+     - With pins fixed before placement, a chain's last flop, chosen near
+       its scan port at the first global placement, moves to its own logic
+       in the final placement, and the scan output path in ``func`` crosses
+       the die (+36.5 ps placed on the compact outline).
+     - low
+     - Open as a named cause in the C1 comparison. Timing repair buffers
+       the paths, and neither outline's routed worst path is a scan output.
+     - Records r13 and r14.
+   * - P5
+     - Sign-off judged two layouts that the flow's last report passed: the
+       tree's repair on S2 joined the input ``cpy_done_valid`` straight to
+       an OA211 (sign-off's port buffer check failed), and K5's occupancy
+       inputs missed hold at FF by up to 5.6 ps after the ECO had repaired
+       them to 0 on its own extraction.
+     - medium
+     - Every repair stage gives an input port its buffer back where repair
+       took it (``buffer_bare_inputs`` in ``flow/checks.tcl``), and the
+       compact outline's ECO pads hold to 10 ps.
+     - Sign-off of S5 and K6: ``electrical`` 13 of 13, hold +4.0 and +2.2 ps
+       at FF (record r14). On S2's tree database the step found the one
+       bare port and a second call found none.

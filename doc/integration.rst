@@ -84,60 +84,96 @@ Window privacy
 Outline and pins
 ----------------
 
-The block is a hard macro of 218.97 by 147.42 um (``build/sbb/views/sbb.lef``)
-with the core 2.16 um inside each edge. It is placed in orientation R0 or
-MX on the chip's 0.054 um by 0.27 um placement grid, so that its rows and
-M1 to M7 tracks stay on the chip's. Signal pins are 0.8 um or more apart.
+The block comes in two outlines with the same function, pins, pin sides and
+pin order, timing and power figures of their own, and the views of each in
+its own build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 10 10 32
+
+   * - Outline
+     - Die (um)
+     - Die area (um2)
+     - Views
+   * - standard
+     - 218.97 x 147.42
+     - 32,280.6
+     - ``build/sbb/views/``
+   * - compact
+     - 199.962 x 135.00
+     - 26,994.9
+     - ``build/sbb_compact/views/``
+
+The core lies 2.16 um inside each edge. The block is placed in orientation
+R0 or MX on the chip's 0.054 um by 0.27 um placement grid, so that its rows
+and M1 to M7 tracks stay on the chip's. Signal pins are at least 0.8 um from
+their neighbour on the same layer. Each edge carries its pins in the same
+order on both outlines (dictionary order of their names, west to east and
+south to north, with the scan ports of chain k at the k-th sixteenth of the
+west edge). Occupancy pins alternate between M5 and M7, 0.432 um apart along
+the edge and at least 0.83 um apart on each layer (M7 pins take the
+nearest M7 track).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 10 19 19
 
    * - Edge
      - Interface
      - Pins
      - Layer
-     - Position along the edge (um)
+     - Standard (um)
+     - Compact (um)
    * - north
      - port 0 fabric: ``fab_req0_*``, ``fab_rsp0_*``, ``fab_cpl0_*``
      - 107
      - M5
-     - x 27.2 to 109.5
+     - x 5.0 to 106.7
+     - x 2.7 to 99.4
    * - north
      - port 1 fabric: ``fab_req1_*``, ``fab_rsp1_*``, ``fab_cpl1_*``
      - 107
      - M5
-     - x 109.6 to 166.2
+     - x 112.3 to 214.0
+     - x 100.6 to 197.2
    * - south
      - occupancy, ``occ_level`` of channels 0 to 31
      - 256
-     - M5
-     - x 2.3 to 121.7
-   * - east
-     - seam throttle, ``seam_throttle``, ``seam_inj_*``
-     - 56
-     - M4
-     - y 16.5 to 33.5
+     - M5, M7
+     - x 3.8 to 116.7
+     - x 2.4 to 112.6
    * - east
      - copy engine, ``cpy_cmd_*``, ``cpy_done_*``
      - 29
      - M4
-     - y 26.3 to 78.2
+     - y 2.6 to 25.4
+     - y 2.6 to 25.4
+   * - east
+     - seam throttle, ``seam_inj_*``, ``seam_throttle``
+     - 56
+     - M4
+     - y 26.2 to 71.1
+     - y 26.2 to 71.1
    * - west
      - AXI4-Lite, ``axi_*``
      - 120
      - M4
-     - y 0.8 to 67.8
+     - y 5.9 to 134.7
+     - y 3.5 to 125.1
    * - west
-     - ``clk``, ``clk_axi_en``, ``rst_n``, ``rst_axi_n``, ``irq``
+     - ``clk``, ``clk_axi_en``, ``irq``, ``rst_axi_n``, ``rst_n``
      - 5
      - M4
-     - y 32.1 to 50.2
+     - y 136.4 to 140.7
+     - y 126.7 to 130.8
    * - west
      - scan, ``scan_in``, ``scan_out``, ``scan_en``
      - 33
      - M4
-     - y 4.7 to 144.2
+     - y 7.6 to 141.6
+     - y 5.1 to 131.6
+
+``scripts/pin_table.py`` gives these spans from a layout's DEF.
 
 The LEF obstructs M1 to M9 over the whole outline, so the chip routes no
 signal across the block: signals and clocks inside use M1 to M7, and M8 and
@@ -155,15 +191,18 @@ The chip connects its grid on M9, or on M8 where its own straps run that way.
 The IR-drop check feeds each rail at bump sites on a 50 um pitch over the
 block, VSS offset from VDD by half a pitch both ways, each site modelled as
 the points on the M9 straps under a 16 um pad (``[power]`` in
-``signoff/sbb_1g25.toml``). The chip must put a bump of each rail at those sites,
-or feed the M9 straps at least as densely.
+``signoff/sbb_1g25.toml`` and ``signoff/sbb_compact.toml``, written by
+``make power-sources`` from each outline's routed grid). The chip must put a
+bump of each rail at those sites, or feed the M9 straps at least as densely.
+The compact outline has 8 sites of each rail against the standard's 12.
 
 The block's static drop from those points at the workload at 0.800 ns is
-9.58 mV on VDD and 9.71 mV on VSS, 1.37% and 1.39% as sign-off gives them
-(runs, record r12). The limit is 3% of 0.63 V on each rail, 18.9 mV, and the
-drops of the levels add, so the chip's grid and bumps above these points
-must stay within 9.3 mV on VDD and 9.2 mV on VSS. The SRAMs' current comes from their
-Liberty views alone, so the block's figures are estimates.
+1.50% (10.5 mV) on the worse rail in the standard outline and 2.16% (15.1
+mV) in the compact one, as sign-off gives them (runs, record r14). The limit
+is 3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so
+the chip's grid and bumps above these points must stay within 8.4 mV in the
+standard outline and 3.8 mV in the compact one. The SRAMs' current comes
+from their Liberty views alone, so the block's figures are estimates.
 
 Clocks at the boundary
 ----------------------
@@ -178,29 +217,44 @@ The chip's AXI interconnect must be clocked by a gate that the same
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
-   * - Tree from the ``clk`` pin, release layout
-     - SS
-     - FF
-   * - mean arrival at the port registers (sign-off's port budget reference)
-     - 314.7 ps
-     - 182.2 ps
+   * - Tree from the ``clk`` pin, release layouts
+     - standard SS
+     - standard FF
+     - compact SS
+     - compact FF
+   * - mean arrival at the registers (sign-off's port budget reference)
+     - 347.6 ps
+     - 202.8 ps
+     - 361.4 ps
+     - 212.6 ps
+   * - ``axi_clk`` mean arrival at the AXI registers
+     - 347.9 ps
+     - 200.1 ps
+     - 364.6 ps
+     - 215.8 ps
    * - largest insertion delay to a register
-     - 349.7 ps
-     - 208.4 ps
+     - 389.9 ps
+     - 233.8 ps
+     - 403.4 ps
+     - 245.6 ps
    * - skew over every register sink
-     - 33.6 ps
-     - 27.4 ps
+     - 34.5 ps
+     - 32.1 ps
+     - 33.0 ps
+     - 28.2 ps
 
-The figures are those of the release 1.3 layout at 0.800 ns (runs, record
-r12, layout L6). The port
+The figures are those of the release 1.4 layouts at 0.800 ns, S5 in the
+standard outline and K6 in the compact one (runs, record r14). The port
 budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver ``clk`` to the block's pin that much earlier than
 to its own registers that exchange data with the block, that is, balance the
-block as a sink with a latency of 314.7 ps at SS and 182.2 ps at FF.
-``axi_clk`` reaches the AXI registers 306.0 ps after the ``clk`` pin at SS,
-so the AXI interconnect's gated clock must be balanced the same way.
+block as a sink with the latency of the table for the outline that it
+places. The AXI interconnect's gated clock must be balanced the same way to
+``axi_clk``. The ``clk`` pin now sits near the north end of the west edge,
+so both outlines' trees are about 35 ps longer than release 1.3's (314.7 ps
+at SS).
 
 Timing views
 ------------

@@ -14,9 +14,10 @@ The block is one flat level named ``sbb`` with top module ``sbb``. Every unit
 shares either the request pipeline or the macros, so a partition would cut the
 busiest nets. Because the block is flat, its own timing is its flat timing and
 no separate flat analysis across levels is needed. This document is the
-specification of release 1.3, which is revision 1.2 of the block (ID
-0x5BB0_0101) at the 1.25 GHz speed grade. The 1.0 GHz release 1.2 is built
-from commit 711a789. The ports and registers are given in the SBB interface,
+specification of release 1.4, which is revision 1.2 of the block (ID
+0x5BB0_0101) at the 1.25 GHz speed grade in two outlines, the standard one
+of release 1.3 and a compact one (section "Compact outline"). The 1.0 GHz
+release 1.2 is built from commit 711a789 and release 1.3 from 517f8c0. The ports and registers are given in the SBB interface,
 and the conditions on the rest of the chip and on software in the SBB
 integration notes.
 
@@ -1040,6 +1041,21 @@ um2 of standard cells at ``HOLD_DEPTH`` 16 the core is 213.25 by 142.29 um
 by 146.61 um. These figures size the floorplan below. The outline is fixed at
 RTL freeze, from the synthesis of the frozen RTL by the same script.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds a compact outline for a die that gives the block at most
+27,000 um2, with the same pins, pin sides and pin order. Its core is the
+largest 3:2 core on the row and site grid whose die, with the same 2.16 um
+margin, stays within that area: 195.642 by 130.68 um (aspect 1.497), in a
+die of 199.962 by 135.00 um (26,994.9 um2). The netlist of release 1.3
+starts at 59.6% of it with the macros, against 49.6% of the standard core.
+The macro band, its halos and channels are the standard's, and 41.2 um of
+height are left for the north and south bands against 53.6 um. The
+floorplan, pins, grid and bump sources come from the same scripts, which
+take every place from the outline and the unit areas, and
+``flow/outline/`` holds each outline's size and stage margins.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -1080,34 +1096,57 @@ Floorplan
 Pins follow the data flow. Port 0's fabric pins take the west half of the
 north edge and port 1's the east half. Occupancy enters on the south edge,
 seam and copy-engine pins on the east edge, and AXI, clock, reset, scan and
-``irq`` on the west edge. Pins on the north and south edges are on M5 and
-those on the east and west edges on M4, at least 0.8 um apart.
+``irq`` on the west edge. The floorplan script places every pin, by the same
+rule on each outline, so that both outlines have the same pin order:
+
+- each part of an edge carries its pins in dictionary order of their names
+  (bit 0 first), west to east and south to north,
+- pins stand a whole number of tracks apart and at least 0.8 um from their
+  neighbour on the same layer, evenly over their part,
+- occupancy pins lie along the filters' share of the south edge (the
+  filters' cell area over that of the filters and throttle), channels 0 to
+  15 in its west half, on M5 and M7 alternately,
+- seam and copy-engine pins are packed at the least pitch from the south end
+  of the east edge, beside the throttle and the migration controller, which
+  both place south of the band,
+- the scan ports of chain k sit at the k-th sixteenth of the west edge,
+  beside the band of flops that the stitching gives that chain, and the
+  other west pins fill the edge by rank.
+
+Release 1.3 left the pins to the pin placer, which packed them 0.096 um
+apart. The rule above moved every pin of the standard outline (runs, record
+r13).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 52 12 24
+   :widths: 14 34 8 22 22
 
    * - Edge
      - Pins
      - Count
-     - Pitch on the 218.97 by 147.42 um die
+     - Standard outline
+     - Compact outline
    * - north
      - ``fab_`` port 0 (107), port 1 (107)
      - 214
-     - 1.02 um
+     - M5, 0.960 um
+     - M5, 0.912 um
    * - south
      - ``occ_level`` (256)
      - 256
-     - 0.86 um
+     - M5 and M7, 0.432 um (0.83 or more on a layer)
+     - M5 and M7, 0.432 um (0.83 or more on a layer)
    * - east
-     - ``seam_`` (56), ``cpy_`` (29)
+     - ``cpy_`` (29), ``seam_`` (56)
      - 85
-     - 1.73 um
+     - M4, 0.816 um
+     - M4, 0.816 um
    * - west
      - ``axi_`` (120), ``scan_in`` and ``scan_out`` (32), ``clk``,
        ``clk_axi_en``, ``rst_n``, ``rst_axi_n``, ``scan_en``, ``irq``
      - 158
-     - 0.93 um
+     - M4, 0.864 um
+     - M4, 0.816 um
 
 The macros form a band 85.2 um tall across the middle of the core. Each count
 bank (84 um tall) is one column, the remap banks stand two to a column (R0
@@ -1146,7 +1185,11 @@ made the lookup path cross the band twice.
      - 18.8 um
 
 The centre channel's position sets the width of the AXI column, and the
-migration column takes what is left in the east. Across the height, the band
+migration column takes what is left in the east. Where that column would be
+narrower than the migration controller needs at the channel density (733
+um2 at 60% over the band's 85.2 um, 14.34 um), the band moves west by the
+difference. The standard outline's column is 19.39 um, so its band stays
+centred. Across the height, the band
 and its halos take 89.5 um of the frozen core's 143.10 um. The floorplan
 script splits the remaining 53.6 um between the north band (the two request
 pipelines) and the south band (the filters and throttle) in proportion to
@@ -1170,7 +1213,9 @@ clocks use M1 to M7.
 
 Each rail is fed at bump sites over the block on a 50 um pitch per rail, each
 bump modelled as the points on the M9 straps under its 16 um pad. That gives
-about 12 sites per rail over the 213 by 142 um core. The static power is taken
+12 sites per rail over the standard core of 215 by 143 um and 8 over the
+compact one of 196 by 131 um, which draws the same current from fewer
+sites. The static power is taken
 as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each ``fakeram_256x128``
 (26 mW together) and about 21 mW for the standard cells at full load (an
 estimate until the workload's activity is measured). The 47 mW at 0.63 V is
@@ -1182,7 +1227,8 @@ The limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is one level, so
 the whole limit is its own, measured from the bumps. It is budgeted as 7 mV in
 the M8 and M9 mesh, 7 mV in the M5 to M7 straps and their vias, and 4.9 mV in
 the M1 and M2 rails and the macro pins. The SRAM figures rest on the kit's
-abstract macro views and are therefore estimates.
+abstract macro views and are therefore estimates. The release layouts drop 1.50% (standard) and 2.16%
+(compact) on the worse rail (runs, record r14).
 
 Clock tree
 ----------
@@ -1334,32 +1380,38 @@ hold counts from the mean, so the tree's repair pads each input path with
 hold buffers sized at FF, and a buffer of 31 ps at FF costs 78 ps at SS.
 The placement margin must cover that padding. Clocking the input registers
 ahead of the mean gains less than 10 ps within the port skew limit of 30 ps,
-and the flow does not do it (runs, record r11). The margins are:
+and the flow does not do it (runs, record r11). Release 1.4 places every
+pin by rule at least 0.8 um apart, so the input and scan paths grew longer,
+and the inputs' padding with them. The margins are set per outline
+(``flow/outline/``):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Margin
+     - Standard outline
+     - Compact outline
      - Covers
    * - placement
-     - 160 ps
-     - the tree and the inputs' hold padding, 159.5 ps on layout L1
+     - 190 ps
+     - 195 ps
+     - the tree and the inputs' hold padding
    * - clock tree
-     - 105 ps
-     - the fall from the built tree to the routed slack, 102.6 ps on layout
-       L3
+     - 110 ps
+     - 125 ps
+     - the fall from the built tree to the routed slack
    * - global route
      - 10 ps
-     - the fall from the global-route estimate to the routed slack, 7.4 ps on
-       trial layout t0
+     - 15 ps
+     - the fall from the global-route estimate to the routed slack
 
-Each is the largest drop of the layout named, rounded up to 5 ps (runs,
-records r11 and r12). Trial layout t0 is the folded revision 1.2 before any
-change for the speed grade, L1 the first layout of this release's RTL,
-placed to a margin of 120 ps, and L3 a layout with the spares' present
-cover. The release layout L6 confirms all three, with largest drops of
-136.6, 97.4 and 6.9 ps. The repairs after
+Each is the largest drop of the outline's layouts before the release
+layout, rounded up to 5 ps, over the 200 worst routed endpoints with ports
+counted: S1 to S4 for the standard and K1 to K4 for the compact outline
+(runs, record r14). The release layouts confirm them (standard S5 with largest drops of 187.6, 86.1 and 1.1 ps, compact
+K6 with 165.2, 67.3 and 5.3 ps). The largest drop moved by 17 ps between K3 and K4,
+built with the same margins and differing by one port buffer, which is why
+each margin takes the largest drop of several layouts. The repairs after
 placement keep every cell's threshold voltage, since otherwise they trade
 the surplus of paths that met for leakage, and the post-route ECO stage
 gives SLVT cells with more than 25 ps of slack back to LVT, keeping the

@@ -203,13 +203,75 @@ the run was built from.
      - 0
      - 49,772
      - 6,898
+   * - r13 trial placements, both outlines, no SLVT
+     - fca5d22
+     - placement and a trial global route
+     - +68.1 standard, +36.5 compact (placed)
+     - not timed
+     - not repaired
+     - 6 and 11 gcells
+     - not routed
+     - see record
+     - see record
+   * - r14 S1, standard
+     - fca5d22
+     - sign-off, all but ``record``
+     - +6.8
+     - 0
+     - +4.9 (FF)
+     - 5 gcells
+     - 0
+     - see record
+     - 6,807
+   * - r14 S2, standard
+     - 493a656
+     - sign-off, ``electrical`` failed (a bare input port)
+     - see record
+     - 0
+     - +5.5 (FF)
+     - 5 gcells
+     - 0
+     - see record
+     - 6,805
+   * - r14 K5, compact
+     - 5cf3fdb less the compact ECO's hold margin
+     - sign-off, ``slack`` failed (hold at FF)
+     - +20.8
+     - 0
+     - -5.6 (FF)
+     - see record
+     - 0
+     - see record
+     - 6,830
+   * - r14 S5, release 1.4 standard
+     - 5cf3fdb
+     - sign-off, SIGNOFF PASS
+     - +13.4
+     - 0
+     - +2.2 (FF, ``shift``)
+     - 5 gcells
+     - 0
+     - 48,763
+     - 6,835
+   * - r14 K6, release 1.4 compact
+     - 5cf3fdb
+     - sign-off, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +2.1 (FF, ``shift``)
+     - 21 gcells
+     - 0
+     - 49,238
+     - 6,875
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 711a789, 1.2.1 is r09 with its own views from commit 6079288 (record r10),
-and 1.3 is layout L6 of record r12 from commit 517f8c0. Layout r07 was built
+1.3 is layout L6 of record r12 from commit 517f8c0, and 1.4 is layouts S5
+(standard outline) and K6 (compact outline) of record r14 from commit
+5cf3fdb. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 and r12 rows is at 0.800 ns.
+same sign-off figures. Slack of the r11 to r14 rows is at 0.800 ns.
 
 Records
 -------
@@ -244,3 +306,8 @@ Records
   change, and the attempts at clocking input registers ahead, with ``r11/``
 * ``r12_release_1_3.rst``: release 1.3, layouts L1 to L6, its sign-off,
   margins, port slack, power, DRC draws and views, with ``r12/``
+* ``r13_compact_floorplan.rst``: the compact outline, the pin rule of both
+  outlines and their trial placements side by side, with ``r13/``
+* ``r14_release_1_4.rst``: release 1.4, layouts S1 to S5 and K1 to K6, their
+  sign-off, margins, checks, the compact layout against L6 by unit, DRC
+  draws, views and the clean build, with ``r14/``

@@ -113,8 +113,8 @@ south-west corner):
      - M5, 0.912 um pitch from 100.56 um
    * - south
      - ``occ_level`` 0 to 127, then 128 to 255
-     - M5 and M7 alternating, 0.432 um pitch from 3.74 um
-     - M5 and M7 alternating, 0.432 um pitch from 2.40 um
+     - M5 and M7 alternating, 0.432 um pitch (0.83 um or more on a layer) from 3.74 um
+     - M5 and M7 alternating, 0.432 um pitch (0.83 um or more on a layer) from 2.40 um
    * - east
      - ``cpy_`` (29), ``seam_`` (56)
      - M4, 0.816 um pitch from 2.54 um
