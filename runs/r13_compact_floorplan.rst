@@ -1,6 +1,6 @@
-===========================================
+============================================
 r13 Compact outline: floorplan and placement
-===========================================
+============================================
 
 Release 1.4 lays out the 1.25 GHz grade of release 1.3 in a compact outline
 beside the standard one. One set of scripts builds both, and ``OUTLINE``
