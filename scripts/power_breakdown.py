@@ -23,6 +23,7 @@ REGISTER = re.compile(r"^(DFF|SDF)")
 BANK = re.compile(r"^(.*?)(\[\d+\])*(\$_\w+)?$")
 TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 OUTPUT_PINS = ("QN", "Q")
+CLOCK_PIN = "CLK"
 
 # cells with no unit prefix, by the step that made them
 NO_UNIT = [
@@ -53,7 +54,8 @@ def window_from_log(path, prefix="power"):
 
 def register_changes(path, scope):
     """Changes between 0 and 1 of the Q or QN pin of every cell right under the scope,
-    and the times in seconds of the first and last timestamps."""
+    rising edges of each such cell's CLK pin, and the times in seconds of the first
+    and last timestamps."""
     scope_path = scope.split("/")
     stack = []
     outputs = {}
@@ -76,7 +78,7 @@ def register_changes(path, scope):
                 stack.pop()
             elif words[:1] == ["$var"] and len(words) >= 5 and stack[:-1] == scope_path:
                 cell, pin = stack[-1], words[4]
-                if pin in OUTPUT_PINS and words[2] == "1":
+                if (pin in OUTPUT_PINS or pin == CLOCK_PIN) and words[2] == "1":
                     outputs.setdefault(cell, {})[pin] = words[3]
         else:
             raise CannotRun(f"{path}: the header has no $enddefinitions")
@@ -84,12 +86,18 @@ def register_changes(path, scope):
             raise CannotRun(f"{path}: no timescale in the header")
 
         codes = {}
+        clock_codes = {}
         for cell, pins in outputs.items():
-            pin = next(name for name in OUTPUT_PINS if name in pins)
+            pin = next((name for name in OUTPUT_PINS if name in pins), None)
+            if pin is None:
+                continue
             codes[cell] = pins[pin]
-        wanted = set(codes.values())
+            if CLOCK_PIN in pins:
+                clock_codes[cell] = pins[CLOCK_PIN]
+        wanted = set(codes.values()) | set(clock_codes.values())
         value = {}
         changes = dict.fromkeys(wanted, 0)
+        rises = dict.fromkeys(wanted, 0)
         first = last = None
         line = ""
         for line in source:
@@ -104,13 +112,16 @@ def register_changes(path, scope):
                     before = value.get(code)
                     if before is not None and before != head and before in "01" and head in "01":
                         changes[code] += 1
+                        if head == "1":
+                            rises[code] += 1
                     value[code] = head
         if line and not line.endswith("\n"):
             raise CannotRun(f"{path}: the last line is cut short")
     if first is None:
         raise CannotRun(f"{path}: no timestamps after the header")
     counts = {cell: changes[code] for cell, code in codes.items()}
-    return counts, first * unit, last * unit
+    clocked = {cell: rises[code] for cell, code in clock_codes.items()}
+    return counts, clocked, first * unit, last * unit
 
 
 def short_sha(paths):
@@ -214,7 +225,7 @@ def main():
         # activity of the register outputs
         scope = args.scope or dump_scope(args.vcd)
         start, stop = window_from_log(window_log, args.window_prefix)
-        changes, first, last = register_changes(args.vcd, scope)
+        changes, clocked, first, last = register_changes(args.vcd, scope)
         if not changes:
             raise CannotRun(f"{args.vcd}: no cell with a Q or QN pin under the scope {scope}")
         if abs(first - start) > 1e-12 or abs(last - stop) > 1e-12:
@@ -358,12 +369,12 @@ def main():
     print_table("power by unit", header, unit_rows)
 
     # register banks
-    banks = defaultdict(lambda: {"bits": 0, "internal": 0.0, "total": 0.0, "changes": 0})
+    banks = defaultdict(lambda: {"bits": 0, "internal": 0.0, "total": 0.0, "changes": 0, "edges": 0})
     unseen = []
     for name, master, _, power in cells:
         if not REGISTER.match(master):
             continue
-        if name not in changes:
+        if name not in changes or name not in clocked:
             unseen.append(name)
             continue
         bank = banks[BANK.match(name).group(1)]
@@ -371,25 +382,34 @@ def main():
         bank["internal"] += power[0]
         bank["total"] += power[3]
         bank["changes"] += changes[name]
+        bank["edges"] += clocked[name]
     if unseen:
-        print(f"power_breakdown: cannot run: {len(unseen)} registers have no output in {args.vcd}, "
+        print(f"power_breakdown: cannot run: {len(unseen)} registers have no output or no CLK pin in {args.vcd}, "
               f"such as {unseen[0]}", file=sys.stderr)
         return 2
     if not banks:
         print("power_breakdown: cannot run: no DFF or SDF registers in the layout", file=sys.stderr)
         return 2
-    header = ["bank", "bits", "power_mw", "internal_pct", "changes_per_cycle"]
+    header = ["bank", "bits", "power_mw", "internal_pct", "changes_per_cycle", "clocked_per_cycle"]
     bank_rows = []
     rare_power = rare_bits = rare_banks = 0
+    # rare and clocked in at least half of the cycles: the candidates for a gate
+    idle_power = idle_bits = idle_banks = 0
     register_power = sum(bank["total"] for bank in banks.values())
     for name, bank in sorted(banks.items(), key=lambda item: -item[1]["total"]):
         rate = bank["changes"] / (bank["bits"] * cycles)
         internal = 100 * bank["internal"] / bank["total"] if bank["total"] > 0 else 0.0
-        bank_rows.append([name, bank["bits"], milliwatts(bank["total"]), f"{internal:.1f}", f"{rate:.4f}"])
+        clocked_rate = bank["edges"] / (bank["bits"] * cycles)
+        bank_rows.append([name, bank["bits"], milliwatts(bank["total"]), f"{internal:.1f}", f"{rate:.4f}",
+                          f"{clocked_rate:.4f}"])
         if rate < args.rare / 100:
             rare_power += bank["total"]
             rare_bits += bank["bits"]
             rare_banks += 1
+            if clocked_rate >= 0.5:
+                idle_power += bank["total"]
+                idle_bits += bank["bits"]
+                idle_banks += 1
     write_table(args.out / "bank.csv", header, bank_rows, source_line)
     print_table(f"register banks, the {min(args.top, len(bank_rows))} of {len(bank_rows)} with the most power "
                 f"(all in {args.out / 'bank.csv'})", header, bank_rows[:args.top])
@@ -402,6 +422,9 @@ def main():
     print(f"FIGURE rare_bank_mw {rare_power * 1e3:.4f}")
     print(f"banks whose outputs change in fewer than {args.rare:g}% of cycles: {rare_banks} banks, "
           f"{rare_bits} bits, {rare_power * 1e3:.4f} mW, {100 * rare_power / register_power:.1f}% of register power")
+    print(f"FIGURE rare_clocked_bank_mw {idle_power * 1e3:.4f}")
+    print(f"of those, clocked in at least half of the cycles: {idle_banks} banks, {idle_bits} bits, "
+          f"{idle_power * 1e3:.4f} mW")
     print(f"runtime {time.monotonic() - started:.0f} s")
     return 0
 
