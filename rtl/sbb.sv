@@ -387,6 +387,7 @@ module sbb
     .clk               (clk),
     .gclk              (throttle_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .clk_en            (throttle_clk_en),
     .inj_valid         (seam_inj_valid),
     .inj_class         (seam_inj_class),

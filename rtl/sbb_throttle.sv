@@ -4,6 +4,7 @@ module sbb_throttle
   input  logic clk,
   input  logic gclk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic clk_en,
   input  logic [SEAM_PORTS-1:0] inj_valid,
   input  logic [SEAM_PORTS*CLASS_W-1:0] inj_class,
@@ -51,6 +52,9 @@ module sbb_throttle
   logic signed [TOTAL_W-1:0] floor_q [CLASSES];
   logic burst_stale;
   logic burst_pending;
+  logic rate_stale;
+  logic threshold_en;
+  logic threshold_clk;
 
   logic signed [BUCKET_W-1:0] bucket [BUCKETS];
   logic [BUCKETS-1:0] full;
@@ -116,9 +120,28 @@ module sbb_throttle
 
   // every bucket threshold is precomputed here and compared with the bucket
   // itself, so the compares run beside the adders
-  // these follow the registers in every clocked cycle, reset included, so they
-  // need no reset value
-  always_ff @(posedge gclk) begin
+  // They load in reset and whenever a source differs from what they were
+  // computed from, so they need no reset value. With the gate closed a load
+  // would write what they hold.
+  always_comb begin
+    rate_stale = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (scaled_rate[c] != rate_q[c]) begin
+        rate_stale = 1'b1;
+      end
+    end
+  end
+
+  assign threshold_en = !rst_n || rate_stale || burst_stale;
+
+  sbb_clock_gate u_threshold_gate (
+    .clk         (gclk),
+    .enable      (threshold_en),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       burst_q[c] <= burst_limit[c];
       burst_small_q[c] <= burst_limit[c] < BURST_SMALL;
