@@ -116,7 +116,15 @@ $(ROUTE_DIR)/sbb.def: $(LAYOUT_STAMPS)/layout-route.sha build/platform/config.mk
 	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ROUTE_DIR) 5_route.odb.def
 	cp $(ROUTE_RESULTS)/5_route.odb $(ROUTE_DIR)/sbb.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_DIR)/sbb.sdc
-	cp $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_DIR)/congestion.rpt
+	@# laypnr writes no congestion report when global route ends with no overflow;
+	@# the final table's total row then reads 0 / 0 / 0 and the markers are empty
+	if [ -f $(ROUTE_REPORTS)/congestion.rpt ]; then \
+	    cp $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_DIR)/congestion.rpt; \
+	elif grep -A 14 'GRT-0096' $(ROUTE_DIR)/logs/asap7/sbb/base/5_1_grt.log | grep -Eq '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0$$'; then \
+	    : > $(ROUTE_DIR)/congestion.rpt; \
+	else \
+	    echo "route: no congestion report and no overflow-free final table in 5_1_grt.log" >&2; exit 1; \
+	fi
 	cp $(ROUTE_RESULTS)/5_route.odb.def $@
 	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(ROUTE_DIR)/spares.txt || { cat $(ROUTE_DIR)/spares.txt; rm $@; exit 1; }
 
