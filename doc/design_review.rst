@@ -811,3 +811,119 @@ found while both outlines were laid out.
      - Sign-off of S5 and K6: ``electrical`` 13 of 13, hold +4.0 and +2.2 ps
        at FF (record r14). On S2's tree database the step found the one
        bare port and a second call found none.
+
+Cases found on release 1.4 and on the power plan of release 1.5
+----------------------------------------------------------------
+
+Rows Y1 to Y5 are findings of the review of release 1.4. Rows G1 to G6 were
+found on the plan of the power recovery, release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - The pin rule ranks the west edge's pins by name, so ``clk`` sits near
+       the north end of that edge and the registers' mean clock arrival at
+       SS rose from 314.7 ps (L6) to 347.6 (S5) and 361.4 ps (K6).
+     - low
+     - Open, for a derivative that changes the pinout. The trunk costs about
+       0.01 mW and no port timing, since the port budgets count from the
+       mean arrival, and the released pin order binds the neighbours.
+     - The integration notes give each outline's latencies (record r14).
+   * - Y2
+     - Three of X1's proofs had no answer after 1,200 s, since the checker
+       did not pair the restructured registers (256 golden registers without
+       a partner in the filter, 825 unknown in the register file with the
+       migration controller).
+     - medium
+     - Written register relations for the filter's integrators and comb,
+       the hold queue's registered head entry, and the register file with
+       the migration controller, in ``tools/equiv_hints.py``.
+     - In progress: no verdict of the new proofs is recorded yet (record
+       r15).
+   * - Y3
+     - The compact global route's three attempts changed effort, the
+       routability target and the strap pitch, not the named cause, cells
+       crowded at the channel mouths.
+     - low
+     - Open. A partial placement blockage of 50% over each mouth stopped
+       detailed placement when kept through legalisation, and in global
+       placement only it moved the overflow (compact 11 to 15 gcells,
+       standard 2 to 9, with 17.1 ps less global-route slack). The
+       overflow lies on the M5 strap columns, which points at the straps'
+       via stacks; moving them was not tried.
+     - Record r15, trial global routes of both outlines.
+   * - Y4
+     - Release 1.4 did not read back the standard outline's views and ran
+       DRC draws on the compact layout only.
+     - low
+     - Open: both outlines' views are read back and DRC draws run on both
+       on the release 1.5 layouts, which are not yet built.
+     - None yet.
+   * - Y5
+     - The compact ECO pads hold to 10 ps because sign-off read K5's
+       occupancy inputs 5.6 ps under the ECO's estimate at FF, with no
+       cause found.
+     - low
+     - Open: the split of the difference into input driver, extraction,
+       OCV and pessimism removal is not concluded.
+     - None yet.
+   * - G1
+     - A tree reworked for power and judged at the tree stage can move an
+       occupancy input register by 3 to 11 ps against the mean arrival, and
+       that shows only on the routed layout.
+     - high
+     - No change to the tree builder or the repair was made. Each RTL change
+       that adds gated branches was judged on a routed layout. The stage
+       margins are confirmed on the release layouts, not yet built.
+     - Record r15 (T1 to T3, routed).
+   * - G2
+     - A gate on a register's own enable alone, such as the hold queue's
+       ``head`` on ``pop``, is not clocked in a core reset, so after scan
+       shift or a reset mid-replay the first hold replays a wrong entry.
+     - medium
+     - Every new enable includes the core reset: the threshold gate's, and
+       the hold queue's in T3, which is not kept.
+     - Bench run ``resets`` and the random start runs pass on T1 (41 of 41
+       runs). The proof from reset is not yet recorded.
+   * - G3
+     - Moving the clock pin saves about 0.01 mW and no port timing, and
+       changes a released pin order.
+     - medium
+     - Dropped, kept as Y1.
+     - ``make check-floorplan`` on both outlines in CI (pin order and
+       spacing unchanged).
+   * - G4
+     - Reset values for the thresholds, and a load in the first cycle after
+       reset, fail below the throttle's gate, which has no edge in that
+       cycle.
+     - medium
+     - The threshold gate sits below the throttle's gate with the reset or a
+       source change as its enable, and the thresholds load in reset as
+       before, with no reset value.
+     - Bench runs on T1. The throttle's proof against release 1.4 is not
+       yet recorded.
+   * - G5
+     - The rate scale can change on any of 16 edges in 32, not once a
+       decimation period, so the threshold gate's saving is not a given.
+     - low
+     - Measured on the workload: the thresholds took no edge in the window
+       and the throttle drew 0.98 mW less (K6 to T1) and 0.91 mW less (S5 to
+       TS1).
+     - Record r15, bank tables before and after.
+   * - G6
+     - A per-port bucket gate whose enable leaves out a new burst being
+       loaded and applied would never cap the full buckets of an idle port
+       after a smaller burst is written.
+     - medium
+     - The per-port gate (T2) has both burst terms in its enable, but it is
+       not kept, since it saved 0.025 mW and its branches cost 0.23 mW in
+       the tree. Release RTL has no per-port gate.
+     - Record r15. No bench run or proof of T2 covers a burst written to an
+       idle port.

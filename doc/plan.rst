@@ -152,16 +152,19 @@ asserted, so gated registers reset like the others.
        reply cycles, a hardware event pulse, the end of a table read, core
        reset
 
-Two kinds of register bank are written far less often than their unit's
-clock runs, and each of their registers sits behind a second gate below the
-unit's gate. Each entry of a hold queue has a gate whose enable is a push
+Three kinds of register bank are written far less often than their unit's
+clock runs, and each sits behind a second gate below the unit's gate. Each entry of a hold queue has a gate whose enable is a push
 into that entry, so an entry is clocked at most once in ``HOLD_DEPTH``
 cycles and never while the queue is unused. Each channel's ``d2`` and
 ``level`` have a gate each, whose enable is that register's own write (once
 in 32 cycles) or the group clear. The filters keep no ``d1`` (section
-"Occupancy filters"), so there is no gate for it. These 96 register gates
-take ``scan_en`` as their test enable like the unit gates, and with the nine
-unit gates the block has 105 clock gates. In the workload run of release 1.0
+"Occupancy filters"), so there is no gate for it. The throttle's
+precomputed thresholds (section "Throttle") have one gate, whose enable is
+the core reset, ``burst_stale``, or a class's scaled rate differing from its
+copy ``rate_q``. With that enable low a load would write what the thresholds
+already hold, and in reset they load as before, so they need no reset
+value. These 97 register gates take ``scan_en`` as their test enable like
+the unit gates, and with the nine unit gates the block has 106 clock gates. In the workload run of release 1.0
 the hold queues' entries drew 1.52 mW and the comb registers 1.95 mW of the
 19.44 mW of standard-cell power, although the entries were never written
 (runs, power record).
@@ -814,9 +817,11 @@ thresholds:
 
 The scale is a register on the free-running branch, loaded at every edge from
 FAR_SUM and the thresholds. The buckets use a register set for each class,
-loaded at every edge of the throttle's clock from RATE, BURST and the scale. A
-change of RATE or BURST therefore acts on the bucket update at the second edge
-after the register changes, and a change of FAR_SUM at the third. Each bucket
+loaded at an edge of the throttle's clock from RATE, BURST and the scale
+whenever one of them differs from what the set was loaded from, and in
+reset. A change of RATE or BURST therefore acts on the bucket update at the
+second edge after the register changes, and a change of FAR_SUM at the
+third, as when the set was loaded at every edge. Each bucket
 is a 22-bit two's complement number with 13 fraction bits (-256.0 to just
 below +256.0). At every edge it is capped and then spent:
 

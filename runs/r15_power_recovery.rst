@@ -1,0 +1,291 @@
+==============================================================
+r15 Power recovery of the 1.25 GHz grade: measurement and RTL
+==============================================================
+
+Release 1.5 lowers the standard-cell power of the 1.25 GHz grade on both
+outlines without changing what the block does in any cycle. This record
+holds the measurement of the release 1.4 layouts, the RTL changes tried one at
+a time on routed layouts, and the flow findings met on the way. The release
+layouts, their sign-off and the release itself are not yet built (see "Open").
+
+Power is standard-cell power at TT on the workload window of release 1.4
+(3,309 to 6,509 ns, 4,000 cycles of ``clk``), by ``make power-breakdown``
+after ``make check-idle-power`` on the routed layout, in mW.
+
+Where the power is
+------------------
+
+``scripts/power_breakdown.py`` now also counts the rising edges at every
+flip-flop's clock pin, so its bank table gives for each register bank the
+share of cycles in which it changes and the share in which it is clocked.
+A bank that changes in under 2% of cycles but is clocked in at least half of
+them is a candidate for a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Total
+     - Clock class
+     - Sequential
+     - Combinational
+     - Throttle unit
+     - Rare banks (all)
+     - Rare and clocked
+   * - S5 (standard, 5cf3fdb)
+     - 20.283
+     - 5.119
+     - 11.789
+     - 3.376
+     - 2.683
+     - 3.182 (301 banks)
+     - 1.742 (170 banks)
+   * - K6 (compact, 5cf3fdb)
+     - 20.269
+     - 4.883
+     - 11.898
+     - 3.489
+     - 2.754
+     - 3.205 (301 banks)
+     - 1.761 (170 banks)
+
+The rare and clocked banks of K6 with the most power (S5 within 3% of each),
+from ``bank.csv``, whose shares are rounded to four places, so that 13 banks
+of the AXI clock at half of the cycles count here and not in the 170 above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - mW
+     - Changes per cycle
+     - Clocked per cycle
+   * - ``u_occ_filter.u_far.occ``
+     - 128
+     - 0.199
+     - 0.0197
+     - 1.0
+   * - ``u_throttle`` thresholds (``floor_q``, ``spend_level_q``,
+       ``refill_level_q``, ``spend_rate_q``, ``headroom_q``, ``rate_q``,
+       ``burst_q``, ``burst_small_q``)
+     - 612
+     - 0.966
+     - 0.0000
+     - 1.0
+   * - hold queue head copy, ``head``, ``tail`` and ``count`` (both ports)
+     - 150
+     - 0.204
+     - 0.0000
+     - 1.0
+   * - in-flight counts (both ports)
+     - 48
+     - 0.074
+     - 0.0001
+     - 1.0
+   * - 160 other banks, each under 0.025 mW
+     - 277
+     - 0.378
+     - under 0.02
+     - 0.5 to 1.0
+
+The 32 buckets (704 bits, 1.199 mW) change in 4.5% of cycles and are clocked
+in every cycle of the workload, since some seam port injects in almost every
+cycle (each port's valid bit changes in 33% of cycles). The hold queue
+entries (1,536 bits, 0.37 mW) are already gated and never clocked in the
+window; their power is leakage and the internal power of their data pins.
+
+RTL changes, one at a time
+--------------------------
+
+Each change passed the locked bench (``make bench-fast``, ``xcheck`` and
+``random-start``: 41 of 41 runs) and was laid out in the compact outline
+through the ECO stage and GDS, from a synthesis of its own, before the next.
+T2 adds to T1 and T3 to T2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Total
+     - Clock tree
+     - Throttle
+     - Ports
+     - Idle
+   * - K6
+     - release 1.4
+     - 20.269
+     - 4.637 (610 cells)
+     - 2.754
+     - 2.275
+     - 10.83%
+   * - T1 (19c46bc)
+     - thresholds behind a gate below the throttle's gate
+     - 19.136
+     - 4.444 (638)
+     - 1.778
+     - 2.264
+     - 11.20%
+   * - T2 (branch commit 51b470e)
+     - a gate for each seam port's buckets and throttle bits
+     - 19.277
+     - 4.675 (652)
+     - 1.753
+     - 2.260
+     - 11.51%
+   * - T3 (branch commit cbe8a0b)
+     - the hold queue's head copy, pointers and count behind a gate
+     - 19.468
+     - 4.961 (766)
+     - 1.735
+     - 2.055
+     - 11.42%
+
+T1 was laid out in the standard outline too (TS1), with the placement
+latencies of commit ca34f60 and the route stage's fix below, whose sources
+equal T1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Total
+     - Clock tree
+     - Throttle
+     - Timing repair
+     - Idle
+     - Rare and clocked banks
+   * - S5
+     - 20.283
+     - 4.878 (678 cells)
+     - 2.683
+     - 0.975
+     - 10.98% (2.227 mW)
+     - 1.742
+   * - TS1
+     - 19.170
+     - 4.693 (705)
+     - 1.774
+     - 0.909
+     - 12.07% (2.315 mW)
+     - 0.791
+
+T1 saves 0.98 mW in the throttle and 1.13 mW in all on the compact outline,
+and 0.91 and 1.11 mW on the standard one. Both are under 19.3 mW, by 0.16
+and 0.13 mW, which is less than the tree's spread between layouts, so the
+release layouts must be measured again. The threshold gate's
+enable is the core reset, a class's burst limit differing from ``burst_q``
+(``burst_stale``) or a class's scaled rate differing from ``rate_q``
+(``rate_stale``). It sits below the throttle's gate, so it sees only the
+throttle's edges and the thresholds load in reset as before. On the workload
+the thresholds are now never clocked.
+
+T2 saves 0.025 mW in the throttle: on the workload every port injects or
+refills in almost every cycle, so the port gates are nearly always open. The
+eight gated branches cost 0.23 mW more in the tree. T3 saves 0.21 mW in the
+ports, and its two branches of 75 registers cost 0.29 mW more in the tree
+(114 more tree cells). Both are net losses on the workload, so neither is
+kept: main carries T1 only, and T2 and T3 stay on their branches. The tree's
+power moves by about 0.2 mW between layouts of equal RTL (K6 and T1 differ by
+0.19 mW with 28 cells more in T1), so the T2 figure is within that spread,
+but its saving is not.
+
+The remaining rare and clocked banks and why each stays:
+
+* ``occ`` registers, in-flight counts and the filters' zero detectors are on
+  free-running branches by the plan (section "Clock gates"), so that no
+  event is lost while a branch is gated;
+* the hold queue's head copy and pointers: T3 above;
+* the buckets and throttle bits: T2 above;
+* each other bank draws under 0.025 mW, less than T3's two gates cost in the
+  tree.
+
+Flow findings
+-------------
+
+The placement constraints' clock-gate latencies (``make place-latency``)
+were generated again from T1, which adds the threshold gate at 164.9 ps
+(late) and 83.1 ps (early) ahead of the registers' mean. T1 itself was
+placed with the latencies of release 1.4, which time the new gate's enable
+against an ideal clock. The standard outline's first T1 layout stopped at
+the route stage: its global route ended with no overflow, for which the
+router writes no congestion report, and the stage copied that report
+unconditionally. The stage now writes an empty marker file when the final
+congestion table's total row reads 0 / 0 / 0, and still fails when neither
+is there (K6's route log, with a total of 4 / 1 / 20, does not match).
+
+The compact global route (finding Y3)
+-------------------------------------
+
+All 16 overflow markers of K6's route report lie on gcell columns that hold
+a core M5 strap (pitch 5.4 um): 11 at x = 99.18 to 99.75 um beside the centre
+channel's east side and 3 at x = 131.67 to 132.24 um. Those gcells keep 10 to
+25 horizontal tracks against 25 in an ordinary one, while the channel mouths
+are only a little fuller than the south region (58 to 62% cell area against
+51.6%). A partial placement blockage of 50% over each mouth, sized as the
+channel plus both halos and as deep as wide, was tried twice on trial
+placements and global routes of 2065b9c (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gcells over
+     - Worst excess (tracks)
+     - Placed slack
+     - Global-route slack
+     - Wire (um)
+   * - compact, unchanged
+     - 11
+     - 2
+     - +52.1
+     - +92.6
+     - 496,747
+   * - compact, blockage kept through legalisation
+     - placement failed
+     -
+     -
+     -
+     -
+   * - compact, blockage in global placement only (83.3%)
+     - 15
+     - 1
+     - +83.7
+     - +98.3
+     - 497,024
+   * - standard, unchanged
+     - 2
+     - 1
+     - +49.2
+     - +89.9
+     - 469,545
+   * - standard, blockage in global placement only
+     - 9
+     - 1
+     - +51.0
+     - +72.8
+     - 471,324
+
+Kept through legalisation, the partial blockage was treated as a full one:
+the mouths were emptied and the taps under them stopped detailed placement
+(DPL-0033). Used in global placement only, it thinned the compact mouths to
+52 to 55%, but five gcells stayed over on the strap column at x = 99.18 um
+and seven more appeared in the channel's entrance, and on the standard
+outline the overflow moved into a mouth and global-route slack fell by
+17.1 ps. Neither is kept. The routes over the strap columns are through
+routes of the south region, not the mouths' own nets, which points at the
+tracks that the straps' M2 to M5 via stacks take; moving those vias was not
+tried. The trial route runs before the tree, so its counts are lower than
+the release layouts' (11 against 21 on K6's placement).
+
+Open
+----
+
+* Release layouts of both outlines from one commit, sign-off with
+  ``--record`` and ``--release``, stage margins, layer RC, spares, DRC draws
+  and read-back views on both outlines, and the clean clone's ``make
+  signoff``: not run.
+* The equivalence proof of T1 against release 1.4 and the written relations
+  of finding Y2: in progress, no verdict recorded here.
+* The ECO's hold estimate against sign-off (finding Y5): not concluded.
