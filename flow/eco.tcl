@@ -10,6 +10,25 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The saved constraints keep the reference register that the tree's stage
+# chose for the port budgets, and on K6 it was clocked 7.9 ps after the
+# routed mean at FF. The constraints are read again to count from the routed
+# tree, and the parasitics after them, since read_sdc sets the port loads.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# scan_en free, as from the tree on
+set scan_reference [at_mean_arrival clk]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$scan_reference -max 0 [get_ports scan_en]
+set_input_delay {*}$scan_reference -min 0 [get_ports scan_en]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+utl::info FLW 965 "ECO: port budgets from [get_full_name [lindex $scan_reference end]]"
 puts "routed, before the ECO"
 report_slacks
 

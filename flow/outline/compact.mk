@@ -17,7 +17,8 @@ export PLACE_SETUP_MARGIN = 195
 export CTS_SETUP_MARGIN = 125
 export GLOBAL_ROUTE_SETUP_MARGIN = 15
 
-# Hold slack in ps that the post-route ECO leaves. Sign-off read the
-# occupancy inputs of K5 up to 5.6 ps worse at FF than the ECO's estimate
-# after it had repaired them to 0, so the ECO pads them further.
-export ECO_HOLD_MARGIN = 10
+# Hold slack in ps that the post-route ECO leaves. With the port budgets
+# taken from the routed tree, the ECO's estimate of K6's occupancy inputs at
+# FF was up to 1.5 ps over sign-off's, from the nets that its repair changes
+# and that the routed extraction does not hold.
+export ECO_HOLD_MARGIN = 2
