@@ -135,7 +135,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 
 # extraction of the routed layout by OpenRCX, then timing repair on it and
 # routing of the nets that it touched
-STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def flow/config.mk flow/outline/$(OUTLINE).mk \
+STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def $(LAYOUT_SDC) flow/config.mk flow/outline/$(OUTLINE).mk \
 	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
