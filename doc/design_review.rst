@@ -807,7 +807,8 @@ found while both outlines were laid out.
      - medium
      - Every repair stage gives an input port its buffer back where repair
        took it (``buffer_bare_inputs`` in ``flow/checks.tcl``), and the
-       compact outline's ECO pads hold to 10 ps.
+       compact outline's ECO padded hold to 10 ps (2 ps from release 1.5,
+       row Y5).
      - Sign-off of S5 and K6: ``electrical`` 13 of 13, hold +4.0 and +2.2 ps
        at FF (record r14). On S2's tree database the step found the one
        bare port and a second call found none.
@@ -871,9 +872,14 @@ found on the plan of the power recovery, release 1.5.
        occupancy inputs 5.6 ps under the ECO's estimate at FF, with no
        cause found.
      - low
-     - Open: the split of the difference into input driver, extraction,
-       OCV and pessimism removal is not concluded.
-     - None yet.
+     - The ECO timed the port budgets from the reference register that the
+       tree stage had chosen, 7.9 ps late against the routed mean at FF on
+       K6 (+7.40 of the mean +7.27 ps gap; extraction -0.09, driver, OCV
+       and pessimism removal 0). The ECO now reads the constraints again on
+       the routed tree, and the compact pad falls to 2 ps.
+     - Record r15: K6's route through the changed ECO, estimate +1.94 ps
+       against sign-off's +2.64 ps at FF (``--only slack``, 36 of 36). No
+       release layout has it yet.
    * - G1
      - A tree reworked for power and judged at the tree stage can move an
        occupancy input register by 3 to 11 ps against the mean arrival, and

@@ -279,6 +279,77 @@ tracks that the straps' M2 to M5 via stacks take; moving those vias was not
 tried. The trial route runs before the tree, so its counts are lower than
 the release layouts' (11 against 21 on K6's placement).
 
+The ECO's hold estimate against sign-off (finding Y5)
+----------------------------------------------------
+
+Every input delay counts from the clock arrival of a reference register
+(``at_mean_arrival clk`` in ``constraints/func.sdc``). The tree stage chose
+that register when it read the constraints, the saved constraints kept it,
+and the post-route ECO timed against that choice: ``u_regs.burst[0][1]``,
+clocked 7.9 ps after the routed registers' mean at FF on K6. Sign-off reads
+the constraints again on the final layout one corner at a time, and at FF
+took a filter register at the mean. On K6's 256 occupancy ends the ECO's
+hold estimate at FF was over sign-off's by 7.27 ps on average (4.17 to
+9.37), split as follows, by replaying both sessions on K6 and swapping one
+input at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Mean (ps)
+     - Range (ps)
+   * - reference register
+     - +7.40
+     - +7.40 on every end
+   * - extraction (the ECO's routed SPEF against sign-off's FF extraction)
+     - -0.09
+     - -3.3 to +2.0
+   * - input driving cell, OCV derates, pessimism removal
+     - 0
+     - equal in both sessions
+   * - capture clock arrival and hold time
+     - +0.05
+     -
+
+With sign-off's extraction and reference register swapped into the ECO's
+session every end matched sign-off within 0.08 ps. The extraction part comes
+from the nets that the ECO's own repair changes, which the routed SPEF does
+not hold. The error depends on where the tree stage's reference register
+happens to sit, which explains K5's -5.6 ps and S5's +1.9 ps (the ECO was
+pessimistic there).
+
+``flow/eco.tcl`` now reads the constraints again with the tree built, frees
+``scan_en`` as the tree stage does, reads the parasitics after them and logs
+the register chosen. With the estimate then at most 1.5 ps over sign-off's,
+the compact ECO's hold pad falls from 10 to 2 ps. K6's route database run
+through the changed ECO needed 232 hold buffers in place of 786, routed with
+no violation, and ``signoff run signoff/sbb_compact.toml --only slack`` on it
+passed (36 of 36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Occupancy ends at FF
+     - ECO estimate, worst
+     - Sign-off, worst
+     - Estimate less sign-off
+   * - K6 as released (pad 10)
+     - +9.51
+     - +2.19
+     - mean +7.27 (+4.17 to +9.37)
+   * - K6's route through the changed ECO (pad 2)
+     - +1.94
+     - +2.64
+     - mean -1.04 (-4.03 to +1.06)
+
+Setup at SS on that run was +10.75 ps (K6: +10.45). Not run on it: the final
+stage, the other checks and a whole sign-off. With both corners in one
+session the ECO still picks one register for both, whose early arrival at FF
+is 0.44 ps (K6) and 1.87 ps (S5) ahead of sign-off's, so the estimate stays
+slightly pessimistic and the standard pad stays at 0. The global-route and
+route stages still time against the tree stage's register.
+
 Open
 ----
 
@@ -288,4 +359,3 @@ Open
   signoff``: not run.
 * The equivalence proof of T1 against release 1.4 and the written relations
   of finding Y2: in progress, no verdict recorded here.
-* The ECO's hold estimate against sign-off (finding Y5): not concluded.
