@@ -27,19 +27,19 @@ $(EQUIV_RTL_DIR)/reference/%.sv: design.json
 
 # One job in its own folder, inputs one level down; eqcheck refuses a path
 # through a link, so it runs in the resolved folder.
-# $(1): job, $(2): wrapper (top), $(3): reference sources, $(4): candidate
+# $(1): job folder, $(2): wrapper (top), $(3): reference sources, $(4): candidate
 # sources, $(5): relation of tools/equiv_hints.py, $(6): reference defines
 define equiv_rtl_job
-	rm -rf $(EQUIV_RTL_DIR)/$(1)
-	mkdir -p $(EQUIV_RTL_DIR)/$(1)/in/hints
+	rm -rf $(1)
+	mkdir -p $(1)/in/hints
 	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(6) \
-	    --findings $(EQUIV_RTL_DIR)/$(1)/in/findings.txt -o $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
-	    $(3) equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/reference.log 2>&1
+	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v \
+	    $(3) equiv/$(2).sv > $(1)/reference.log 2>&1
 	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
-	    gatesyn tools/equiv_rtl.tcl $(2) $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v \
-	    $(4) equiv/$(2).sv > $(EQUIV_RTL_DIR)/$(1)/candidate.log 2>&1
-	$(if $(5),python3 tools/equiv_hints.py $(5) $(EQUIV_RTL_DIR)/$(1)/in/golden.v \
-	    $(EQUIV_RTL_DIR)/$(1)/in/candidate.gates.v $(EQUIV_RTL_DIR)/$(1)/in/hints/hints.lec)
+	    gatesyn tools/equiv_rtl.tcl $(2) $(1)/in/candidate.gates.v \
+	    $(4) equiv/$(2).sv > $(1)/candidate.log 2>&1
+	$(if $(5),python3 tools/equiv_hints.py $(5) $(1)/in/golden.v \
+	    $(1)/in/candidate.gates.v $(1)/in/hints/hints.lec)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
 	  echo "  - ['in/candidate.gates.v', 'in/golden.v.boxes']"; \
@@ -61,11 +61,26 @@ define equiv_rtl_job
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  echo "trace_vcd: 'difference.vcd'"; \
-	} > $(EQUIV_RTL_DIR)/$(1)/job.yaml
-	cd "$$(readlink -f $(EQUIV_RTL_DIR)/$(1))" || exit 1; start=$$(date +%s); \
+	} > $(1)/job.yaml
+	git rev-parse --short HEAD > $(1)/commit; git diff --quiet HEAD -- rtl || echo "with changes" >> $(1)/commit
+	cd "$$(readlink -f $(1))" || exit 1; start=$$(date +%s); \
 	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	echo "$$status $$(( $$(date +%s) - start ))" > status; \
 	grep -m 1 'Verdict' eqcheck.log | sed 's/^.*Verdict: //' | cut -c 1-160
+endef
+
+# $(1): folder, $(2): jobs that must pass, $(3): jobs that must differ,
+# $(4): commit of the reference
+define equiv_summary
+	@{ echo "reference $(4), candidate $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes')"; \
+	for job in $(2) $(3); do \
+	  if [ -f $(1)/$$job/status ]; then read -r status seconds < $(1)/$$job/status; else status=none; seconds=-; fi; \
+	  case " $(3) " in *" $$job "*) want=1;; *) want=0;; esac; \
+	  case $$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict="no answer";; none) verdict="not run";; *) verdict="error $$status";; esac; \
+	  if [ "$$status" = "$$want" ]; then result=ok; else result=FAILED; fi; \
+	  printf '%-16s %-12s %6s s  %s\n' $$job "$$verdict" $$seconds $$result; \
+	done; } | tee $(1)/summary.txt; \
+	! grep -q FAILED $(1)/summary.txt
 endef
 
 # a scratch copy of the 1.3 register file whose near pool end stays 0
@@ -74,26 +89,31 @@ $(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv: rtl/sbb_regs.sv
 	sed "s/cfg_near_end <= .*;/cfg_near_end <= '0;/" $< > $@
 	test $$(grep -c "cfg_near_end <= '0;" $@) -eq 2
 
-equiv-rtl: $(EQUIV_RTL_REFERENCE) $(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv
-	@echo "== fabric port and hold queue"
-	$(call equiv_rtl_job,port,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(RTL),port)
-	@echo "== fabric port with the 1.2 hold queue"
-	$(call equiv_rtl_job,port_counts,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(subst rtl/sbb_hold_queue.sv,$(EQUIV_RTL_DIR)/reference/sbb_hold_queue.sv,$(RTL)))
-	@echo "== occupancy filter"
-	$(call equiv_rtl_job,filter,sbb_equiv_filter,$(EQUIV_RTL_REFERENCE),$(RTL))
-	@echo "== seam throttle"
-	$(call equiv_rtl_job,throttle,sbb_equiv_throttle,$(EQUIV_RTL_REFERENCE),$(RTL),throttle,-D SBB_REVISION_1_2)
-	@echo "== register file and migration controller"
-	$(call equiv_rtl_job,migration,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(RTL))
-	@echo "== the same with cfg_near_end held at 0, which must fail"
-	$(call equiv_rtl_job,near_end_zero,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(subst rtl/sbb_regs.sv,$(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv,$(RTL)))
-	@# exit 0 passes, 1 is a difference, 2 no answer; the negative job must end in 1
-	@failed=0; \
-	for job in $(EQUIV_RTL_PROOFS) $(EQUIV_RTL_FAILS); do \
-	  read -r status seconds < $(EQUIV_RTL_DIR)/$$job/status; \
-	  case " $(EQUIV_RTL_FAILS) " in *" $$job "*) want=1;; *) want=0;; esac; \
-	  case $$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict="no answer";; *) verdict="error $$status";; esac; \
-	  if [ "$$status" = "$$want" ]; then result=ok; else result=FAILED; failed=$$((failed + 1)); fi; \
-	  printf '%-14s %-12s %6s s  %s\n' $$job "$$verdict" $$seconds $$result; \
-	done | tee $(EQUIV_RTL_DIR)/summary.txt; \
-	! grep -q FAILED $(EQUIV_RTL_DIR)/summary.txt
+# one target a job, so that make -j runs them side by side
+EQUIV_RTL_CANDIDATE_1_2_QUEUE = $(subst rtl/sbb_hold_queue.sv,$(EQUIV_RTL_DIR)/reference/sbb_hold_queue.sv,$(RTL))
+EQUIV_RTL_CANDIDATE_NEAR_ZERO = $(subst rtl/sbb_regs.sv,$(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv,$(RTL))
+
+.PHONY: $(addprefix equiv-rtl-,$(EQUIV_RTL_PROOFS) $(EQUIV_RTL_FAILS))
+
+equiv-rtl-port: $(EQUIV_RTL_REFERENCE)
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/port,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(RTL),port)
+
+equiv-rtl-port_counts: $(EQUIV_RTL_REFERENCE)
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/port_counts,sbb_equiv_port,$(EQUIV_RTL_REFERENCE),$(EQUIV_RTL_CANDIDATE_1_2_QUEUE))
+
+equiv-rtl-filter: $(EQUIV_RTL_REFERENCE)
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/filter,sbb_equiv_filter,$(EQUIV_RTL_REFERENCE),$(RTL),filter)
+
+equiv-rtl-throttle: $(EQUIV_RTL_REFERENCE)
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/throttle,sbb_equiv_throttle,$(EQUIV_RTL_REFERENCE),$(RTL),throttle,-D SBB_REVISION_1_2)
+
+equiv-rtl-migration: $(EQUIV_RTL_REFERENCE)
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/migration,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(RTL),migration)
+
+# the migration relation also guides the negative job, which must still fail
+equiv-rtl-near_end_zero: $(EQUIV_RTL_REFERENCE) $(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/near_end_zero,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(EQUIV_RTL_CANDIDATE_NEAR_ZERO),migration)
+
+# exit 0 passes, 1 is a difference, 2 no answer; the negative job must end in 1
+equiv-rtl: $(addprefix equiv-rtl-,$(EQUIV_RTL_PROOFS) $(EQUIV_RTL_FAILS))
+	$(call equiv_summary,$(EQUIV_RTL_DIR),$(EQUIV_RTL_PROOFS),$(EQUIV_RTL_FAILS),$(EQUIV_RTL_BASE))
