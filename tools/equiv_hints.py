@@ -87,6 +87,34 @@ class Designs:
             self.lines.append(f"word {word} = A:@q:{cell}[{index - low}]")
             self.lines.append(f"map {word} = {expression(index)}")
 
+    def b_slice(self, reg, low, width):
+        bits = self.bits(reg)
+        if any(index not in bits for index in range(low, low + width)):
+            sys.exit(f"equiv_hints: {reg}[{low + width - 1}:{low}] is not whole in the candidate")
+        names = []
+        for index in reversed(range(low, low + width)):
+            names.append(self.name("b"))
+            self.lines.append(f"word {names[-1]} = B:@q:{bits[index]}")
+        return self.let("{" + ", ".join(names) + "}") if width > 1 else names[0]
+
+    def map_a_slice(self, net, low, width, expression):
+        for cell, first, last in self.golden.get(net, []):
+            if first == low and last == low + width - 1:
+                value = self.let(expression)
+                for index in range(width):
+                    word = self.name("m")
+                    self.lines.append(f"word {word} = A:@q:{cell}[{index}]")
+                    self.lines.append(f"map {word} = {value}[{index}]")
+                return
+        sys.exit(f"equiv_hints: no register holds {net}[{low + width - 1}:{low}] in the reference")
+
+    def select(self, index, words, width):
+        # one word of a list by a register index
+        expression = f"{width}'d0"
+        for position, word in enumerate(words):
+            expression = f"(({index} == 4'd{position}) ? {word} : {expression})"
+        return self.let(expression)
+
     def same(self, net, width):
         # A register named in a hint loses its pairing by name, so it is
         # paired here.
@@ -111,14 +139,139 @@ def port(d, depth=16, width=48):
     for slot in range(depth):
         d.inv(f"~{head}[{slot}] | ({tail} == (4'd{slot} + {count}[3:0]))")
 
-    # head register against the entry at the head
+    # head register against the entry at the head, one slot at a time
     for field, field_w in (("addr", width), ("class", 2)):
         entries = [d.a_slice(f"{queue}entry_{field}", field_w * slot, field_w) for slot in range(depth)]
         d.map_b(f"{queue}entry_{field}", d.let("{" + ", ".join(reversed(entries)) + "}"))
         held = d.b(f"{queue}head_{field}", field_w)
-        for bit in range(field_w):
-            terms = " | ".join(f"({head}[{slot}] & {entries[slot]}[{bit}])" for slot in range(depth))
-            d.inv(f"({count} == 5'd0) | ({held}[{bit}] == ({terms}))")
+        for slot in range(depth):
+            d.inv(f"({count} == 5'd0) | ~{head}[{slot}] | ({held} == {entries[slot]})")
+
+
+def filter(d, channels=16, width=18, low=9):
+    high = width - low
+    for group in ("u_near", "u_far"):
+        unit = f"u_occ_filter.{group}."
+        pending = d.b(unit + "clear_pending", 1)
+
+        # The reference clears one edge before the candidate, so while the
+        # candidate's clear is pending every reference register of the
+        # filter holds zero.
+        def held(expression, bits):
+            return f"({pending} ? {bits}'d0 : {expression})"
+
+        # stage registers that keep their names
+        valid = {}
+        channel = {}
+        for stage in ("sample", "difference1", "difference2", "update"):
+            valid[stage] = d.b(f"{unit}{stage}_valid", 1)
+            d.map_a(f"{unit}{stage}_valid", 1, lambda bit, v=valid[stage]: held(v, 1))
+            channel[stage] = d.b(f"{unit}{stage}_channel", 4)
+            d.map_a(f"{unit}{stage}_channel", 4, lambda bit, v=channel[stage]: f"{held(v, 4)}[{bit}]")
+
+        delay2 = []
+        level = []
+        for ch in range(channels):
+            delay2.append(d.b_slice(unit + "delay2", width * ch, width))
+            d.map_a_slice(unit + "delay2", width * ch, width, held(delay2[-1], width))
+            level.append(d.b_slice(unit + "level", width * ch, width))
+            d.map_a_slice(unit + "level", width * ch, width, held(level[-1], width))
+
+        # integrators: each high half adds the low half's carry an edge late
+        high2 = []
+        for ch in range(channels):
+            low1 = d.b(f"{unit}integrator1_low[{ch}]", low)
+            high1 = d.b(f"{unit}integrator1_high[{ch}]", high)
+            carry1 = d.b(f"{unit}integrator1_carry[{ch}]", 1)
+            low2 = d.b(f"{unit}integrator2_low[{ch}]", low)
+            high2.append(d.b(f"{unit}integrator2_high[{ch}]", high))
+            carry2 = d.b(f"{unit}integrator2_carry[{ch}]", 1)
+            first = d.let(f"{{{high1} + {{{high - 1}'d0, {carry1}}}, {low1}}}")
+            d.map_a(f"{unit}integrator1[{ch}]", width, lambda bit, v=first: f"{held(v, width)}[{bit}]")
+
+            # Integrator 2 restarts from integrator 1 at the decimation, so it
+            # holds the reference's integrator 2 less delay 1; its high half
+            # is stale until the sample edge reloads it.
+            delay1 = d.a_slice(unit + "delay1", width * ch, width)
+            sampled = f"({valid['sample']} & ({channel['sample']} == 4'd{ch}))"
+            upper = f"(({sampled} ? {high}'d0 : {high2[-1]}) + {high1} + {{{high - 1}'d0, {carry2}}})"
+            second = d.let(f"{delay1} + {{{upper}, {low2}}}")
+            d.map_a(f"{unit}integrator2[{ch}]", width, lambda bit, v=second: f"{held(v, width)}[{bit}]")
+
+        slot = d.b("u_occ_filter.phase", 5)
+        delay2_low = [f"{word}[{low - 1}:0]" for word in delay2]
+        level_low = [f"{word}[{low - 1}:0]" for word in level]
+
+        # early reads of the next channel's low halves
+        early_delay2 = d.b(unit + "early_delay2_low", low)
+        early_level = d.b(unit + "early_level_low", low)
+        d.inv(f"{early_delay2} == {d.select(f'{slot}[3:0]', delay2_low, low)}")
+        d.inv(f"{early_level} == {d.select(f'{slot}[3:0]', level_low, low)}")
+
+        # comb stage 1
+        sample = d.a(unit + "sample", width)
+        sample_delay1 = d.a(unit + "sample_delay1", width)
+        sample_low = d.b(unit + "sample_low", low)
+        at = channel["sample"]
+        ready = f"~{valid['sample']} | {pending}"
+        d.inv(f"{ready} | ((({sample} - {sample_delay1}) == {{{d.select(at, high2, high)}, {sample_low}}}))")
+        d.inv(f"{ready} | ({d.b(unit + 'sample_delay2_low', low)} == {d.select(at, delay2_low, low)})")
+        d.inv(f"{ready} | ({d.b(unit + 'sample_delay2_high', high)} == {d.select(at, [f'{w}[{width - 1}:{low}]' for w in delay2], high)})")
+        d.inv(f"{ready} | ({d.b(unit + 'sample_level_high', high)} == {d.select(at, [f'{w}[{width - 1}:{low}]' for w in level], high)})")
+        d.inv(f"{ready} | ({d.b(unit + 'sample_subtrahend_low', low + 1)} == "
+              f"({{1'b0, {d.select(at, delay2_low, low)}}} + {{1'b0, {d.select(at, level_low, low)}}}))")
+
+        # comb stage 2
+        difference1 = d.a(unit + "difference1", width)
+        difference1_delay2 = d.a(unit + "difference1_delay2", width)
+        ready = f"~{valid['difference1']} | {pending}"
+        d.inv(f"{ready} | ({d.b(unit + 'difference1', width)} == {difference1})")
+        d.inv(f"{ready} | ({d.b(unit + 'difference1_delay2_high', high)} == {difference1_delay2}[{width - 1}:{low}])")
+        d.inv(f"{ready} | ({{{d.b(unit + 'difference2_borrow', 1)}, {d.b(unit + 'difference2_low', low)}}} == "
+              f"({{1'b0, {difference1}[{low - 1}:0]}} - {{1'b0, {difference1_delay2}[{low - 1}:0]}}))")
+
+        # comb stages 3 and 4
+        for stage, name in (("difference2", "difference2"), ("update", "update_level")):
+            ready = f"~{valid[stage]} | {pending}"
+            d.inv(f"{ready} | ({d.b(unit + name, width)} == {d.a(unit + name, width)})")
+
+
+def migration(d):
+    unit = "u_migration."
+
+    # near pool end, kept beside the base and count it is summed from
+    count = d.same("u_regs.cfg_near_count", 12)
+    base = d.same("u_regs.cfg_near_base", 11)
+    end = d.b("u_regs.cfg_near_end", 12)
+    d.inv(f"{end} == ({count} + {{1'b0, {base}}})")
+
+    # copy command, held as the swap's frames and as complements at the pins
+    valid_n = d.b(unit + "port_valid_n", 1)
+    d.map_a(unit + "cpy_cmd_valid", 1, lambda bit: f"~{valid_n}")
+    for field, width in (("src_die", 1), ("src_frame", 11), ("dst_die", 1), ("dst_frame", 11)):
+        held = d.b(unit + field, width)
+        d.map_a(f"{unit}cpy_cmd_{field}", width, lambda bit, v=held: f"{v}[{bit}]" if width > 1 else v)
+        d.inv(f"{d.b(f'{unit}port_{field}_n', width)} == ~{held}")
+
+    # ST_COPY_WAIT is ST_COPY with the command taken; ST_FLIP moves down one
+    state = d.b(unit + "state", 3)
+    copy = f"({state} == 3'd5)"
+    merged = d.let(f"(({state} == 3'd6) ? 3'd7 : (({copy} & {valid_n}) ? 3'd6 : {state}))")
+    d.map_a(unit + "state", 3, lambda bit: f"{merged}[{bit}]")
+
+    # the early copy issue flag is the drain arm's exit test
+    settled = d.same(unit + "drain_settled", 1)
+    idle = d.same(unit + "gen_idle", 2)
+    generation = d.same(unit + "cur_gen", 1)
+    issue = d.b(unit + "copy_issue", 1)
+    d.inv(f"{issue} == (({state} == 3'd4) & {settled} & ({generation} ? {idle}[0] : {idle}[1]))")
+    d.inv(f"~{issue} | {valid_n}")
+    d.inv(f"{copy} | {valid_n}")
+
+    # completion flops without reset, read only once the command is taken
+    done = d.a(unit + "done_q", 1)
+    d.inv(f"~{copy} | ~{valid_n} | ({d.b(unit + 'copy_done', 1)} == {done})")
+    d.inv(f"~{copy} | ({d.b(unit + 'error_q', 1)} == {d.a(unit + 'error_q', 1)})")
 
 
 def throttle(d):
@@ -146,7 +299,7 @@ def throttle(d):
     d.map_b(unit + "throttle_status", d.same(unit + "throttle", 32))
 
 
-RELATIONS = {"port": port, "throttle": throttle}
+RELATIONS = {"filter": filter, "migration": migration, "port": port, "throttle": throttle}
 
 
 def main():
