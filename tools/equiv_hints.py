@@ -299,7 +299,26 @@ def throttle(d):
     d.map_b(unit + "throttle_status", d.same(unit + "throttle", 32))
 
 
-RELATIONS = {"filter": filter, "migration": migration, "port": port, "throttle": throttle}
+def release_throttle(d):
+    unit = "u_throttle."
+
+    # Thresholds load only when a source differs from what they hold, so
+    # each must equal its function of the burst and rate registers.
+    for cls in range(4):
+        rate = d.same(f"{unit}rate_q[{cls}]", 21)
+        burst = d.same(f"{unit}burst_q[{cls}]", 18)
+        wide_rate = f"{{2'b00, {rate}}}"
+        d.inv(f"{burst} >= 18'd3072")
+        d.inv(f"{d.same(f'{unit}spend_rate_q[{cls}]', 23)} == ({wide_rate} - 23'd8192)")
+        d.inv(f"{d.same(f'{unit}refill_level_q[{cls}]', 23)} == (23'd24576 - {wide_rate})")
+        d.inv(f"{d.same(f'{unit}spend_level_q[{cls}]', 23)} == (23'd32768 - {wide_rate})")
+        d.inv(f"{d.same(f'{unit}floor_q[{cls}]', 23)} == (23'h602000 - {wide_rate})")
+        headroom = d.let(f"{{2'b00, {burst}, 3'b000}} - {wide_rate}")
+        d.inv(f"{d.same(f'{unit}headroom_q[{cls}]', 22)} == {headroom}[21:0]")
+        d.inv(f"{d.same(f'{unit}burst_small_q[{cls}]', 1)} == ({burst} < 18'd4096)")
+
+
+RELATIONS = {"filter": filter, "migration": migration, "port": port, "release_throttle": release_throttle, "throttle": throttle}
 
 
 def main():

@@ -5,6 +5,8 @@ EQUIV_RTL_DIR := build/equiv_rtl
 EQUIV_RTL_BASE := e9c9272
 EQUIV_RTL_BUDGET ?= 1200
 EQUIV_RTL_THREADS ?= 4
+EQUIV_RESET = {rst_n: 0}
+EQUIV_RESET_CYCLES = 1
 
 # the clock gate's kit cell and the SRAM views; synthesis also wants an
 # inverter, a buffer and a NAND to hand
@@ -34,10 +36,10 @@ define equiv_rtl_job
 	mkdir -p $(1)/in/hints
 	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(6) \
 	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v \
-	    $(3) equiv/$(2).sv > $(1)/reference.log 2>&1
+	    $(3) $(wildcard equiv/$(2).sv) > $(1)/reference.log 2>&1
 	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
 	    gatesyn tools/equiv_rtl.tcl $(2) $(1)/in/candidate.gates.v \
-	    $(4) equiv/$(2).sv > $(1)/candidate.log 2>&1
+	    $(4) $(wildcard equiv/$(2).sv) > $(1)/candidate.log 2>&1
 	$(if $(5),python3 tools/equiv_hints.py $(5) $(1)/in/golden.v \
 	    $(1)/in/candidate.gates.v $(1)/in/hints/hints.lec)
 	{ echo "input_paths:"; \
@@ -47,8 +49,8 @@ define equiv_rtl_job
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_RTL_LIBS),'$(lib)'))]"; \
 	  echo "mode: reset"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 1"; \
+	  echo "reset: $(EQUIV_RESET)"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "unset_registers: coupled"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
