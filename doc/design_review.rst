@@ -846,8 +846,10 @@ found on the plan of the power recovery, release 1.5.
      - Written register relations for the filter's integrators and comb,
        the hold queue's registered head entry, and the register file with
        the migration controller, in ``tools/equiv_hints.py``.
-     - In progress: no verdict of the new proofs is recorded yet (record
-       r15).
+     - Open: with the relations the three proofs still had no answer in
+       1,200 s each, each named down to the relation or bit that is missing
+       (record r15). No difference was shown; the pair with
+       ``cfg_near_end`` at 0 still differs.
    * - Y3
      - The compact global route's three attempts changed effort, the
        routability target and the strap pitch, not the named cause, cells
@@ -897,7 +899,8 @@ found on the plan of the power recovery, release 1.5.
      - Every new enable includes the core reset: the threshold gate's, and
        the hold queue's in T3, which is not kept.
      - Bench run ``resets`` and the random start runs pass on T1 (41 of 41
-       runs). The proof from reset is not yet recorded.
+       runs), and the throttle's proof from reset against release 1.4
+       passes (record r15).
    * - G3
      - Moving the clock pin saves about 0.01 mW and no port timing, and
        changes a released pin order.
@@ -913,8 +916,9 @@ found on the plan of the power recovery, release 1.5.
      - The threshold gate sits below the throttle's gate with the reset or a
        source change as its enable, and the thresholds load in reset as
        before, with no reset value.
-     - Bench runs on T1. The throttle's proof against release 1.4 is not
-       yet recorded.
+     - ``make equiv-release``: the throttle of 19c46bc equals release
+       1.4's from reset (775 s), and the planted enable without
+       ``rate_stale`` differs (record r15).
    * - G5
      - The rate scale can change on any of 16 edges in 32, not once a
        decimation period, so the threshold gate's saving is not a given.

@@ -350,6 +350,46 @@ is 0.44 ps (K6) and 1.87 ps (S5) ahead of sign-off's, so the estimate stays
 slightly pessimistic and the standard pad stays at 0. The global-route and
 route stages still time against the tree stage's register.
 
+Equivalence
+-----------
+
+``make equiv-release`` proves each unit whose sources differ from release
+1.4 (5cf3fdb) against it from reset, in its wrapper of ``equiv/``, and the
+whole block when ``sbb.sv`` changed. The throttle's proof uses written
+relations: every threshold register equals its function of ``burst_q`` and
+``rate_q``, and ``burst_q`` is at least 3.0 tokens. A copy of the throttle
+whose threshold gate leaves ``rate_stale`` out of its enable must differ. On
+main's RTL of 19c46bc (2 threads, 900 s a job):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Verdict
+     - Time (s)
+   * - throttle (8,709 of 8,709 goals)
+     - equivalent
+     - 775
+   * - the whole block (``sbb.sv`` passes ``scan_en`` to the throttle)
+     - no answer: the first step proved 60,097 of 60,097 goals, the second
+       ran out of time
+     - 897
+   * - planted: threshold enable without ``rate_stale``
+     - different, as required (``throttle_status[5]``)
+     - 38
+
+So the target fails on the whole-block job, which stays open. Finding Y2's
+written relations (the filter's split integrators and comb stages, the hold
+queue's head entry slot by slot, the migration controller's copy command,
+merged copy-wait state and near pool end) took the proofs of release 1.4
+against revision 1.2 further but to no answer (1,200 s each): the port leaves
+one invariant bit (the next value of ``s1_addr[0]``), the filter lacks a
+relation between the reference's sum and the candidate's split sum and a
+proof that levels and sum are zero 128 cycles after a clear, and the
+migration pair leaves one bit of its invariant step. The pair with
+``cfg_near_end`` held at 0 still differs (``u_migration.u_owner0.u_ram.wd_in[63]``).
+No proof showed a difference. Excerpts are in ``tools/logs/equiv_release.log``.
+
 Open
 ----
 
@@ -357,5 +397,5 @@ Open
   ``--record`` and ``--release``, stage margins, layer RC, spares, DRC draws
   and read-back views on both outlines, and the clean clone's ``make
   signoff``: not run.
-* The equivalence proof of T1 against release 1.4 and the written relations
-  of finding Y2: in progress, no verdict recorded here.
+* The whole-block proof of main against release 1.4, and the port, filter
+  and migration proofs of finding Y2: no answer.
