@@ -390,6 +390,48 @@ migration pair leaves one bit of its invariant step. The pair with
 ``cfg_near_end`` held at 0 still differs (``u_migration.u_owner0.u_ram.wd_in[63]``).
 No proof showed a difference. Excerpts are in ``tools/logs/equiv_release.log``.
 
+Sign-off of the trial RTL
+-------------------------
+
+``make signoff`` ran in a clean clone of commit ca34f60 (main's RTL with the
+threshold gate and the new placement latencies, release 1.4's ECO), with an
+empty ``build/`` and an empty ``HOME``. Its standard layout equals TS1 (the
+same flow summaries at every stage). ``signoff run signoff/sbb_1g25.toml
+--record`` printed ``SIGNOFF PASS sbb_1g25: 28 passed``
+(``r15/ts1_signoff_summary.txt``, figures in ``r15/ts1_figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (release 1.4)
+     - TS1
+   * - setup at SS, TT, FF (``func``)
+     - +13.4, +79.7, +116.3
+     - +1.8, +76.2, +112.4
+   * - hold at FF (``func``, ``shift``)
+     - +4.0 (worst)
+     - +2.0, +1.9
+   * - static IR drop
+     - 1.50%
+     - 1.47%
+   * - cell area without taps (um2)
+     - 6,834.8
+     - 6,837.4
+   * - skew, SS / FF (own check, ps)
+     - 34.5 / 32.1
+     - 30.5 / 27.4
+   * - SLVT share, scan shift (own checks)
+     - 1.31%, 0 of 16 chains failing
+     - 1.09%, 0 of 16 chains failing
+   * - stage margins (place, tree, global route; own check)
+     - 187.6, 86.1, 1.1 of 195, 110, 10
+     - 174.8, 45.4, 8.0 of 195, 110, 10: confirmed
+
+Setup at SS fell to +1.8 ps. The layer RC correlation on TS1 meets the mean
+bound (+6.3%) and not the per-net bound (49 nets beyond -20%), as before.
+The compact half of the same run is recorded below when it ended.
+
 Open
 ----
 
