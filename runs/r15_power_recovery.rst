@@ -127,14 +127,14 @@ T2 adds to T1 and T3 to T2.
      - 1.778
      - 2.264
      - 11.20%
-   * - T2 (branch commit 51b470e)
+   * - T2 (``r15/t2_port_gates.patch`` on 19c46bc)
      - a gate for each seam port's buckets and throttle bits
      - 19.277
      - 4.675 (652)
      - 1.753
      - 2.260
      - 11.51%
-   * - T3 (branch commit cbe8a0b)
+   * - T3 (``r15/t3_hold_queue_gate.patch`` on T2)
      - the hold queue's head copy, pointers and count behind a gate
      - 19.468
      - 4.961 (766)
@@ -186,7 +186,8 @@ refills in almost every cycle, so the port gates are nearly always open. The
 eight gated branches cost 0.23 mW more in the tree. T3 saves 0.21 mW in the
 ports, and its two branches of 75 registers cost 0.29 mW more in the tree
 (114 more tree cells). Both are net losses on the workload, so neither is
-kept: main carries T1 only, and T2 and T3 stay on their branches. The tree's
+kept: main carries T1 only. Their RTL changes are kept as the two patches
+(``git diff`` of the trial sources). The tree's
 power moves by about 0.2 mW between layouts of equal RTL (K6 and T1 differ by
 0.19 mW with 28 cells more in T1), so the T2 figure is within that spread,
 but its saving is not.
