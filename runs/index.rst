@@ -263,6 +263,46 @@ the run was built from.
      - 0
      - 49,238
      - 6,875
+   * - r15 T1, compact, threshold gate (flow's final estimate)
+     - 19c46bc
+     - GDS, not signed off
+     - -5.1
+     - -26.5
+     - +0.0 (FF)
+     - see record
+     - not run
+     - 50,503
+     - see record
+   * - r15 T2, compact, port gates (not kept)
+     - 19c46bc and a patch
+     - GDS, not signed off
+     - +100.2
+     - 0
+     - +2.5 (FF)
+     - see record
+     - not run
+     - 49,354
+     - see record
+   * - r15 T3, compact, hold queue gate (not kept)
+     - 19c46bc and two patches
+     - GDS, not signed off
+     - +100.7
+     - 0
+     - +2.4 (FF)
+     - see record
+     - not run
+     - 50,716
+     - see record
+   * - r15 TS1, standard, clean clone
+     - ca34f60
+     - sign-off, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +1.9 (FF, ``shift``)
+     - 0 (final table)
+     - 0
+     - 48,557
+     - 6,837
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
@@ -271,7 +311,8 @@ commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 (standard outline) and K6 (compact outline) of record r14 from commit
 5cf3fdb. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 to r14 rows is at 0.800 ns.
+same sign-off figures. Slack of the r11 to r15 rows is at 0.800 ns. The T1 to
+T3 rows give the flow's last report, not sign-off.
 
 Records
 -------
@@ -311,3 +352,7 @@ Records
 * ``r14_release_1_4.rst``: release 1.4, layouts S1 to S5 and K1 to K6, their
   sign-off, margins, checks, the compact layout against L6 by unit, DRC
   draws, views and the clean build, with ``r14/``
+* ``r15_power_recovery.rst``: power by register bank on S5 and K6, the RTL
+  changes of the power recovery measured one at a time, the compact
+  channel-mouth trials, the ECO's hold estimate, the proofs against release
+  1.4 and the sign-off of the trial RTL, with ``r15/``
