@@ -431,11 +431,26 @@ same flow summaries at every stage). ``signoff run signoff/sbb_1g25.toml
 
 Setup at SS fell to +1.8 ps. The layer RC correlation on TS1 meets the mean
 bound (+6.3%) and not the per-net bound (49 nets beyond -20%), as before.
-The compact half of the same run is recorded below when it ended.
+
+The compact layout of the same run (TK1) passed the project's checks, with
+standard-cell power at 19.115 mW and idle power at 11.48% (2.194 mW), skew
+36.0 / 32.8 ps, SLVT 0.87% and its stage margins confirmed (largest drops
+140.4, 63.5 and 10.3 ps against 195, 125 and 15). Its sign-off failed:
+``SIGNOFF FAIL sbb_compact (not signed off): 27 passed; failed: slack``
+(``r15/tk1_signoff_summary.txt``, figures in ``r15/tk1_figures.txt``). Setup
+at SS missed by 5.4 ps on 45 occupancy inputs, 88.2 ps in all, the worst
+``occ_level[243]`` to ``u_occ_filter.u_far.occ[115]``, which carries two hold
+buffers (30.0 and 52.7 ps) that the ECO's 10 ps hold pad added. Hold at FF
+was +2.1 ps (``func``) and +1.8 ps (``shift``), IR 2.16%, cell area
+6,918.9 um2. The ECO of commit 258efb6 (finding Y5) pads hold to 2 ps and
+times from the routed tree, which on K6 took the ECO from 786 to 232 hold
+buffers; TK1's route through it is recorded below if it ended in time.
 
 Open
 ----
 
+* The compact sign-off of main's RTL: TK1 (ca34f60) missed setup at SS by
+  5.4 ps on the occupancy inputs.
 * Release layouts of both outlines from one commit, sign-off with
   ``--record`` and ``--release``, stage margins, layer RC, spares, DRC draws
   and read-back views on both outlines, and the clean clone's ``make
