@@ -444,13 +444,19 @@ buffers (30.0 and 52.7 ps) that the ECO's 10 ps hold pad added. Hold at FF
 was +2.1 ps (``func``) and +1.8 ps (``shift``), IR 2.16%, cell area
 6,918.9 um2. The ECO of commit 258efb6 (finding Y5) pads hold to 2 ps and
 times from the routed tree, which on K6 took the ECO from 786 to 232 hold
-buffers; TK1's route through it is recorded below if it ended in time.
+buffers. TK1's route database run through that ECO and the final stage
+(TK2, flow of commit 8b9e8f2, the same RTL) inserted 40 hold buffers, and
+``signoff run signoff/sbb_compact.toml --only slack`` passed 36 of 36
+(``r15/tk2_slack_summary.txt``): setup +2.4 / +75.8 / +110.8 ps at SS, TT
+and FF, hold at FF +2.8 (``func``) and +2.5 ps (``shift``). No whole
+sign-off, power or other check was run on TK2.
 
 Open
 ----
 
 * The compact sign-off of main's RTL: TK1 (ca34f60) missed setup at SS by
-  5.4 ps on the occupancy inputs.
+  5.4 ps on the occupancy inputs; TK2, its route through the changed ECO,
+  passes the slack group only (+2.4 ps).
 * Release layouts of both outlines from one commit, sign-off with
   ``--record`` and ``--release``, stage margins, layer RC, spares, DRC draws
   and read-back views on both outlines, and the clean clone's ``make
