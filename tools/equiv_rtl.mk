@@ -7,6 +7,10 @@ EQUIV_RTL_BUDGET ?= 1200
 EQUIV_RTL_THREADS ?= 4
 EQUIV_RESET = {rst_n: 0}
 EQUIV_RESET_CYCLES = 1
+# modules kept as black boxes in both designs, and a command run on the
+# reference's print before the job reads it (empty: none)
+EQUIV_BLACKBOX =
+EQUIV_GOLDEN_EDIT =
 
 # the clock gate's kit cell and the SRAM views; synthesis also wants an
 # inverter, a buffer and a NAND to hand
@@ -34,10 +38,11 @@ $(EQUIV_RTL_DIR)/reference/%.sv: design.json
 define equiv_rtl_job
 	rm -rf $(1)
 	mkdir -p $(1)/in/hints
-	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(6) \
+	gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOX)) $(6) \
 	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v \
 	    $(3) $(wildcard equiv/$(2).sv) > $(1)/reference.log 2>&1
-	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
+	$(if $(EQUIV_GOLDEN_EDIT),$(EQUIV_GOLDEN_EDIT) $(1)/in/golden.v)
+	EQUIV_LIBS="$(EQUIV_RTL_GATE_LIBS)" EQUIV_THREADS=$(EQUIV_RTL_THREADS) EQUIV_BLACKBOX="$(EQUIV_BLACKBOX)" \
 	    gatesyn tools/equiv_rtl.tcl $(2) $(1)/in/candidate.gates.v \
 	    $(4) $(wildcard equiv/$(2).sv) > $(1)/candidate.log 2>&1
 	$(if $(5),python3 tools/equiv_hints.py $(5) $(1)/in/golden.v \

@@ -8,6 +8,12 @@ foreach library $::env(EQUIV_LIBS) {
 }
 set_thread_count $::env(EQUIV_THREADS)
 
+# modules kept as black boxes (a unit proven in a job of its own)
+if {[info exists ::env(EQUIV_BLACKBOX)]} {
+    foreach module $::env(EQUIV_BLACKBOX) {
+        read_rtl -blackbox $module
+    }
+}
 read_rtl -top $top {*}[lrange $argv 2 end]
 
 # registers keep their RTL names and values, so unchanged ones pair by name
