@@ -24,38 +24,38 @@ sbb_1g25,bench_lookup_latency_max,4
 sbb_1g25,bench_lookups_per_kcycle,2000
 sbb_1g25,bench_power_from_ns,3309
 sbb_1g25,bench_power_to_ns,6509
-sbb_1g25,cell_area_um2,6834.77
+sbb_1g25,cell_area_um2,6837.15
 sbb_1g25,core_area_um2,30716.4
 sbb_1g25,die_area_um2,32280.6
 sbb_1g25,excepted_endpoints,8
 sbb_1g25,exceptions,6
-sbb_1g25,hold_slack_ns,0.0022
+sbb_1g25,hold_slack_ns,0.00138
 sbb_1g25,max_delays_ns,0.8
 sbb_1g25,period_ns,0.8
-sbb_1g25,power_mw,66.1623
-sbb_1g25,setup_slack_ns,0.01341
-sbb_1g25,synth_cells,39525
-sbb_1g25,timed_endpoints,41844
-sbb_1g25,wire_length_um,379585
+sbb_1g25,power_mw,65.2524
+sbb_1g25,setup_slack_ns,0.004815
+sbb_1g25,synth_cells,39770
+sbb_1g25,timed_endpoints,41846
+sbb_1g25,wire_length_um,389268
 sbb_compact,bench_idle_from_ns,1252
 sbb_compact,bench_idle_to_ns,17252
 sbb_compact,bench_lookup_latency_max,4
 sbb_compact,bench_lookups_per_kcycle,2000
 sbb_compact,bench_power_from_ns,3309
 sbb_compact,bench_power_to_ns,6509
-sbb_compact,cell_area_um2,6874.85
+sbb_compact,cell_area_um2,6877.88
 sbb_compact,core_area_um2,25566.5
 sbb_compact,die_area_um2,26994.9
 sbb_compact,excepted_endpoints,8
 sbb_compact,exceptions,6
-sbb_compact,hold_slack_ns,0.002078
+sbb_compact,hold_slack_ns,0.002549
 sbb_compact,max_delays_ns,0.8
 sbb_compact,period_ns,0.8
-sbb_compact,power_mw,66.1628
-sbb_compact,setup_slack_ns,0.010452
-sbb_compact,synth_cells,39525
-sbb_compact,timed_endpoints,41844
-sbb_compact,wire_length_um,403509
+sbb_compact,power_mw,65.1752
+sbb_compact,setup_slack_ns,0.002399
+sbb_compact,synth_cells,39770
+sbb_compact,timed_endpoints,41846
+sbb_compact,wire_length_um,404601
 sbb_eco,bench_idle_from_ns,1565
 sbb_eco,bench_idle_to_ns,21565
 sbb_eco,bench_lookup_latency_max,4
