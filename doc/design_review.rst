@@ -836,7 +836,8 @@ found on the plan of the power recovery, release 1.5.
      - Open, for a derivative that changes the pinout. The trunk costs about
        0.01 mW and no port timing, since the port budgets count from the
        mean arrival, and the released pin order binds the neighbours.
-     - The integration notes give each outline's latencies (record r14).
+     - The integration notes give each outline's latencies (records r14
+       and r16; release 1.5's threshold gate added 45.3 and 18.0 ps).
    * - Y2
      - Three of X1's proofs had no answer after 1,200 s, since the checker
        did not pair the restructured registers (256 golden registers without
@@ -866,9 +867,12 @@ found on the plan of the power recovery, release 1.5.
      - Release 1.4 did not read back the standard outline's views and ran
        DRC draws on the compact layout only.
      - low
-     - Open: both outlines' views are read back and DRC draws run on both
-       on the release 1.5 layouts, which are not yet built.
-     - None yet.
+     - Both outlines' views are built by ``make signoff`` and read back by
+       ``make read-back``, and sign-off's DRC is drawn on both release
+       layouts until a draw adds fewer than three windows.
+     - Record r16: read-back of S6 and K7 (GDS labels, LEF and Liberty
+       views at SS and FF, netlist with SPEF and both modes, netlist with
+       supply pins), DRC draws on S6 and K7.
    * - Y5
      - The compact ECO pads hold to 10 ps because sign-off read K5's
        occupancy inputs 5.6 ps under the ECO's estimate at FF, with no
@@ -880,17 +884,22 @@ found on the plan of the power recovery, release 1.5.
        and pessimism removal 0). The ECO now reads the constraints again on
        the routed tree, and the compact pad falls to 2 ps.
      - Record r15: K6's route through the changed ECO, estimate +1.94 ps
-       against sign-off's +2.64 ps at FF (``--only slack``, 36 of 36). No
-       release layout has it yet.
+       against sign-off's +2.64 ps at FF (``--only slack``, 36 of 36).
+       Record r16: both release layouts are built with it and sign off
+       (hold at FF +2.8 ps on K7 and +1.5 ps on S6).
    * - G1
      - A tree reworked for power and judged at the tree stage can move an
        occupancy input register by 3 to 11 ps against the mean arrival, and
        that shows only on the routed layout.
      - high
      - No change to the tree builder or the repair was made. Each RTL change
-       that adds gated branches was judged on a routed layout. The stage
-       margins are confirmed on the release layouts, not yet built.
-     - Record r15 (T1 to T3, routed).
+       that adds gated branches was judged on a routed layout. The new tree
+       needs stage margins of 175, 50 and 10 ps (standard) and 145, 65 and
+       15 ps (compact), each at or under release 1.4's, which stay and are
+       confirmed on the release layouts.
+     - Record r15 (T1 to T3, routed); record r16: S6 and K7 keep the
+       occupancy inputs' setup and hold in ``func`` and ``shift`` (setup at
+       SS +4.8 and +2.4 ps, hold at FF +1.5 and +2.8 ps).
    * - G2
      - A gate on a register's own enable alone, such as the hold queue's
        ``head`` on ``pop``, is not clocked in a core reset, so after scan
@@ -916,9 +925,10 @@ found on the plan of the power recovery, release 1.5.
      - The threshold gate sits below the throttle's gate with the reset or a
        source change as its enable, and the thresholds load in reset as
        before, with no reset value.
-     - ``make equiv-release``: the throttle of 19c46bc equals release
-       1.4's from reset (775 s), and the planted enable without
-       ``rate_stale`` differs (record r15).
+     - ``make equiv-release``: the throttle equals release 1.4's from
+       reset (211 s at 4 threads), the top with the throttle boxed too, and
+       the planted enable without ``rate_stale`` differs (records r15 and
+       r16).
    * - G5
      - The rate scale can change on any of 16 edges in 32, not once a
        decimation period, so the threshold gate's saving is not a given.
@@ -926,7 +936,9 @@ found on the plan of the power recovery, release 1.5.
      - Measured on the workload: the thresholds took no edge in the window
        and the throttle drew 0.98 mW less (K6 to T1) and 0.91 mW less (S5 to
        TS1).
-     - Record r15, bank tables before and after.
+     - Records r15 and r16, bank tables before and after: on the release
+       layouts the throttle drew 0.977 mW less on K7 and 0.910 mW less on
+       S6.
    * - G6
      - A per-port bucket gate whose enable leaves out a new burst being
        loaded and applied would never cap the full buckets of an idle port

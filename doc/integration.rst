@@ -197,10 +197,10 @@ bump of each rail at those sites, or feed the M9 straps at least as densely.
 The compact outline has 8 sites of each rail against the standard's 12.
 
 The block's static drop from those points at the workload at 0.800 ns is
-1.50% (10.5 mV) on the worse rail in the standard outline and 2.16% (15.1
-mV) in the compact one, as sign-off gives them (runs, record r14). The limit
+1.47% (10.3 mV) on the worse rail in the standard outline and 2.16% (15.1
+mV) in the compact one, as sign-off gives them (runs, record r16). The limit
 is 3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so
-the chip's grid and bumps above these points must stay within 8.4 mV in the
+the chip's grid and bumps above these points must stay within 8.6 mV in the
 standard outline and 3.8 mV in the compact one. The SRAMs' current comes
 from their Liberty views alone, so the block's figures are estimates.
 
@@ -225,36 +225,41 @@ The chip's AXI interconnect must be clocked by a gate that the same
      - compact SS
      - compact FF
    * - mean arrival at the registers (sign-off's port budget reference)
-     - 347.6 ps
-     - 202.8 ps
-     - 361.4 ps
-     - 212.6 ps
+     - 392.9 ps
+     - 230.7 ps
+     - 379.4 ps
+     - 222.2 ps
    * - ``axi_clk`` mean arrival at the AXI registers
-     - 347.9 ps
-     - 200.1 ps
-     - 364.6 ps
-     - 215.8 ps
+     - 392.3 ps
+     - 231.8 ps
+     - 378.6 ps
+     - 221.0 ps
    * - largest insertion delay to a register
-     - 389.9 ps
-     - 233.8 ps
-     - 403.4 ps
-     - 245.6 ps
+     - 443.1 ps
+     - 265.7 ps
+     - 433.1 ps
+     - 260.9 ps
    * - skew over every register sink
-     - 34.5 ps
-     - 32.1 ps
-     - 33.0 ps
-     - 28.2 ps
+     - 30.5 ps
+     - 27.4 ps
+     - 36.0 ps
+     - 32.9 ps
 
-The figures are those of the release 1.4 layouts at 0.800 ns, S5 in the
-standard outline and K6 in the compact one (runs, record r14). The port
+The figures are those of the release 1.5 layouts at 0.800 ns, S6 in the
+standard outline and K7 in the compact one (runs, record r16). The port
 budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver ``clk`` to the block's pin that much earlier than
 to its own registers that exchange data with the block, that is, balance the
 block as a sink with the latency of the table for the outline that it
 places. The AXI interconnect's gated clock must be balanced the same way to
-``axi_clk``. The ``clk`` pin now sits near the north end of the west edge,
-so both outlines' trees are about 35 ps longer than release 1.3's (314.7 ps
-at SS).
+``axi_clk``. The ``clk`` pin sits near the north end of the west edge,
+so both outlines' trees were about 35 ps longer in release 1.4 than in
+release 1.3 (314.7 ps at SS). Release 1.5's gate for the throttle's
+thresholds adds a gated branch to which the tree balances every register,
+so the mean arrival rose again, by 45.3 ps at SS in the standard outline
+(347.6 ps in release 1.4) and by 18.0 ps in the compact one (361.4 ps); a
+chip that balanced release 1.4 must move the block's clock earlier by
+these amounts.
 
 Timing views
 ------------
@@ -280,8 +285,10 @@ extraction rules have one corner, so ``sbb_slow.spef`` and
 Test
 ----
 
-The block has 16 scan chains of 602 or 603 flip-flops, from ``scan_in[i]``
-to ``scan_out[i]`` on the west edge. The chip shifts them with ``clk`` at
+The block has 16 scan chains, 9,840 flip-flops in all, from ``scan_in[i]``
+to ``scan_out[i]`` on the west edge. They are stitched by place, so their
+lengths differ between layouts: 611 to 621 flip-flops on S6 and 610 to 623
+on K7 (floorplan check, record r16). The chip shifts them with ``clk`` at
 100 MHz and ``scan_en`` at 1, in which every clock gate is open and
 ``clk_axi_en`` is free. The scan flip-flops have only an inverted output, so
 a chain may invert its data; the scan shift check lists the polarity of

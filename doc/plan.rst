@@ -14,10 +14,12 @@ The block is one flat level named ``sbb`` with top module ``sbb``. Every unit
 shares either the request pipeline or the macros, so a partition would cut the
 busiest nets. Because the block is flat, its own timing is its flat timing and
 no separate flat analysis across levels is needed. This document is the
-specification of release 1.4, which is revision 1.2 of the block (ID
+specification of release 1.5, which is revision 1.2 of the block (ID
 0x5BB0_0101) at the 1.25 GHz speed grade in two outlines, the standard one
-of release 1.3 and a compact one (section "Compact outline"). The 1.0 GHz
-release 1.2 is built from commit 711a789 and release 1.3 from 517f8c0. The ports and registers are given in the SBB interface,
+of release 1.3 and a compact one (section "Compact outline"), with the
+throttle's thresholds behind a clock gate (section "Clock gates"). The
+1.0 GHz release 1.2 is built from commit 711a789, release 1.3 from 517f8c0,
+release 1.4 from 5cf3fdb and release 1.5 from 60f9b71. The ports and registers are given in the SBB interface,
 and the conditions on the rest of the chip and on software in the SBB
 integration notes.
 
@@ -1414,7 +1416,9 @@ Each is the largest drop of the outline's layouts before the release
 layout, rounded up to 5 ps, over the 200 worst routed endpoints with ports
 counted: S1 to S4 for the standard and K1 to K4 for the compact outline
 (runs, record r14). The release layouts confirm them (standard S5 with largest drops of 187.6, 86.1 and 1.1 ps, compact
-K6 with 165.2, 67.3 and 5.3 ps). The largest drop moved by 17 ps between K3 and K4,
+K6 with 165.2, 67.3 and 5.3 ps), and so do release 1.5's, whose tree has the
+thresholds' gated branch (S6 174.8, 45.4 and 8.0 ps, K7 140.4, 63.5 and
+10.3 ps, record r16). The largest drop moved by 17 ps between K3 and K4,
 built with the same margins and differing by one port buffer, which is why
 each margin takes the largest drop of several layouts. The repairs after
 placement keep every cell's threshold voltage, since otherwise they trade

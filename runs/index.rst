@@ -299,19 +299,39 @@ the run was built from.
      - +1.8
      - 0
      - +1.9 (FF, ``shift``)
-     - 0 (final table)
+     - 6 gcell edges (read as 0 in record r15)
      - 0
      - 48,557
      - 6,837
+   * - r16 S6, release 1.5 standard, clean clone
+     - 60f9b71
+     - sign-off, SIGNOFF PASS (and ``--release``)
+     - +4.8
+     - 0
+     - +1.4 (FF, ``shift``)
+     - 6 gcell edges
+     - 0
+     - 48,551
+     - 6,837
+   * - r16 K7, release 1.5 compact, clean clone
+     - 60f9b71
+     - sign-off, SIGNOFF PASS (and ``--release``)
+     - +2.4
+     - 0
+     - +2.5 (FF, ``shift``)
+     - 12 gcell edges
+     - 0
+     - 49,297
+     - 6,878
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 711a789, 1.2.1 is r09 with its own views from commit 6079288 (record r10),
-1.3 is layout L6 of record r12 from commit 517f8c0, and 1.4 is layouts S5
+1.3 is layout L6 of record r12 from commit 517f8c0, 1.4 is layouts S5
 (standard outline) and K6 (compact outline) of record r14 from commit
-5cf3fdb. Layout r07 was built
+5cf3fdb, and 1.5 is layouts S6 and K7 of record r16 from commit 60f9b71. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 to r15 rows is at 0.800 ns. The T1 to
+same sign-off figures. Slack of the r11 to r16 rows is at 0.800 ns. The T1 to
 T3 rows give the flow's last report, not sign-off.
 
 Records
@@ -356,3 +376,8 @@ Records
   changes of the power recovery measured one at a time, the compact
   channel-mouth trials, the ECO's hold estimate, the proofs against release
   1.4 and the sign-off of the trial RTL, with ``r15/``
+* ``r16_release_1_5.rst``: release 1.5, layouts S6 and K7 from a clean
+  clone, their sign-off and release runs, checks, power, area and wire by
+  unit against S5 and K6, port slack, spares, global route, DRC draws and
+  views of both outlines, and the proofs against release 1.4, with
+  ``r16/``

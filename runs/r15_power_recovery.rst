@@ -454,6 +454,12 @@ sign-off, power or other check was run on TK2.
 Open
 ----
 
+Record r16 takes these up: the release layouts S6 and K7, their sign-off,
+the proofs against release 1.4 and the rest of the release. The TS1 row of
+the runs table read the global route as free of overflow; its route log,
+like S6's, has 6 gcell edges over the adjusted capacity.
+
+
 * The compact sign-off of main's RTL: TK1 (ca34f60) missed setup at SS by
   5.4 ps on the occupancy inputs; TK2, its route through the changed ECO,
   passes the slack group only (+2.4 ps).
