@@ -255,8 +255,8 @@ places. The AXI interconnect's gated clock must be balanced the same way to
 ``axi_clk``. The ``clk`` pin sits near the north end of the west edge,
 so both outlines' trees were about 35 ps longer in release 1.4 than in
 release 1.3 (314.7 ps at SS). Release 1.5's gate for the throttle's
-thresholds adds a gated branch to which the tree balances every register,
-so the mean arrival rose again, by 45.3 ps at SS in the standard outline
+thresholds adds a gated branch one gate deeper to the tree, and the mean
+arrival rose again, by 45.3 ps at SS in the standard outline
 (347.6 ps in release 1.4) and by 18.0 ps in the compact one (361.4 ps); a
 chip that balanced release 1.4 must move the block's clock earlier by
 these amounts.

@@ -90,13 +90,14 @@ and ``r16/s6_release_summary.txt`` and ``r16/k7_release_summary.txt`` the
 ``--release`` runs, whose ``record`` check compared 21 of 21 figures with
 ``runs/signoff.csv``. Each run took about 10 minutes and ran alone.
 
-The thresholds' gate adds a gated branch under the throttle's gate, and the
-tree builder balances every register to it: the mean clock arrival at the
-registers rose by 45.3 ps at SS on the standard outline and by 18.0 ps on
+The thresholds' gate adds a gated branch, one gate deeper, under the
+throttle's gate, and that branch is the only change to the tree's sinks.
+The mean clock arrival at the registers rose by 45.3 ps at SS on the standard outline and by 18.0 ps on
 the compact one, and the largest insertion delay to 443.1 and 433.1 ps
 (project's skew check). Skew stays within 36.0 ps. The port budgets count
 from the mean arrival, so no port lost its budget, but the chip's tree must
-deliver ``clk`` earlier by these amounts (``doc/integration.rst``). Setup at
+deliver ``clk`` earlier by these amounts (``doc/integration.rst``). How the
+tree builder spread the deeper branch over the whole tree was not traced. Setup at
 SS is the occupancy inputs' on both outlines, as before, and has less room
 than release 1.4's (+4.8 and +2.4 ps against +13.4 and +10.5).
 
