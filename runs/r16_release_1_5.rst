@@ -336,8 +336,41 @@ r15 and was not kept.
 DRC draws
 ---------
 
-Draws on S6 and K7 were started after the release runs; their table follows
-when they end.
+Sign-off's DRC judges a fifth of the die's windows a draw: 66 of 330 on the
+standard outline and 56 of 280 on the compact one. Further draws ran with
+``signoff run --only drc --seed N``, four at a time at 3 cores each, after
+the release runs, and every draw passed with no judged marker
+(``r16/s6_drc_draws.txt``, ``r16/k7_drc_draws.txt``, from
+``scripts/drc_draws.py`` and ``scripts/drc_unreached.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Draws
+     - New windows each
+     - Windows reached
+   * - standard (S6)
+     - sign-off and release runs (one draw), seeds 2 to 18
+     - 66, then 39, 24, 16, 11, 7, 12, 8, 6, 5, 5, 3, 5, 6, 2, 1, 6, 4
+     - 226 of 330
+   * - compact (K7)
+     - seeds 2 to 8 and 10 to 12
+     - 56, 38, 22, 20, 12, 11, 7, 3, 4, 2
+     - 175 of 280
+
+On the standard outline seed 15 was the first draw to add fewer than three
+windows, which ends the draws; seeds 16 to 18 ran in the same batch and
+added 1, 6 and 4. On the compact outline seed 12 added two and ends the
+draws. Seed 10 on S6 added five windows where it added one on release 1.3's
+L6, so the stopping point moves between layouts. Of the 104 standard
+windows that no draw reached, 63 lie mostly and 7 partly over SRAMs and
+their halos, and 34 hold no SRAM, most of them at the die's edges; of the
+105 compact ones, 90 lie mostly and 1 partly over SRAMs, and 14 hold none.
+As on K6, the compact default draw (the ``--record`` and ``--release``
+runs) and seed 9 could not be put on windows by ``scripts/drc_draws.py``
+(their markers touch none of the windows that it finds for the cuts), so
+they are named and left out, and the script exits 2 there.
 
 Views
 -----
