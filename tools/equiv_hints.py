@@ -133,17 +133,23 @@ def port(d, depth=16, width=48):
     tail = d.same(queue + "tail", 4)
 
     # ring pointers
+    # A one-hot head is written slot by slot, so that a set bit fixes the
+    # whole word and the and-or read of the reference folds to one entry.
     d.inv(f"{head} != {depth}'d0")
-    d.inv(f"({head} & ({head} - {depth}'d1)) == {depth}'d0")
+    for slot in range(depth):
+        d.inv(f"~{head}[{slot}] | ({head} == {depth}'d{1 << slot})")
     d.inv(f"{count} <= 5'd{depth}")
     for slot in range(depth):
         d.inv(f"~{head}[{slot}] | ({tail} == (4'd{slot} + {count}[3:0]))")
 
-    # head register against the entry at the head, one slot at a time
+    # head register against the reference's and-or read of the head slot,
+    # and against the entry at the head one slot at a time
     for field, field_w in (("addr", width), ("class", 2)):
         entries = [d.a_slice(f"{queue}entry_{field}", field_w * slot, field_w) for slot in range(depth)]
         d.map_b(f"{queue}entry_{field}", d.let("{" + ", ".join(reversed(entries)) + "}"))
         held = d.b(f"{queue}head_{field}", field_w)
+        read = " | ".join(f"({head}[{slot}] ? {entries[slot]} : {field_w}'d0)" for slot in range(depth))
+        d.inv(f"({count} == 5'd0) | ({held} == ({read}))")
         for slot in range(depth):
             d.inv(f"({count} == 5'd0) | ~{head}[{slot}] | ({held} == {entries[slot]})")
 
@@ -254,8 +260,11 @@ def migration(d):
         d.inv(f"{d.b(f'{unit}port_{field}_n', width)} == ~{held}")
 
     # ST_COPY_WAIT is ST_COPY with the command taken; ST_FLIP moves down one
+    # The candidate's default arm sends code 7 to ST_IDLE, where the
+    # reference's ST_FLIP holds, so code 7 is ruled out.
     state = d.b(unit + "state", 3)
     copy = f"({state} == 3'd5)"
+    d.inv(f"{state} != 3'd7")
     merged = d.let(f"(({state} == 3'd6) ? 3'd7 : (({copy} & {valid_n}) ? 3'd6 : {state}))")
     d.map_a(unit + "state", 3, lambda bit: f"{merged}[{bit}]")
 
@@ -269,9 +278,22 @@ def migration(d):
     d.inv(f"{copy} | {valid_n}")
 
     # completion flops without reset, read only once the command is taken
+    # A completion is dropped while the command is valid, so copy_done stays
+    # low in the reference's ST_COPY, which does not look at done_q.
     done = d.a(unit + "done_q", 1)
-    d.inv(f"~{copy} | ~{valid_n} | ({d.b(unit + 'copy_done', 1)} == {done})")
-    d.inv(f"~{copy} | ({d.b(unit + 'error_q', 1)} == {d.a(unit + 'error_q', 1)})")
+    copy_done = d.b(unit + "copy_done", 1)
+    d.inv(f"{valid_n} | ~{copy_done}")
+    d.inv(f"~{copy} | ~{valid_n} | ({copy_done} == {done})")
+    d.inv(f"~{copy} | ({d.b(unit + 'error_q', 1)} == {d.a(unit + 'error_q_reset', 1)})")
+
+    # The init arms of the remap, counter and owner rows moved from first to
+    # last, which holds only while an init job is never a flip and no job
+    # runs beside the scan.
+    flip = d.same(unit + "job_flip", 1)
+    init = d.same(unit + "job_init", 1)
+    job = d.same(unit + "job_state", 3)
+    d.inv(f"~({flip} & {init})")
+    d.inv(f"({job} == 3'd0) | ({state} != 3'd1)")
 
 
 def throttle(d):

@@ -117,6 +117,12 @@ equiv-rtl-throttle: $(EQUIV_RTL_REFERENCE)
 equiv-rtl-migration: $(EQUIV_RTL_REFERENCE)
 	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/migration,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(RTL),migration)
 
+# The reference's error_q is reset and the candidate's is not, so the two
+# differ after an edge in reset until the next edge. The reference's is
+# renamed so that it does not pair by name, and the migration relation ties
+# the two while a copy waits.
+equiv-rtl-migration equiv-rtl-near_end_zero: EQUIV_GOLDEN_EDIT = sed -i 's/\\u_migration\.error_q /\\u_migration.error_q_reset /g'
+
 # the migration relation also guides the negative job, which must still fail
 equiv-rtl-near_end_zero: $(EQUIV_RTL_REFERENCE) $(EQUIV_RTL_DIR)/near_end_zero_rtl/sbb_regs.sv
 	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/near_end_zero,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(EQUIV_RTL_CANDIDATE_NEAR_ZERO),migration)
