@@ -111,8 +111,19 @@ equiv-rtl-port_counts: $(EQUIV_RTL_REFERENCE)
 equiv-rtl-filter: $(EQUIV_RTL_REFERENCE)
 	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/filter,sbb_equiv_filter,$(EQUIV_RTL_REFERENCE),$(RTL),filter)
 
-equiv-rtl-throttle: $(EQUIV_RTL_REFERENCE)
-	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/throttle,sbb_equiv_throttle,$(EQUIV_RTL_REFERENCE),$(RTL),throttle,-D SBB_REVISION_1_2)
+# Release 1.5 put the thresholds behind a gate, which the relation of
+# release 1.3 does not cover (no answer in 993 s on main's throttle). The job
+# takes release 1.4's throttle (5cf3fdb), and make equiv-release proves
+# main's throttle equal to that one.
+EQUIV_RTL_THROTTLE_BASE := 5cf3fdb
+EQUIV_RTL_CANDIDATE_THROTTLE = $(subst rtl/sbb_throttle.sv,$(EQUIV_RTL_DIR)/release_1_4/sbb_throttle.sv,$(RTL))
+
+$(EQUIV_RTL_DIR)/release_1_4/sbb_throttle.sv: design.json
+	mkdir -p $(@D)
+	git show $(EQUIV_RTL_THROTTLE_BASE):rtl/sbb_throttle.sv > $@
+
+equiv-rtl-throttle: $(EQUIV_RTL_REFERENCE) $(EQUIV_RTL_DIR)/release_1_4/sbb_throttle.sv
+	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/throttle,sbb_equiv_throttle,$(EQUIV_RTL_REFERENCE),$(EQUIV_RTL_CANDIDATE_THROTTLE),throttle,-D SBB_REVISION_1_2)
 
 equiv-rtl-migration: $(EQUIV_RTL_REFERENCE)
 	$(call equiv_rtl_job,$(EQUIV_RTL_DIR)/migration,sbb_equiv_migration,$(EQUIV_RTL_REFERENCE),$(RTL),migration)
