@@ -849,7 +849,11 @@ found on the plan of the power recovery, release 1.5.
        the migration controller, in ``tools/equiv_hints.py``.
      - Open: with the relations the three proofs still had no answer in
        1,200 s each, each named down to the relation or bit that is missing
-       (record r15). No difference was shown; the pair with
+       (record r15). A fifth attempt (record r16) wrote the migration
+       controller's missing invariants, after which its step proves every
+       goal but the checker still accepts no proof, and the port's head
+       slot by slot, which changed nothing; the filter's relations are
+       listed and not written. No difference was shown; the pair with
        ``cfg_near_end`` at 0 still differs.
    * - Y3
      - The compact global route's three attempts changed effort, the

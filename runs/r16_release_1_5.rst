@@ -453,8 +453,49 @@ The top's job of record r15 kept the throttle inside and had no answer in
 everything around it and the box's pins, and the box takes main's throttle
 ports on both sides: release 1.4's top, which has no ``scan_en`` pin on the
 throttle, gets the top's ``scan_en`` on it. The second planted job shows
-that a top which drives that pin otherwise differs. Finding Y2's three
-proofs against revision 1.2 were not run again and stay open.
+that a top which drives that pin otherwise differs. Finding Y2's three proofs against revision 1.2 (release 1.4's RTL for the
+port, filter and migration jobs, which release 1.5 does not change) were
+taken up again, 2 threads and 1,200 s a job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Result
+     - What changed, what is missing
+   * - migration
+     - no answer (1,134 s)
+     - The relation now rules out state code 7 (the candidate's default arm
+       goes to idle where the reference holds its flip state), keeps
+       ``copy_done`` low while a copy command is valid, keeps init jobs out
+       of flips and of the scan, and the reference's ``error_q``, which has
+       a reset where the candidate's has none, is renamed so that the two
+       do not pair by name. The step then proves 15,884 of 15,884 goals,
+       but the checker still reports no proof; the reason was not found.
+   * - port
+     - no answer (1,171 s)
+     - The one-hot head pointer slot by slot and the registered head
+       against the reference's read of the head slot were written; the
+       step stops at the same goal (the next ``s1_addr[0]``) with or
+       without them.
+   * - filter
+     - not run
+     - Missing: the reference's sum against the split sum parts, carries
+       and stage deltas, ``old_level`` and ``update_delta``, renames of
+       registers that pair by name but differ during the pending clear,
+       and the zero-input invariants per channel and phase.
+   * - near_end_zero
+     - different (73 s), as required
+     - ``u_migration.u_owner0.u_ram.wd_in[63]``
+
+No proof showed a difference, and the three stay open.
+
+``make equiv-rtl``'s throttle job compared main's RTL with revision 1.2, and
+on release 1.5's throttle the relation written for release 1.3 gave no
+answer (994 s), since the thresholds now hold their value while the gate is
+closed. The job now takes release 1.4's throttle source (5cf3fdb) and is
+equivalent in 3 s; ``make equiv-release`` proves main's throttle equal to
+that one, so the chain reaches revision 1.2.
 
 Open
 ----
