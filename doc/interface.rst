@@ -782,6 +782,85 @@ the same edge leave it 1. A core reset clears HOLD_FULL and IRQ_ENABLE bit 13.
 are both 1, and 0 in the cycle after none is, so a HOLD_FULL set at edge m
 with its enable at 1 raises ``irq`` at edge m+1.
 
+8 GB window derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``sbb_8gb`` (plan, section "8 GB window derivative") has the
+ports of the 4 GB block with two widths changed, and the registers of
+revision 1.2 with the fields below grown. Every field keeps its bit position,
+and a field that grows takes the next bit, which the 4 GB block reads as 0
+and ignores on write. Pins, sides and order follow the rule of release 1.4,
+except that ``clk`` stands at the middle of the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Port
+     - 4 GB block
+     - Derivative
+   * - ``cpy_cmd_src_frame``
+     - 11 bits
+     - 12 bits
+   * - ``cpy_cmd_dst_frame``
+     - 11 bits
+     - 12 bits
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 8 14 49
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields in the derivative
+   * - 0x000
+     - ID
+     - RO
+     - 0x5BB0_0201
+     - 31:0 identification
+   * - 0x010
+     - WINDOW
+     - RW*
+     - 0x0000_0000
+     - 15:1 window base, compared with ``addr[47:33]``; bit 0 reads 0 and
+       is ignored on write
+   * - 0x018
+     - POOL_NEAR
+     - RW*
+     - 0x0400_0000
+     - 11:0 near base frame, 28:16 near count (0 to 4096, above reserved)
+   * - 0x01C
+     - POOL_FAR
+     - RW*
+     - 0x0000_0000
+     - 11:0 far base frame
+   * - 0x060
+     - TABLE_CMD
+     - WO
+     - none
+     - 11:0 index, 17:16 table, 25:24 op
+   * - 0x064
+     - TABLE_WDATA
+     - RW
+     - 0x0000_0000
+     - 31:0 data of a table write (15:0 for remap and owner words, in the
+       derivative's word layout)
+   * - 0x070
+     - LAST_SWAP
+     - RO
+     - 0x0000_0000
+     - 11:0 hot range, 27:16 cold range of the last swap started
+
+Every other register is revision 1.2's. A near count above 4096 is a reserved
+value, stored as written, and initialises the tables as 4096 does. The table
+words are those of the plan's section "8 GB window derivative": a remap entry
+is valid (15), die (14), spare (13:12), frame (11:0); a count word count
+(15:0), near (16), frame (28:17), spare (31:29); an owner word valid (15),
+range (11:0). A table command takes up to four cycles more than in the 4 GB
+block, so software polls TABLE_BUSY as before.
+
 Locked registers
 ~~~~~~~~~~~~~~~~
 

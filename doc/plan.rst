@@ -1546,6 +1546,245 @@ completes two lookups. The workload run of the testbench prints
 ``FIGURE lookups_per_kcycle N``, the lookups completed per 1,000 cycles, which
 must be 2,000.
 
+8 GB window derivative
+----------------------
+
+The derivative ``sbb_8gb`` serves a GPU with twice the HBM, so its migratable
+window is 8 GB, 4,096 ranges of 2 MB. It is the 1.25 GHz grade of release 1.5
+with twice the table capacity and a floorplan of its own, built from the same
+RTL, constraints and scripts as the 4 GB block in the same checkout. The
+design description ``design_8gb.json`` selects it by the define
+``SBB_WINDOW_8GB``, which the RTL and the bench both read; ``design.json``
+leaves it undefined and builds the 4 GB block, whose function is release
+1.5's in every cycle. Its sign-off configuration is ``signoff/sbb_8gb.toml``
+and its build folder ``build/sbb_8gb/``. Clocks, modes, port prefixes, port
+budgets, uncertainties and two lookups a cycle are those of ``sbb_1g25``.
+
+Function
+~~~~~~~~
+
+Only the widths that follow from the window change, and the crossing
+registers of section "Crossings" add cycles to maintenance operations, never
+to a lookup. Latency stays 4 cycles, ``HOLD_DEPTH`` stays 16, and sampling,
+epoch, drain, replay, filters, throttle, clock gates and the AXI protocol are
+release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 4 GB block
+     - Derivative
+   * - Window compare
+     - ``addr[47:32]`` with WINDOW[15:0]
+     - ``addr[47:33]`` with WINDOW[15:1]; WINDOW[0] reads 0 and is ignored
+       on write
+   * - Range
+     - ``addr[31:21]``, 2,048 ranges
+     - ``addr[32:21]``, 4,096 ranges
+   * - Frames (near and far)
+     - 11 bits, taken modulo 2,048
+     - 12 bits, taken modulo 4,096
+   * - Near pool count
+     - 0 to 2,048 (above reserved), end 12 bits
+     - 0 to 4,096 (above reserved, initialises as 4,096), end 13 bits
+   * - ``cpy_cmd_src_frame``, ``cpy_cmd_dst_frame``
+     - 11 bits
+     - 12 bits
+   * - TABLE_CMD index, LAST_SWAP ranges
+     - 11 bits
+     - 12 bits
+   * - Remap entry (16 bits)
+     - valid (15), die (14), spare (13:11), frame (10:0)
+     - valid (15), die (14), spare (13:12), frame (11:0)
+   * - Count word (32 bits)
+     - count (15:0), near (16), frame (27:17), spare (31:28)
+     - count (15:0), near (16), frame (28:17), spare (31:29)
+   * - Owner word (16 bits)
+     - valid (15), range (10:0)
+     - valid (15), range (11:0)
+   * - Words a row (remap, count, owner)
+     - 4
+     - 8
+   * - Index r of a table
+     - bank ``r[10]``, row ``r[9:2]``, slot ``r[1:0]``
+     - bank ``r[11]``, row ``r[10:3]``, slot ``r[2:0]``
+   * - ID
+     - 0x5BB0_0101
+     - 0x5BB0_0201
+   * - Response address of a remapped lookup
+     - ``{addr[47:32], entry.frame, addr[20:0]}``
+     - ``{addr[47:33], entry.frame, addr[20:0]}``
+
+Every register field keeps its bit position and a field that grows takes the
+next bit, which the 4 GB block reads as zero and ignores on write (SBB
+interface, section "8 GB window derivative"). An address outside the window
+never matches a draining range, whatever its bits 32:21 hold. The bank and row
+split is unchanged (a bank bit and an 8-bit row), so the scan, initialisation
+and table commands take as many row cycles as before, on rows twice as wide.
+The ranking compares the eight ranges of a row in the two cycles that the
+scan spends on each row, with the same rules: a strictly better sum replaces
+a candidate, so a tie goes to the lower index, and every count is written
+back halved.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instances
+     - Macro
+     - Contents
+   * - remap banks 0 and 1
+     - ``fakeram_256x128``
+     - replica A for port 0, 4,096 entries of 16 bits, eight a row
+   * - remap banks 2 and 3
+     - ``fakeram_256x128``
+     - replica B for port 1, the same
+   * - count banks 0 and 1
+     - ``fakeram7_256x256``
+     - port 0's sampled counts, 4,096 words of 32 bits, eight a row
+   * - count banks 2 and 3
+     - ``fakeram7_256x256``
+     - port 1's sampled counts
+   * - owner banks 0 and 1
+     - ``fakeram_256x128``
+     - near-frame owner map, 4,096 frames of 16 bits, eight a row
+
+Ten macros, 19,599 um2 (six of 16.72 by 84.00 um and four of 33.25 by
+84.00 um), against 9,831 um2. Both kinds have no write mask, a 218 ps access
+and a 50 ps setup in their typical view, so every partial update stays a
+read-modify-write with a one-row forwarding register, now 128 or 256 bits
+wide. The wrapper ``sbb_sram_256x256`` is the only module that names the
+256x256 macro, as ``sbb_sram_256x128`` and ``sbb_sram_256x64`` are for the
+others.
+
+Crossings
+~~~~~~~~~
+
+Three kinds of path cross the derivative's die, whose macro columns take
+about 160 um of its width: the ranking scan brings port 0's count rows to the
+migration controller in the east; the flip and initialisation write replica A
+in the west and replica B in the east in the same cycle; and the AXI table
+commands go from the register file in the west to the owner map in the middle
+and the east banks. Each takes one pipeline register stage in the RTL, equal
+on both sides of a same-cycle write, and never a multicycle exception. The
+4 GB block has none of these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Register stage in the derivative
+   * - Row maintenance (flip, table command, initialisation)
+     - every bank's address, write enable and write row pass one register
+       between the controller and the bank, on both replicas and on the
+       count and owner banks alike, so every write of one row still reaches
+       all its banks in the same cycle; the row read back to the controller
+       passes one register
+   * - Slot request and grant
+     - each port's ``slot_request`` passes one register, as its writes do,
+       and each grant returns through one register
+   * - Ranking scan
+     - both ports' count rows pass one register on their way to the
+       controller, and the halved rows one register on their way back
+   * - Table commands
+     - the latched command and TABLE_WDATA pass one register from the
+       register file to the controller, and the word for TABLE_RDATA one
+       register back
+
+A register on the write path moves the cycle in which a write reaches the
+banks. So that an accepted lookup never meets a maintenance access on its
+single-port bank, each port's slot request is pipelined as its writes are:
+the port sees the request rise and fall in the same cycles, relative to the
+accesses that reach its banks, as in the 4 GB block. The slot that a port
+frees by dropping ready, the drain's release after a flip and the replay are
+therefore counted from the cycle in which the last write reaches the banks,
+not from the cycle in which the controller issues it. A lookup accepted in
+the cycle in which the request rises at the port still completes its four
+cycles before the first maintenance access, a flip is never lost, and a
+replayed request reads the new entry. The pipeline model is run at the
+derivative's write latency (section "Verification").
+
+Maintenance operations are therefore a few cycles longer than in the 4 GB
+block: the scan lasts at most 1,035 cycles, a table read or write at most
+four cycles longer than in the 4 GB block, a flip at most two cycles longer
+and an initialisation at most four cycles longer. Software sees them only
+through TABLE_BUSY, MIG_BUSY and STATUS.DRAINING, whose rules are unchanged.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The wider rows add about 1,100 flip-flops (remap and count rows and their
+forwarding registers, owner rows), the crossings' registers about 700 more,
+and the ranking of eight ranges a row about 2,000 cells. The first synthesis
+is expected near 46,000 cells, against about 39,500 for release 1.5, and
+about 58,000 placed cells with scan, the tree, repair and spares (cell
+ceiling 116,000 in the locked limits). Standard-cell area is expected near
+7,900 um2. At 52% starting utilization the core is about 52,500 um2, roughly
+281 by 187 um in 3:2. The floorplan script applies the formula of section
+"Core area and outline" with the derivative's macro area, and the outline is
+fixed at the derivative's RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+         north: port 0 fabric pins                       port 1 fabric pins
+   +-----------------------------------------------------------------------------+
+   | port 0     | A0 |    | C0 |    | O0 | C2 |    | B0 |  port 1 pipeline       |
+   | pipeline   | MY | ch | R0 | ch | R0 | MY | ch | R0 |  and hold queue        |
+ W | AXI, regs  |----|    |----|    |----|----|    |----|  migration, copy       | E
+   | near       | A1 |    | C1 |    | O1 | C3 |    | B1 |  throttle              |
+   | filters    | MY |    | R0 |    | R0 | MY |    | R0 |  far filters           |
+   +-----------------------------------------------------------------------------+
+         south: occupancy channels 0 to 15                  16 to 31
+
+The macros stand two high in five columns. Each port's remap replica is the
+outer column beside its own region, so its pins stay within 30 um of that
+port's S1 registers as in the 4 GB floorplans; its count banks stand next to
+it and the owner map in the middle. Each port's remap and count columns face
+one channel that holds their row registers, whose width is set from the count
+banks' pin density (a 256x256 macro has 525 pins on one 84 um edge, twice the
+density of a 256x128), and the owner column faces a narrow channel of its
+own. S3 stays beside the bank and S4 at the north edge, each stage carrying
+one of the two wires of a lower bank's row. Pins keep release 1.4's rule
+(sides, dictionary order, at least 0.8 um apart on a layer), except that
+``clk`` is at the middle of the west edge. Every place is derived in the
+floorplan script from the outline, the macro set and the unit areas by query,
+and the script gives the 4 GB outlines their floorplans unchanged.
+
+Power and tree
+~~~~~~~~~~~~~~
+
+For static IR drop each ``fakeram_256x128`` is taken at 4.375 mW and each
+``fakeram7_256x256`` at 8.125 mW, 58.75 mW together. A remap or owner column
+draws 8.75 mW over 16.72 by 168 um (3.1 W/mm2) and a count column 16.25 mW
+over 33.25 by 168 um (2.9 W/mm2), so the M8 and M9 strap pitch over each
+column is derived from its macros' power over their area, and the bump
+sources from the outline. The port registers' clock arrival against the mean
+arrival, which sets the occupancy inputs' slack, is measured from the first
+placement.
+
+Verification
+~~~~~~~~~~~~
+
+The bench is one bench for both window sizes, written from this
+specification: every run and check of the 4 GB bench stays and passes on the
+4 GB block, and the derivative adds runs that reach ranges, frames, pool
+bases, counts and table indices at and above 2,048, the top range 4,095 and
+window bit 33, a flip under back-to-back lookups on both ports and a replay
+after a flip. The reference model takes the window size. The pipeline model
+is checked at the derivative's write latency, each counterexample of the
+write latency without the pipelined slot request a bench run. The 4 GB block
+of the derivative's sources is proven equivalent to release 1.5's RTL from
+reset, unit by unit.
+
 References
 ----------
 
