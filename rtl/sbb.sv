@@ -52,9 +52,9 @@ module sbb
   input  logic cpy_cmd_ready,
   output logic cpy_cmd_swap,
   output logic cpy_cmd_src_die,
-  output logic [10:0] cpy_cmd_src_frame,
+  output logic [FRAME_W-1:0] cpy_cmd_src_frame,
   output logic cpy_cmd_dst_die,
-  output logic [10:0] cpy_cmd_dst_frame,
+  output logic [FRAME_W-1:0] cpy_cmd_dst_frame,
   input  logic cpy_done_valid,
   input  logic cpy_done_error,
 
@@ -140,8 +140,8 @@ module sbb
   logic remap_read;
   logic remap_write;
   logic [ROW_W-1:0] remap_row;
-  logic [63:0] remap_wdata;
-  logic [63:0] remap_rdata;
+  logic [REMAP_ROW_W-1:0] remap_wdata;
+  logic [REMAP_ROW_W-1:0] remap_rdata;
 
   // sampling
   logic [1:0] sample_valid;

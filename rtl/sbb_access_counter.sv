@@ -17,10 +17,10 @@ module sbb_access_counter
   input  logic op_write,
   input  logic op_halve,
   input  logic [ROW_W-1:0] op_row,
-  input  logic [7:0] op_mask,
-  input  logic [127:0] op_data,
+  input  logic [COUNT_HALVES-1:0] op_mask,
+  input  logic [COUNT_ROW_W-1:0] op_data,
   output logic row_valid,
-  output logic [127:0] row_data,
+  output logic [COUNT_ROW_W-1:0] row_data,
 
   output logic busy,
   output logic [COUNT_W-1:0] drops
@@ -40,32 +40,32 @@ module sbb_access_counter
   logic bank1_enable;
   logic [7:0] bank0_addr;
   logic [7:0] bank1_addr;
-  logic [127:0] bank0_rdata;
-  logic [127:0] bank1_rdata;
+  logic [COUNT_ROW_W-1:0] bank0_rdata;
+  logic [COUNT_ROW_W-1:0] bank1_rdata;
 
   logic read_valid;
   logic read_sample;
   logic read_write;
   logic read_halve;
   logic [ROW_W-1:0] read_row;
-  logic [1:0] read_slot;
-  logic [7:0] read_mask;
-  logic [127:0] read_base;
-  logic [127:0] read_merged;
+  logic [TABLE_SLOT_W-1:0] read_slot;
+  logic [COUNT_HALVES-1:0] read_mask;
+  logic [COUNT_ROW_W-1:0] read_base;
+  logic [COUNT_ROW_W-1:0] read_merged;
 
   logic modify_valid;
   logic modify_sample;
   logic modify_write;
   logic modify_halve;
   logic [ROW_W-1:0] modify_row;
-  logic [1:0] modify_slot;
-  logic [127:0] row_q;
-  logic [127:0] row_next;
+  logic [TABLE_SLOT_W-1:0] modify_slot;
+  logic [COUNT_ROW_W-1:0] row_q;
+  logic [COUNT_ROW_W-1:0] row_next;
 
   logic forward_valid;
   logic forward_dirty;
   logic [ROW_W-1:0] forward_row;
-  logic [127:0] forward_data;
+  logic [COUNT_ROW_W-1:0] forward_data;
 
   // sample input register
   always_ff @(posedge clk) begin
@@ -88,7 +88,7 @@ module sbb_access_counter
   // such a cycle always comes before the next row is modified.
   assign sample_issue = sample_pending & !hold;
   assign issue = op_valid | sample_issue;
-  assign issue_row = op_valid ? op_row : sample_index[RANGE_W-1:2];
+  assign issue_row = op_valid ? op_row : sample_index[RANGE_W-1:TABLE_SLOT_W];
   assign flush = forward_dirty & !(issue & (issue_row[ROW_W-1] == forward_row[ROW_W-1]));
 
   // count banks
@@ -99,7 +99,11 @@ module sbb_access_counter
   assign bank0_addr = bank0_flush ? forward_row[7:0] : issue_row[7:0];
   assign bank1_addr = bank1_flush ? forward_row[7:0] : issue_row[7:0];
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x256 u_bank0 (
+`else
   sbb_sram_256x128 u_bank0 (
+`endif
     .clk    (clk),
     .enable (bank0_enable),
     .write  (bank0_flush),
@@ -108,7 +112,11 @@ module sbb_access_counter
     .rdata  (bank0_rdata)
   );
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x256 u_bank1 (
+`else
   sbb_sram_256x128 u_bank1 (
+`endif
     .clk    (clk),
     .enable (bank1_enable),
     .write  (bank1_flush),
@@ -131,7 +139,7 @@ module sbb_access_counter
   end
 
   always_comb begin
-    for (int half = 0; half < 8; half++) begin
+    for (int half = 0; half < COUNT_HALVES; half++) begin
       read_merged[16*half +: 16] = read_mask[half] ? op_data[16*half +: 16] : read_base[16*half +: 16];
     end
   end
@@ -139,10 +147,10 @@ module sbb_access_counter
   // modify stage
   always_comb begin
     row_next = row_q;
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
       if (modify_halve) begin
         row_next[32*slot +: COUNT_W] = {1'b0, row_q[32*slot+1 +: COUNT_W-1]};
-      end else if (modify_sample && modify_slot == 2'(slot) && !(&row_q[32*slot +: COUNT_W])) begin
+      end else if (modify_sample && modify_slot == TABLE_SLOT_W'(slot) && !(&row_q[32*slot +: COUNT_W])) begin
         row_next[32*slot +: COUNT_W] = row_q[32*slot +: COUNT_W] + 1'b1;
       end
     end
@@ -178,8 +186,8 @@ module sbb_access_counter
       read_write <= !op_valid | op_write;
       read_halve <= op_valid & op_halve;
       read_row <= issue_row;
-      read_slot <= sample_index[1:0];
-      read_mask <= (op_valid & op_write & !op_halve) ? op_mask : 8'h00;
+      read_slot <= sample_index[TABLE_SLOT_W-1:0];
+      read_mask <= (op_valid & op_write & !op_halve) ? op_mask : '0;
     end
     if (read_valid) begin
       modify_sample <= read_sample;

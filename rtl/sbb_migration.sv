@@ -38,8 +38,8 @@ module sbb_migration
   output logic remap_read,
   output logic remap_write,
   output logic [ROW_W-1:0] remap_row,
-  output logic [63:0] remap_wdata,
-  input  logic [63:0] remap_rdata,
+  output logic [REMAP_ROW_W-1:0] remap_wdata,
+  input  logic [REMAP_ROW_W-1:0] remap_rdata,
 
   // samples
   input  logic [1:0] sample_valid,
@@ -95,7 +95,8 @@ module sbb_migration
   } job_state_t;
 
   // row k of the scan is read at count 2k+2 and reaches the best registers
-  // at count 2k+7
+  // at count 2k+7. The upper half of a row of eight follows at 2k+8, which
+  // for the last row is still in time for the sum state.
   localparam logic [10:0] SCAN_LAST_LOAD = 11'd1023;
   localparam logic [10:0] SCAN_END = 11'd1030;
   localparam logic [9:0] INIT_LAST_STEP = 10'd1023;
@@ -142,17 +143,20 @@ module sbb_migration
 
   // ranking pipeline
   logic [1:0] counter_row_valid;
-  logic [127:0] counter_row0;
-  logic [127:0] counter_row1;
+`ifdef SBB_WINDOW_8GB
+  logic scan_half;
+`endif
+  logic [COUNT_ROW_W-1:0] counter_row0;
+  logic [COUNT_ROW_W-1:0] counter_row1;
 
   logic sum_valid;
-  logic [ROW_W-1:0] sum_row;
+  logic [RANGE_W-3:0] sum_row;
   logic [16:0] sum_count [4];
   logic [3:0] sum_near;
   logic [FRAME_W-1:0] sum_frame [4];
 
   logic pair_valid;
-  logic [ROW_W-1:0] pair_row;
+  logic [RANGE_W-3:0] pair_row;
   logic [1:0] pair_hot_found;
   logic [16:0] pair_hot_count [2];
   logic [FRAME_W-1:0] pair_hot_frame [2];
@@ -163,7 +167,7 @@ module sbb_migration
   logic [1:0] pair_cold_right;
 
   logic row_valid;
-  logic [ROW_W-1:0] row_index;
+  logic [RANGE_W-3:0] row_index;
   logic row_hot_found;
   logic [16:0] row_hot_count;
   logic [FRAME_W-1:0] row_hot_frame;
@@ -215,7 +219,7 @@ module sbb_migration
   logic [ROW_W-1:0] hot_row;
   logic [ROW_W-1:0] cold_row;
   logic [ROW_W-1:0] cmd_row;
-  logic [1:0] cmd_slot;
+  logic [TABLE_SLOT_W-1:0] cmd_slot;
   logic [ENTRY_W-1:0] hot_entry;
   logic [ENTRY_W-1:0] cold_entry;
   logic [ENTRY_W-1:0] owner_entry;
@@ -224,10 +228,10 @@ module sbb_migration
   logic remap_read_next;
   logic remap_write_next;
   logic [ROW_W-1:0] remap_row_next;
-  logic [63:0] remap_wdata_next;
-  logic [63:0] remap_hot_base;
-  logic [63:0] remap_cold_base;
-  logic [63:0] remap_cmd_base;
+  logic [REMAP_ROW_W-1:0] remap_wdata_next;
+  logic [REMAP_ROW_W-1:0] remap_hot_base;
+  logic [REMAP_ROW_W-1:0] remap_cold_base;
+  logic [REMAP_ROW_W-1:0] remap_cmd_base;
 
   // counter operations
   logic counter_hold;
@@ -236,51 +240,51 @@ module sbb_migration
   logic op_write;
   logic op_halve;
   logic [ROW_W-1:0] op_row;
-  logic [7:0] op_mask;
-  logic [127:0] op_data;
+  logic [COUNT_HALVES-1:0] op_mask;
+  logic [COUNT_ROW_W-1:0] op_data;
   logic [1:0] op_valid_next;
   logic op_write_next;
   logic op_halve_next;
   logic [ROW_W-1:0] op_row_next;
-  logic [7:0] op_mask_next;
-  logic [127:0] op_data_next;
+  logic [COUNT_HALVES-1:0] op_mask_next;
+  logic [COUNT_ROW_W-1:0] op_data_next;
 
   // owner banks
   logic [1:0] owner_enable;
   logic owner_write;
   logic [7:0] owner_addr;
-  logic [63:0] owner_wdata;
+  logic [REMAP_ROW_W-1:0] owner_wdata;
   logic [1:0] owner_enable_next;
   logic owner_write_next;
   logic [7:0] owner_addr_next;
-  logic [63:0] owner_wdata_next;
-  logic [63:0] owner_rdata0;
-  logic [63:0] owner_rdata1;
-  logic [63:0] owner_q;
+  logic [REMAP_ROW_W-1:0] owner_wdata_next;
+  logic [REMAP_ROW_W-1:0] owner_rdata0;
+  logic [REMAP_ROW_W-1:0] owner_rdata1;
+  logic [REMAP_ROW_W-1:0] owner_q;
   logic [RANGE_W-1:0] owner_index;
 
   // initialisation rows
   logic [FRAME_W-1:0] far_offset;
-  logic [RANGE_W-1:0] init_index [4];
-  logic [3:0] init_near;
-  logic [FRAME_W-1:0] init_frame [4];
-  logic [FRAME_W-1:0] init_owned [4];
-  logic [3:0] init_in_pool;
-  logic [63:0] init_remap;
-  logic [127:0] init_count;
-  logic [63:0] init_owner;
+  logic [RANGE_W-1:0] init_index [ROW_SLOTS];
+  logic [ROW_SLOTS-1:0] init_near;
+  logic [FRAME_W-1:0] init_frame [ROW_SLOTS];
+  logic [FRAME_W-1:0] init_owned [ROW_SLOTS];
+  logic [ROW_SLOTS-1:0] init_in_pool;
+  logic [REMAP_ROW_W-1:0] init_remap;
+  logic [COUNT_ROW_W-1:0] init_count;
+  logic [REMAP_ROW_W-1:0] init_owner;
 
   logic event_any;
 
-  function automatic logic [ENTRY_W-1:0] entry_of(input logic [63:0] row, input logic [1:0] slot);
+  function automatic logic [ENTRY_W-1:0] entry_of(input logic [REMAP_ROW_W-1:0] row, input logic [TABLE_SLOT_W-1:0] slot);
     entry_of = row[{slot, 4'b0000} +: ENTRY_W];
   endfunction
 
   // The slot is chosen per field rather than by a variable part-select
   // write, which one flattening reader of the RTL took as writing zero.
-  function automatic logic [63:0] put_entry(input logic [63:0] row, input logic [1:0] slot, input logic [ENTRY_W-1:0] entry);
-    for (int field = 0; field < 4; field++) begin
-      put_entry[16*field +: 16] = (slot == 2'(field)) ? entry : row[16*field +: 16];
+  function automatic logic [REMAP_ROW_W-1:0] put_entry(input logic [REMAP_ROW_W-1:0] row, input logic [TABLE_SLOT_W-1:0] slot, input logic [ENTRY_W-1:0] entry);
+    for (int field = 0; field < ROW_SLOTS; field++) begin
+      put_entry[16*field +: 16] = (slot == TABLE_SLOT_W'(field)) ? entry : row[16*field +: 16];
     end
   endfunction
 
@@ -351,7 +355,11 @@ module sbb_migration
   );
 
   // owner banks
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_owner0 (
+`else
   sbb_sram_256x64 u_owner0 (
+`endif
     .clk    (gclk),
     .enable (owner_enable[0]),
     .write  (owner_write),
@@ -360,7 +368,11 @@ module sbb_migration
     .rdata  (owner_rdata0)
   );
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_owner1 (
+`else
   sbb_sram_256x64 u_owner1 (
+`endif
     .clk    (gclk),
     .enable (owner_enable[1]),
     .write  (owner_write),
@@ -389,6 +401,42 @@ module sbb_migration
   // far and coldest near range of the row, the last keeps the best so far.
   // Only a strictly better count replaces a candidate, so the lower range
   // index wins a tie.
+`ifdef SBB_WINDOW_8GB
+  // A row of eight ranges is ranked as two halves of four, the lower half in
+  // the cycle the row arrives and the upper half in the next, while the
+  // counters still hold it. Lower indices are ranked first, so ties still go
+  // to the lower index.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      scan_half <= 1'b0;
+      sum_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      row_valid <= 1'b0;
+    end else begin
+      scan_half <= (state == ST_SCAN) & (&counter_row_valid);
+      sum_valid <= (state == ST_SCAN) & ((&counter_row_valid) | scan_half);
+      pair_valid <= sum_valid;
+      row_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if ((state == ST_SCAN) && ((&counter_row_valid) || scan_half)) begin
+      sum_row <= {ROW_W'(scan_count[10:1] - 10'd2), scan_half};
+      for (int slot = 0; slot < 4; slot++) begin
+        if (scan_half) begin
+          sum_count[slot] <= {1'b0, counter_row0[32*slot + 128 +: COUNT_W]} + {1'b0, counter_row1[32*slot + 128 +: COUNT_W]};
+          sum_near[slot] <= counter_row0[32*slot + 128 + WORD_NEAR];
+          sum_frame[slot] <= counter_row0[32*slot + 128 + WORD_NEAR + 1 +: FRAME_W];
+        end else begin
+          sum_count[slot] <= {1'b0, counter_row0[32*slot +: COUNT_W]} + {1'b0, counter_row1[32*slot +: COUNT_W]};
+          sum_near[slot] <= counter_row0[32*slot + WORD_NEAR];
+          sum_frame[slot] <= counter_row0[32*slot + WORD_NEAR + 1 +: FRAME_W];
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -411,6 +459,7 @@ module sbb_migration
       end
     end
   end
+`endif
 
   always_ff @(posedge gclk) begin
     if (sum_valid) begin
@@ -817,13 +866,13 @@ module sbb_migration
   assign owner_run = table_run & (job_table == TABLE_OWNER);
   assign init_load = init_run & !job_step[0];
 
-  assign hot_row = drain_range0[RANGE_W-1:2];
-  assign cold_row = drain_range1[RANGE_W-1:2];
-  assign cmd_row = cmd_index[RANGE_W-1:2];
-  assign cmd_slot = cmd_index[1:0];
-  assign hot_entry = {1'b1, dst_die, 3'b000, dst_frame};
-  assign cold_entry = {1'b1, src_die, 3'b000, src_frame};
-  assign owner_entry = {1'b1, 4'b0000, drain_range0};
+  assign hot_row = drain_range0[RANGE_W-1:TABLE_SLOT_W];
+  assign cold_row = drain_range1[RANGE_W-1:TABLE_SLOT_W];
+  assign cmd_row = cmd_index[RANGE_W-1:TABLE_SLOT_W];
+  assign cmd_slot = cmd_index[TABLE_SLOT_W-1:0];
+  assign hot_entry = {1'b1, dst_die, {(ENTRY_W - 2 - FRAME_W){1'b0}}, dst_frame};
+  assign cold_entry = {1'b1, src_die, {(ENTRY_W - 2 - FRAME_W){1'b0}}, src_frame};
+  assign owner_entry = {1'b1, {(ENTRY_W - 1 - RANGE_W){1'b0}}, drain_range0};
   assign owner_index = job_flip ? dst_frame : cmd_index;
 
   // initialisation rows: near pool first, then far pool
@@ -832,8 +881,8 @@ module sbb_migration
   end
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      init_index[slot] = {job_step[9:1], 2'(slot)};
+    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
+      init_index[slot] = {job_step[9:1], TABLE_SLOT_W'(slot)};
       init_near[slot] = {1'b0, init_index[slot]} < cfg_near_count;
       if (init_near[slot]) begin
         init_frame[slot] = cfg_near_base + init_index[slot];
@@ -841,14 +890,15 @@ module sbb_migration
         init_frame[slot] = far_offset + init_index[slot];
       end
       init_owned[slot] = init_index[slot] - cfg_near_base;
-      // The owner index minus the base, taken modulo 2048, is below the
-      // count. The compare of the index plus 2048 covers a pool that wraps.
+      // The owner index minus the base, taken modulo the table size, is
+      // below the count. The compare of the index plus the table size covers
+      // a pool that wraps.
       init_in_pool[slot] = cfg_near_count[RANGE_W] | ({1'b1, init_index[slot]} < cfg_near_end)
                          | ((init_index[slot] >= cfg_near_base) & ({1'b0, init_index[slot]} < cfg_near_end));
-      init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, 3'b000, init_frame[slot]};
-      init_count[32*slot +: 32] = {4'b0000, init_frame[slot], init_near[slot], 16'h0000};
+      init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, {(ENTRY_W - 2 - FRAME_W){1'b0}}, init_frame[slot]};
+      init_count[32*slot +: 32] = {{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, init_frame[slot], init_near[slot], 16'h0000};
       if (init_in_pool[slot]) begin
-        init_owner[16*slot +: 16] = {1'b1, 4'b0000, init_owned[slot]};
+        init_owner[16*slot +: 16] = {1'b1, {(ENTRY_W - 1 - RANGE_W){1'b0}}, init_owned[slot]};
       end else begin
         init_owner[16*slot +: 16] = 16'h0000;
       end
@@ -878,12 +928,12 @@ module sbb_migration
     if (flip_run && job_step == 10'd3) begin
       remap_write_next = 1'b1;
       remap_row_next = hot_row;
-      remap_wdata_next = put_entry(remap_hot_base, drain_range0[1:0], hot_entry);
+      remap_wdata_next = put_entry(remap_hot_base, drain_range0[TABLE_SLOT_W-1:0], hot_entry);
     end
     if (flip_run && job_step == 10'd4) begin
       remap_write_next = 1'b1;
       remap_row_next = cold_row;
-      remap_wdata_next = put_entry(remap_cold_base, drain_range1[1:0], cold_entry);
+      remap_wdata_next = put_entry(remap_cold_base, drain_range1[TABLE_SLOT_W-1:0], cold_entry);
     end
     if (remap_run && job_step == 10'd0) begin
       remap_read_next = 1'b1;
@@ -937,31 +987,31 @@ module sbb_migration
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = hot_row;
-      op_mask_next = 8'b0000_0010 << {drain_range0[1:0], 1'b0};
-      op_data_next = {4{4'b0000, dst_frame, 1'b1, 16'h0000}};
+      op_mask_next = COUNT_HALVES'(2) << {drain_range0[TABLE_SLOT_W-1:0], 1'b0};
+      op_data_next = {ROW_SLOTS{{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, dst_frame, 1'b1, 16'h0000}};
     end
     if (flip_run && job_step == 10'd2) begin
       op_valid_next = 2'b11;
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = cold_row;
-      op_mask_next = 8'b0000_0010 << {drain_range1[1:0], 1'b0};
-      op_data_next = {4{4'b0000, src_frame, 1'b0, 16'h0000}};
+      op_mask_next = COUNT_HALVES'(2) << {drain_range1[TABLE_SLOT_W-1:0], 1'b0};
+      op_data_next = {ROW_SLOTS{{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, src_frame, 1'b0, 16'h0000}};
     end
     if (count_run && job_step == 10'd0) begin
       op_valid_next = (job_table == TABLE_COUNT1) ? 2'b10 : 2'b01;
       op_write_next = job_write;
       op_halve_next = 1'b0;
       op_row_next = cmd_row;
-      op_mask_next = 8'b0000_0011 << {cmd_slot, 1'b0};
-      op_data_next = {4{cmd_wdata}};
+      op_mask_next = COUNT_HALVES'(3) << {cmd_slot, 1'b0};
+      op_data_next = {ROW_SLOTS{cmd_wdata}};
     end
     if (init_load) begin
       op_valid_next = 2'b11;
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = job_step[9:1];
-      op_mask_next = 8'hff;
+      op_mask_next = '1;
       op_data_next = init_count;
     end
   end
@@ -990,19 +1040,19 @@ module sbb_migration
     owner_wdata_next = owner_wdata;
     if ((flip_run || owner_run) && job_step == 10'd0) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
-      owner_addr_next = owner_index[RANGE_W-2:2];
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
     end
     if (flip_run && job_step == 10'd3) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
-      owner_addr_next = owner_index[RANGE_W-2:2];
-      owner_wdata_next = put_entry(owner_q, owner_index[1:0], owner_entry);
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
+      owner_wdata_next = put_entry(owner_q, owner_index[TABLE_SLOT_W-1:0], owner_entry);
     end
     if (owner_run && job_write && job_step == 10'd3) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
-      owner_addr_next = owner_index[RANGE_W-2:2];
-      owner_wdata_next = put_entry(owner_q, owner_index[1:0], cmd_wdata[ENTRY_W-1:0]);
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
+      owner_wdata_next = put_entry(owner_q, owner_index[TABLE_SLOT_W-1:0], cmd_wdata[ENTRY_W-1:0]);
     end
     if (init_load) begin
       owner_enable_next = job_step[9] ? 2'b10 : 2'b01;

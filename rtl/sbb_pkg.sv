@@ -3,13 +3,29 @@ package sbb_pkg;
   // request and table geometry
   localparam int ADDR_W = 48;
   localparam int CLASS_W = 2;
+`ifdef SBB_WINDOW_8GB
+  localparam int RANGE_W = 12;
+  localparam int FRAME_W = 12;
+`else
   localparam int RANGE_W = 11;
   localparam int FRAME_W = 11;
+`endif
   localparam int ROW_W = 9;
   localparam int ENTRY_W = 16;
   localparam int COUNT_WORD_W = 32;
   localparam int COUNT_W = 16;
   localparam int INFLIGHT_W = 12;
+
+  // words a table row holds, and the row widths that follow
+  localparam int TABLE_SLOT_W = RANGE_W - ROW_W;
+  localparam int ROW_SLOTS = 1 << TABLE_SLOT_W;
+  localparam int REMAP_ROW_W = ENTRY_W * ROW_SLOTS;
+  localparam int COUNT_ROW_W = COUNT_WORD_W * ROW_SLOTS;
+  localparam int COUNT_HALVES = COUNT_ROW_W / 16;
+
+  // window compare above the range, addr[47:32] or addr[47:33]
+  localparam int WINDOW_LSB = 21 + RANGE_W;
+  localparam logic [15:0] WINDOW_MASK = 16'(16'hFFFF << (WINDOW_LSB - 32));
 
   // in-flight limit: leaves room for S0, S1 and a full hold queue of up to 16
   localparam int INFLIGHT_STOP = 4064;

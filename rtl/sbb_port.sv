@@ -125,11 +125,11 @@ module sbb_port
     end
   end
 
-  // hold decision, window is addr[47:32] and range addr[31:21]
-  assign s0_window = s0_addr[47:32] == cfg_window_base;
-  assign s0_draining = drain_active & s0_window & ((s0_addr[31:21] == drain_range0) | (s0_addr[31:21] == drain_range1));
-  assign head_window = head_addr[47:32] == cfg_window_base;
-  assign head_draining = drain_active & head_window & ((head_addr[31:21] == drain_range0) | (head_addr[31:21] == drain_range1));
+  // hold decision, the window is above the range and the range above bit 21
+  assign s0_window = s0_addr[47:WINDOW_LSB] == cfg_window_base[15:WINDOW_LSB-32];
+  assign s0_draining = drain_active & s0_window & ((s0_addr[WINDOW_LSB-1:21] == drain_range0) | (s0_addr[WINDOW_LSB-1:21] == drain_range1));
+  assign head_window = head_addr[47:WINDOW_LSB] == cfg_window_base[15:WINDOW_LSB-32];
+  assign head_draining = drain_active & head_window & ((head_addr[WINDOW_LSB-1:21] == drain_range0) | (head_addr[WINDOW_LSB-1:21] == drain_range1));
 
   assign replay_waiting = !queue_empty & !head_draining;
   assign replay = replay_waiting & !slot_request;
@@ -277,7 +277,7 @@ module sbb_port
     end
   end
 
-  assign lookup_range = s1_addr[31:21];
+  assign lookup_range = s1_addr[WINDOW_LSB-1:21];
 
   // sampling, one in 2^shift of the in-window lookups
   assign sample_shift = (cfg_sample_shift == 4'd0) ? 4'd1 : cfg_sample_shift;
@@ -307,7 +307,7 @@ module sbb_port
     s2_class <= s1_class;
   end
 
-  assign sample_range = s2_addr[31:21];
+  assign sample_range = s2_addr[WINDOW_LSB-1:21];
 
   // S3, row registered beside the bank
   always_ff @(posedge gclk) begin
@@ -341,7 +341,7 @@ module sbb_port
     rsp_gen <= s3_gen;
     rsp_class <= s3_class;
     if (remapped) begin
-      rsp_addr <= {s3_addr[47:32], lookup_entry[FRAME_W-1:0], s3_addr[20:0]};
+      rsp_addr <= {s3_addr[47:WINDOW_LSB], lookup_entry[FRAME_W-1:0], s3_addr[20:0]};
       rsp_die <= lookup_entry[ENTRY_DIE];
     end else begin
       rsp_addr <= s3_addr;

@@ -91,7 +91,11 @@ module sbb_regs
   localparam logic [15:0] OFFSET_THROTTLE = 16'h0088;
   localparam logic [15:0] OFFSET_LEVEL = 16'h0100;
 
+`ifdef SBB_WINDOW_8GB
+  localparam logic [31:0] ID_VALUE = 32'h5BB0_0201;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5BB0_0101;
+`endif
 
   // a burst below 3.0 tokens would keep the throttle bit on for good
   localparam logic [RATE_W-1:0] BURST_FLOOR = 18'h00C00;
@@ -296,12 +300,12 @@ module sbb_regs
   assign word_irq_enable = {18'd0, hold_full_enable, irq_enable, 8'd0};
   assign word_window = {16'd0, cfg_window_base};
   assign word_die = {18'd0, cfg_die_bit, 7'd0, cfg_die_id};
-  assign word_pool_near = {4'd0, cfg_near_count, 5'd0, cfg_near_base};
-  assign word_pool_far = {21'd0, cfg_far_base};
+  assign word_pool_near = {{(15 - RANGE_W){1'b0}}, cfg_near_count, {(16 - FRAME_W){1'b0}}, cfg_near_base};
+  assign word_pool_far = {{(32 - FRAME_W){1'b0}}, cfg_far_base};
   assign word_hysteresis = {15'd0, cfg_hysteresis};
   assign word_near_threshold = {10'd0, cfg_near_threshold};
   assign word_drain_timeout = {8'd0, cfg_drain_timeout};
-  assign word_table_cmd = {6'd0, table_cmd_op, 6'd0, table_cmd_table, 5'd0, table_cmd_index};
+  assign word_table_cmd = {6'd0, table_cmd_op, 6'd0, table_cmd_table, {(16 - RANGE_W){1'b0}}, table_cmd_index};
 
   for (genvar t = 0; t < 3; t++) begin : g_far_threshold_word
     assign word_far_threshold[t] = {10'd0, far_threshold[t]};
@@ -347,8 +351,8 @@ module sbb_regs
       cfg_die_id <= 1'b0;
       cfg_die_bit <= 6'd32;
       cfg_near_base <= '0;
-      cfg_near_count <= 12'd1024;
-      cfg_near_end <= 12'd1024;
+      cfg_near_count <= (RANGE_W + 1)'(1024);
+      cfg_near_end <= (RANGE_W + 1)'(1024);
       cfg_far_base <= '0;
       cfg_epoch_len <= 32'd65536;
       cfg_hysteresis <= 17'd16;
@@ -366,19 +370,19 @@ module sbb_regs
         irq_enable <= next_irq_enable[12:8];
       end
       if (sel_window) begin
-        cfg_window_base <= next_window[15:0];
+        cfg_window_base <= next_window[15:0] & WINDOW_MASK;
       end
       if (sel_die) begin
         cfg_die_id <= next_die[0];
         cfg_die_bit <= next_die[13:8];
       end
       if (sel_pool_near) begin
-        cfg_near_base <= next_pool_near[10:0];
-        cfg_near_count <= next_pool_near[27:16];
-        cfg_near_end <= next_pool_near[27:16] + 12'(next_pool_near[10:0]);
+        cfg_near_base <= next_pool_near[FRAME_W-1:0];
+        cfg_near_count <= next_pool_near[16 +: RANGE_W + 1];
+        cfg_near_end <= next_pool_near[16 +: RANGE_W + 1] + (RANGE_W + 1)'(next_pool_near[FRAME_W-1:0]);
       end
       if (sel_pool_far) begin
-        cfg_far_base <= next_pool_far[10:0];
+        cfg_far_base <= next_pool_far[FRAME_W-1:0];
       end
       if (sel_epoch) begin
         cfg_epoch_len <= next_epoch;
@@ -521,7 +525,7 @@ module sbb_regs
       if (issue) begin
         table_cmd_op <= next_table_cmd[25:24];
         table_cmd_table <= next_table_cmd[17:16];
-        table_cmd_index <= next_table_cmd[10:0];
+        table_cmd_index <= next_table_cmd[RANGE_W-1:0];
       end
       if (table_done) begin
         table_result <= table_rdata;
@@ -564,7 +568,7 @@ module sbb_regs
   assign high_words[OFFSET_TABLE_WDATA[5:2]] = table_wdata;
   assign high_words[OFFSET_TABLE_RDATA[5:2]] = table_result;
   assign high_words[OFFSET_TABLE_HOLE[5:2]] = '0;
-  assign high_words[OFFSET_LAST_SWAP[5:2]] = {5'd0, last_cold, 5'd0, last_hot};
+  assign high_words[OFFSET_LAST_SWAP[5:2]] = {{(16 - RANGE_W){1'b0}}, last_cold, {(16 - RANGE_W){1'b0}}, last_hot};
   assign high_words[OFFSET_SAMPLE_DROPS[5:2]] = sample_drops;
   assign high_words[OFFSET_INFLIGHT0[5:2]] = {4'd0, inflight[1*INFLIGHT_W +: INFLIGHT_W], 4'd0, inflight[0*INFLIGHT_W +: INFLIGHT_W]};
   assign high_words[OFFSET_INFLIGHT1[5:2]] = {4'd0, inflight[3*INFLIGHT_W +: INFLIGHT_W], 4'd0, inflight[2*INFLIGHT_W +: INFLIGHT_W]};

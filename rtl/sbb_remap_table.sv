@@ -10,8 +10,8 @@ module sbb_remap_table
   input  logic maint_read,
   input  logic maint_write,
   input  logic [ROW_W-1:0] maint_row,
-  input  logic [63:0] maint_wdata,
-  output logic [63:0] maint_rdata
+  input  logic [REMAP_ROW_W-1:0] maint_wdata,
+  output logic [REMAP_ROW_W-1:0] maint_rdata
 );
 
   logic maint_owns;
@@ -22,27 +22,27 @@ module sbb_remap_table
   logic [7:0] addr_a;
   logic [1:0] enable_a;
   logic [1:0] accessed_a;
-  logic [1:0] slot_a;
-  logic [1:0] entry_slot_a;
+  logic [TABLE_SLOT_W-1:0] slot_a;
+  logic [TABLE_SLOT_W-1:0] entry_slot_a;
   logic entry_bank_a;
-  logic [63:0] rdata0;
-  logic [63:0] rdata1;
-  logic [63:0] row0;
-  logic [63:0] row1;
-  logic [63:0] entry_row_a;
+  logic [REMAP_ROW_W-1:0] rdata0;
+  logic [REMAP_ROW_W-1:0] rdata1;
+  logic [REMAP_ROW_W-1:0] row0;
+  logic [REMAP_ROW_W-1:0] row1;
+  logic [REMAP_ROW_W-1:0] entry_row_a;
 
   logic [RANGE_W-1:0] range_b;
   logic [7:0] addr_b;
   logic [1:0] enable_b;
   logic [1:0] accessed_b;
-  logic [1:0] slot_b;
-  logic [1:0] entry_slot_b;
+  logic [TABLE_SLOT_W-1:0] slot_b;
+  logic [TABLE_SLOT_W-1:0] entry_slot_b;
   logic entry_bank_b;
-  logic [63:0] rdata2;
-  logic [63:0] rdata3;
-  logic [63:0] row2;
-  logic [63:0] row3;
-  logic [63:0] entry_row_b;
+  logic [REMAP_ROW_W-1:0] rdata2;
+  logic [REMAP_ROW_W-1:0] rdata3;
+  logic [REMAP_ROW_W-1:0] row2;
+  logic [REMAP_ROW_W-1:0] row3;
+  logic [REMAP_ROW_W-1:0] entry_row_b;
 
   // maintenance owns both replicas while both ports are granted
   assign maint_owns = slot_grant[0] & slot_grant[1];
@@ -51,11 +51,15 @@ module sbb_remap_table
 
   // replica A, banks 0 and 1, port 0
   assign range_a = lookup_range[0 +: RANGE_W];
-  assign addr_a = maint_owns ? maint_row[7:0] : range_a[9:2];
-  assign enable_a[0] = (lookup_valid[0] & !range_a[10]) | (maint_access & !maint_row[8]);
-  assign enable_a[1] = (lookup_valid[0] & range_a[10]) | (maint_access & maint_row[8]);
+  assign addr_a = maint_owns ? maint_row[7:0] : range_a[RANGE_W-2:TABLE_SLOT_W];
+  assign enable_a[0] = (lookup_valid[0] & !range_a[RANGE_W-1]) | (maint_access & !maint_row[8]);
+  assign enable_a[1] = (lookup_valid[0] & range_a[RANGE_W-1]) | (maint_access & maint_row[8]);
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_bank0 (
+`else
   sbb_sram_256x64 u_bank0 (
+`endif
     .clk    (port_clk[0]),
     .enable (enable_a[0]),
     .write  (maint_store),
@@ -64,7 +68,11 @@ module sbb_remap_table
     .rdata  (rdata0)
   );
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_bank1 (
+`else
   sbb_sram_256x64 u_bank1 (
+`endif
     .clk    (port_clk[0]),
     .enable (enable_a[1]),
     .write  (maint_store),
@@ -86,7 +94,7 @@ module sbb_remap_table
   // so they load on every edge. a row loads only after an access of its bank,
   // because the bank output is undefined at other times.
   always_ff @(posedge port_clk[0]) begin
-    slot_a <= range_a[1:0];
+    slot_a <= range_a[TABLE_SLOT_W-1:0];
     entry_slot_a <= slot_a;
     entry_bank_a <= accessed_a[1];
     if (accessed_a[0]) begin
@@ -103,11 +111,15 @@ module sbb_remap_table
 
   // replica B, banks 2 and 3, port 1
   assign range_b = lookup_range[RANGE_W +: RANGE_W];
-  assign addr_b = maint_owns ? maint_row[7:0] : range_b[9:2];
-  assign enable_b[0] = (lookup_valid[1] & !range_b[10]) | (maint_access & !maint_row[8]);
-  assign enable_b[1] = (lookup_valid[1] & range_b[10]) | (maint_access & maint_row[8]);
+  assign addr_b = maint_owns ? maint_row[7:0] : range_b[RANGE_W-2:TABLE_SLOT_W];
+  assign enable_b[0] = (lookup_valid[1] & !range_b[RANGE_W-1]) | (maint_access & !maint_row[8]);
+  assign enable_b[1] = (lookup_valid[1] & range_b[RANGE_W-1]) | (maint_access & maint_row[8]);
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_bank2 (
+`else
   sbb_sram_256x64 u_bank2 (
+`endif
     .clk    (port_clk[1]),
     .enable (enable_b[0]),
     .write  (maint_store),
@@ -116,7 +128,11 @@ module sbb_remap_table
     .rdata  (rdata2)
   );
 
+`ifdef SBB_WINDOW_8GB
+  sbb_sram_256x128 u_bank3 (
+`else
   sbb_sram_256x64 u_bank3 (
+`endif
     .clk    (port_clk[1]),
     .enable (enable_b[1]),
     .write  (maint_store),
@@ -134,7 +150,7 @@ module sbb_remap_table
   end
 
   always_ff @(posedge port_clk[1]) begin
-    slot_b <= range_b[1:0];
+    slot_b <= range_b[TABLE_SLOT_W-1:0];
     entry_slot_b <= slot_b;
     entry_bank_b <= accessed_b[1];
     if (accessed_b[0]) begin
