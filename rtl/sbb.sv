@@ -142,6 +142,15 @@ module sbb
   logic [ROW_W-1:0] remap_row;
   logic [REMAP_ROW_W-1:0] remap_wdata;
   logic [REMAP_ROW_W-1:0] remap_rdata;
+`ifdef SBB_WINDOW_8GB
+  logic [1:0] slot_request_issue;
+  logic [1:0] slot_grant_return;
+  logic remap_read_bank;
+  logic remap_write_bank;
+  logic [ROW_W-1:0] remap_row_bank;
+  logic [REMAP_ROW_W-1:0] remap_wdata_bank;
+  logic [REMAP_ROW_W-1:0] remap_rdata_bank;
+`endif
 
   // sampling
   logic [1:0] sample_valid;
@@ -293,6 +302,55 @@ module sbb
     .hold_fill        (hold_fill[1])
   );
 
+`ifdef SBB_WINDOW_8GB
+  // Crossings of the wide die. The slot request and every row access reach
+  // the ports and banks through one register each, so a port sees its
+  // request rise and fall in the same cycles, relative to its bank
+  // accesses, as without them. The grants and the row read come back
+  // through one register each.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slot_request <= 2'b00;
+      slot_grant_return <= 2'b00;
+    end else begin
+      slot_request <= slot_request_issue;
+      slot_grant_return <= slot_grant;
+    end
+  end
+
+  always_ff @(posedge migration_clk) begin
+    if (!core_rst_n) begin
+      remap_read_bank <= 1'b0;
+      remap_write_bank <= 1'b0;
+    end else begin
+      remap_read_bank <= remap_read;
+      remap_write_bank <= remap_write;
+    end
+  end
+
+  always_ff @(posedge migration_clk) begin
+    remap_row_bank <= remap_row;
+    remap_wdata_bank <= remap_wdata;
+  end
+
+  always_ff @(posedge port_clk[0]) begin
+    remap_rdata <= remap_rdata_bank;
+  end
+
+  sbb_remap_table u_remap_table (
+    .port_clk     (port_clk),
+    .rst_n        (core_rst_n),
+    .lookup_valid (lookup_valid),
+    .lookup_range (lookup_range),
+    .lookup_entry (lookup_entry),
+    .slot_grant   (slot_grant),
+    .maint_read   (remap_read_bank),
+    .maint_write  (remap_write_bank),
+    .maint_row    (remap_row_bank),
+    .maint_wdata  (remap_wdata_bank),
+    .maint_rdata  (remap_rdata_bank)
+  );
+`else
   sbb_remap_table u_remap_table (
     .port_clk     (port_clk),
     .rst_n        (core_rst_n),
@@ -306,6 +364,7 @@ module sbb
     .maint_wdata  (remap_wdata),
     .maint_rdata  (remap_rdata)
   );
+`endif
 
   sbb_migration u_migration (
     .clk                 (clk),
@@ -334,8 +393,13 @@ module sbb
     .cur_gen             (cur_gen),
     .inflight            (inflight),
     .busy                (migration_busy),
+`ifdef SBB_WINDOW_8GB
+    .slot_request        (slot_request_issue),
+    .slot_grant          (slot_grant_return),
+`else
     .slot_request        (slot_request),
     .slot_grant          (slot_grant),
+`endif
     .remap_read          (remap_read),
     .remap_write         (remap_write),
     .remap_row           (remap_row),

@@ -203,8 +203,29 @@ module sbb_access_counter
     end
   end
 
+`ifdef SBB_WINDOW_8GB
+  // The row returns to the migration controller through one register. It
+  // holds until the next operation's row, so the scan can rank it in two
+  // halves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= modify_valid & !modify_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (modify_valid && !modify_sample) begin
+      row_data <= row_q;
+    end
+  end
+
+  assign busy = sample_pending | read_valid | modify_valid | forward_dirty | row_valid;
+`else
   assign row_valid = modify_valid & !modify_sample;
   assign row_data = row_q;
   assign busy = sample_pending | read_valid | modify_valid | forward_dirty;
+`endif
 
 endmodule

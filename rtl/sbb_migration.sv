@@ -95,12 +95,26 @@ module sbb_migration
   } job_state_t;
 
   // row k of the scan is read at count 2k+2 and reaches the best registers
-  // at count 2k+7. The upper half of a row of eight follows at 2k+8, which
-  // for the last row is still in time for the sum state.
+  // at count 2k+7. With eight ranges a row the crossing registers move the
+  // read to 2k+3 and the row's two halves to 2k+9 and 2k+10.
   localparam logic [10:0] SCAN_LAST_LOAD = 11'd1023;
+`ifdef SBB_WINDOW_8GB
+  localparam logic [10:0] SCAN_END = 11'd1032;
+`else
   localparam logic [10:0] SCAN_END = 11'd1030;
+`endif
   localparam logic [9:0] INIT_LAST_STEP = 10'd1023;
+`ifdef SBB_WINDOW_8GB
+  // A row read at step 0 reaches the controller at READ_STEP and an owner
+  // row reaches owner_q at OWNER_STEP, each through the crossing registers.
+  localparam logic [9:0] JOB_LAST_STEP = 10'd6;
+  localparam logic [9:0] READ_STEP = 10'd5;
+  localparam logic [9:0] OWNER_STEP = 10'd3;
+`else
   localparam logic [9:0] JOB_LAST_STEP = 10'd5;
+  localparam logic [9:0] READ_STEP = 10'd3;
+  localparam logic [9:0] OWNER_STEP = 10'd2;
+`endif
 
   // epoch timer
   logic migrate_on;
@@ -187,6 +201,14 @@ module sbb_migration
   logic [RANGE_W-1:0] best_cold_range;
 
   // table commands
+`ifdef SBB_WINDOW_8GB
+  logic cmd_cross_valid;
+  logic [1:0] cmd_cross_op;
+  logic [1:0] cmd_cross_table;
+  logic [RANGE_W-1:0] cmd_cross_index;
+  logic [31:0] cmd_cross_wdata;
+  logic [31:0] table_word;
+`endif
   logic cmd_pending;
   logic [1:0] cmd_op;
   logic [1:0] cmd_table;
@@ -208,6 +230,10 @@ module sbb_migration
   logic flip_done;
   logic job_done;
   logic job_holds;
+`ifdef SBB_WINDOW_8GB
+  logic job_go;
+  logic counters_idle;
+`endif
   logic step_run;
   logic flip_run;
   logic init_run;
@@ -248,6 +274,14 @@ module sbb_migration
   logic [ROW_W-1:0] op_row_next;
   logic [COUNT_HALVES-1:0] op_mask_next;
   logic [COUNT_ROW_W-1:0] op_data_next;
+`ifdef SBB_WINDOW_8GB
+  logic [1:0] op_valid_bank;
+  logic op_write_bank;
+  logic op_halve_bank;
+  logic [ROW_W-1:0] op_row_bank;
+  logic [COUNT_HALVES-1:0] op_mask_bank;
+  logic [COUNT_ROW_W-1:0] op_data_bank;
+`endif
 
   // owner banks
   logic [1:0] owner_enable;
@@ -261,6 +295,12 @@ module sbb_migration
   logic [REMAP_ROW_W-1:0] owner_rdata0;
   logic [REMAP_ROW_W-1:0] owner_rdata1;
   logic [REMAP_ROW_W-1:0] owner_q;
+`ifdef SBB_WINDOW_8GB
+  logic [1:0] owner_enable_bank;
+  logic owner_write_bank;
+  logic [7:0] owner_addr_bank;
+  logic [REMAP_ROW_W-1:0] owner_wdata_bank;
+`endif
   logic [RANGE_W-1:0] owner_index;
 
   // initialisation rows
@@ -312,12 +352,72 @@ module sbb_migration
 
   // clock enables
   assign event_any = event_swap_done | event_swap_skipped | event_drain_timeout | event_copy_late | event_copy_error;
+`ifdef SBB_WINDOW_8GB
+  assign busy = (state != ST_IDLE) | (job_state != JOB_IDLE) | cmd_pending | cmd_cross_valid;
+`else
   assign busy = (state != ST_IDLE) | (job_state != JOB_IDLE) | cmd_pending;
+`endif
   assign clk_en = !rst_n | busy | epoch_tick | epoch_pending | table_cmd_valid | event_any;
   assign counter_hold = (state == ST_SCAN) | job_holds;
   assign counter_clk_en = !rst_n | (|sample_valid) | (|counter_busy) | counter_hold;
 
   // access counters
+`ifdef SBB_WINDOW_8GB
+  sbb_access_counter u_counter0 (
+    .clk          (counter_clk),
+    .rst_n        (rst_n),
+    .sample_valid (sample_valid[0]),
+    .sample_range (sample_range[0 +: RANGE_W]),
+    .hold         (counter_hold),
+    .op_valid     (op_valid_bank[0]),
+    .op_write     (op_write_bank),
+    .op_halve     (op_halve_bank),
+    .op_row       (op_row_bank),
+    .op_mask      (op_mask_bank),
+    .op_data      (op_data_bank),
+    .row_valid    (counter_row_valid[0]),
+    .row_data     (counter_row0),
+    .busy         (counter_busy[0]),
+    .drops        (sample_drops[15:0])
+  );
+
+  sbb_access_counter u_counter1 (
+    .clk          (counter_clk),
+    .rst_n        (rst_n),
+    .sample_valid (sample_valid[1]),
+    .sample_range (sample_range[RANGE_W +: RANGE_W]),
+    .hold         (counter_hold),
+    .op_valid     (op_valid_bank[1]),
+    .op_write     (op_write_bank),
+    .op_halve     (op_halve_bank),
+    .op_row       (op_row_bank),
+    .op_mask      (op_mask_bank),
+    .op_data      (op_data_bank),
+    .row_valid    (counter_row_valid[1]),
+    .row_data     (counter_row1),
+    .busy         (counter_busy[1]),
+    .drops        (sample_drops[31:16])
+  );
+
+  // owner banks
+  sbb_sram_256x128 u_owner0 (
+    .clk    (gclk),
+    .enable (owner_enable_bank[0]),
+    .write  (owner_write_bank),
+    .addr   (owner_addr_bank),
+    .wdata  (owner_wdata_bank),
+    .rdata  (owner_rdata0)
+  );
+
+  sbb_sram_256x128 u_owner1 (
+    .clk    (gclk),
+    .enable (owner_enable_bank[1]),
+    .write  (owner_write_bank),
+    .addr   (owner_addr_bank),
+    .wdata  (owner_wdata_bank),
+    .rdata  (owner_rdata1)
+  );
+`else
   sbb_access_counter u_counter0 (
     .clk          (counter_clk),
     .rst_n        (rst_n),
@@ -355,11 +455,7 @@ module sbb_migration
   );
 
   // owner banks
-`ifdef SBB_WINDOW_8GB
-  sbb_sram_256x128 u_owner0 (
-`else
   sbb_sram_256x64 u_owner0 (
-`endif
     .clk    (gclk),
     .enable (owner_enable[0]),
     .write  (owner_write),
@@ -368,11 +464,7 @@ module sbb_migration
     .rdata  (owner_rdata0)
   );
 
-`ifdef SBB_WINDOW_8GB
-  sbb_sram_256x128 u_owner1 (
-`else
   sbb_sram_256x64 u_owner1 (
-`endif
     .clk    (gclk),
     .enable (owner_enable[1]),
     .write  (owner_write),
@@ -380,6 +472,7 @@ module sbb_migration
     .wdata  (owner_wdata),
     .rdata  (owner_rdata1)
   );
+`endif
 
   // generation counts
   // Sampled a cycle late. The generation being checked only counts down
@@ -422,7 +515,7 @@ module sbb_migration
 
   always_ff @(posedge gclk) begin
     if ((state == ST_SCAN) && ((&counter_row_valid) || scan_half)) begin
-      sum_row <= {ROW_W'(scan_count[10:1] - 10'd2), scan_half};
+      sum_row <= {ROW_W'(scan_count[10:1] - 10'd3), scan_half};
       for (int slot = 0; slot < 4; slot++) begin
         if (scan_half) begin
           sum_count[slot] <= {1'b0, counter_row0[32*slot + 128 +: COUNT_W]} + {1'b0, counter_row1[32*slot + 128 +: COUNT_W]};
@@ -765,6 +858,48 @@ module sbb_migration
   assign cmd_start = cmd_free & !cmd_noop;
   assign cmd_drop = cmd_free & cmd_noop;
 
+`ifdef SBB_WINDOW_8GB
+  // The command and its data cross from the register file through one
+  // register. TABLE_BUSY covers that cycle, so no second command can be
+  // issued behind it.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cmd_cross_valid <= 1'b0;
+    end else begin
+      cmd_cross_valid <= table_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (table_cmd_valid) begin
+      cmd_cross_op <= table_cmd_op;
+      cmd_cross_table <= table_cmd_table;
+      cmd_cross_index <= table_cmd_index;
+      cmd_cross_wdata <= table_cmd_wdata;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cmd_pending <= 1'b0;
+    end else if (cmd_cross_valid && !cmd_pending) begin
+      cmd_pending <= 1'b1;
+    end else if (cmd_drop || (job_done && !job_flip)) begin
+      cmd_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cmd_cross_valid && !cmd_pending) begin
+      cmd_op <= cmd_cross_op;
+      cmd_table <= cmd_cross_table;
+      cmd_index <= cmd_cross_index;
+      cmd_wdata <= cmd_cross_wdata;
+    end
+  end
+
+  assign table_busy = cmd_pending | cmd_cross_valid;
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       cmd_pending <= 1'b0;
@@ -785,6 +920,7 @@ module sbb_migration
   end
 
   assign table_busy = cmd_pending;
+`endif
 
   // maintenance jobs: flip, table read and write, initialisation
   // Every job holds both bank slots, so jobs are serialised and no lookup
@@ -792,10 +928,23 @@ module sbb_migration
   // The first operation is loaded in the first run cycle at the earliest,
   // so samples are off the banks for two cycles before it.
   assign flip_start = (job_state == JOB_IDLE) & (state == ST_FLIP);
-  assign job_done = (job_state == JOB_RELEASE) & (slot_grant == 2'b00);
   assign flip_done = job_done & job_flip;
   assign job_holds = (job_state == JOB_REQUEST) | (job_state == JOB_RUN) | (job_state == JOB_FINISH);
+`ifdef SBB_WINDOW_8GB
+  // The request reaches the ports through one register, as the bank
+  // accesses do, and the grants come back through one more. Step 0 runs in
+  // the cycle in which both grants are seen, and the request falls in the
+  // cycle in which the counters are found idle. A port's grant falls at the
+  // edge after its request does, so both grants are low from the second
+  // release cycle on, while the returned copies still show them high.
+  assign counters_idle = (counter_busy == 2'b00) & (op_valid_bank == 2'b00);
+  assign job_go = (job_state == JOB_REQUEST) & (slot_grant == 2'b11);
+  assign job_done = (job_state == JOB_RELEASE) & job_step[0];
+  assign slot_request = {2{job_holds & !((job_state == JOB_FINISH) & counters_idle)}};
+`else
+  assign job_done = (job_state == JOB_RELEASE) & (slot_grant == 2'b00);
   assign slot_request = {2{job_holds}};
+`endif
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -825,6 +974,9 @@ module sbb_migration
 
         JOB_REQUEST: begin
           if (slot_grant == 2'b11) begin
+`ifdef SBB_WINDOW_8GB
+            job_step <= 10'd1;
+`endif
             job_state <= JOB_RUN;
           end
         end
@@ -837,6 +989,21 @@ module sbb_migration
         end
 
         // posted count writes must reach their banks before samples resume
+`ifdef SBB_WINDOW_8GB
+        JOB_FINISH: begin
+          job_step <= '0;
+          if (counters_idle) begin
+            job_state <= JOB_RELEASE;
+          end
+        end
+
+        JOB_RELEASE: begin
+          job_step <= job_step + 1'b1;
+          if (job_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+`else
         JOB_FINISH: begin
           if (counter_busy == 2'b00) begin
             job_state <= JOB_RELEASE;
@@ -848,6 +1015,7 @@ module sbb_migration
             job_state <= JOB_IDLE;
           end
         end
+`endif
 
         default: begin
           job_state <= JOB_IDLE;
@@ -857,7 +1025,11 @@ module sbb_migration
   end
 
   // job decode
+`ifdef SBB_WINDOW_8GB
+  assign step_run = (job_state == JOB_RUN) | job_go;
+`else
   assign step_run = job_state == JOB_RUN;
+`endif
   assign flip_run = step_run & job_flip;
   assign init_run = step_run & job_init;
   assign table_run = step_run & !job_flip & !job_init;
@@ -925,12 +1097,12 @@ module sbb_migration
       remap_read_next = 1'b1;
       remap_row_next = cold_row;
     end
-    if (flip_run && job_step == 10'd3) begin
+    if (flip_run && job_step == READ_STEP) begin
       remap_write_next = 1'b1;
       remap_row_next = hot_row;
       remap_wdata_next = put_entry(remap_hot_base, drain_range0[TABLE_SLOT_W-1:0], hot_entry);
     end
-    if (flip_run && job_step == 10'd4) begin
+    if (flip_run && job_step == READ_STEP + 10'd1) begin
       remap_write_next = 1'b1;
       remap_row_next = cold_row;
       remap_wdata_next = put_entry(remap_cold_base, drain_range1[TABLE_SLOT_W-1:0], cold_entry);
@@ -939,7 +1111,7 @@ module sbb_migration
       remap_read_next = 1'b1;
       remap_row_next = cmd_row;
     end
-    if (remap_run && job_write && job_step == 10'd3) begin
+    if (remap_run && job_write && job_step == READ_STEP) begin
       remap_write_next = 1'b1;
       remap_row_next = cmd_row;
       remap_wdata_next = put_entry(remap_cmd_base, cmd_slot, cmd_wdata[ENTRY_W-1:0]);
@@ -1032,6 +1204,25 @@ module sbb_migration
     op_data <= op_data_next;
   end
 
+`ifdef SBB_WINDOW_8GB
+  // counter operations cross to the count banks through one register
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      op_valid_bank <= 2'b00;
+    end else begin
+      op_valid_bank <= op_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    op_write_bank <= op_write;
+    op_halve_bank <= op_halve;
+    op_row_bank <= op_row;
+    op_mask_bank <= op_mask;
+    op_data_bank <= op_data;
+  end
+`endif
+
   // owner rows
   always_comb begin
     owner_enable_next = 2'b00;
@@ -1042,13 +1233,13 @@ module sbb_migration
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
     end
-    if (flip_run && job_step == 10'd3) begin
+    if (flip_run && job_step == READ_STEP) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
       owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
       owner_wdata_next = put_entry(owner_q, owner_index[TABLE_SLOT_W-1:0], owner_entry);
     end
-    if (owner_run && job_write && job_step == 10'd3) begin
+    if (owner_run && job_write && job_step == READ_STEP) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
       owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
@@ -1072,19 +1263,56 @@ module sbb_migration
     end
   end
 
+`ifdef SBB_WINDOW_8GB
+  // owner accesses cross to the owner banks through one register
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      owner_enable_bank <= 2'b00;
+      owner_write_bank <= 1'b0;
+    end else begin
+      owner_enable_bank <= owner_enable;
+      owner_write_bank <= owner_write;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    owner_addr_bank <= owner_addr;
+    owner_wdata_bank <= owner_wdata;
+  end
+`endif
+
   always_ff @(posedge gclk) begin
     owner_addr <= owner_addr_next;
     owner_wdata <= owner_wdata_next;
-    if ((flip_run || owner_run) && job_step == 10'd2) begin
+    if ((flip_run || owner_run) && job_step == OWNER_STEP) begin
       owner_q <= owner_index[RANGE_W-1] ? owner_rdata1 : owner_rdata0;
     end
   end
 
   // table read result
+`ifdef SBB_WINDOW_8GB
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else if (table_run && !job_write && job_step == READ_STEP) begin
+      case (job_table)
+        TABLE_REMAP: table_word <= {16'h0000, entry_of(remap_rdata, cmd_slot)};
+        TABLE_COUNT0: table_word <= counter_row0[{cmd_slot, 5'b00000} +: 32];
+        TABLE_COUNT1: table_word <= counter_row1[{cmd_slot, 5'b00000} +: 32];
+        default: table_word <= {16'h0000, entry_of(owner_q, cmd_slot)};
+      endcase
+    end
+  end
+
+  // the word returns to the register file through one register
+  always_ff @(posedge gclk) begin
+    table_rdata <= table_word;
+  end
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       table_rdata <= '0;
-    end else if (table_run && !job_write && job_step == 10'd3) begin
+    end else if (table_run && !job_write && job_step == READ_STEP) begin
       case (job_table)
         TABLE_REMAP: table_rdata <= {16'h0000, entry_of(remap_rdata, cmd_slot)};
         TABLE_COUNT0: table_rdata <= counter_row0[{cmd_slot, 5'b00000} +: 32];
@@ -1093,5 +1321,6 @@ module sbb_migration
       endcase
     end
   end
+`endif
 
 endmodule
