@@ -204,9 +204,9 @@ module sbb_access_counter
   end
 
 `ifdef SBB_WINDOW_8GB
-  // The row returns to the migration controller through one register. It
-  // holds until the next operation's row, so the scan can rank it in two
-  // halves.
+  // The row returns to the migration controller through one register. In
+  // the cycle after, its upper four words move down, so the scan ranks the
+  // row in two halves from the same bits and no select reaches its adders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
@@ -218,6 +218,8 @@ module sbb_access_counter
   always_ff @(posedge clk) begin
     if (modify_valid && !modify_sample) begin
       row_data <= row_q;
+    end else if (row_valid) begin
+      row_data[COUNT_ROW_W/2-1:0] <= row_data[COUNT_ROW_W-1:COUNT_ROW_W/2];
     end
   end
 

@@ -496,9 +496,9 @@ module sbb_migration
   // index wins a tie.
 `ifdef SBB_WINDOW_8GB
   // A row of eight ranges is ranked as two halves of four, the lower half in
-  // the cycle the row arrives and the upper half in the next, while the
-  // counters still hold it. Lower indices are ranked first, so ties still go
-  // to the lower index.
+  // the cycle the row arrives and the upper half, which the counters then
+  // move into the lower words, in the next. Lower indices are ranked first,
+  // so ties still go to the lower index.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       scan_half <= 1'b0;
@@ -517,15 +517,9 @@ module sbb_migration
     if ((state == ST_SCAN) && ((&counter_row_valid) || scan_half)) begin
       sum_row <= {ROW_W'(scan_count[10:1] - 10'd3), scan_half};
       for (int slot = 0; slot < 4; slot++) begin
-        if (scan_half) begin
-          sum_count[slot] <= {1'b0, counter_row0[32*slot + 128 +: COUNT_W]} + {1'b0, counter_row1[32*slot + 128 +: COUNT_W]};
-          sum_near[slot] <= counter_row0[32*slot + 128 + WORD_NEAR];
-          sum_frame[slot] <= counter_row0[32*slot + 128 + WORD_NEAR + 1 +: FRAME_W];
-        end else begin
-          sum_count[slot] <= {1'b0, counter_row0[32*slot +: COUNT_W]} + {1'b0, counter_row1[32*slot +: COUNT_W]};
-          sum_near[slot] <= counter_row0[32*slot + WORD_NEAR];
-          sum_frame[slot] <= counter_row0[32*slot + WORD_NEAR + 1 +: FRAME_W];
-        end
+        sum_count[slot] <= {1'b0, counter_row0[32*slot +: COUNT_W]} + {1'b0, counter_row1[32*slot +: COUNT_W]};
+        sum_near[slot] <= counter_row0[32*slot + WORD_NEAR];
+        sum_frame[slot] <= counter_row0[32*slot + WORD_NEAR + 1 +: FRAME_W];
       end
     end
   end
