@@ -38,8 +38,8 @@ module sbb_migration
   output logic remap_read,
   output logic remap_write,
   output logic [ROW_W-1:0] remap_row,
-  output logic [63:0] remap_wdata,
-  input  logic [63:0] remap_rdata,
+  output logic [REMAP_ROW_W-1:0] remap_wdata,
+  input  logic [REMAP_ROW_W-1:0] remap_rdata,
 
   // samples
   input  logic [1:0] sample_valid,
@@ -95,11 +95,26 @@ module sbb_migration
   } job_state_t;
 
   // row k of the scan is read at count 2k+2 and reaches the best registers
-  // at count 2k+7
+  // at count 2k+7. With eight ranges a row the crossing registers move the
+  // read to 2k+3 and the row's two halves to 2k+9 and 2k+10.
   localparam logic [10:0] SCAN_LAST_LOAD = 11'd1023;
+`ifdef SBB_WINDOW_8GB
+  localparam logic [10:0] SCAN_END = 11'd1032;
+`else
   localparam logic [10:0] SCAN_END = 11'd1030;
+`endif
   localparam logic [9:0] INIT_LAST_STEP = 10'd1023;
+`ifdef SBB_WINDOW_8GB
+  // A row read at step 0 reaches the controller at READ_STEP and an owner
+  // row reaches owner_q at OWNER_STEP, each through the crossing registers.
+  localparam logic [9:0] JOB_LAST_STEP = 10'd6;
+  localparam logic [9:0] READ_STEP = 10'd5;
+  localparam logic [9:0] OWNER_STEP = 10'd3;
+`else
   localparam logic [9:0] JOB_LAST_STEP = 10'd5;
+  localparam logic [9:0] READ_STEP = 10'd3;
+  localparam logic [9:0] OWNER_STEP = 10'd2;
+`endif
 
   // epoch timer
   logic migrate_on;
@@ -142,17 +157,20 @@ module sbb_migration
 
   // ranking pipeline
   logic [1:0] counter_row_valid;
-  logic [127:0] counter_row0;
-  logic [127:0] counter_row1;
+`ifdef SBB_WINDOW_8GB
+  logic scan_half;
+`endif
+  logic [COUNT_ROW_W-1:0] counter_row0;
+  logic [COUNT_ROW_W-1:0] counter_row1;
 
   logic sum_valid;
-  logic [ROW_W-1:0] sum_row;
+  logic [RANGE_W-3:0] sum_row;
   logic [16:0] sum_count [4];
   logic [3:0] sum_near;
   logic [FRAME_W-1:0] sum_frame [4];
 
   logic pair_valid;
-  logic [ROW_W-1:0] pair_row;
+  logic [RANGE_W-3:0] pair_row;
   logic [1:0] pair_hot_found;
   logic [16:0] pair_hot_count [2];
   logic [FRAME_W-1:0] pair_hot_frame [2];
@@ -163,7 +181,7 @@ module sbb_migration
   logic [1:0] pair_cold_right;
 
   logic row_valid;
-  logic [ROW_W-1:0] row_index;
+  logic [RANGE_W-3:0] row_index;
   logic row_hot_found;
   logic [16:0] row_hot_count;
   logic [FRAME_W-1:0] row_hot_frame;
@@ -183,6 +201,14 @@ module sbb_migration
   logic [RANGE_W-1:0] best_cold_range;
 
   // table commands
+`ifdef SBB_WINDOW_8GB
+  logic cmd_cross_valid;
+  logic [1:0] cmd_cross_op;
+  logic [1:0] cmd_cross_table;
+  logic [RANGE_W-1:0] cmd_cross_index;
+  logic [31:0] cmd_cross_wdata;
+  logic [31:0] table_word;
+`endif
   logic cmd_pending;
   logic [1:0] cmd_op;
   logic [1:0] cmd_table;
@@ -204,6 +230,10 @@ module sbb_migration
   logic flip_done;
   logic job_done;
   logic job_holds;
+`ifdef SBB_WINDOW_8GB
+  logic job_go;
+  logic counters_idle;
+`endif
   logic step_run;
   logic flip_run;
   logic init_run;
@@ -215,7 +245,7 @@ module sbb_migration
   logic [ROW_W-1:0] hot_row;
   logic [ROW_W-1:0] cold_row;
   logic [ROW_W-1:0] cmd_row;
-  logic [1:0] cmd_slot;
+  logic [TABLE_SLOT_W-1:0] cmd_slot;
   logic [ENTRY_W-1:0] hot_entry;
   logic [ENTRY_W-1:0] cold_entry;
   logic [ENTRY_W-1:0] owner_entry;
@@ -224,10 +254,10 @@ module sbb_migration
   logic remap_read_next;
   logic remap_write_next;
   logic [ROW_W-1:0] remap_row_next;
-  logic [63:0] remap_wdata_next;
-  logic [63:0] remap_hot_base;
-  logic [63:0] remap_cold_base;
-  logic [63:0] remap_cmd_base;
+  logic [REMAP_ROW_W-1:0] remap_wdata_next;
+  logic [REMAP_ROW_W-1:0] remap_hot_base;
+  logic [REMAP_ROW_W-1:0] remap_cold_base;
+  logic [REMAP_ROW_W-1:0] remap_cmd_base;
 
   // counter operations
   logic counter_hold;
@@ -236,51 +266,65 @@ module sbb_migration
   logic op_write;
   logic op_halve;
   logic [ROW_W-1:0] op_row;
-  logic [7:0] op_mask;
-  logic [127:0] op_data;
+  logic [COUNT_HALVES-1:0] op_mask;
+  logic [COUNT_ROW_W-1:0] op_data;
   logic [1:0] op_valid_next;
   logic op_write_next;
   logic op_halve_next;
   logic [ROW_W-1:0] op_row_next;
-  logic [7:0] op_mask_next;
-  logic [127:0] op_data_next;
+  logic [COUNT_HALVES-1:0] op_mask_next;
+  logic [COUNT_ROW_W-1:0] op_data_next;
+`ifdef SBB_WINDOW_8GB
+  logic [1:0] op_valid_bank;
+  logic op_write_bank;
+  logic op_halve_bank;
+  logic [ROW_W-1:0] op_row_bank;
+  logic [COUNT_HALVES-1:0] op_mask_bank;
+  logic [COUNT_ROW_W-1:0] op_data_bank;
+`endif
 
   // owner banks
   logic [1:0] owner_enable;
   logic owner_write;
   logic [7:0] owner_addr;
-  logic [63:0] owner_wdata;
+  logic [REMAP_ROW_W-1:0] owner_wdata;
   logic [1:0] owner_enable_next;
   logic owner_write_next;
   logic [7:0] owner_addr_next;
-  logic [63:0] owner_wdata_next;
-  logic [63:0] owner_rdata0;
-  logic [63:0] owner_rdata1;
-  logic [63:0] owner_q;
+  logic [REMAP_ROW_W-1:0] owner_wdata_next;
+  logic [REMAP_ROW_W-1:0] owner_rdata0;
+  logic [REMAP_ROW_W-1:0] owner_rdata1;
+  logic [REMAP_ROW_W-1:0] owner_q;
+`ifdef SBB_WINDOW_8GB
+  logic [1:0] owner_enable_bank;
+  logic owner_write_bank;
+  logic [7:0] owner_addr_bank;
+  logic [REMAP_ROW_W-1:0] owner_wdata_bank;
+`endif
   logic [RANGE_W-1:0] owner_index;
 
   // initialisation rows
   logic [FRAME_W-1:0] far_offset;
-  logic [RANGE_W-1:0] init_index [4];
-  logic [3:0] init_near;
-  logic [FRAME_W-1:0] init_frame [4];
-  logic [FRAME_W-1:0] init_owned [4];
-  logic [3:0] init_in_pool;
-  logic [63:0] init_remap;
-  logic [127:0] init_count;
-  logic [63:0] init_owner;
+  logic [RANGE_W-1:0] init_index [ROW_SLOTS];
+  logic [ROW_SLOTS-1:0] init_near;
+  logic [FRAME_W-1:0] init_frame [ROW_SLOTS];
+  logic [FRAME_W-1:0] init_owned [ROW_SLOTS];
+  logic [ROW_SLOTS-1:0] init_in_pool;
+  logic [REMAP_ROW_W-1:0] init_remap;
+  logic [COUNT_ROW_W-1:0] init_count;
+  logic [REMAP_ROW_W-1:0] init_owner;
 
   logic event_any;
 
-  function automatic logic [ENTRY_W-1:0] entry_of(input logic [63:0] row, input logic [1:0] slot);
+  function automatic logic [ENTRY_W-1:0] entry_of(input logic [REMAP_ROW_W-1:0] row, input logic [TABLE_SLOT_W-1:0] slot);
     entry_of = row[{slot, 4'b0000} +: ENTRY_W];
   endfunction
 
   // The slot is chosen per field rather than by a variable part-select
   // write, which one flattening reader of the RTL took as writing zero.
-  function automatic logic [63:0] put_entry(input logic [63:0] row, input logic [1:0] slot, input logic [ENTRY_W-1:0] entry);
-    for (int field = 0; field < 4; field++) begin
-      put_entry[16*field +: 16] = (slot == 2'(field)) ? entry : row[16*field +: 16];
+  function automatic logic [REMAP_ROW_W-1:0] put_entry(input logic [REMAP_ROW_W-1:0] row, input logic [TABLE_SLOT_W-1:0] slot, input logic [ENTRY_W-1:0] entry);
+    for (int field = 0; field < ROW_SLOTS; field++) begin
+      put_entry[16*field +: 16] = (slot == TABLE_SLOT_W'(field)) ? entry : row[16*field +: 16];
     end
   endfunction
 
@@ -308,12 +352,72 @@ module sbb_migration
 
   // clock enables
   assign event_any = event_swap_done | event_swap_skipped | event_drain_timeout | event_copy_late | event_copy_error;
+`ifdef SBB_WINDOW_8GB
+  assign busy = (state != ST_IDLE) | (job_state != JOB_IDLE) | cmd_pending | cmd_cross_valid;
+`else
   assign busy = (state != ST_IDLE) | (job_state != JOB_IDLE) | cmd_pending;
+`endif
   assign clk_en = !rst_n | busy | epoch_tick | epoch_pending | table_cmd_valid | event_any;
   assign counter_hold = (state == ST_SCAN) | job_holds;
   assign counter_clk_en = !rst_n | (|sample_valid) | (|counter_busy) | counter_hold;
 
   // access counters
+`ifdef SBB_WINDOW_8GB
+  sbb_access_counter u_counter0 (
+    .clk          (counter_clk),
+    .rst_n        (rst_n),
+    .sample_valid (sample_valid[0]),
+    .sample_range (sample_range[0 +: RANGE_W]),
+    .hold         (counter_hold),
+    .op_valid     (op_valid_bank[0]),
+    .op_write     (op_write_bank),
+    .op_halve     (op_halve_bank),
+    .op_row       (op_row_bank),
+    .op_mask      (op_mask_bank),
+    .op_data      (op_data_bank),
+    .row_valid    (counter_row_valid[0]),
+    .row_data     (counter_row0),
+    .busy         (counter_busy[0]),
+    .drops        (sample_drops[15:0])
+  );
+
+  sbb_access_counter u_counter1 (
+    .clk          (counter_clk),
+    .rst_n        (rst_n),
+    .sample_valid (sample_valid[1]),
+    .sample_range (sample_range[RANGE_W +: RANGE_W]),
+    .hold         (counter_hold),
+    .op_valid     (op_valid_bank[1]),
+    .op_write     (op_write_bank),
+    .op_halve     (op_halve_bank),
+    .op_row       (op_row_bank),
+    .op_mask      (op_mask_bank),
+    .op_data      (op_data_bank),
+    .row_valid    (counter_row_valid[1]),
+    .row_data     (counter_row1),
+    .busy         (counter_busy[1]),
+    .drops        (sample_drops[31:16])
+  );
+
+  // owner banks
+  sbb_sram_256x128 u_owner0 (
+    .clk    (gclk),
+    .enable (owner_enable_bank[0]),
+    .write  (owner_write_bank),
+    .addr   (owner_addr_bank),
+    .wdata  (owner_wdata_bank),
+    .rdata  (owner_rdata0)
+  );
+
+  sbb_sram_256x128 u_owner1 (
+    .clk    (gclk),
+    .enable (owner_enable_bank[1]),
+    .write  (owner_write_bank),
+    .addr   (owner_addr_bank),
+    .wdata  (owner_wdata_bank),
+    .rdata  (owner_rdata1)
+  );
+`else
   sbb_access_counter u_counter0 (
     .clk          (counter_clk),
     .rst_n        (rst_n),
@@ -368,6 +472,7 @@ module sbb_migration
     .wdata  (owner_wdata),
     .rdata  (owner_rdata1)
   );
+`endif
 
   // generation counts
   // Sampled a cycle late. The generation being checked only counts down
@@ -389,6 +494,36 @@ module sbb_migration
   // far and coldest near range of the row, the last keeps the best so far.
   // Only a strictly better count replaces a candidate, so the lower range
   // index wins a tie.
+`ifdef SBB_WINDOW_8GB
+  // A row of eight ranges is ranked as two halves of four, the lower half in
+  // the cycle the row arrives and the upper half, which the counters then
+  // move into the lower words, in the next. Lower indices are ranked first,
+  // so ties still go to the lower index.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      scan_half <= 1'b0;
+      sum_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      row_valid <= 1'b0;
+    end else begin
+      scan_half <= (state == ST_SCAN) & (&counter_row_valid);
+      sum_valid <= (state == ST_SCAN) & ((&counter_row_valid) | scan_half);
+      pair_valid <= sum_valid;
+      row_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if ((state == ST_SCAN) && ((&counter_row_valid) || scan_half)) begin
+      sum_row <= {ROW_W'(scan_count[10:1] - 10'd3), scan_half};
+      for (int slot = 0; slot < 4; slot++) begin
+        sum_count[slot] <= {1'b0, counter_row0[32*slot +: COUNT_W]} + {1'b0, counter_row1[32*slot +: COUNT_W]};
+        sum_near[slot] <= counter_row0[32*slot + WORD_NEAR];
+        sum_frame[slot] <= counter_row0[32*slot + WORD_NEAR + 1 +: FRAME_W];
+      end
+    end
+  end
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -411,6 +546,7 @@ module sbb_migration
       end
     end
   end
+`endif
 
   always_ff @(posedge gclk) begin
     if (sum_valid) begin
@@ -716,6 +852,48 @@ module sbb_migration
   assign cmd_start = cmd_free & !cmd_noop;
   assign cmd_drop = cmd_free & cmd_noop;
 
+`ifdef SBB_WINDOW_8GB
+  // The command and its data cross from the register file through one
+  // register. TABLE_BUSY covers that cycle, so no second command can be
+  // issued behind it.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cmd_cross_valid <= 1'b0;
+    end else begin
+      cmd_cross_valid <= table_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (table_cmd_valid) begin
+      cmd_cross_op <= table_cmd_op;
+      cmd_cross_table <= table_cmd_table;
+      cmd_cross_index <= table_cmd_index;
+      cmd_cross_wdata <= table_cmd_wdata;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cmd_pending <= 1'b0;
+    end else if (cmd_cross_valid && !cmd_pending) begin
+      cmd_pending <= 1'b1;
+    end else if (cmd_drop || (job_done && !job_flip)) begin
+      cmd_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cmd_cross_valid && !cmd_pending) begin
+      cmd_op <= cmd_cross_op;
+      cmd_table <= cmd_cross_table;
+      cmd_index <= cmd_cross_index;
+      cmd_wdata <= cmd_cross_wdata;
+    end
+  end
+
+  assign table_busy = cmd_pending | cmd_cross_valid;
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       cmd_pending <= 1'b0;
@@ -736,6 +914,7 @@ module sbb_migration
   end
 
   assign table_busy = cmd_pending;
+`endif
 
   // maintenance jobs: flip, table read and write, initialisation
   // Every job holds both bank slots, so jobs are serialised and no lookup
@@ -743,10 +922,23 @@ module sbb_migration
   // The first operation is loaded in the first run cycle at the earliest,
   // so samples are off the banks for two cycles before it.
   assign flip_start = (job_state == JOB_IDLE) & (state == ST_FLIP);
-  assign job_done = (job_state == JOB_RELEASE) & (slot_grant == 2'b00);
   assign flip_done = job_done & job_flip;
   assign job_holds = (job_state == JOB_REQUEST) | (job_state == JOB_RUN) | (job_state == JOB_FINISH);
+`ifdef SBB_WINDOW_8GB
+  // The request reaches the ports through one register, as the bank
+  // accesses do, and the grants come back through one more. Step 0 runs in
+  // the cycle in which both grants are seen, and the request falls in the
+  // cycle in which the counters are found idle. A port's grant falls at the
+  // edge after its request does, so both grants are low from the second
+  // release cycle on, while the returned copies still show them high.
+  assign counters_idle = (counter_busy == 2'b00) & (op_valid_bank == 2'b00);
+  assign job_go = (job_state == JOB_REQUEST) & (slot_grant == 2'b11);
+  assign job_done = (job_state == JOB_RELEASE) & job_step[0];
+  assign slot_request = {2{job_holds & !((job_state == JOB_FINISH) & counters_idle)}};
+`else
+  assign job_done = (job_state == JOB_RELEASE) & (slot_grant == 2'b00);
   assign slot_request = {2{job_holds}};
+`endif
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -776,6 +968,9 @@ module sbb_migration
 
         JOB_REQUEST: begin
           if (slot_grant == 2'b11) begin
+`ifdef SBB_WINDOW_8GB
+            job_step <= 10'd1;
+`endif
             job_state <= JOB_RUN;
           end
         end
@@ -788,6 +983,21 @@ module sbb_migration
         end
 
         // posted count writes must reach their banks before samples resume
+`ifdef SBB_WINDOW_8GB
+        JOB_FINISH: begin
+          job_step <= '0;
+          if (counters_idle) begin
+            job_state <= JOB_RELEASE;
+          end
+        end
+
+        JOB_RELEASE: begin
+          job_step <= job_step + 1'b1;
+          if (job_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+`else
         JOB_FINISH: begin
           if (counter_busy == 2'b00) begin
             job_state <= JOB_RELEASE;
@@ -799,6 +1009,7 @@ module sbb_migration
             job_state <= JOB_IDLE;
           end
         end
+`endif
 
         default: begin
           job_state <= JOB_IDLE;
@@ -808,7 +1019,11 @@ module sbb_migration
   end
 
   // job decode
+`ifdef SBB_WINDOW_8GB
+  assign step_run = (job_state == JOB_RUN) | job_go;
+`else
   assign step_run = job_state == JOB_RUN;
+`endif
   assign flip_run = step_run & job_flip;
   assign init_run = step_run & job_init;
   assign table_run = step_run & !job_flip & !job_init;
@@ -817,13 +1032,13 @@ module sbb_migration
   assign owner_run = table_run & (job_table == TABLE_OWNER);
   assign init_load = init_run & !job_step[0];
 
-  assign hot_row = drain_range0[RANGE_W-1:2];
-  assign cold_row = drain_range1[RANGE_W-1:2];
-  assign cmd_row = cmd_index[RANGE_W-1:2];
-  assign cmd_slot = cmd_index[1:0];
-  assign hot_entry = {1'b1, dst_die, 3'b000, dst_frame};
-  assign cold_entry = {1'b1, src_die, 3'b000, src_frame};
-  assign owner_entry = {1'b1, 4'b0000, drain_range0};
+  assign hot_row = drain_range0[RANGE_W-1:TABLE_SLOT_W];
+  assign cold_row = drain_range1[RANGE_W-1:TABLE_SLOT_W];
+  assign cmd_row = cmd_index[RANGE_W-1:TABLE_SLOT_W];
+  assign cmd_slot = cmd_index[TABLE_SLOT_W-1:0];
+  assign hot_entry = {1'b1, dst_die, {(ENTRY_W - 2 - FRAME_W){1'b0}}, dst_frame};
+  assign cold_entry = {1'b1, src_die, {(ENTRY_W - 2 - FRAME_W){1'b0}}, src_frame};
+  assign owner_entry = {1'b1, {(ENTRY_W - 1 - RANGE_W){1'b0}}, drain_range0};
   assign owner_index = job_flip ? dst_frame : cmd_index;
 
   // initialisation rows: near pool first, then far pool
@@ -832,8 +1047,8 @@ module sbb_migration
   end
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      init_index[slot] = {job_step[9:1], 2'(slot)};
+    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
+      init_index[slot] = {job_step[9:1], TABLE_SLOT_W'(slot)};
       init_near[slot] = {1'b0, init_index[slot]} < cfg_near_count;
       if (init_near[slot]) begin
         init_frame[slot] = cfg_near_base + init_index[slot];
@@ -841,14 +1056,15 @@ module sbb_migration
         init_frame[slot] = far_offset + init_index[slot];
       end
       init_owned[slot] = init_index[slot] - cfg_near_base;
-      // The owner index minus the base, taken modulo 2048, is below the
-      // count. The compare of the index plus 2048 covers a pool that wraps.
+      // The owner index minus the base, taken modulo the table size, is
+      // below the count. The compare of the index plus the table size covers
+      // a pool that wraps.
       init_in_pool[slot] = cfg_near_count[RANGE_W] | ({1'b1, init_index[slot]} < cfg_near_end)
                          | ((init_index[slot] >= cfg_near_base) & ({1'b0, init_index[slot]} < cfg_near_end));
-      init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, 3'b000, init_frame[slot]};
-      init_count[32*slot +: 32] = {4'b0000, init_frame[slot], init_near[slot], 16'h0000};
+      init_remap[16*slot +: 16] = {1'b1, init_near[slot] ? cfg_die_id : !cfg_die_id, {(ENTRY_W - 2 - FRAME_W){1'b0}}, init_frame[slot]};
+      init_count[32*slot +: 32] = {{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, init_frame[slot], init_near[slot], 16'h0000};
       if (init_in_pool[slot]) begin
-        init_owner[16*slot +: 16] = {1'b1, 4'b0000, init_owned[slot]};
+        init_owner[16*slot +: 16] = {1'b1, {(ENTRY_W - 1 - RANGE_W){1'b0}}, init_owned[slot]};
       end else begin
         init_owner[16*slot +: 16] = 16'h0000;
       end
@@ -875,21 +1091,21 @@ module sbb_migration
       remap_read_next = 1'b1;
       remap_row_next = cold_row;
     end
-    if (flip_run && job_step == 10'd3) begin
+    if (flip_run && job_step == READ_STEP) begin
       remap_write_next = 1'b1;
       remap_row_next = hot_row;
-      remap_wdata_next = put_entry(remap_hot_base, drain_range0[1:0], hot_entry);
+      remap_wdata_next = put_entry(remap_hot_base, drain_range0[TABLE_SLOT_W-1:0], hot_entry);
     end
-    if (flip_run && job_step == 10'd4) begin
+    if (flip_run && job_step == READ_STEP + 10'd1) begin
       remap_write_next = 1'b1;
       remap_row_next = cold_row;
-      remap_wdata_next = put_entry(remap_cold_base, drain_range1[1:0], cold_entry);
+      remap_wdata_next = put_entry(remap_cold_base, drain_range1[TABLE_SLOT_W-1:0], cold_entry);
     end
     if (remap_run && job_step == 10'd0) begin
       remap_read_next = 1'b1;
       remap_row_next = cmd_row;
     end
-    if (remap_run && job_write && job_step == 10'd3) begin
+    if (remap_run && job_write && job_step == READ_STEP) begin
       remap_write_next = 1'b1;
       remap_row_next = cmd_row;
       remap_wdata_next = put_entry(remap_cmd_base, cmd_slot, cmd_wdata[ENTRY_W-1:0]);
@@ -937,31 +1153,31 @@ module sbb_migration
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = hot_row;
-      op_mask_next = 8'b0000_0010 << {drain_range0[1:0], 1'b0};
-      op_data_next = {4{4'b0000, dst_frame, 1'b1, 16'h0000}};
+      op_mask_next = COUNT_HALVES'(2) << {drain_range0[TABLE_SLOT_W-1:0], 1'b0};
+      op_data_next = {ROW_SLOTS{{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, dst_frame, 1'b1, 16'h0000}};
     end
     if (flip_run && job_step == 10'd2) begin
       op_valid_next = 2'b11;
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = cold_row;
-      op_mask_next = 8'b0000_0010 << {drain_range1[1:0], 1'b0};
-      op_data_next = {4{4'b0000, src_frame, 1'b0, 16'h0000}};
+      op_mask_next = COUNT_HALVES'(2) << {drain_range1[TABLE_SLOT_W-1:0], 1'b0};
+      op_data_next = {ROW_SLOTS{{(COUNT_WORD_W - 17 - FRAME_W){1'b0}}, src_frame, 1'b0, 16'h0000}};
     end
     if (count_run && job_step == 10'd0) begin
       op_valid_next = (job_table == TABLE_COUNT1) ? 2'b10 : 2'b01;
       op_write_next = job_write;
       op_halve_next = 1'b0;
       op_row_next = cmd_row;
-      op_mask_next = 8'b0000_0011 << {cmd_slot, 1'b0};
-      op_data_next = {4{cmd_wdata}};
+      op_mask_next = COUNT_HALVES'(3) << {cmd_slot, 1'b0};
+      op_data_next = {ROW_SLOTS{cmd_wdata}};
     end
     if (init_load) begin
       op_valid_next = 2'b11;
       op_write_next = 1'b1;
       op_halve_next = 1'b0;
       op_row_next = job_step[9:1];
-      op_mask_next = 8'hff;
+      op_mask_next = '1;
       op_data_next = init_count;
     end
   end
@@ -982,6 +1198,25 @@ module sbb_migration
     op_data <= op_data_next;
   end
 
+`ifdef SBB_WINDOW_8GB
+  // counter operations cross to the count banks through one register
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      op_valid_bank <= 2'b00;
+    end else begin
+      op_valid_bank <= op_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    op_write_bank <= op_write;
+    op_halve_bank <= op_halve;
+    op_row_bank <= op_row;
+    op_mask_bank <= op_mask;
+    op_data_bank <= op_data;
+  end
+`endif
+
   // owner rows
   always_comb begin
     owner_enable_next = 2'b00;
@@ -990,19 +1225,19 @@ module sbb_migration
     owner_wdata_next = owner_wdata;
     if ((flip_run || owner_run) && job_step == 10'd0) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
-      owner_addr_next = owner_index[RANGE_W-2:2];
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
     end
-    if (flip_run && job_step == 10'd3) begin
+    if (flip_run && job_step == READ_STEP) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
-      owner_addr_next = owner_index[RANGE_W-2:2];
-      owner_wdata_next = put_entry(owner_q, owner_index[1:0], owner_entry);
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
+      owner_wdata_next = put_entry(owner_q, owner_index[TABLE_SLOT_W-1:0], owner_entry);
     end
-    if (owner_run && job_write && job_step == 10'd3) begin
+    if (owner_run && job_write && job_step == READ_STEP) begin
       owner_enable_next = owner_index[RANGE_W-1] ? 2'b10 : 2'b01;
       owner_write_next = 1'b1;
-      owner_addr_next = owner_index[RANGE_W-2:2];
-      owner_wdata_next = put_entry(owner_q, owner_index[1:0], cmd_wdata[ENTRY_W-1:0]);
+      owner_addr_next = owner_index[RANGE_W-2:TABLE_SLOT_W];
+      owner_wdata_next = put_entry(owner_q, owner_index[TABLE_SLOT_W-1:0], cmd_wdata[ENTRY_W-1:0]);
     end
     if (init_load) begin
       owner_enable_next = job_step[9] ? 2'b10 : 2'b01;
@@ -1022,19 +1257,56 @@ module sbb_migration
     end
   end
 
+`ifdef SBB_WINDOW_8GB
+  // owner accesses cross to the owner banks through one register
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      owner_enable_bank <= 2'b00;
+      owner_write_bank <= 1'b0;
+    end else begin
+      owner_enable_bank <= owner_enable;
+      owner_write_bank <= owner_write;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    owner_addr_bank <= owner_addr;
+    owner_wdata_bank <= owner_wdata;
+  end
+`endif
+
   always_ff @(posedge gclk) begin
     owner_addr <= owner_addr_next;
     owner_wdata <= owner_wdata_next;
-    if ((flip_run || owner_run) && job_step == 10'd2) begin
+    if ((flip_run || owner_run) && job_step == OWNER_STEP) begin
       owner_q <= owner_index[RANGE_W-1] ? owner_rdata1 : owner_rdata0;
     end
   end
 
   // table read result
+`ifdef SBB_WINDOW_8GB
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else if (table_run && !job_write && job_step == READ_STEP) begin
+      case (job_table)
+        TABLE_REMAP: table_word <= {16'h0000, entry_of(remap_rdata, cmd_slot)};
+        TABLE_COUNT0: table_word <= counter_row0[{cmd_slot, 5'b00000} +: 32];
+        TABLE_COUNT1: table_word <= counter_row1[{cmd_slot, 5'b00000} +: 32];
+        default: table_word <= {16'h0000, entry_of(owner_q, cmd_slot)};
+      endcase
+    end
+  end
+
+  // the word returns to the register file through one register
+  always_ff @(posedge gclk) begin
+    table_rdata <= table_word;
+  end
+`else
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       table_rdata <= '0;
-    end else if (table_run && !job_write && job_step == 10'd3) begin
+    end else if (table_run && !job_write && job_step == READ_STEP) begin
       case (job_table)
         TABLE_REMAP: table_rdata <= {16'h0000, entry_of(remap_rdata, cmd_slot)};
         TABLE_COUNT0: table_rdata <= counter_row0[{cmd_slot, 5'b00000} +: 32];
@@ -1043,5 +1315,6 @@ module sbb_migration
       endcase
     end
   end
+`endif
 
 endmodule
