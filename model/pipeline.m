@@ -5,7 +5,13 @@
 -- and 1 share remap row 0 and range 2 is alone in row 1. Every request is in
 -- the window. Both remap replicas always hold the same words, so one copy
 -- stands for both. The controller and copy engine follow the swap steps
--- with their timing left free (drain time-out, command accept, late done).
+-- with their timing left free (drain time-out, command accept, late done,
+-- and the release of the slot request from the cycle of the last row write).
+--
+-- WRITE_LATENCY counts the edges from a row access leaving the controller to
+-- its bank: 1 in the 4 GB block, 2 behind the derivative's crossing register.
+-- SLOT_STAGES is the number of registers on slot_request to each port and on
+-- each grant back. It must equal WRITE_LATENCY - 1.
 
 const
   HOLD_DEPTH: 2;
@@ -16,6 +22,9 @@ const
   NEAR_COUNT: 1;
   COUNT_BOUND: INFLIGHT_STOP + HOLD_DEPTH + 2;
   ENTRIES: HOLD_DEPTH + 5;
+  WRITE_LATENCY: 1;
+  SLOT_STAGES: 0;
+  ROW_WAIT: 2 * (WRITE_LATENCY - 1);
 
 type
   port_t: 0..1;
@@ -74,10 +83,19 @@ type
 
   controller_t: enum {
     IDLE, DRAIN, COMMAND, COPY, GRANT_WAIT,
-    READ_HOT, READ_COLD, WRITE_HOT, WRITE_COLD, RELEASE
+    READ_HOT, READ_COLD, READ_WAIT, WRITE_HOT, WRITE_COLD, RELEASE
   };
 
   remap_row_t: array [range_t] of frame_t;
+
+  bank_op_t: enum { NO_ACCESS, READ_HOT_ROW, READ_COLD_ROW, WRITE_ROW };
+
+  -- row access between the controller and the banks
+  access_t: record
+    op: bank_op_t;
+    addr: range_t;
+    word: remap_row_t;
+  end;
 
 var
   port: array [port_t] of port_state_t;
@@ -96,6 +114,10 @@ var
   cold_row: remap_row_t;
   forward: remap_row_t;
   copying: boolean;
+  row_wait: 0..ROW_WAIT;
+  crossing: access_t;
+  slot_seen: array [port_t] of boolean;
+  grant_seen: array [port_t] of boolean;
 
   remap: array [range_t] of frame_t;
   data: array [frame_t] of range_t;
@@ -145,10 +167,39 @@ begin
   return n;
 end;
 
-function maintenance(): boolean;
+function issuing(): boolean;
 begin
   return controller = READ_HOT | controller = READ_COLD
        | controller = WRITE_HOT | controller = WRITE_COLD;
+end;
+
+-- a row access reaches the banks at this edge
+function at_bank(): boolean;
+begin
+  if WRITE_LATENCY = 1 then
+    return issuing();
+  else
+    return crossing.op != NO_ACCESS;
+  end;
+end;
+
+-- slot request and grant as the other side sees them
+function request_at(p: port_t): boolean;
+begin
+  if SLOT_STAGES = 0 then
+    return slot_request;
+  else
+    return slot_seen[p];
+  end;
+end;
+
+function grant_at(p: port_t): boolean;
+begin
+  if SLOT_STAGES = 0 then
+    return port[p].slot_grant;
+  else
+    return grant_seen[p];
+  end;
 end;
 
 procedure empty_input(var s: input_stage_t);
@@ -223,8 +274,8 @@ var
 begin
   -- ready conditions of this cycle, registered at the edge
   due := port[p].held > 0 & !draining(port[p].queue[0].addr);
-  replay := due & !slot_request;
-  stop := due | slot_request
+  replay := due & !request_at(p);
+  stop := due | request_at(p)
         | port[p].inflight[0] >= INFLIGHT_STOP
         | port[p].inflight[1] >= INFLIGHT_STOP;
 
@@ -288,7 +339,7 @@ begin
   -- a request bound for the hold queue never reaches the bank, so it does
   -- not hold back the grant; a full queue drains only after the flip
   port[p].ready := !stop & port[p].held < HOLD_DEPTH;
-  port[p].slot_grant := slot_request & drained & request = 0;
+  port[p].slot_grant := request_at(p) & drained & request = 0;
 end;
 
 procedure read_row(r: range_t; var buffer: remap_row_t);
@@ -309,6 +360,54 @@ begin
       remap[x] := buffer[x];
     end;
   end;
+end;
+
+procedure clear_access(var a: access_t);
+begin
+  a.op := NO_ACCESS;
+  undefine a.addr;
+  undefine a.word;
+end;
+
+procedure land(a: access_t);
+begin
+  switch a.op
+  case READ_HOT_ROW:
+    read_row(a.addr, hot_row);
+  case READ_COLD_ROW:
+    read_row(a.addr, cold_row);
+  case WRITE_ROW:
+    write_row(a.addr, a.word);
+  endswitch;
+end;
+
+procedure issue(a: access_t);
+begin
+  if WRITE_LATENCY = 1 then
+    land(a);
+  else
+    crossing := a;
+  end;
+end;
+
+procedure issue_read(op: bank_op_t; r: range_t);
+var
+  a: access_t;
+begin
+  clear_access(a);
+  a.op := op;
+  a.addr := r;
+  issue(a);
+end;
+
+procedure issue_write(r: range_t; word: remap_row_t);
+var
+  a: access_t;
+begin
+  a.op := WRITE_ROW;
+  a.addr := r;
+  a.word := word;
+  issue(a);
 end;
 
 procedure end_drain();
@@ -388,18 +487,36 @@ begin
     end;
 
   case READ_HOT:
-    read_row(drain_range[0], hot_row);
+    issue_read(READ_HOT_ROW, drain_range[0]);
     controller := READ_COLD;
 
   case READ_COLD:
-    read_row(drain_range[1], cold_row);
-    controller := WRITE_HOT;
+    issue_read(READ_COLD_ROW, drain_range[1]);
+    if ROW_WAIT = 0 then
+      controller := WRITE_HOT;
+    else
+      row_wait := ROW_WAIT;
+      controller := READ_WAIT;
+    end;
 
+  -- rows read back through the crossing
+  case READ_WAIT:
+    row_wait := row_wait - 1;
+    if row_wait = 0 then
+      controller := WRITE_HOT;
+    end;
+
+  -- The controller may drop the request here, so that the ports see it low
+  -- in the cycle of the last row write. The grant is still high then, and
+  -- this is the earliest release that the slot protocol allows.
   case WRITE_HOT:
     forward := hot_row;
     forward[drain_range[0]] := cold_frame;
-    write_row(drain_range[0], forward);
+    issue_write(drain_range[0], forward);
     undefine hot_row;
+    if choice = 1 then
+      slot_request := false;
+    end;
     controller := WRITE_COLD;
 
   -- the cold row was read before the hot row's write, so a shared row
@@ -410,7 +527,8 @@ begin
       cold_row := forward;
     end;
     cold_row[drain_range[1]] := hot_frame;
-    write_row(drain_range[1], cold_row);
+    issue_write(drain_range[1], cold_row);
+    cover "slot request falls in the cycle of the last row write" !slot_request;
     undefine cold_row;
     undefine forward;
     slot_request := false;
@@ -428,7 +546,7 @@ begin
   switch controller
   case IDLE:
     return (swaps < SWAPS ? 2 : 0);
-  case DRAIN, COMMAND:
+  case DRAIN, COMMAND, WRITE_HOT:
     return 1;
   case COPY:
     return 2;
@@ -470,6 +588,12 @@ begin
   undefine cold_row;
   undefine forward;
   copying := false;
+  row_wait := 0;
+  clear_access(crossing);
+  for p: port_t do
+    slot_seen[p] := false;
+    grant_seen[p] := false;
+  end;
   for r: range_t do
     remap[r] := r;
     data[r] := r;
@@ -486,16 +610,37 @@ ruleset request0: request_t; request1: request_t; choice: choice_t do
     reusable: boolean;
     granted: boolean;
     released: boolean;
+    grants: array [port_t] of boolean;
   begin
     drained := forall p: port_t do port[p].inflight[1 - cur_gen] = 0 end;
     reusable := drained & swaps < SWAPS;
-    granted := forall p: port_t do port[p].slot_grant end;
-    released := forall p: port_t do !port[p].slot_grant end;
-    if maintenance() then
-      assert forall p: port_t do !port[p].s1.valid end "lookup and row maintenance meet at a bank";
+    granted := forall p: port_t do grant_at(p) end;
+    released := forall p: port_t do !grant_at(p) end;
+    for p: port_t do
+      grants[p] := port[p].slot_grant;
     end;
+
+    -- each port's grant hands its replica to the row access
+    if at_bank() then
+      assert forall p: port_t do !port[p].s1.valid end "lookup and row maintenance meet at a bank";
+      assert forall p: port_t do port[p].slot_grant end "a row access reaches a bank that its port no longer grants";
+      cover "a row access reaches the banks as the ports see the request fall" forall p: port_t do !request_at(p) end;
+    end;
+
     step_port(0, request0);
     step_port(1, request1);
+
+    if WRITE_LATENCY > 1 then
+      land(crossing);
+      clear_access(crossing);
+    end;
+    if SLOT_STAGES > 0 then
+      for p: port_t do
+        slot_seen[p] := slot_request;
+        grant_seen[p] := grants[p];
+      end;
+    end;
+
     step_controller(choice, drained, reusable, granted, released);
   end;
 end;
