@@ -1785,6 +1785,54 @@ write latency without the pipelined slot request a bench run. The 4 GB block
 of the derivative's sources is proven equivalent to release 1.5's RTL from
 reset, unit by unit.
 
+The pipeline model takes the write latency, counted in edges from a row
+access leaving the controller to its bank (1 in the 4 GB block, 2 in the
+derivative), and the number of registers on the slot request and on the
+grant. Its controller may release the request as early as the cycle in which
+it issues its last row write. At every edge at which a row access reaches the
+banks, neither port may hold a lookup in S1 and both grants must be high,
+because a bank whose grant has fallen is given back to the lookups and the
+write is dropped. ``make model`` builds the derivative's configurations from
+``model/pipeline.m`` with the constants changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Write latency
+     - Slot registers
+     - Result
+     - States
+   * - ``pipeline``
+     - 1
+     - 0
+     - no error, every cover reached
+     - 9,714,618
+   * - ``pipeline_8gb``
+     - 2
+     - 1
+     - no error, every cover reached
+     - 10,325,226
+   * - ``pipeline_8gb_direct``
+     - 2
+     - 0
+     - counterexample, expected by ``make model``
+     - 3,456,583
+
+Without the registered request and grant, a controller that releases the
+request in the cycle of its last row write lets both grants fall one edge
+before that write reaches the banks. The cold range's entry of the flip is
+then lost, so its lookups, replayed ones included, go to its old frame, which
+holds the hot range's data. The shortest trace needs no traffic. With the
+release one cycle later, or without the grant check, the same configuration
+finds no error, and in no configuration does a lookup meet a row access at a
+bank. The bench runs the flip with the two ranges in one row and in two rows,
+idle and under back-to-back lookups with held requests on both ports, checks
+that both grants are high at every remap bank write, and checks the new
+entries of both ranges in the first responses after the drain. Table commands
+are not part of the pipeline model, so the replay of a request that is not
+held for a drain, which a table write can pause, is unchecked.
+
 References
 ----------
 
