@@ -889,9 +889,9 @@ cover that is never reached, or a run past five minutes.
    * - ``model/pipeline.m``
      - S0, S1, bank stages and response of both ports with the remap table,
        hold queues, in-flight counts, draining registers, slot protocol and
-       flip, cycle by cycle
-     - 9,689,018
-     - about 95 s
+       flip, cycle by cycle, at the 4 GB block's write latency
+     - 9,714,618
+     - about 110 s
 
 Both check ownership (every range's data is in exactly one frame, and no
 access in flight names a frame that the copy is moving), data (a lookup names
