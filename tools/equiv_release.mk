@@ -1,60 +1,79 @@
-# main's RTL against release 1.4 with eqcheck, one job a changed unit, from reset
+# main's RTL against release 1.5 with eqcheck, one job a unit, from reset
 .PHONY: equiv-release
 
 EQUIV_RELEASE_DIR := build/equiv_release
-EQUIV_RELEASE_BASE := 5cf3fdb
+EQUIV_RELEASE_BASE := 60f9b71
 EQUIV_RELEASE_BUDGET ?= 1200
 EQUIV_RELEASE_THREADS ?= 4
 
-# sources of each unit's wrapper; the package and the clock gate are in all
+# The candidate is the 4 GB block, so design.json must leave the derivative's
+# define unset. Every job reads the sources without defines.
+EQUIV_RELEASE_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("defines", [])))')
+$(if $(EQUIV_RELEASE_DEFINES),$(error equiv-release: design.json sets $(EQUIV_RELEASE_DEFINES)))
+
+# sources of each unit's job; the package and the clock gate are in all
 EQUIV_SHARED := sbb_pkg sbb_clock_gate
 EQUIV_UNIT_throttle := sbb_throttle
 EQUIV_UNIT_filter := sbb_occ_filter sbb_occ_group
 EQUIV_UNIT_port := sbb_port sbb_hold_queue
-EQUIV_UNIT_migration := sbb_regs sbb_migration sbb_access_counter sbb_sram_256x64 sbb_sram_256x128
-EQUIV_UNIT_top := sbb sbb_axi_slave sbb_clock_reset sbb_sync sbb_remap_table
+EQUIV_UNIT_remap := sbb_remap_table sbb_sram_256x64
+EQUIV_UNIT_counter := sbb_access_counter sbb_sram_256x128
+EQUIV_UNIT_migration := sbb_regs sbb_migration sbb_sram_256x64
+EQUIV_UNIT_top := sbb sbb_axi_slave sbb_clock_reset sbb_sync
 
 EQUIV_WRAPPER_throttle := sbb_equiv_throttle
 EQUIV_WRAPPER_filter := sbb_equiv_filter
 EQUIV_WRAPPER_port := sbb_equiv_port
+EQUIV_WRAPPER_remap := sbb_equiv_remap
+EQUIV_WRAPPER_counter := sbb_equiv_counter
 EQUIV_WRAPPER_migration := sbb_equiv_migration
 EQUIV_WRAPPER_top := sbb
 
-EQUIV_RELATION_throttle := release_throttle
+# Units proven in their own jobs are black boxes in the jobs around them, on
+# both sides. Boxes pair by type and pins. The two ports stay inside the
+# top's job, because the reference names a box of a parameterized module by
+# its parameters and the candidate's box keeps the module name.
+EQUIV_RELEASE_TOP_BOXES := sbb_remap_table sbb_migration sbb_regs sbb_occ_filter sbb_throttle
+equiv-release-migration: EQUIV_BLACKBOX = sbb_access_counter
 
 # The top has no wrapper. Its cores leave reset through two synchronizer
-# stages, so its reset is held for four edges. The throttle, proven against
-# release 1.4 in its own job with scan_en at 0, is a black box on both sides,
-# so the top's job compares everything around it and the box's pins. Boxes
-# pair by type and pins, so the box takes main's throttle ports in both
-# designs; release 1.4's top, which has no such pin, gets the top's scan_en
-# on it (0 in the job, as in the throttle's job). A top that drives the pin
-# otherwise differs (job planted_top).
+# stages, so its reset is held for four edges.
 equiv-release-top equiv-release-planted_top: EQUIV_RESET = {rst_n: 0, rst_axi_n: 0}
 equiv-release-top equiv-release-planted_top: EQUIV_RESET_CYCLES = 4
-equiv-release-top equiv-release-planted_top: EQUIV_BLACKBOX = sbb_throttle
-equiv-release-top equiv-release-planted_top: EQUIV_GOLDEN_EDIT = sed -i '/sbb_throttle u_throttle (/,/);/s/\.scan_en()/.scan_en(scan_en)/'
+equiv-release-top equiv-release-planted_top: EQUIV_BLACKBOX = $(EQUIV_RELEASE_TOP_BOXES)
 
-EQUIV_RELEASE_ALL_UNITS := throttle filter port migration top
-EQUIV_RELEASE_CHANGED := $(basename $(notdir $(shell git diff --name-only $(EQUIV_RELEASE_BASE) -- rtl 2>/dev/null)))
+EQUIV_RELEASE_ALL_UNITS := throttle filter port remap counter migration top
 
-# units whose sources differ, or all of them with EQUIV_RELEASE_ALL=1
-EQUIV_RELEASE_UNITS := $(if $(EQUIV_RELEASE_ALL),$(EQUIV_RELEASE_ALL_UNITS),$(strip \
-    $(foreach unit,$(EQUIV_RELEASE_ALL_UNITS), \
-        $(if $(filter $(EQUIV_RELEASE_CHANGED),$(EQUIV_UNIT_$(unit)) $(EQUIV_SHARED)),$(unit)))))
+# sources of the 4 GB block that differ from the release, and new ones
+EQUIV_RELEASE_BASE_FILES := $(shell git show $(EQUIV_RELEASE_BASE):design.json 2>/dev/null | \
+    python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+EQUIV_RELEASE_CHANGED := $(basename $(notdir \
+    $(shell git diff --name-only $(EQUIV_RELEASE_BASE) -- $(RTL) 2>/dev/null) \
+    $(filter-out $(EQUIV_RELEASE_BASE_FILES),$(RTL))))
+EQUIV_RELEASE_KNOWN := $(EQUIV_SHARED) $(foreach unit,$(EQUIV_RELEASE_ALL_UNITS),$(EQUIV_UNIT_$(unit)))
 
-EQUIV_RELEASE_REFERENCE = $(addprefix $(EQUIV_RELEASE_DIR)/reference/,$(notdir $(RTL)))
-EQUIV_RELEASE_REFERENCE_top = $(subst $(EQUIV_RELEASE_DIR)/reference/sbb_throttle.sv,rtl/sbb_throttle.sv,$(EQUIV_RELEASE_REFERENCE))
+# Each unit whose sources differ runs, and the top runs always. With no
+# source changed, or one that belongs to no unit, every unit runs, as it does
+# with EQUIV_RELEASE_ALL=1.
+EQUIV_RELEASE_UNITS := $(if $(or $(EQUIV_RELEASE_ALL),$(if $(EQUIV_RELEASE_CHANGED),,none), \
+        $(filter-out $(EQUIV_RELEASE_KNOWN),$(EQUIV_RELEASE_CHANGED))), \
+    $(EQUIV_RELEASE_ALL_UNITS), \
+    $(strip $(foreach unit,$(EQUIV_RELEASE_ALL_UNITS), \
+        $(if $(or $(filter top,$(unit)),$(filter $(EQUIV_RELEASE_CHANGED),$(EQUIV_UNIT_$(unit)) $(EQUIV_SHARED))),$(unit)))))
 
-$(EQUIV_RELEASE_DIR)/reference/%.sv: design.json
+# reference sources, release 1.5's own file list
+EQUIV_RELEASE_REFERENCE_DIR := $(EQUIV_RELEASE_DIR)/reference_$(EQUIV_RELEASE_BASE)
+EQUIV_RELEASE_REFERENCE = $(addprefix $(EQUIV_RELEASE_REFERENCE_DIR)/,$(notdir $(EQUIV_RELEASE_BASE_FILES)))
+
+$(EQUIV_RELEASE_REFERENCE_DIR)/%.sv:
 	mkdir -p $(@D)
 	git show $(EQUIV_RELEASE_BASE):rtl/$*.sv > $@
 
-.PHONY: $(addprefix equiv-release-,$(EQUIV_RELEASE_ALL_UNITS) planted)
+.PHONY: $(addprefix equiv-release-,$(EQUIV_RELEASE_ALL_UNITS) planted planted_top planted_window)
 
 $(foreach unit,$(EQUIV_RELEASE_ALL_UNITS),$(eval equiv-release-$(unit): $$(EQUIV_RELEASE_REFERENCE)))
 $(addprefix equiv-release-,$(EQUIV_RELEASE_ALL_UNITS)): equiv-release-%:
-	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/$*,$(EQUIV_WRAPPER_$*),$(or $(EQUIV_RELEASE_REFERENCE_$*),$(EQUIV_RELEASE_REFERENCE)),$(RTL),$(EQUIV_RELATION_$*))
+	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/$*,$(EQUIV_WRAPPER_$*),$(EQUIV_RELEASE_REFERENCE),$(RTL))
 
 # planted difference: the threshold gate no longer opens for a changed rate
 EQUIV_RELEASE_PLANTED = $(subst rtl/sbb_throttle.sv,$(EQUIV_RELEASE_DIR)/planted_rtl/sbb_throttle.sv,$(RTL))
@@ -65,7 +84,7 @@ $(EQUIV_RELEASE_DIR)/planted_rtl/sbb_throttle.sv: rtl/sbb_throttle.sv
 	test $$(diff $< $@ | grep -c '^>') -eq 1
 
 equiv-release-planted: $(EQUIV_RELEASE_REFERENCE) $(EQUIV_RELEASE_DIR)/planted_rtl/sbb_throttle.sv
-	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted,sbb_equiv_throttle,$(EQUIV_RELEASE_REFERENCE),$(EQUIV_RELEASE_PLANTED),release_throttle)
+	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted,sbb_equiv_throttle,$(EQUIV_RELEASE_REFERENCE),$(EQUIV_RELEASE_PLANTED))
 
 # planted difference at the top: the throttle's scan_en tied high, so that
 # its threshold gate stays open
@@ -77,12 +96,14 @@ $(EQUIV_RELEASE_DIR)/planted_top_rtl/sbb.sv: rtl/sbb.sv
 	test $$(diff $< $@ | grep -c '^>') -eq 1
 
 equiv-release-planted_top: $(EQUIV_RELEASE_REFERENCE) $(EQUIV_RELEASE_DIR)/planted_top_rtl/sbb.sv
-	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted_top,sbb,$(EQUIV_RELEASE_REFERENCE_top),$(EQUIV_RELEASE_PLANTED_TOP))
+	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted_top,sbb,$(EQUIV_RELEASE_REFERENCE),$(EQUIV_RELEASE_PLANTED_TOP))
 
 # the proofs run with the release's own budget and threads
 equiv-release equiv-release-%: EQUIV_RTL_BUDGET = $(EQUIV_RELEASE_BUDGET)
 equiv-release equiv-release-%: EQUIV_RTL_THREADS = $(EQUIV_RELEASE_THREADS)
 
-equiv-release: $(addprefix equiv-release-,$(EQUIV_RELEASE_UNITS) planted planted_top)
+EQUIV_RELEASE_PLANTED_JOBS := planted planted_top
+
+equiv-release: $(addprefix equiv-release-,$(EQUIV_RELEASE_UNITS) $(EQUIV_RELEASE_PLANTED_JOBS))
 	@echo "sources changed since $(EQUIV_RELEASE_BASE): $(or $(EQUIV_RELEASE_CHANGED),none)"
-	$(call equiv_summary,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_UNITS),planted planted_top,$(EQUIV_RELEASE_BASE))
+	$(call equiv_summary,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_UNITS),$(EQUIV_RELEASE_PLANTED_JOBS),$(EQUIV_RELEASE_BASE))

@@ -113,8 +113,9 @@ equiv-rtl-filter: $(EQUIV_RTL_REFERENCE)
 
 # Release 1.5 put the thresholds behind a gate, which the relation of
 # release 1.3 does not cover (no answer in 993 s on main's throttle). The job
-# takes release 1.4's throttle (5cf3fdb), and make equiv-release proves
-# main's throttle equal to that one.
+# takes release 1.4's throttle (5cf3fdb). make equiv-release proved release
+# 1.5's throttle equal to that one at c92848b, and now proves main's equal to
+# release 1.5's.
 EQUIV_RTL_THROTTLE_BASE := 5cf3fdb
 EQUIV_RTL_CANDIDATE_THROTTLE = $(subst rtl/sbb_throttle.sv,$(EQUIV_RTL_DIR)/release_1_4/sbb_throttle.sv,$(RTL))
 
