@@ -98,11 +98,23 @@ $(EQUIV_RELEASE_DIR)/planted_top_rtl/sbb.sv: rtl/sbb.sv
 equiv-release-planted_top: $(EQUIV_RELEASE_REFERENCE) $(EQUIV_RELEASE_DIR)/planted_top_rtl/sbb.sv
 	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted_top,sbb,$(EQUIV_RELEASE_REFERENCE),$(EQUIV_RELEASE_PLANTED_TOP))
 
+# planted difference of the derivative: the 8 GB window compare on
+# addr[47:33] in the 4 GB port, so that WINDOW[0] is ignored
+EQUIV_RELEASE_PLANTED_WINDOW = $(subst rtl/sbb_port.sv,$(EQUIV_RELEASE_DIR)/planted_window_rtl/sbb_port.sv,$(RTL))
+
+$(EQUIV_RELEASE_DIR)/planted_window_rtl/sbb_port.sv: rtl/sbb_port.sv
+	mkdir -p $(@D)
+	sed 's/^\( *assign s0_window = \).*;/\1s0_addr[47:33] == cfg_window_base[15:1];/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 1
+
+equiv-release-planted_window: $(EQUIV_RELEASE_REFERENCE) $(EQUIV_RELEASE_DIR)/planted_window_rtl/sbb_port.sv
+	$(call equiv_rtl_job,$(EQUIV_RELEASE_DIR)/planted_window,sbb_equiv_port,$(EQUIV_RELEASE_REFERENCE),$(EQUIV_RELEASE_PLANTED_WINDOW))
+
 # the proofs run with the release's own budget and threads
 equiv-release equiv-release-%: EQUIV_RTL_BUDGET = $(EQUIV_RELEASE_BUDGET)
 equiv-release equiv-release-%: EQUIV_RTL_THREADS = $(EQUIV_RELEASE_THREADS)
 
-EQUIV_RELEASE_PLANTED_JOBS := planted planted_top
+EQUIV_RELEASE_PLANTED_JOBS := planted planted_top planted_window
 
 equiv-release: $(addprefix equiv-release-,$(EQUIV_RELEASE_UNITS) $(EQUIV_RELEASE_PLANTED_JOBS))
 	@echo "sources changed since $(EQUIV_RELEASE_BASE): $(or $(EQUIV_RELEASE_CHANGED),none)"
