@@ -2,14 +2,21 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# outline built: standard or compact (flow/outline/)
+# outline built: standard or compact, or 8gb for the 8 GB window derivative (flow/outline/)
 OUTLINE ?= standard
 export OUTLINE
 include flow/outline/$(OUTLINE).mk
 LAYOUT := $(OUTLINE_LAYOUT)
 CONFIG := $(OUTLINE_CONFIG)
 OUTLINES := standard compact
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# design description of the outline's RTL build; DESIGN_SUFFIX tells builds of
+# other descriptions apart (empty for design.json, _8gb for design_8gb.json)
+DESIGN := $(OUTLINE_DESIGN)
+DESIGN_SUFFIX := $(patsubst design%,%,$(basename $(DESIGN)))
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("$(1)", [])))')
+RTL := $(call design_field,files)
+RTL_DEFINES := $(call design_field,defines)
 
 include mk/stamp.mk
 include $(wildcard tools/*.mk)
@@ -25,7 +32,8 @@ help:
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     floorplan, grid, scan and global placement"
 	@echo "make signoff   both outlines to GDS, each followed by its whole sign-off run"
-	@echo "               (OUTLINE=standard or compact picks the outline of the other targets)"
+	@echo "               (OUTLINE=standard or compact picks the outline of the other targets,"
+	@echo "               OUTLINE=8gb the 8 GB window derivative)"
 	@echo "make model     protocol and pipeline model checking (outside CI)"
 
 # function group on the sources, with coverage since the rtl freeze

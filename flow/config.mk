@@ -8,18 +8,17 @@ export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform
 
 # corners, with the SRAM views in both
+# OUTLINE_MACROS, the SRAMs of the outline's RTL build, is set in its file.
 export CORNER = WC
 export CORNERS = slow fast
-export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export MACRO_LIB_FILES = $(foreach macro,$(OUTLINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
-export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LEFS += $(foreach macro,$(OUTLINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # synthesis
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/sbb/synth/sbb.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/$(OUTLINE_SYNTH)/sbb.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/synth.tcl
 
@@ -48,6 +47,11 @@ export SCAN_CHAINS = 16
 export SCAN_SKIP = u_clock_reset.*_sync.*
 
 # power grid
+# Power density in W/mm2 that the M8 and M9 mesh at half its pitch carries
+# over a macro column: the 4 GB outlines' remap columns (a fakeram_256x64 at
+# 2.5 mW), whose release layouts stayed well within the drop limit. An
+# outline that names MACRO_POWER_FILE sets each column's pitch from it.
+export MESH_MACRO_DENSITY = 3.56
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 

@@ -5,6 +5,9 @@
 # at 59.6% of it.
 OUTLINE_LAYOUT = build/sbb_compact
 OUTLINE_CONFIG = signoff/sbb_compact.toml
+OUTLINE_DESIGN = design.json
+OUTLINE_SYNTH = build/sbb/synth
+export OUTLINE_MACROS = fakeram_256x64 fakeram_256x128
 export OUTLINE_CORE = 195.642 130.68
 export OUTLINE_UTILIZATION = 60
 export OUTLINE_DIE_AREA_MAX = 27000

@@ -3,6 +3,9 @@
 # of the freeze 52% utilization at an aspect of 3:2.
 OUTLINE_LAYOUT = build/sbb
 OUTLINE_CONFIG = signoff/sbb_1g25.toml
+OUTLINE_DESIGN = design.json
+OUTLINE_SYNTH = build/sbb/synth
+export OUTLINE_MACROS = fakeram_256x64 fakeram_256x128
 export OUTLINE_CORE = 214.65 143.10
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_DIE_AREA_MAX = 32281

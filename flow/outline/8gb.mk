@@ -1,0 +1,30 @@
+# 8 GB window derivative
+# Its own RTL build, with the 256x256 count banks. Until the derivative's RTL
+# freeze OUTLINE_CORE stays empty and the floorplan script derives the core
+# from the synthesized netlist at OUTLINE_UTILIZATION and OUTLINE_ASPECT,
+# snapped to the site and row grid.
+OUTLINE_LAYOUT = build/sbb_8gb
+OUTLINE_CONFIG = signoff/sbb_8gb.toml
+OUTLINE_DESIGN = design_8gb.json
+OUTLINE_SYNTH = build/sbb_8gb/synth
+export OUTLINE_MACROS = fakeram_256x128 fakeram7_256x256
+export OUTLINE_CORE =
+export OUTLINE_UTILIZATION = 52
+OUTLINE_SUFFIX = _8gb
+
+# The clock pin sits at the middle of the west edge, which shortens the
+# trunk to the registers' mean arrival. The rest of the west edge keeps the
+# rule of the 4 GB outlines.
+export PIN_WEST_MIDDLE = clk
+
+# SRAM power for the grid over the macro columns
+export MACRO_POWER_FILE = $(PROJECT_DIR)/signoff/sbb_8gb.limits.toml
+
+# Stage margins in ps, provisional: the standard outline's, until layouts
+# of this floorplan give their own drops.
+export PLACE_SETUP_MARGIN = 195
+export CTS_SETUP_MARGIN = 110
+export GLOBAL_ROUTE_SETUP_MARGIN = 10
+
+# hold slack in ps that the post-route ECO leaves
+export ECO_HOLD_MARGIN = 0
