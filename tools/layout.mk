@@ -1,8 +1,8 @@
 # layout stages: the OpenROAD flow scripts driven by laypnr
 LAYPNR := $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_CORES ?= 4
-LAYOUT_NETLIST ?= build/sbb/synth/sbb.v
+LAYOUT_CORES ?= 6
+LAYOUT_NETLIST ?= $(OUTLINE_SYNTH)/sbb.v
 LAYOUT_SDC ?= constraints/func.sdc
 
 # a variable of the run-time platform, as the flow sees it

@@ -1,10 +1,11 @@
 # bench runs in poppy: every listed run, a short four-state run and random start states
 
-BENCH_DIR := build/bench
+BENCH_DIR := build/bench$(DESIGN_SUFFIX)
 BENCH_MODELS := $(BENCH_DIR)/models
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_STARTS ?= 1 2 3
-BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+BENCH_MACROS := $(call design_field,macros)
 POPPY_SIM := poppy sim -nospecify --timescale 1ns/1ps --top sbb_tb
 POPPY_BENCH := $(POPPY_SIM) -f $(BENCH_DIR)/files.f
 
@@ -22,7 +23,7 @@ endef
 .PHONY: bench-fast xcheck random-start copy-issue-assert
 
 # run-time copies of the kit's models; the fakeram models OR a write into the old word, which is corrected here
-$(BENCH_MODELS)/fakeram_%.v: $(BENCH_KIT)/fakeram_%.v
+$(BENCH_MODELS)/fakeram%.v: $(BENCH_KIT)/fakeram%.v
 	mkdir -p $(BENCH_MODELS)
 	sed -E 's/<= *\(?wd_in\)? *\| *\(?mem\[addr_in\]\)? *;/<= wd_in;/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@ || { echo "$<: write not corrected"; rm -f $@; exit 1; }
@@ -31,14 +32,16 @@ $(BENCH_MODELS)/cells.v: $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	mkdir -p $(BENCH_MODELS)
 	cp $< $@
 
-$(BENCH_DIR)/files.f: design.json $(BENCH_MODELS)/cells.v $(BENCH_MODELS)/fakeram_256x64.v $(BENCH_MODELS)/fakeram_256x128.v
-	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
-	  print("\n".join(d["files"] + ["$(BENCH_MODELS)/cells.v", "$(BENCH_MODELS)/fakeram_256x64.v", \
-	  "$(BENCH_MODELS)/fakeram_256x128.v"] + ["+incdir+" + i for i in b["inc"]] + b["files"]))' > $@
+# the design description's defines, for the sources and the bench alike
+$(BENCH_DIR)/files.f: $(DESIGN) $(BENCH_MODELS)/cells.v $(foreach macro,$(BENCH_MACROS),$(BENCH_MODELS)/$(macro).v)
+	python3 -c 'import json; d = json.load(open("$(DESIGN)")); b = d["bench"]; \
+	  defines = d.get("defines", []) + [n for n in b.get("defines", []) if n not in d.get("defines", [])]; \
+	  print("\n".join(["+define+" + n for n in defines] + d["files"] + ["$(BENCH_MODELS)/cells.v"] \
+	  + ["$(BENCH_MODELS)/" + m + ".v" for m in d["macros"]] + ["+incdir+" + i for i in b["inc"]] + b["files"]))' > $@
 
-$(BENCH_DIR)/runs.txt: design.json
+$(BENCH_DIR)/runs.txt: $(DESIGN)
 	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $@
 	test -s $@
 
 bench-fast: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt

@@ -18,8 +18,12 @@ set_thread_count $::env(SYNTH_THREADS)
 # to wires, the clock tree and scan; at this margin the area grew by under 1%.
 set_layout_estimate -figures {derate 0.10}
 
-# sources
-read_rtl -top sbb {*}$argv
+# sources, with the design description's defines
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top sbb {*}$defines {*}$argv
 
 # Each register stores its RTL value under its RTL name, so sign-off and the
 # equivalence checker pair them. Equal and constant registers stay too.
