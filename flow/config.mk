@@ -34,6 +34,9 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export MACRO_CHANNEL_MIN = 8
 export MACRO_CHANNEL_DENSITY = 0.6
+# most distance in um from a remap bank's address pins to the S1 registers
+# that drive them, held where the remap banks stand two high in a column
+export REMAP_S1_REACH = 30
 # pins at least this far apart on one layer, a second layer where an edge is short
 export PIN_SPACING = 0.8
 export PIN_LAYERS_H = M4
@@ -69,8 +72,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Every standard cell must lie within SPARE_DISTANCE (um) of a group's
 # centre. SPARE_GROUPS = 0 places the same netlist without spares, for
 # comparison only, and the spare check then passes only without spares.
-export SPARE_GROUPS = 40
-export SPARE_COVER_GROUPS = 8
+export SPARE_GROUPS ?= 40
+export SPARE_COVER_GROUPS ?= 8
 export SPARE_DISTANCE = 30
 export SPARE_UNITS = {ports 1.5 {u_port0.* u_port1.*}} \
                      {registers 3 {u_regs.* u_axi_slave.* u_clock_reset.*}} \

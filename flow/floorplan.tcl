@@ -14,11 +14,21 @@ proc snap_up {value grid} {
   return [expr {ceil(double($value) / $grid - 1e-6) * $grid}]
 }
 
-# standard-cell and macro area of the netlist, and cell area by unit
+# standard-cell and macro area of the netlist, cell area by unit and by
+# part of a unit (u_occ_filter.u_near), and the area of the flops once they
+# are swapped for their scan twins
 set cell_area 0.0
 set macro_area 0.0
 set controller_area 0.0
+set flops 0
+set scan_flop_area 0.0
 array set unit_area {}
+array set part_area {}
+set twins [dict create]
+foreach pair $::env(SCAN_FLOP_PAIRS) {
+  lassign [split $pair :] plain scan
+  dict set twins $plain $scan
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -35,6 +45,16 @@ foreach inst [$block getInsts] {
     set unit_area($unit) 0.0
   }
   set unit_area($unit) [expr {$unit_area($unit) + $area}]
+  set part [join [lrange [split [$inst getName] .] 0 1] .]
+  if {![info exists part_area($part)]} {
+    set part_area($part) 0.0
+  }
+  set part_area($part) [expr {$part_area($part) + $area}]
+  if {[regexp {^(DFF\w*?)_(ASAP7_75t_\w+)$} [$master getName] -> kind flavour] && [dict exists $twins $kind]} {
+    set twin [$db findMaster [dict get $twins $kind]_$flavour]
+    incr flops
+    set scan_flop_area [expr {$scan_flop_area + [microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
 }
 
 foreach lib [$db getLibs] {
@@ -47,11 +67,23 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 # outline
-# The outline was derived at the RTL freeze from that netlist's area, the
-# starting utilization and the aspect, and is fixed since. Before the rows
-# exist it is handed to the flow as DIE_AREA and CORE_AREA.
+# The outline is derived at the RTL freeze from that netlist's area, the
+# starting utilization and the aspect, and is fixed since. An outline whose
+# RTL is not frozen yet leaves OUTLINE_CORE empty and takes the core from
+# the netlist at hand, the width snapped to the site and the height to the
+# row. Before the rows exist it is handed to the flow as DIE_AREA and
+# CORE_AREA.
 if {![ord::db_has_core_rows]} {
-  lassign $::env(OUTLINE_CORE) core_width core_height
+  if {[string trim $::env(OUTLINE_CORE)] != ""} {
+    lassign $::env(OUTLINE_CORE) core_width core_height
+  } else {
+    lassign $::env(OUTLINE_ASPECT) width_share height_share
+    set core_area [expr {($cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
+    set core_width [snap [expr {sqrt($core_area * $width_share / $height_share)}] $site_width]
+    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+    utl::info FLW 908 [format "outline from the netlist at %s%%: core %.3f x %.3f um" \
+      $::env(OUTLINE_UTILIZATION) $core_width $core_height]
+  }
   if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
       || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
     utl::error FLW 911 "the outline $core_width x $core_height um is off the site grid"
@@ -93,7 +125,9 @@ set core_y1 [microns [$core yMax]]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 
-# macros by master and unit
+# macros by unit
+# Remap banks 0 and 1 are replica A, for port 0, and 2 and 3 replica B. The
+# count banks of u_counter0 are port 0's and those of u_counter1 port 1's.
 set remap {}
 set count {}
 set owner {}
@@ -103,11 +137,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
   }
-  if {$master == "fakeram_256x64" && [string match u_remap_table.* $name]} {
+  if {[string match u_remap_table.* $name]} {
     lappend remap $inst
-  } elseif {$master == "fakeram_256x128" && [string match u_migration.* $name]} {
+  } elseif {[string match u_migration.u_counter* $name]} {
     lappend count $inst
-  } elseif {$master == "fakeram_256x64" && [string match u_migration.* $name]} {
+  } elseif {[string match u_migration.* $name]} {
     lappend owner $inst
   } else {
     utl::error FLW 911 "macro $name ($master) has no place in the floorplan"
@@ -124,6 +158,16 @@ proc by_name {insts} {
 set remap [by_name $remap]
 set count [by_name $count]
 set owner [by_name $owner]
+foreach banks [list $remap $count $owner] {
+  foreach inst $banks {
+    if {[$inst getMaster] != [[lindex $banks 0] getMaster]} {
+      utl::error FLW 911 "[$inst getName] differs in size from [[lindex $banks 0] getName]"
+    }
+  }
+}
+if {[[lindex $owner 0] getMaster] != [[lindex $remap 0] getMaster]} {
+  utl::error FLW 911 "the owner banks differ in size from the remap banks"
+}
 
 set narrow_width [microns [[[lindex $remap 0] getMaster] getWidth]]
 set narrow_height [microns [[[lindex $remap 0] getMaster] getHeight]]
@@ -141,51 +185,123 @@ proc area_of {areas units} {
   return $total
 }
 set areas [array get unit_area]
+set unit_parts [array get part_area]
 
-# channel width
-# The centre channel holds the remap banks' read registers, so every channel
-# is made wide enough for the remap table's logic at the channel density.
-set channel [expr {max($::env(MACRO_CHANNEL_MIN), \
-  2 * $halo_x + [area_of $areas u_remap_table] / ($band_height * $::env(MACRO_CHANNEL_DENSITY)))}]
-set channel [snap_up $channel $grid_x]
-
-# columns, west to east
-# Each column's pins face a channel: count banks 0 and 1, remap replica A and
-# B, count banks 2 and 3, and the owner banks facing the migration logic.
-set columns [list \
-  [list [list [lindex $count 0]] MY $wide_width $channel] \
-  [list [list [lindex $count 1]] R0 $wide_width 0] \
-  [list [lrange $remap 0 1] MY $narrow_width $channel] \
-  [list [lrange $remap 2 3] R0 $narrow_width 0] \
-  [list [list [lindex $count 2]] MY $wide_width $channel] \
-  [list [list [lindex $count 3]] R0 $wide_width 0] \
-  [list $owner MY $narrow_width $channel]]
-set band_width 0.0
-foreach column $columns {
-  set band_width [expr {$band_width + [snap_up [lindex $column 2] $grid_x] + [lindex $column 3]}]
+proc signal_pins {inst} {
+  set pins 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr pins
+    }
+  }
+  return $pins
 }
 
-# The centre channel sits on the die's vertical centre line, between the two
-# halves of the north edge that carry port 0's and port 1's fabric pins, so
-# that both ports' S1 registers are near it. The AXI column takes the space
-# that is left in the west and the migration column that in the east. Where
-# the east column would be narrower than the migration controller needs at
-# the channel density, the band moves west by the difference, so an outline
-# with room in the east keeps its band centred.
-set offset [snap_up [lindex $columns 2 2] $grid_x]
-foreach column [lrange $columns 0 1] {
-  set offset [expr {$offset + [snap_up [lindex $column 2] $grid_x] + [lindex $column 3]}]
-}
-set west_width [snap [expr {($core_x1 - $core_x0 - $channel) / 2 - $offset}] $grid_x]
-set east_need [expr {$controller_area / ($band_height * $::env(MACRO_CHANNEL_DENSITY))}]
-set east_width [expr {$core_x1 - $core_x0 - $west_width - $band_width}]
-if {$east_width < $east_need} {
-  set west_width [expr {$west_width - [snap_up [expr {$east_need - $east_width}] $grid_x]}]
+# The fakeram pins lie on the west edge in R0, address and controls at its
+# north end. A column of two banks whose upper bank is mirrored about the x
+# axis brings both banks' address pins together at the column's middle.
+set mirror_x [dict create R0 MX MY R180]
+
+# A remap bank as tall as a count bank no longer stacks two to a count
+# bank's height, so the two floorplans differ from here to the pins.
+set stacked [expr {2 * $narrow_height <= $wide_height}]
+
+if {$stacked} {
+  # channel width
+  # The centre channel holds the remap banks' read registers, so every
+  # channel is made wide enough for the remap table's logic at the channel
+  # density.
+  set channel [expr {max($::env(MACRO_CHANNEL_MIN), \
+    2 * $halo_x + [area_of $areas u_remap_table] / ($band_height * $::env(MACRO_CHANNEL_DENSITY)))}]
+  set channel [snap_up $channel $grid_x]
+
+  # columns, west to east
+  # Each column's pins face a channel: count banks 0 and 1, remap replica A and
+  # B, count banks 2 and 3, and the owner banks facing the migration logic.
+  set columns [list \
+    [list [list [lindex $count 0]] MY MY $wide_width $channel] \
+    [list [list [lindex $count 1]] R0 R0 $wide_width 0] \
+    [list [lrange $remap 0 1] MY MY $narrow_width $channel] \
+    [list [lrange $remap 2 3] R0 R0 $narrow_width 0] \
+    [list [list [lindex $count 2]] MY MY $wide_width $channel] \
+    [list [list [lindex $count 3]] R0 R0 $wide_width 0] \
+    [list $owner MY MY $narrow_width $channel]]
+  set band_width 0.0
+  foreach column $columns {
+    set band_width [expr {$band_width + [snap_up [lindex $column 3] $grid_x] + [lindex $column 4]}]
+  }
+
+  # The centre channel sits on the die's vertical centre line, between the two
+  # halves of the north edge that carry port 0's and port 1's fabric pins, so
+  # that both ports' S1 registers are near it. The AXI column takes the space
+  # that is left in the west and the migration column that in the east. Where
+  # the east column would be narrower than the migration controller needs at
+  # the channel density, the band moves west by the difference, so an outline
+  # with room in the east keeps its band centred.
+  set offset [snap_up [lindex $columns 2 3] $grid_x]
+  foreach column [lrange $columns 0 1] {
+    set offset [expr {$offset + [snap_up [lindex $column 3] $grid_x] + [lindex $column 4]}]
+  }
+  set west_width [snap [expr {($core_x1 - $core_x0 - $channel) / 2 - $offset}] $grid_x]
+  set east_need [expr {$controller_area / ($band_height * $::env(MACRO_CHANNEL_DENSITY))}]
   set east_width [expr {$core_x1 - $core_x0 - $west_width - $band_width}]
+  if {$east_width < $east_need} {
+    set west_width [expr {$west_width - [snap_up [expr {$east_need - $east_width}] $grid_x]}]
+    set east_width [expr {$core_x1 - $core_x0 - $west_width - $band_width}]
+  }
+  utl::info FLW 918 [format "east column %.2f um, the migration controller needs %.2f um (%.1f um2)" \
+    $east_width $east_need $controller_area]
+  set channel_least $channel
+} else {
+  # channel widths
+  # Each channel holds a register for every pin that faces it, at the channel
+  # density: the row registers of a port's remap and count columns, whose
+  # count banks carry twice the pins of a remap bank on the same edge, and
+  # the owner rows in a narrow channel of their own.
+  set register_area [expr {$scan_flop_area / max($flops, 1)}]
+  set port_pins [expr {[signal_pins [lindex $remap 0]] + [signal_pins [lindex $count 0]]}]
+  set owner_pins [signal_pins [lindex $owner 0]]
+  foreach pins [list $port_pins $owner_pins] name {port owner} {
+    set width [expr {max($::env(MACRO_CHANNEL_MIN), \
+      2 * $halo_x + $pins / $narrow_height * $register_area / $::env(MACRO_CHANNEL_DENSITY))}]
+    set ${name}_channel [snap_up $width $grid_x]
+    utl::info FLW 923 [format "%s channel: %d pins a bank height, %.3f um2 a register, %.2f um" \
+      $name $pins $register_area [set ${name}_channel]]
+  }
+
+  # columns, west to east
+  # Each port's remap replica is the outer column beside the port's own
+  # region, its count banks face it across the port's channel, and the owner
+  # banks stand in the middle, back to back with port 1's count banks and
+  # facing their own channel. The upper bank of every column is mirrored
+  # about the x axis, so the port's S1 registers, which address both of its
+  # remap banks, sit near one point.
+  set columns [list \
+    [list [lrange $remap 0 1] MY R180 $narrow_width $port_channel] \
+    [list [lrange $count 0 1] R0 MX $wide_width $owner_channel] \
+    [list $owner R0 MX $narrow_width 0] \
+    [list [lrange $count 2 3] MY R180 $wide_width $port_channel] \
+    [list [lrange $remap 2 3] R0 MX $narrow_width 0]]
+  set band_width 0.0
+  foreach column $columns {
+    set band_width [expr {$band_width + [snap_up [lindex $column 3] $grid_x] + [lindex $column 4]}]
+  }
+
+  # The rest of the core width goes to the west region (port 0, the AXI slave
+  # and register file, the near filters) and the east region (port 1, the
+  # migration controller, the throttle, the far filters) by their logic.
+  set west_area [expr {[area_of $areas {u_port0 u_axi_slave u_regs u_clock_reset}] \
+    + [area_of $unit_parts u_occ_filter.u_near]}]
+  set east_area [expr {[area_of $areas {u_port1 u_throttle}] + $controller_area \
+    + [area_of $unit_parts u_occ_filter.u_far]}]
+  set free_width [expr {$core_x1 - $core_x0 - $band_width}]
+  set west_width [snap [expr {$free_width * $west_area / ($west_area + $east_area)}] $grid_x]
+  set east_width [expr {$free_width - $west_width}]
+  utl::info FLW 924 [format "west region %.2f um for %.1f um2, east region %.2f um for %.1f um2" \
+    $west_width $west_area $east_width $east_area]
+  set channel_least [expr {min($port_channel, $owner_channel)}]
 }
-utl::info FLW 918 [format "east column %.2f um, the migration controller needs %.2f um (%.1f um2)" \
-  $east_width $east_need $controller_area]
-if {$west_width < $channel || $east_width < $channel} {
+if {$west_width < $channel_least || $east_width < $channel_least} {
   utl::error FLW 913 [format "the macro band leaves %.1f um in the west and %.1f um in the east" \
     $west_width $east_width]
 }
@@ -200,9 +316,10 @@ set band_y0 [snap [expr {$core_y1 - $north_height - $halo_y - $band_height}] $gr
 
 # macros
 set x [expr {$core_x0 + $west_width}]
+set band_x0 $x
 set channels {}
 foreach column $columns {
-  lassign $column insts orient width gap
+  lassign $column insts orient upper_orient width gap
   set y $band_y0
   foreach inst [lreverse $insts] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -210,6 +327,7 @@ foreach column $columns {
       [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y]
     utl::info FLW 914 [format "%s %s at %.3f %.3f" [$inst getName] $orient $x $y]
     set y [snap_up [expr {$y + [microns [[$inst getMaster] getHeight]]}] $grid_y]
+    set orient $upper_orient
   }
   set edge [expr {$x + $width}]
   set x [expr {$x + [snap_up $width $grid_x]}]
@@ -218,20 +336,98 @@ foreach column $columns {
     set x [expr {$x + $gap}]
   }
 }
+set band_x1 $x
 foreach channel_span $channels {
   lassign $channel_span x0 x1
   utl::info FLW 915 [format "channel %.3f to %.3f, %.2f um" $x0 $x1 [expr {$x1 - $x0}]]
 }
 
+# S1 registers
+# Global placement draws each port's pipeline to its fabric pins on the north
+# edge, away from the address pins at the middle of its remap column. The S1
+# registers that reach those pins through logic are therefore held in a
+# region of the port's channel, as high as leaves every one of them within
+# REMAP_S1_REACH of the pins.
+proc registers_behind {net depth} {
+  set found {}
+  set seen [dict create]
+  set todo [list [list $net $depth]]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo entry]
+    lassign $entry net depth
+    if {$net == "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] != "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {$depth > 1} {
+        foreach input [$inst getITerms] {
+          if {[$input getIoType] == "INPUT" && [$input getSigType] ni {POWER GROUND}} {
+            lappend todo [list [$input getNet] [expr {$depth - 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+if {!$stacked} {
+  foreach port {0 1} banks [list [lrange $remap 0 1] [lrange $remap 2 3]] channel_span [list [lindex $channels 0] [lindex $channels end]] {
+    set registers {}
+    set pin_y {}
+    foreach inst $banks {
+      foreach iterm [$inst getITerms] {
+        if {![string match addr_in* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        lappend pin_y [microns [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
+        foreach register [registers_behind [$iterm getNet] 12] {
+          if {[string match u_port$port.s1_* [$register getName]]} {
+            lappend registers $register
+          }
+        }
+      }
+    }
+    set registers [lsort -unique $registers]
+    if {[llength $registers] == 0} {
+      utl::error FLW 925 "no S1 register of port $port drives the address of its remap banks"
+    }
+    lassign $channel_span x0 x1
+    set spread [expr {[tcl::mathfunc::max {*}$pin_y] - [tcl::mathfunc::min {*}$pin_y]}]
+    set half [expr {($::env(REMAP_S1_REACH) - ($x1 - $x0) - $spread / 2) / 2}]
+    set centre [expr {([tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / 2}]
+    set y0 [snap [expr {$centre - $half}] $row_height]
+    set y1 [snap [expr {$centre + $half}] $row_height]
+    set region [odb::dbRegion_create $block s1_port$port]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region s1_port$port]
+    foreach register $registers {
+      $group addInst $register
+    }
+    utl::info FLW 926 [format "port %d: %d S1 registers held at %.3f to %.3f, %.3f to %.3f" \
+      $port [llength $registers] $x0 $x1 $y0 $y1]
+  }
+}
+
 # The channels between facing columns stay open: only their banks' read
 # registers reach them, and a soft blockage would push those registers out to
 # the channel mouths, across the band from the logic that reads them. The
-# owner banks' channel opens onto the migration column, so a soft blockage
-# keeps other logic from packing it.
-lassign [lindex $channels end] x0 x1
-set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $band_y0] \
-  [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$band_y0 + $band_height}]]]
-$blockage setSoft
+# owner banks' channel of the 4 GB floorplan opens onto the migration column,
+# so a soft blockage keeps other logic from packing it.
+if {$stacked} {
+  lassign [lindex $channels end] x0 x1
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $band_y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$band_y0 + $band_height}]]]
+  $blockage setSoft
+}
 
 utl::info FLW 916 [format "band %.3f to %.3f, north %.2f um, south %.2f um, west %.2f um, east %.2f um" \
   $band_y0 [expr {$band_y0 + $band_height}] [expr {$core_y1 - $band_y0 - $band_height}] \
@@ -248,7 +444,11 @@ utl::info FLW 916 [format "band %.3f to %.3f, north %.2f um, south %.2f um, west
 # part carries its pins in dictionary order of their names, west to east and
 # south to north, a whole number of tracks apart and evenly over the part.
 # Where one layer's pitch would fall under PIN_SPACING, they alternate
-# between two layers.
+# between two layers. Where the macro columns stand between the near and the
+# far filters, channels 0 to 15 lie along the west region and 16 to 31 along
+# the east one, each reaching under the columns where its region is too
+# narrow for its pins. Pins named in PIN_WEST_MIDDLE go to the middle of the
+# west edge, out of the rank order.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -260,6 +460,7 @@ set occupancy_pins [llength [lsearch -all -regexp [lmap bterm [$block getBTerms]
 set occupancy_span [expr {max([area_of $areas u_occ_filter] / $south_area * ($core_x1 - $core_x0), \
   $occupancy_pins * $pair_pitch)}]
 set occupancy_middle [expr {$core_x0 + $occupancy_span / 2}]
+set occupancy_least [expr {$occupancy_pins / 2 * $pair_pitch}]
 set horizontal_track [microns [[$tech findLayer [lindex $::env(PIN_LAYERS_H) 0]] getPitch]]
 set east_pins [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(seam|cpy)_}]]
 set east_end [expr {$core_y0 + $east_pins * ceil($spacing / $horizontal_track - 1e-6) * $horizontal_track}]
@@ -277,7 +478,11 @@ foreach bterm [$block getBTerms] {
   } elseif {[regexp {^fab_(req|rsp|cpl)1_} $name]} {
     dict lappend parts [list top $middle $core_x1] $name
   } elseif {[regexp {^occ_level\[(\d+)\]$} $name -> bit]} {
-    if {$bit < $occupancy_pins / 2} {
+    if {!$stacked && $bit < $occupancy_pins / 2} {
+      dict lappend parts [list bottom $core_x0 [expr {max($band_x0, $core_x0 + $occupancy_least)}]] $name
+    } elseif {!$stacked} {
+      dict lappend parts [list bottom [expr {min($band_x1, $core_x1 - $occupancy_least)}] $core_x1] $name
+    } elseif {$bit < $occupancy_pins / 2} {
       dict lappend parts [list bottom $core_x0 $occupancy_middle] $name
     } else {
       dict lappend parts [list bottom $occupancy_middle [expr {$core_x0 + $occupancy_span}]] $name
@@ -286,6 +491,8 @@ foreach bterm [$block getBTerms] {
     dict lappend parts [list right $core_y0 $east_end] $name
   } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> end chain]} {
     lappend others [list [expr {($chain + ($end == "in" ? 0.25 : 0.75)) / $chains}] $name]
+  } elseif {[info exists ::env(PIN_WEST_MIDDLE)] && $name in $::env(PIN_WEST_MIDDLE)} {
+    lappend others [list 0.5 $name]
   } elseif {[regexp {^(axi_|scan_en$|clk$|clk_axi_en$|rst_n$|rst_axi_n$|irq$)} $name]} {
     lappend others [list {} $name]
   } else {
@@ -293,7 +500,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# west edge: other pins by rank, scan ports by chain
+# west edge: other pins by rank, scan ports by chain, equal places by name
 set ranked [lsort -dictionary [lmap entry $others {
   if {[lindex $entry 0] != {}} continue
   lindex $entry 1
@@ -306,7 +513,8 @@ foreach entry $others {
   }
   lappend west [list $place $name]
 }
-dict set parts [list left $core_y0 $core_y1] [lmap entry [lsort -real -index 0 $west] {lindex $entry 1}]
+set west [lsort -real -index 0 [lsort -dictionary -index 1 $west]]
+dict set parts [list left $core_y0 $core_y1] [lmap entry $west {lindex $entry 1}]
 
 dict for {part names} $parts {
   lassign $part edge start end

@@ -53,20 +53,66 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # their vias to the core straps.
 set sram_halo [expr {$::env(MACRO_ROWS_HALO_X) / 2}]
 set dense_pitch [expr {$mesh_pitch / 2}]
-set dense_spacing [expr {$dense_pitch / 2 - $mesh_width}]
+
+# Where the outline gives the SRAMs' power, each column of macros takes the
+# mesh pitch divided by the least whole number that keeps its straps' load,
+# power density times pitch, within what half the pitch carries at
+# MESH_MACRO_DENSITY.
+set column_pitch [dict create]
+if {[info exists ::env(MACRO_POWER_FILE)] && $::env(MACRO_POWER_FILE) ne ""} {
+  set stream [open $::env(MACRO_POWER_FILE)]
+  set power [dict create]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
+      dict set power $master $milliwatts
+    }
+  }
+  close $stream
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] != "BLOCK"} {
+      continue
+    }
+    if {![dict exists $power [$master getName]]} {
+      utl::error FLW 930 "no power given for [$master getName] in $::env(MACRO_POWER_FILE)"
+    }
+    set x [[$inst getBBox] xMin]
+    if {![dict exists $columns $x]} {
+      dict set columns $x {milliwatts 0.0 area 0.0}
+    }
+    dict set columns $x milliwatts [expr {[dict get $columns $x milliwatts] + [dict get $power [$master getName]]}]
+    dict set columns $x area [expr {[dict get $columns $x area] \
+      + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set reference [expr {$::env(MESH_MACRO_DENSITY) * $dense_pitch}]
+  dict for {x column} $columns {
+    set density [expr {1000.0 * [dict get $column milliwatts] / [dict get $column area]}]
+    set divisor [expr {int(ceil($density * $mesh_pitch / $reference - 1e-9))}]
+    dict set column_pitch $x [expr {$mesh_pitch / $divisor}]
+    utl::info FLW 931 [format "macro column at %.3f: %.3f mW over %.1f um2, %.2f W/mm2, M8 and M9 pitch %.2f um" \
+      [microns $x] [dict get $column milliwatts] [dict get $column area] $density [expr {$mesh_pitch / $divisor}]]
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
   }
   set name [$inst getName]
   set box [$inst getBBox]
-  set x_offset [strap_offset [expr {$core_x0 + $mesh_offset}] [microns [$box xMin]] $dense_pitch]
-  set y_offset [strap_offset [expr {$core_y0 + $mesh_offset}] [microns [$box yMin]] $dense_pitch]
+  set pitch $dense_pitch
+  if {[dict exists $column_pitch [$box xMin]]} {
+    set pitch [dict get $column_pitch [$box xMin]]
+  }
+  set spacing [expr {$pitch / 2 - $mesh_width}]
+  set x_offset [strap_offset [expr {$core_x0 + $mesh_offset}] [microns [$box xMin]] $pitch]
+  set y_offset [strap_offset [expr {$core_y0 + $mesh_offset}] [microns [$box yMin]] $pitch]
   define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list $name] -halo $sram_halo
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-  add_pdn_stripe -grid $name -layer M8 -width $mesh_width -spacing $dense_spacing -pitch $dense_pitch \
+  add_pdn_stripe -grid $name -layer M8 -width $mesh_width -spacing $spacing -pitch $pitch \
     -offset $y_offset
-  add_pdn_stripe -grid $name -layer M9 -width $mesh_width -spacing $dense_spacing -pitch $dense_pitch \
+  add_pdn_stripe -grid $name -layer M9 -width $mesh_width -spacing $spacing -pitch $pitch \
     -offset $x_offset
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}

@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
+  if {$group != "NULL"} {
+    $group addInst $scan
+  }
   odb::dbInst_destroy $inst
   $scan rename $name
   incr swapped

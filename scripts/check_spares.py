@@ -22,14 +22,16 @@ class CannotRun(Exception):
     pass
 
 
-def flow_settings(path):
-    text = Path(path).read_text().replace("\\\n", " ")
+def flow_settings(paths):
+    """SPARE_ settings of the flow and then the outline, whose values win."""
     settings = {}
-    for match in re.finditer(r"^export\s+(SPARE_\w+)\s*=\s*(.*)$", text, re.M):
-        settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        text = Path(path).read_text().replace("\\\n", " ")
+        for match in re.finditer(r"^export\s+(SPARE_\w+)\s*\??=\s*(.*)$", text, re.M):
+            settings[match.group(1)] = match.group(2).strip()
     for key in ("SPARE_GROUPS", "SPARE_CELLS", "SPARE_TIE", "SPARE_TIES", "SPARE_DISTANCE"):
         if key not in settings:
-            raise CannotRun(f"{path} sets no {key}")
+            raise CannotRun(f"{' and '.join(paths)} set no {key}")
     return settings
 
 
@@ -95,7 +97,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--reference", help="DEF whose spare places must be kept")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+",
+                        default=["flow/config.mk", f"flow/outline/{os.environ.get('OUTLINE', 'standard')}.mk"])
     parser.add_argument("--unused", action="store_true", help="spares must be unconnected to logic")
     parser.add_argument("--clock", action="store_true", help="spare flops must be sinks of the free-running clock")
     args = parser.parse_args()

@@ -17,6 +17,13 @@ OUTLINE_SUFFIX = _8gb
 # rule of the 4 GB outlines.
 export PIN_WEST_MIDDLE = clk
 
+# spare groups
+# The rows outside the macros come to about 29,800 um2, 1.43 times the
+# standard outline's, so the 40 groups (8 of them cover groups) grow in that
+# ratio, which keeps every cell within reach of a group.
+export SPARE_GROUPS = 56
+export SPARE_COVER_GROUPS = 12
+
 # SRAM power for the grid over the macro columns
 export MACRO_POWER_FILE = $(PROJECT_DIR)/signoff/sbb_8gb.limits.toml
 
