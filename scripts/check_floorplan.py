@@ -5,6 +5,7 @@ Exits 0 only when every check ran and passed. A missing file, a section of
 the DEF that is absent or cannot be read, or any other fault exits 1.
 """
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -17,6 +18,10 @@ PIN_EDGE_FLIPPED = {"N": False, "FS": False, "FN": True, "S": True}
 ALLOWED_ORIENTATIONS = set(PIN_EDGE_FLIPPED)
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
+
+# S1 registers are searched for through at most this many cells of logic
+LOGIC_DEPTH = 12
 
 
 class Fault(Exception):
@@ -34,11 +39,16 @@ def read_make_variables(path):
     return variables
 
 
-def setting(variables, name):
+def setting(variables, name, default=None):
     if name not in variables:
+        if default is not None:
+            return default
         raise Fault(f"setting {name} is missing")
     value = variables[name]
     value = value.replace("$(PROJECT_DIR)", str(ROOT)).replace("$(FLOW_DIR)", str(ROOT / "flow"))
+    value = re.sub(r"\$\(([A-Z_][A-Z0-9_]*)\)",
+                   lambda match: setting(variables, match.group(1)) if match.group(1) in variables
+                   else match.group(0), value)
     if "$(" in value:
         raise Fault(f"setting {name} = {value} cannot be read without make")
     return value
@@ -62,7 +72,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "class": None, "pins": defaultdict(list)}
+                masters[name] = {"size": None, "class": None, "pins": defaultdict(list), "outputs": set()}
             elif name is None:
                 continue
             elif words[0] == "SIZE":
@@ -71,6 +81,8 @@ def read_lef(paths):
                 masters[name]["class"] = words[1]
             elif words[0] == "PIN":
                 pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                masters[name]["outputs"].add(pin)
             elif words[0] == "RECT" and pin is not None:
                 masters[name]["pins"][pin].append(tuple(float(w) for w in words[1:5]))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -221,23 +233,6 @@ def check_outline(report, design, masters, flow, netlist):
     core_height = (y1 - y0) / unit
     core_area = core_width * core_height
 
-    width_share, height_share = (float(v) for v in setting(flow, "OUTLINE_ASPECT").split())
-    aspect = core_width / core_height
-    wanted = width_share / height_share
-    frozen_width, frozen_height = (float(v) for v in setting(flow, "OUTLINE_CORE").split())
-    report.check("outline", abs(aspect / wanted - 1) <= 0.01
-                 and abs(core_width - frozen_width) < 1e-3 and abs(core_height - frozen_height) < 1e-3,
-                 f"core {core_width:.3f} x {core_height:.3f} um against {frozen_width:.3f} x "
-                 f"{frozen_height:.3f}, aspect {aspect:.4f} against {wanted:.4f} "
-                 f"({100 * (aspect / wanted - 1):+.2f}%)")
-    die = design["die"]
-    die_width = (die[2] - die[0]) / unit
-    die_height = (die[3] - die[1]) / unit
-    die_limit = float(setting(flow, "OUTLINE_DIE_AREA_MAX"))
-    report.check("die area", die_width * die_height <= die_limit,
-                 f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.1f} um2, "
-                 f"at most {die_limit:,.0f}")
-
     cell_area = 0.0
     macro_area = 0.0
     for master in read_netlist_masters(netlist):
@@ -248,14 +243,53 @@ def check_outline(report, design, masters, flow, netlist):
             macro_area += width * height
         else:
             cell_area += width * height
-    start = 100 * (cell_area + macro_area) / core_area
-    # The frozen outline was sized for the freeze's netlist at this
-    # utilization, so a later netlist may start below it, never above.
     target = float(setting(flow, "OUTLINE_UTILIZATION"))
-    report.check("starting utilization", start <= target + 1.0,
-                 f"{start:.1f}% of the core from the synthesized netlist "
-                 f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), at most {target:.0f}% "
-                 f"as the outline was sized")
+
+    width_share, height_share = (float(v) for v in setting(flow, "OUTLINE_ASPECT").split())
+    aspect = core_width / core_height
+    wanted = width_share / height_share
+    frozen = setting(flow, "OUTLINE_CORE").split()
+    if frozen:
+        outline_width, outline_height = (float(v) for v in frozen)
+        source = "the frozen"
+    else:
+        # before the freeze, the floorplan script's formula on this netlist
+        site_width = min(row["step"] for row in design["rows"]) / unit
+        site_height = row_height(design) / unit
+        wanted_area = (cell_area + macro_area) / (target / 100)
+        outline_width = round(math.sqrt(wanted_area * wanted) / site_width) * site_width
+        outline_height = round(wanted_area / outline_width / site_height) * site_height
+        source = f"the netlist's at {target:.0f}%,"
+    report.check("outline", abs(aspect / wanted - 1) <= 0.01
+                 and abs(core_width - outline_width) < 1e-3 and abs(core_height - outline_height) < 1e-3,
+                 f"core {core_width:.3f} x {core_height:.3f} um against {source} {outline_width:.3f} x "
+                 f"{outline_height:.3f}, aspect {aspect:.4f} against {wanted:.4f} "
+                 f"({100 * (aspect / wanted - 1):+.2f}%)")
+    die = design["die"]
+    die_width = (die[2] - die[0]) / unit
+    die_height = (die[3] - die[1]) / unit
+    die_limit = setting(flow, "OUTLINE_DIE_AREA_MAX", "")
+    if die_limit:
+        report.check("die area", die_width * die_height <= float(die_limit),
+                     f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.1f} um2, "
+                     f"at most {float(die_limit):,.0f}")
+    else:
+        print(f"      die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.1f} um2, "
+              "no limit before the outline is fixed")
+
+    start = 100 * (cell_area + macro_area) / core_area
+    if frozen:
+        # The frozen outline was sized for the freeze's netlist at this
+        # utilization, so a later netlist may start below it, never above.
+        report.check("starting utilization", start <= target + 1.0,
+                     f"{start:.1f}% of the core from the synthesized netlist "
+                     f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), at most {target:.0f}% "
+                     f"as the outline was sized")
+    else:
+        report.check("starting utilization", abs(start - target) <= 1.0,
+                     f"{start:.1f}% of the core from the synthesized netlist "
+                     f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), {target:.0f}% "
+                     f"within 1% as the outline is derived")
 
     placed = 0.0
     cells = 0
@@ -338,6 +372,190 @@ def check_macros(report, design, masters, flow, core):
             gap = min(facing + [x1]) - edge
         report.check(f"macro {name} channel", gap / unit >= channel_min,
                      f"pins face {'west' if pins_west else 'east'}, {gap / unit:.2f} um free")
+        macro["facing"] = "west" if pins_west else "east"
+    return macros
+
+
+def banks(macros):
+    """Remap, count and owner banks, each in dictionary order of names."""
+    kinds = {"remap": [], "count": [], "owner": []}
+    for macro in macros:
+        name = macro["name"]
+        if name.startswith("u_remap_table."):
+            kinds["remap"].append(macro)
+        elif name.startswith("u_migration.u_counter"):
+            kinds["count"].append(macro)
+        elif name.startswith("u_migration."):
+            kinds["owner"].append(macro)
+        else:
+            raise Fault(f"macro {name} belongs to no bank kind")
+    for kind in kinds.values():
+        kind.sort(key=lambda macro: dictionary_key(macro["name"]))
+    if [len(kinds[k]) for k in ("remap", "count", "owner")] != [4, 4, 2]:
+        raise Fault("expected 4 remap, 4 count and 2 owner banks, found "
+                    + ", ".join(f"{len(v)} {k}" for k, v in kinds.items()))
+    return kinds
+
+
+def expected_columns(kinds, masters):
+    """Columns west to east as (label, banks top to bottom, pins facing,
+    orientations from the bottom up). The 4 GB floorplan stacks two remap
+    banks in a count bank's height; where remap and count banks are equally
+    tall, the macros stand two high in five columns, each upper bank mirrored
+    about the x axis."""
+    remap, count, owner = kinds["remap"], kinds["count"], kinds["owner"]
+    remap_height = masters[remap[0]["master"]]["size"][1]
+    count_height = masters[count[0]["master"]]["size"][1]
+    if 2 * remap_height <= count_height:
+        return [
+            ("count bank 0", count[0:1], "east", ["FN"]),
+            ("count bank 1", count[1:2], "west", ["N"]),
+            ("remap replica A", remap[0:2], "east", ["FN", "FN"]),
+            ("remap replica B", remap[2:4], "west", ["N", "N"]),
+            ("count bank 2", count[2:3], "east", ["FN"]),
+            ("count bank 3", count[3:4], "west", ["N"]),
+            ("owner", owner, "east", ["FN", "FN"]),
+        ]
+    return [
+        ("remap replica A", remap[0:2], "east", ["FN", "S"]),
+        ("port 0 count", count[0:2], "west", ["N", "FS"]),
+        ("owner", owner, "west", ["N", "FS"]),
+        ("port 1 count", count[2:4], "east", ["FN", "S"]),
+        ("remap replica B", remap[2:4], "west", ["N", "FS"]),
+    ]
+
+
+def check_columns(report, design, macros, masters):
+    """Macro columns west to east, banks top to bottom, pin edges and
+    orientations as the floorplan places them, and each port's remap and
+    count columns facing one channel."""
+    unit = design["units"]
+    kinds = banks(macros)
+    wanted = expected_columns(kinds, masters)
+    placed = defaultdict(list)
+    for macro in macros:
+        placed[macro["box"][0]].append(macro)
+    columns = [sorted(placed[x], key=lambda macro: -macro["box"][1]) for x in sorted(placed)]
+    faults = []
+    if len(columns) != len(wanted):
+        faults.append(f"{len(columns)} columns, {len(wanted)} expected")
+    for column, (label, names, facing, orients) in zip(columns, wanted):
+        if [m["name"] for m in column] != [m["name"] for m in names]:
+            faults.append(f"{label}: {', '.join(m['name'] for m in column)} in place of "
+                          f"{', '.join(m['name'] for m in names)}")
+            continue
+        if any(m["facing"] != facing for m in column):
+            faults.append(f"{label}: pins face {column[0]['facing']}, not {facing}")
+        from_bottom = [m["orient"] for m in reversed(column)]
+        if from_bottom != orients:
+            faults.append(f"{label}: orientations {' '.join(from_bottom)} from the bottom, "
+                          f"not {' '.join(orients)}")
+    # facing columns share a channel
+    for west, east in zip(columns, columns[1:]):
+        if west[0]["facing"] == "east" and east[0]["facing"] == "west":
+            gap = (east[0]["box"][0] - west[0]["box"][2]) / unit
+            print(f"      channel {west[0]['name']} | {east[0]['name']}: {gap:.2f} um")
+    for fault in faults[:10]:
+        print(f"      {fault}")
+    report.check("macro columns", not faults,
+                 f"{len(columns)} columns, " + ", ".join(
+                     f"{label} ({len(names)}, pins {facing})" for label, names, facing, _ in wanted))
+    return kinds, len(wanted) > 5
+
+
+def pin_place(macro, master, pin, unit):
+    """Centre of a macro pin's first shape in the placed DEF, in DEF units."""
+    width, height = master["size"]
+    rect = master["pins"][pin][0]
+    x = (rect[0] + rect[2]) / 2
+    y = (rect[1] + rect[3]) / 2
+    if macro["orient"] in ("FN", "S"):
+        x = width - x
+    if macro["orient"] in ("FS", "S"):
+        y = height - y
+    return macro["box"][0] + x * unit, macro["box"][1] + y * unit
+
+
+def check_remap_reach(report, design, masters, kinds, reach, held):
+    """Each remap bank's address pins lie within REMAP_S1_REACH um
+    (Manhattan) of the S1 registers of its port that drive them through
+    logic."""
+    unit = design["units"]
+    components = design["components"]
+    net_of = {}
+    drivers = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+            if inst in components and pin in masters[components[inst]["master"]]["outputs"]:
+                drivers[net] = (inst, pin)
+    inputs = defaultdict(list)
+    for (inst, pin), net in net_of.items():
+        if inst in components and pin not in masters[components[inst]["master"]]["outputs"]:
+            inputs[inst].append(net)
+
+    def registers_behind(net):
+        found = set()
+        todo = [(net, 0)]
+        seen = set()
+        while todo:
+            current, depth = todo.pop()
+            if current in seen or current not in drivers:
+                continue
+            seen.add(current)
+            inst, _ = drivers[current]
+            master = components[inst]["master"]
+            if SEQUENTIAL.match(master) or masters[master]["class"] == "BLOCK":
+                found.add(inst)
+            elif depth < LOGIC_DEPTH:
+                todo.extend((upstream, depth + 1) for upstream in inputs[inst])
+        return found
+
+    def centre(inst):
+        component = components[inst]
+        width, height = masters[component["master"]]["size"]
+        return component["x"] + width * unit / 2, component["y"] + height * unit / 2
+
+    worst = []
+    faults = []
+    for index, macro in enumerate(kinds["remap"]):
+        port = index // 2
+        master = masters[macro["master"]]
+        prefix = f"u_port{port}.s1_"
+        far = None
+        for pin in sorted(master["pins"], key=dictionary_key):
+            if not pin.startswith("addr_in"):
+                continue
+            net = net_of.get((macro["name"], pin))
+            if net is None:
+                faults.append(f"{macro['name']}/{pin} is not connected")
+                continue
+            place = pin_place(macro, master, pin, unit)
+            for register in registers_behind(net):
+                if not register.startswith(prefix):
+                    continue
+                x, y = centre(register)
+                distance = (abs(x - place[0]) + abs(y - place[1])) / unit
+                if far is None or distance > far[0]:
+                    far = (distance, register, pin)
+        if far is None:
+            faults.append(f"{macro['name']}: no {prefix}* register drives its address")
+            continue
+        worst.append((macro["name"], port, *far))
+        if far[0] > reach:
+            faults.append(f"{macro['name']}/{far[2]} is {far[0]:.1f} um from {far[1]}")
+    for name, port, distance, register, pin in worst:
+        print(f"      {name} (port {port}): farthest S1 register {register} at {distance:.1f} um from {pin}")
+    summary = ", ".join(f"port {port} {name.split('.')[1]} {distance:.1f} um" for name, port, distance, *_ in worst)
+    if not held:
+        # The 4 GB floorplans stack two unmirrored remap banks, whose address
+        # pins stand 42 um apart, so the distance is reported and not held.
+        print(f"      remap pins to S1, not held in this floorplan: {summary}")
+        return
+    for fault in faults[:10]:
+        print(f"      {fault}")
+    report.check("remap pins to S1", not faults and len(worst) == len(kinds["remap"]),
+                 f"{summary}, at most {reach:.0f} um")
 
 
 def pin_edge(pin, die):
@@ -367,13 +585,16 @@ def dictionary_key(name):
             for run in re.findall(r"\d+|\D+", name)]
 
 
-def west_key(name, names, chains):
+def west_key(name, names, chains, middle):
     """Place of a west pin as a share of the edge: scan ports by chain, the
-    rest by dictionary rank."""
+    pins of PIN_WEST_MIDDLE at the middle, the rest by dictionary rank."""
+    if name in middle:
+        return 0.5
     match = re.match(r"^scan_(in|out)\[(\d+)\]$", name)
     if match:
         return (int(match.group(2)) + (0.25 if match.group(1) == "in" else 0.75)) / chains
-    ranked = sorted((n for n in names if not re.match(r"^scan_(in|out)\[", n)), key=dictionary_key)
+    ranked = sorted((n for n in names if not re.match(r"^scan_(in|out)\[", n) and n not in middle),
+                    key=dictionary_key)
     return (ranked.index(name) + 0.5) / len(ranked)
 
 
@@ -385,6 +606,7 @@ def check_pin_order(report, design, flow):
     unit = design["units"]
     spacing = float(setting(flow, "PIN_SPACING"))
     chains = int(setting(flow, "SCAN_CHAINS"))
+    middle = setting(flow, "PIN_WEST_MIDDLE", "").split()
     parts = defaultdict(list)
     layers = defaultdict(list)
     for pin in design["pins"].values():
@@ -398,7 +620,7 @@ def check_pin_order(report, design, flow):
     for (edge, where), pins in sorted(parts.items()):
         placed = [name for _, name in sorted(pins)]
         if edge == "west":
-            wanted = sorted(placed, key=lambda name: west_key(name, placed, chains))
+            wanted = sorted(placed, key=lambda name: (west_key(name, placed, chains, middle), dictionary_key(name)))
         else:
             wanted = sorted(placed, key=dictionary_key)
         if placed != wanted:
@@ -409,6 +631,20 @@ def check_pin_order(report, design, flow):
     report.check("pin order", not disorder and bool(parts),
                  f"{len(parts)} edge parts in order" if not disorder
                  else f"{len(disorder)} edge parts out of order")
+
+    west = sorted(along for (edge, _), places in layers.items() if edge == "west" for along in places)
+    gaps = sorted(b - a for a, b in zip(west, west[1:]))
+    pitch = gaps[len(gaps) // 2] if gaps else 0
+    centre = (die[1] + die[3]) / 2
+    for name in middle:
+        pin = design["pins"].get(name)
+        if pin is None or pin["x"] is None:
+            report.check(f"{name} position", False, "not placed")
+            continue
+        offset = pin["y"] - centre
+        report.check(f"{name} position", pin_edge(pin, die) == "west" and abs(offset) <= pitch,
+                     f"{pin_edge(pin, die)} edge at {pin['y'] / unit:.3f} um, {offset / unit:+.3f} um from "
+                     f"its middle, west pins {pitch / unit:.3f} um apart")
 
     closest = []
     for (edge, layer), places in sorted(layers.items()):
@@ -576,7 +812,10 @@ def main():
                 raise Fault(f"{component['name']} is not placed")
 
         core = check_outline(report, design, masters, flow, netlist)
-        check_macros(report, design, masters, flow, core)
+        macros = check_macros(report, design, masters, flow, core)
+        kinds, stacked = check_columns(report, design, macros, masters)
+        check_remap_reach(report, design, masters, kinds, float(setting(flow, "REMAP_S1_REACH")),
+                          held=not stacked)
         check_pins(report, design, platform)
         check_pin_order(report, design, flow)
         check_supply(report, design, platform)
