@@ -8,12 +8,17 @@ STEPS = [
     ("reference model", ["make", "model-test"]),
     ("lock, design, bench, coverage and mutants", ["make", "function"]),
 ]
-for outline in ("standard", "compact"):
+OUTLINES = [
+    ("standard", "standard outline"),
+    ("compact", "compact outline"),
+    ("8gb", "8 GB window derivative"),
+]
+for outline, label in OUTLINES:
     STEPS += [
-        (f"synthesis and placement, {outline} outline", ["make", f"OUTLINE={outline}", "place"]),
-        (f"placed netlist against the RTL, {outline} outline", ["make", f"OUTLINE={outline}", "equiv-place"]),
-        (f"early sign-off on the placed layout, {outline} outline", ["make", f"OUTLINE={outline}", "early"]),
-        (f"floorplan and scan targets, {outline} outline", ["make", f"OUTLINE={outline}", "check-floorplan"]),
+        (f"synthesis and placement, {label}", ["make", f"OUTLINE={outline}", "place"]),
+        (f"placed netlist against the RTL, {label}", ["make", f"OUTLINE={outline}", "equiv-place"]),
+        (f"early sign-off on the placed layout, {label}", ["make", f"OUTLINE={outline}", "early"]),
+        (f"floorplan and scan targets, {label}", ["make", f"OUTLINE={outline}", "check-floorplan"]),
     ]
 
 
