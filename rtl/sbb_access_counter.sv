@@ -203,8 +203,31 @@ module sbb_access_counter
     end
   end
 
+`ifdef SBB_WINDOW_8GB
+  // The row returns to the migration controller through one register. In
+  // the cycle after, its upper four words move down, so the scan ranks the
+  // row in two halves from the same bits and no select reaches its adders.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= modify_valid & !modify_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (modify_valid && !modify_sample) begin
+      row_data <= row_q;
+    end else if (row_valid) begin
+      row_data[COUNT_ROW_W/2-1:0] <= row_data[COUNT_ROW_W-1:COUNT_ROW_W/2];
+    end
+  end
+
+  assign busy = sample_pending | read_valid | modify_valid | forward_dirty | row_valid;
+`else
   assign row_valid = modify_valid & !modify_sample;
   assign row_data = row_q;
   assign busy = sample_pending | read_valid | modify_valid | forward_dirty;
+`endif
 
 endmodule
