@@ -306,6 +306,17 @@ if {$west_width < $channel_least || $east_width < $channel_least} {
     $west_width $east_width]
 }
 
+# A fakeram obstructs M1 to M4, so only M6 runs east to west over a column.
+# Where the columns fill most of the core's height, the height that they
+# leave goes between each column's two banks, as a channel of M2 and M4
+# tracks across the band where the address pins meet.
+set bank_gap 0.0
+if {!$stacked} {
+  set bank_gap [expr {floor(($core_y1 - $core_y0 - $band_height - 2 * $halo_y) / $grid_y + 1e-6) * $grid_y}]
+  set band_height [expr {$band_height + $bank_gap}]
+  utl::info FLW 928 [format "%.2f um between the banks of each column" $bank_gap]
+}
+
 # The band splits the rest of the core between the request pipelines in the
 # north and the filters and throttle in the south, by their logic.
 set north_area [area_of $areas {u_port0 u_port1}]
@@ -326,7 +337,7 @@ foreach column $columns {
     odb::dbBox_create $inst [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y] \
       [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y]
     utl::info FLW 914 [format "%s %s at %.3f %.3f" [$inst getName] $orient $x $y]
-    set y [snap_up [expr {$y + [microns [[$inst getMaster] getHeight]]}] $grid_y]
+    set y [snap_up [expr {$y + [microns [[$inst getMaster] getHeight]] + $bank_gap}] $grid_y]
     set orient $upper_orient
   }
   set edge [expr {$x + $width}]
