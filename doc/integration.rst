@@ -180,6 +180,69 @@ signal across the block: signals and clocks inside use M1 to M7, and M8 and
 M9 carry the block's supply mesh. A chip wire reaches a pin from outside the
 outline on the pin's own layer.
 
+8 GB window derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (``sbb_8gb``, views in ``build/sbb_8gb/``) has the pins of
+the 4 GB block on the same edges and in the same order, with ``clk`` moved to
+the middle of the west edge. Its outline is derived from the netlist until
+the derivative's RTL freeze, and the spans below are those of the placement
+of the stage 2 RTL, which move with it. The copy engine's frame fields are
+one bit wider, so the east edge carries 31 copy-engine pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 30
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span (um)
+   * - die
+     - 279.018 x 187.38 um, 52,282.4 um2, core 2.16 um inside each edge
+     -
+     -
+   * - north
+     - port 0 fabric, M5
+     - 107
+     - x 4.7 to 137.0
+   * - north
+     - port 1 fabric, M5
+     - 107
+     - x 142.0 to 274.3
+   * - south
+     - occupancy channels 0 to 15, M5 and M7
+     - 128
+     - x 2.4 to 57.3
+   * - south
+     - occupancy channels 16 to 31, M5 and M7
+     - 128
+     - x 190.1 to 275.5
+   * - east
+     - copy engine, M4
+     - 31
+     - y 2.6 to 27.0
+   * - east
+     - seam throttle, M4
+     - 56
+     - y 27.9 to 72.7
+   * - west
+     - AXI4-Lite, M4
+     - 120
+     - y 3.3 to 177.2
+   * - west
+     - ``clk``, M4
+     - 1
+     - y 94.28
+   * - west
+     - ``clk_axi_en``, ``irq``, ``rst_axi_n``, ``rst_n``, M4
+     - 4
+     - y 178.4 to 183.0
+   * - west
+     - scan, M4
+     - 33
+     - y 5.6 to 184.1
+
 Power
 -----
 
@@ -194,7 +257,10 @@ the points on the M9 straps under a 16 um pad (``[power]`` in
 ``signoff/sbb_1g25.toml`` and ``signoff/sbb_compact.toml``, written by
 ``make power-sources`` from each outline's routed grid). The chip must put a
 bump of each rail at those sites, or feed the M9 straps at least as densely.
-The compact outline has 8 sites of each rail against the standard's 12.
+The compact outline has 8 sites of each rail against the standard's 12. The
+8 GB window derivative has 15 (5 by 3) in ``signoff/sbb_8gb.toml``, written
+from its placed grid, which is the routed one's, and its mesh has the same
+pitches, half the mesh pitch over every macro column.
 
 The block's static drop from those points at the workload at 0.800 ns is
 1.47% (10.3 mV) on the worse rail in the standard outline and 2.16% (15.1

@@ -1738,7 +1738,7 @@ Floorplan
          north: port 0 fabric pins                       port 1 fabric pins
    +-----------------------------------------------------------------------------+
    | port 0     | A0 |    | C0 |    | O0 | C2 |    | B0 |  port 1 pipeline       |
-   | pipeline   | MY | ch | R0 | ch | R0 | MY | ch | R0 |  and hold queue        |
+   | pipeline   |R180| ch | MX | ch | MX |R180| ch | MX |  and hold queue        |
  W | AXI, regs  |----|    |----|    |----|----|    |----|  migration, copy       | E
    | near       | A1 |    | C1 |    | O1 | C3 |    | B1 |  throttle              |
    | filters    | MY |    | R0 |    | R0 | MY |    | R0 |  far filters           |
@@ -1759,6 +1759,76 @@ one of the two wires of a lower bank's row. Pins keep release 1.4's rule
 floorplan script from the outline, the macro set and the unit areas by query,
 and the script gives the 4 GB outlines their floorplans unchanged.
 
+Until the derivative's RTL freeze the floorplan script derives the core from
+the netlist at hand by the formula of section "Core area and outline", with
+the macro area of 19,599 um2. The synthesis of the stage 2 RTL gives 47,704
+cells, 12,201 of them registers, and 6,561.5 um2 of standard-cell footprint,
+so the core is 274.698 by 183.06 um (50,286 um2, 52.0% with the macros,
+aspect 1.501) and the die 279.018 by 187.38 um (52,282 um2). The figures
+below follow from that netlist and move with it until the freeze.
+
+Every fakeram has its address and control pins at the north end of its pin
+edge. The upper bank of each column is therefore mirrored about the x axis
+(R180 over MY, MX over R0), so that the two banks' address pins meet at the
+middle of the column. A fakeram obstructs M1 to M4, so only M6 crosses a
+column from west to east, and the columns fill most of the core's height.
+The height that the banks and their halos leave, 8.64 um on the 2.16 um
+grid, therefore goes between each column's two banks as a channel of M2 and
+M4 tracks across the band, at the height where the address pins meet. The
+band is 176.88 um tall (6.48 to 183.36 um), which leaves no rows north or
+south of it.
+
+A channel holds one register for each macro pin that faces it, at the
+channel density of 60%, with a 2.16 um halo on either side. A register is
+taken at the mean footprint of the netlist's flip-flops as scan flip-flops
+(0.365 um2). A port's channel faces 790 signal pins a bank height (267 of a
+remap bank and 523 of a count bank), which gives 10.04 um, and the owner
+channel 267, which gives 6.25 um and is raised to the 8 um least width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Across the core, west to east
+     - Width
+   * - west region (port 0, AXI slave and register file, near filters)
+     - 40.61 um
+   * - remap replica A (16.72 um, 16.85 um on the grid)
+     - 16.85 um
+   * - port 0 channel, between macro edges
+     - 10.50 um
+   * - port 0 count column (33.25 um, 33.26 um on the grid)
+     - 33.26 um
+   * - owner channel, between macro edges
+     - 8.22 um
+   * - owner column, back to back with port 1's count column
+     - 16.85 um
+   * - port 1 count column
+     - 33.26 um
+   * - port 1 channel, between macro edges
+     - 10.38 um
+   * - remap replica B
+     - 16.85 um
+   * - east region (port 1, migration controller, throttle, far filters)
+     - 88.07 um
+
+The regions share the width left by the band in proportion to their units'
+cell area (1,902 um2 west, 4,104 um2 east). Global placement draws each
+port's pipeline towards its fabric pins on the north edge, away from the
+middle of its remap column, so the S1 registers that drive a replica's
+address pins (eight a port) are held in a region of the port's channel
+around the point where the two banks' address pins meet, 9.45 um tall,
+which keeps each of them within 30 um of those pins. At placement they stand
+10.4 to 16.7 um from them.
+
+Occupancy channels 0 to 15 lie along the west region (x 2.4 to 57.3 um,
+reaching under replica A, since the region is narrower than 128 pins need)
+and 16 to 31 along the east region (x 190.1 to 275.5 um). ``clk`` is at y
+94.284 um, 0.59 um above the middle of the west edge, whose pins stand
+1.152 um apart. The rows outside the macros are 1.43 times the standard
+outline's, so the derivative has 56 spare groups, 12 of them cover groups,
+against 40 and 8.
+
 Power and tree
 ~~~~~~~~~~~~~~
 
@@ -1770,6 +1840,19 @@ column is derived from its macros' power over their area, and the bump
 sources from the outline. The port registers' clock arrival against the mean
 arrival, which sets the occupancy inputs' slack, is measured from the first
 placement.
+
+The mesh at half its pitch (5.4 um) carries 3.56 W/mm2 over the remap columns
+of the 4 GB outlines (a ``fakeram_256x64`` at 2.5 mW), whose release layouts
+stay well within the drop limit. Each column of the derivative takes the
+mesh pitch of 10.8 um divided by the least whole number that keeps its power
+density times pitch within that load, which is 2 for both kinds: the remap
+and owner columns load their straps to 88% of it and the count columns to
+82%, so every column has M8 and M9 straps at 5.4 um, on the core mesh's
+track phase. A denser phase-locked pitch (3.6 um) would also break the
+1.0 um spacing that 1.6 um straps need on M8 and M9. Over the outline the
+bump array of section "Power grid and IR drop" gives 15 sites of each rail
+(5 by 3), modelled as 210 points on the VDD straps and 256 on the VSS
+straps.
 
 Verification
 ~~~~~~~~~~~~
