@@ -1,7 +1,7 @@
 # layout stages: the OpenROAD flow scripts driven by laypnr
 LAYPNR := $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_CORES ?= 6
+LAYOUT_CORES ?= 4
 LAYOUT_NETLIST ?= $(OUTLINE_SYNTH)/sbb.v
 LAYOUT_SDC ?= constraints/func.sdc
 
