@@ -12,6 +12,9 @@ export OUTLINE_CORE =
 export OUTLINE_UTILIZATION = 52
 OUTLINE_SUFFIX = _8gb
 
+# layout threads, pinned so that its layouts repeat
+LAYOUT_CORES = 8
+
 # The clock pin sits at the middle of the west edge, which shortens the
 # trunk to the registers' mean arrival. The rest of the west edge keeps the
 # rule of the 4 GB outlines.
