@@ -33,7 +33,7 @@ export CORE_MARGIN = 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export MACRO_CHANNEL_MIN = 8
-export MACRO_CHANNEL_DENSITY = 0.6
+export MACRO_CHANNEL_DENSITY ?= 0.6
 # most distance in um from a remap bank's address pins to the S1 registers
 # that drive them, held where the remap banks stand two high in a column
 export REMAP_S1_REACH = 30

@@ -270,18 +270,21 @@ if {$stacked} {
   }
 
   # columns, west to east
-  # Each port's remap replica is the outer column beside the port's own
-  # region, its count banks face it across the port's channel, and the owner
-  # banks stand in the middle, back to back with port 1's count banks and
-  # facing their own channel. The upper bank of every column is mirrored
-  # about the x axis, so the port's S1 registers, which address both of its
-  # remap banks, sit near one point.
+  # Each port's remap replica is the outer column, its pins facing the
+  # port's own region, where the lookup stages that read it sit. Facing the
+  # channel instead, every row crossed the column on M6 to reach S3 and S4,
+  # which overflowed the global route over both remap columns. The count
+  # banks face the port's channel and the owner banks stand in the middle,
+  # back to back with port 1's count banks and facing their own channel.
+  # The upper bank of every column is mirrored about the x axis, so the
+  # port's S1 registers, which address both of its remap banks, sit near one
+  # point, and every column's address and control pins meet at its middle.
   set columns [list \
-    [list [lrange $remap 0 1] MY R180 $narrow_width $port_channel] \
+    [list [lrange $remap 0 1] R0 MX $narrow_width $port_channel] \
     [list [lrange $count 0 1] R0 MX $wide_width $owner_channel] \
     [list $owner R0 MX $narrow_width 0] \
     [list [lrange $count 2 3] MY R180 $wide_width $port_channel] \
-    [list [lrange $remap 2 3] R0 MX $narrow_width 0]]
+    [list [lrange $remap 2 3] MY R180 $narrow_width 0]]
   set band_width 0.0
   foreach column $columns {
     set band_width [expr {$band_width + [snap_up [lindex $column 3] $grid_x] + [lindex $column 4]}]
@@ -325,6 +328,39 @@ set free_height [expr {$core_y1 - $core_y0 - $band_height - 2 * $halo_y}]
 set north_height [expr {$free_height * $north_area / ($north_area + $south_area)}]
 set band_y0 [snap [expr {$core_y1 - $north_height - $halo_y - $band_height}] $grid_y]
 
+# A bank mirrored about the x axis has its M4 pins off the M4 tracks, where
+# the router finds no access to them, so it is lowered by whole rows until
+# they lie on the tracks.
+proc mirrored_track_y {inst y} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set centre {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || $centre != {}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] == "M4"} {
+          set centre [expr {[$master getHeight] - ([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set bottom [ord::microns_to_dbu $y]
+  for {set rows 0} {$rows * $row < $step * $row} {incr rows} {
+    set candidate [expr {$bottom - $rows * $row}]
+    if {($candidate + $centre - $origin) % $step == 0} {
+      return [microns $candidate]
+    }
+  }
+  utl::error FLW 932 "no row puts the pins of [$inst getName] on the M4 tracks"
+}
+
 # macros
 set x [expr {$core_x0 + $west_width}]
 set band_x0 $x
@@ -333,6 +369,9 @@ foreach column $columns {
   lassign $column insts orient upper_orient width gap
   set y $band_y0
   foreach inst [lreverse $insts] {
+    if {$orient in {MX R180}} {
+      set y [mirrored_track_y $inst $y]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     odb::dbBox_create $inst [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y] \
       [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y]
@@ -355,10 +394,10 @@ foreach channel_span $channels {
 
 # S1 registers
 # Global placement draws each port's pipeline to its fabric pins on the north
-# edge, away from the address pins at the middle of its remap column. The S1
-# registers that reach those pins through logic are therefore held in a
-# region of the port's channel, as high as leaves every one of them within
-# REMAP_S1_REACH of the pins.
+# edge, away from the address pins of its remap column. The S1 registers
+# that reach those pins through logic are therefore held in a strip of the
+# port's region beside the column, as wide as the narrowest channel and as
+# high as leaves every one of them within REMAP_S1_REACH of the pins.
 proc registers_behind {net depth} {
   set found {}
   set seen [dict create]
@@ -389,7 +428,11 @@ proc registers_behind {net depth} {
   return [lsort -unique $found]
 }
 if {!$stacked} {
-  foreach port {0 1} banks [list [lrange $remap 0 1] [lrange $remap 2 3]] channel_span [list [lindex $channels 0] [lindex $channels end]] {
+  set s1_width $::env(MACRO_CHANNEL_MIN)
+  set s1_spans [list \
+    [list [expr {$band_x0 - $halo_x - $s1_width}] [expr {$band_x0 - $halo_x}]] \
+    [list [expr {$band_x1 + $halo_x}] [expr {$band_x1 + $halo_x + $s1_width}]]]
+  foreach port {0 1} banks [list [lrange $remap 0 1] [lrange $remap 2 3]] channel_span $s1_spans {
     set registers {}
     set pin_y {}
     foreach inst $banks {

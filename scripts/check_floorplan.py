@@ -401,8 +401,8 @@ def expected_columns(kinds, masters):
     """Columns west to east as (label, banks top to bottom, pins facing,
     orientations from the bottom up). The 4 GB floorplan stacks two remap
     banks in a count bank's height; where remap and count banks are equally
-    tall, the macros stand two high in five columns, each upper bank mirrored
-    about the x axis."""
+    tall, the macros stand two high in five columns, each remap replica facing
+    its port's region and each upper bank mirrored about the x axis."""
     remap, count, owner = kinds["remap"], kinds["count"], kinds["owner"]
     remap_height = masters[remap[0]["master"]]["size"][1]
     count_height = masters[count[0]["master"]]["size"][1]
@@ -417,18 +417,17 @@ def expected_columns(kinds, masters):
             ("owner", owner, "east", ["FN", "FN"]),
         ]
     return [
-        ("remap replica A", remap[0:2], "east", ["FN", "S"]),
+        ("remap replica A", remap[0:2], "west", ["N", "FS"]),
         ("port 0 count", count[0:2], "west", ["N", "FS"]),
         ("owner", owner, "west", ["N", "FS"]),
         ("port 1 count", count[2:4], "east", ["FN", "S"]),
-        ("remap replica B", remap[2:4], "west", ["N", "FS"]),
+        ("remap replica B", remap[2:4], "east", ["FN", "S"]),
     ]
 
 
 def check_columns(report, design, macros, masters):
     """Macro columns west to east, banks top to bottom, pin edges and
-    orientations as the floorplan places them, and each port's remap and
-    count columns facing one channel."""
+    orientations as the floorplan places them."""
     unit = design["units"]
     kinds = banks(macros)
     wanted = expected_columns(kinds, masters)

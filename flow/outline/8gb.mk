@@ -20,6 +20,18 @@ LAYOUT_CORES = 8
 # rule of the 4 GB outlines.
 export PIN_WEST_MIDDLE = clk
 
+# Each port channel holds the count banks' read-modify-write logic and the
+# scan's crossing registers beside their row registers, about twice the
+# cells that one register a pin gives.
+export MACRO_CHANNEL_DENSITY = 0.25
+
+
+# The regions beside the columns are about a quarter full, and at the
+# platform's target density of 60% the placer packs their logic into
+# clusters at the channel mouths, where the global route overflows. The
+# derivative spreads it more thinly.
+export PLACE_DENSITY = 0.45
+
 # spare groups
 # The rows outside the macros come to about 29,800 um2, 1.43 times the
 # standard outline's, so the 40 groups (8 of them cover groups) grow in that
