@@ -1738,26 +1738,24 @@ Floorplan
          north: port 0 fabric pins                       port 1 fabric pins
    +-----------------------------------------------------------------------------+
    | port 0     | A0 |    | C0 |    | O0 | C2 |    | B0 |  port 1 pipeline       |
-   | pipeline   |R180| ch | MX | ch | MX |R180| ch | MX |  and hold queue        |
+   | pipeline  S1 MX | ch | MX | ch | MX |R180| ch |R180 S1 and hold queue       |
  W | AXI, regs  |----|    |----|    |----|----|    |----|  migration, copy       | E
    | near       | A1 |    | C1 |    | O1 | C3 |    | B1 |  throttle              |
-   | filters    | MY |    | R0 |    | R0 | MY |    | R0 |  far filters           |
+   | filters    | R0 |    | R0 |    | R0 | MY |    | MY |  far filters           |
    +-----------------------------------------------------------------------------+
          south: occupancy channels 0 to 15                  16 to 31
 
 The macros stand two high in five columns. Each port's remap replica is the
-outer column beside its own region, so its pins stay within 30 um of that
-port's S1 registers as in the 4 GB floorplans; its count banks stand next to
-it and the owner map in the middle. Each port's remap and count columns face
-one channel that holds their row registers, whose width is set from the count
-banks' pin density (a 256x256 macro has 525 pins on one 84 um edge, twice the
-density of a 256x128), and the owner column faces a narrow channel of its
-own. S3 stays beside the bank and S4 at the north edge, each stage carrying
-one of the two wires of a lower bank's row. Pins keep release 1.4's rule
-(sides, dictionary order, at least 0.8 um apart on a layer), except that
-``clk`` is at the middle of the west edge. Every place is derived in the
-floorplan script from the outline, the macro set and the unit areas by query,
-and the script gives the 4 GB outlines their floorplans unchanged.
+outer column, with its pins facing the port's own region, where the lookup
+stages that read it sit, so its address pins stay within 30 um of that
+port's S1 registers as in the 4 GB floorplans. The port's count banks stand
+next to it, facing a channel of their own between the two columns, and the
+owner map stands in the middle, back to back with port 1's count banks and
+facing a narrow channel of its own. Pins keep release 1.4's rule (sides,
+dictionary order, at least 0.8 um apart on a layer), except that ``clk`` is
+at the middle of the west edge. Every place is derived in the floorplan
+script from the outline, the macro set and the unit areas by query, and the
+script gives the 4 GB outlines their floorplans unchanged.
 
 Until the derivative's RTL freeze the floorplan script derives the core from
 the netlist at hand by the formula of section "Core area and outline", with
@@ -1765,25 +1763,30 @@ the macro area of 19,599 um2. The synthesis of the stage 2 RTL gives 47,704
 cells, 12,201 of them registers, and 6,561.5 um2 of standard-cell footprint,
 so the core is 274.698 by 183.06 um (50,286 um2, 52.0% with the macros,
 aspect 1.501) and the die 279.018 by 187.38 um (52,282 um2). The figures
-below follow from that netlist and move with it until the freeze.
+below follow from that netlist.
 
 Every fakeram has its address and control pins at the north end of its pin
 edge. The upper bank of each column is therefore mirrored about the x axis
-(R180 over MY, MX over R0), so that the two banks' address pins meet at the
-middle of the column. A fakeram obstructs M1 to M4, so only M6 crosses a
-column from west to east, and the columns fill most of the core's height.
-The height that the banks and their halos leave, 8.64 um on the 2.16 um
-grid, therefore goes between each column's two banks as a channel of M2 and
-M4 tracks across the band, at the height where the address pins meet. The
-band is 176.88 um tall (6.48 to 183.36 um), which leaves no rows north or
-south of it.
+(MX over R0, R180 over MY), so that the two banks' address pins meet at the
+middle of the column. A mirrored bank's M4 pins would lie half a track off
+the M4 tracks, where the router finds no access to them, so the script
+lowers it by whole rows until they lie on the tracks (1.08 um here). A
+fakeram obstructs M1 to M4, so only M6 crosses a column from west to east,
+and the columns fill most of the core's height. The height that the banks
+and their halos leave therefore goes between each column's two banks, 7.56
+um after the mirrored bank is lowered, as a channel of M2 and M4 tracks
+across the band. The band is 176.88 um tall (6.48 to 183.36 um), which
+leaves no rows north or south of it.
 
-A channel holds one register for each macro pin that faces it, at the
-channel density of 60%, with a 2.16 um halo on either side. A register is
-taken at the mean footprint of the netlist's flip-flops as scan flip-flops
-(0.365 um2). A port's channel faces 790 signal pins a bank height (267 of a
-remap bank and 523 of a count bank), which gives 10.04 um, and the owner
-channel 267, which gives 6.25 um and is raised to the 8 um least width.
+A channel is sized for one register for each macro pin that faces it, with a
+2.16 um halo on either side, at a density that leaves room for the logic
+around those registers. A register is taken at the mean footprint of the
+netlist's flip-flops as scan flip-flops (0.365 um2). At the 60% of the 4 GB
+floorplans the count banks' channels were 10.5 um wide, their
+read-modify-write logic and the scan's crossing registers did not fit beside
+the pins, and the global route overflowed where their wires crossed the
+columns. The derivative takes 25%: a port channel is sized for 790 signal
+pins a bank height and the owner channel for 267.
 
 .. list-table::
    :header-rows: 1
@@ -1792,38 +1795,40 @@ channel 267, which gives 6.25 um and is raised to the 8 um least width.
    * - Across the core, west to east
      - Width
    * - west region (port 0, AXI slave and register file, near filters)
-     - 40.61 um
+     - 35.42 um
    * - remap replica A (16.72 um, 16.85 um on the grid)
      - 16.85 um
    * - port 0 channel, between macro edges
-     - 10.50 um
+     - 18.27 um
    * - port 0 count column (33.25 um, 33.26 um on the grid)
      - 33.26 um
    * - owner channel, between macro edges
-     - 8.22 um
+     - 9.09 um
    * - owner column, back to back with port 1's count column
      - 16.85 um
    * - port 1 count column
      - 33.26 um
    * - port 1 channel, between macro edges
-     - 10.38 um
+     - 18.16 um
    * - remap replica B
      - 16.85 um
    * - east region (port 1, migration controller, throttle, far filters)
-     - 88.07 um
+     - 76.84 um
 
 The regions share the width left by the band in proportion to their units'
-cell area (1,902 um2 west, 4,104 um2 east). Global placement draws each
-port's pipeline towards its fabric pins on the north edge, away from the
-middle of its remap column, so the S1 registers that drive a replica's
-address pins (eight a port) are held in a region of the port's channel
-around the point where the two banks' address pins meet, 9.45 um tall,
-which keeps each of them within 30 um of those pins. At placement they stand
-10.4 to 16.7 um from them.
+cell area (1,902 um2 west, 4,104 um2 east), so they are about a quarter
+full. At the platform's placement target density of 60% the placer packs
+their logic into clusters at the channel mouths, so the derivative places
+at 45%. Global placement draws each port's pipeline towards its fabric pins
+on the north edge, away from the middle of its remap column, so the S1
+registers that drive a replica's address pins (eight a port) are held in a
+strip of the port's region beside the column, 8 um wide and 12.69 um tall,
+around the point where the two banks' address pins meet. At placement they
+stand 12.8 to 23.6 um from those pins.
 
-Occupancy channels 0 to 15 lie along the west region (x 2.4 to 57.3 um,
+Occupancy channels 0 to 15 lie along the west region (from x 2.4 um,
 reaching under replica A, since the region is narrower than 128 pins need)
-and 16 to 31 along the east region (x 190.1 to 275.5 um). ``clk`` is at y
+and 16 to 31 along the east region (from x 201.8 um). ``clk`` is at y
 94.284 um, 0.59 um above the middle of the west edge, whose pins stand
 1.152 um apart. The rows outside the macros are 1.43 times the standard
 outline's, so the derivative has 56 spare groups, 12 of them cover groups,
