@@ -38,9 +38,9 @@ module sbb_tb;
   logic cpy_cmd_ready;
   wire cpy_cmd_swap;
   wire cpy_cmd_src_die;
-  wire [10:0] cpy_cmd_src_frame;
+  wire [RANGE_BITS-1:0] cpy_cmd_src_frame;
   wire cpy_cmd_dst_die;
-  wire [10:0] cpy_cmd_dst_frame;
+  wire [RANGE_BITS-1:0] cpy_cmd_dst_frame;
   logic cpy_done_valid;
   logic cpy_done_error;
 
@@ -333,38 +333,38 @@ module sbb_tb;
 
   // remap table and data placement model
 
-  logic [15:0] entry [2048];
-  logic [15:0] old_entry [2048];
-  longint change_start [2048];
-  longint old_until [2048];
-  bit seen_new [2][2048];
-  int data_owner [2][2048];
-  logic [11:0] count_meta [2][2048];
-  logic [15:0] owner_words [2048];
+  logic [15:0] entry [RANGES];
+  logic [15:0] old_entry [RANGES];
+  longint change_start [RANGES];
+  longint old_until [RANGES];
+  bit seen_new [2][RANGES];
+  int data_owner [2][RANGES];
+  place_t count_meta [2][RANGES];
+  logic [15:0] owner_words [RANGES];
   bit data_check;
-  bit drain_candidate [2048];
+  bit drain_candidate [RANGES];
 
   function automatic bit near_of(int r);
     return entry[r][14] == 1'(m_die_id);
   endfunction
 
   function automatic int frame_of(int r);
-    return int'(entry[r][10:0]);
+    return entry_frame(entry[r]);
   endfunction
 
   function automatic void model_init_tables();
     for (int d = 0; d < 2; d++)
-      for (int f = 0; f < 2048; f++)
+      for (int f = 0; f < RANGES; f++)
         data_owner[d][f] = -1;
-    for (int r = 0; r < 2048; r++) begin
+    for (int r = 0; r < RANGES; r++) begin
       bit die;
       int frame;
       if (r < m_near_count) begin
         die = 1'(m_die_id);
-        frame = (m_near_base + r) & 2047;
+        frame = (m_near_base + r) & RANGE_MASK;
       end else begin
         die = !1'(m_die_id);
-        frame = (m_far_base + r - m_near_count) & 2047;
+        frame = (m_far_base + r - m_near_count) & RANGE_MASK;
       end
       entry[r] = remap_entry(1'b1, die, frame);
       old_entry[r] = entry[r];
@@ -373,30 +373,44 @@ module sbb_tb;
       seen_new[0][r] = 0;
       seen_new[1][r] = 0;
       data_owner[die][frame] = r;
-      count_meta[0][r] = {r < m_near_count, 11'(frame)};
+      count_meta[0][r] = place_of(r < m_near_count, frame);
       count_meta[1][r] = count_meta[0][r];
     end
-    for (int f = 0; f < 2048; f++)
+    for (int f = 0; f < RANGES; f++)
       owner_words[f] = 16'h0000;
-    for (int r = 0; r < m_near_count; r++)
-      owner_words[(m_near_base + r) & 2047] = {1'b1, 4'b0000, 11'(r)};
+    for (int r = 0; r < m_near_count && r < RANGES; r++)
+      owner_words[(m_near_base + r) & RANGE_MASK] = owner_word(r);
   endfunction
 
   // the range whose count word names this frame; the scan takes frames from the count words
   function automatic int range_at(bit die, int frame, int preferred);
-    logic [11:0] wanted;
-    wanted = {die == 1'(m_die_id), 11'(frame)};
+    place_t wanted;
+    wanted = place_of(die == 1'(m_die_id), frame);
     if (preferred >= 0 && count_meta[0][preferred] == wanted)
       return preferred;
-    for (int r = 0; r < 2048; r++)
+    for (int r = 0; r < RANGES; r++)
       if (count_meta[0][r] == wanted)
         return r;
     return -1;
   endfunction
 
+  function automatic bit in_window(logic [47:0] addr);
+    return (addr >> WINDOW_LOW) == 48'(m_window >> WINDOW_IGNORED);
+  endfunction
+
+  function automatic int range_of(logic [47:0] addr);
+    return int'(addr >> RANGE_SHIFT) & RANGE_MASK;
+  endfunction
+
+  function automatic logic [47:0] with_frame(logic [47:0] addr, int frame);
+    logic [47:0] field;
+    field = 48'(RANGE_MASK) << RANGE_SHIFT;
+    return (addr & ~field) | ((48'(frame) << RANGE_SHIFT) & field);
+  endfunction
+
   function automatic void expected_response(logic [47:0] addr, logic [15:0] e, output logic [47:0] exp_addr, output logic exp_die);
-    if (int'(addr[47:32]) == m_window && e[15]) begin
-      exp_addr = {addr[47:32], e[10:0], addr[20:0]};
+    if (in_window(addr) && e[15]) begin
+      exp_addr = with_frame(addr, entry_frame(e));
       exp_die = e[14];
     end else begin
       exp_addr = addr;
@@ -419,7 +433,7 @@ module sbb_tb;
   int owed [2][2];
   request_t pending [2][$];
   longint window_lookups [2];
-  int samples_expected [2][2048];
+  int samples_expected [2][RANGES];
   bit hold_run [2];
   int hold_length [2];
   int hold_longest [2];
@@ -444,13 +458,17 @@ module sbb_tb;
   int copy_cold;
 
   function automatic logic [47:0] window_addr(int r);
-    return {16'(m_window), 11'(r), 21'(rand32())};
+    return with_frame({16'(m_window), 11'h0, 21'(rand32())}, r);
   endfunction
 
+  // in the wide window a good share of the aliases differ from the window in bit 33 alone
   function automatic logic [47:0] outside_addr(int r);
     logic [15:0] upper;
-    upper = 16'(m_window) ^ 16'(rand_range(1, 65535));
-    return {upper, 11'(r), 21'(rand32())};
+    if (WIDE_WINDOW)
+      upper = 16'(m_window) ^ (chance(40) ? 16'h0002 : 16'(rand_range(1, 32767) << 1));
+    else
+      upper = 16'(m_window) ^ 16'(rand_range(1, 65535));
+    return with_frame({upper, 11'h0, 21'(rand32())}, r);
   endfunction
 
   function automatic logic [47:0] next_address(int p);
@@ -462,11 +480,11 @@ module sbb_tb;
       return window_addr(hot_ranges[p][rand_range(0, hot_ranges[p].size() - 1)]);
     pick -= mix_set[p];
     if (pick < mix_out[p])
-      return outside_addr(rand_range(0, 2047));
+      return outside_addr(rand_range(0, RANGE_MASK));
     pick -= mix_out[p];
     if (pick < mix_alias[p] && alias_ranges.size() > 0)
       return outside_addr(alias_ranges[rand_range(0, alias_ranges.size() - 1)]);
-    return window_addr(rand_range(0, 2047));
+    return window_addr(rand_range(0, RANGE_MASK));
   endfunction
 
   task automatic check_response(int p, longint now);
@@ -539,10 +557,10 @@ module sbb_tb;
                         p, r, q.addr, q.accepted, rsp_addr[p], rsp_die[p], new_addr, new_die, entry[r]));
       else if (data_check && entry[r][15] && ok_new) begin
         int owner;
-        owner = data_owner[new_die][int'(new_addr[31:21])];
+        owner = data_owner[new_die][range_of(new_addr)];
         if (owner != r)
           error($sformatf("port %0d range %0d reached die %0d frame %0d, which holds the data of range %0d",
-                          p, r, new_die, new_addr[31:21], owner));
+                          p, r, new_die, range_of(new_addr), owner));
       end
       if (copy_blocking && (r == copy_hot || r == copy_cold))
         error($sformatf("port %0d answered range %0d while the copy engine moves it", p, r));
@@ -586,8 +604,8 @@ module sbb_tb;
         q.addr = req_addr[p];
         q.traffic_class = req_class[p];
         q.accepted = now;
-        q.in_window = int'(req_addr[p][47:32]) == m_window;
-        q.range = int'(req_addr[p][31:21]);
+        q.in_window = in_window(req_addr[p]);
+        q.range = range_of(req_addr[p]);
         q.late = 0;
         pending[p].push_back(q);
         accepted_count[p]++;
@@ -850,7 +868,7 @@ module sbb_tb;
   int expect_hot;
   int expect_cold;
   bit copy_wait_seen;
-  logic [24:0] copy_wait_fields;
+  logic [2 * RANGE_BITS + 2:0] copy_wait_fields;
   bit copy_error_current;
   bit copy_orphaned;
   int stray_done_pulses;
@@ -861,7 +879,7 @@ module sbb_tb;
 
   task automatic copy_cycle();
     longint now;
-    logic [24:0] fields;
+    logic [2 * RANGE_BITS + 2:0] fields;
     now = cycle;
     fields = {cpy_cmd_swap, cpy_cmd_src_die, cpy_cmd_src_frame, cpy_cmd_dst_die, cpy_cmd_dst_frame};
 
@@ -884,15 +902,15 @@ module sbb_tb;
         old_entry[copy_hot] = entry[copy_hot];
         old_entry[copy_cold] = entry[copy_cold];
         for (int p = 0; p < 2; p++) begin
-          logic [11:0] meta;
+          place_t meta;
           meta = count_meta[p][copy_hot];
           count_meta[p][copy_hot] = count_meta[p][copy_cold];
           count_meta[p][copy_cold] = meta;
         end
-        owner_words[cold_entry[10:0]] = {1'b1, 4'b0000, 11'(copy_hot)};
-        hot_owner = data_owner[hot_entry[14]][hot_entry[10:0]];
-        data_owner[hot_entry[14]][hot_entry[10:0]] = data_owner[cold_entry[14]][cold_entry[10:0]];
-        data_owner[cold_entry[14]][cold_entry[10:0]] = hot_owner;
+        owner_words[entry_frame(cold_entry)] = owner_word(copy_hot);
+        hot_owner = data_owner[hot_entry[14]][entry_frame(hot_entry)];
+        data_owner[hot_entry[14]][entry_frame(hot_entry)] = data_owner[cold_entry[14]][entry_frame(cold_entry)];
+        data_owner[cold_entry[14]][entry_frame(cold_entry)] = hot_owner;
         copy_successes++;
       end
     end
@@ -923,9 +941,9 @@ module sbb_tb;
         if (hot < 0 || cold < 0)
           error("copy command names a frame that no range maps to");
         else begin
-          if (count_meta[0][hot][11])
+          if (place_near(count_meta[0][hot]))
             error($sformatf("copy source range %0d is near-resident", hot));
-          if (!count_meta[0][cold][11])
+          if (!place_near(count_meta[0][cold]))
             error($sformatf("copy destination range %0d is far-resident", cold));
           if (expect_hot >= 0 && (hot != expect_hot || cold != expect_cold))
             error($sformatf("swap of ranges %0d and %0d, expected %0d and %0d", hot, cold, expect_hot, expect_cold));
@@ -1716,9 +1734,9 @@ module sbb_tb;
                                input int near_count, input int far_base);
     reg_write(REG_WINDOW, 32'(window));
     reg_write(REG_DIE, {18'h0, 6'(die_bit), 7'h0, 1'(die_id)});
-    reg_write(REG_POOL_NEAR, {4'h0, 12'(near_count), 5'h0, 11'(near_base)});
-    reg_write(REG_POOL_FAR, {21'h0, 11'(far_base)});
-    m_window = window;
+    reg_write(REG_POOL_NEAR, ((32'(near_count) << 16) | 32'(near_base)) & POOL_NEAR_MASK);
+    reg_write(REG_POOL_FAR, 32'(far_base) & POOL_FAR_MASK);
+    m_window = window & int'(WINDOW_MASK);
     m_die_id = die_id;
     m_die_bit = die_bit;
     m_near_base = near_base;
@@ -1809,7 +1827,7 @@ module sbb_tb;
   task automatic expect_owner(input int frame, input string what);
     logic [31:0] data;
     logic [15:0] expected;
-    expected = owner_words[frame & 2047];
+    expected = owner_words[frame & RANGE_MASK];
     table_read(TABLE_OWNER, frame, data);
     if (data[15:0] !== expected)
       error($sformatf("%s: owner of near frame %0d reads %h, expected %h", what, frame, data[15:0], expected));
@@ -1819,17 +1837,18 @@ module sbb_tb;
   task automatic expect_count_word(input int table_id, input int r, input int count, input string what);
     logic [31:0] data;
     logic [31:0] expected;
-    expected = {4'h0, count_meta[table_id - 1][r][10:0], count_meta[table_id - 1][r][11], 16'(count < 0 ? 0 : count)};
+    expected = count_word(count < 0 ? 0 : count, place_near(count_meta[table_id - 1][r]),
+                          place_frame(count_meta[table_id - 1][r]));
     table_read(table_id, r, data);
-    if ((data & 32'h0FFF_0000) !== (expected & 32'h0FFF_0000))
+    if ((data & COUNT_PLACE_MASK) !== (expected & COUNT_PLACE_MASK))
       error($sformatf("%s: count word %0d of range %0d reads %h, expected near %0d frame %0d",
-                      what, table_id, r, data, expected[16], expected[27:17]));
+                      what, table_id, r, data, expected[16], place_frame(count_meta[table_id - 1][r])));
     if (count >= 0 && data[15:0] !== 16'(count))
       error($sformatf("%s: count of range %0d in table %0d reads %0d, expected %0d", what, r, table_id, data[15:0], count));
   endtask
 
   task automatic write_count(input int table_id, input int r, input int count);
-    table_write(table_id, r, {4'h0, count_meta[table_id - 1][r][10:0], count_meta[table_id - 1][r][11], 16'(count)});
+    table_write(table_id, r, count_word(count, place_near(count_meta[table_id - 1][r]), place_frame(count_meta[table_id - 1][r])));
   endtask
 
   task automatic read_count(input int table_id, input int r, output int count);
@@ -1906,7 +1925,7 @@ module sbb_tb;
   endtask
 
   task automatic clear_drain_candidates();
-    for (int r = 0; r < 2048; r++)
+    for (int r = 0; r < RANGES; r++)
       drain_candidate[r] = 0;
   endtask
 
@@ -1986,7 +2005,7 @@ module sbb_tb;
     last_core_reset_edge = -10;
     last_reset_pin_edge = 0;
     config_model_reset();
-    for (int r = 0; r < 2048; r++) begin
+    for (int r = 0; r < RANGES; r++) begin
       entry[r] = 16'h0000;
       old_entry[r] = 16'h0000;
       change_start[r] = 0;
@@ -2013,7 +2032,7 @@ module sbb_tb;
       hold_longest[p] = 0;
       accepted_count[p] = 0;
       window_lookups[p] = 0;
-      for (int r = 0; r < 2048; r++)
+      for (int r = 0; r < RANGES; r++)
         samples_expected[p][r] = 0;
       response_count[p] = 0;
       late_count[p] = 0;

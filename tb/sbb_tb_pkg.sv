@@ -28,7 +28,30 @@ package sbb_tb_pkg;
   localparam logic [15:0] REG_THROTTLE = 16'h088;
   localparam logic [15:0] REG_LEVEL = 16'h100;
 
+  // window size, from the same define as the design
+`ifdef SBB_WINDOW_8GB
+  localparam int RANGE_BITS = 12;
+  localparam logic [31:0] ID_VALUE = 32'h5BB0_0201;
+`else
+  localparam int RANGE_BITS = 11;
   localparam logic [31:0] ID_VALUE = 32'h5BB0_0101;
+`endif
+  localparam bit WIDE_WINDOW = RANGE_BITS > 11;
+  localparam int RANGES = 1 << RANGE_BITS;
+  localparam int RANGE_MASK = RANGES - 1;
+  localparam int RANGE_SHIFT = 21;
+
+  // WINDOW bits below the compare read 0
+  localparam int WINDOW_IGNORED = RANGE_BITS - 11;
+  localparam int WINDOW_LOW = 32 + WINDOW_IGNORED;
+  localparam logic [31:0] WINDOW_MASK = (32'hFFFF << WINDOW_IGNORED) & 32'hFFFF;
+
+  // table rows, near pool and register fields that take the range width
+  localparam int SLOTS = RANGES / 512;
+  localparam logic [31:0] POOL_NEAR_MASK = ((32'(2 * RANGES) - 1) << 16) | 32'(RANGE_MASK);
+  localparam logic [31:0] POOL_FAR_MASK = 32'(RANGE_MASK);
+  localparam logic [31:0] LAST_SWAP_MASK = (32'(RANGE_MASK) << 16) | 32'(RANGE_MASK);
+  localparam logic [31:0] COUNT_PLACE_MASK = (32'(2 * RANGES) - 1) << 16;
 
   // status bits
   localparam int ST_RUN = 0;
@@ -93,15 +116,46 @@ package sbb_tb_pkg;
   endfunction
 
   function automatic logic [31:0] table_command(int op, int table_id, int index);
-    return (32'(op) << 24) | (32'(table_id) << 16) | 32'(index & 2047);
+    return (32'(op) << 24) | (32'(table_id) << 16) | 32'(index & RANGE_MASK);
   endfunction
 
   function automatic logic [15:0] remap_entry(bit valid, bit die, int frame);
-    return {valid, die, 3'b000, 11'(frame)};
+    return {valid, die, 14'(frame & RANGE_MASK)};
   endfunction
 
   function automatic logic [31:0] count_word(int count, bit near, int frame);
-    return {4'b0000, 11'(frame), near, 16'(count)};
+    return (32'(frame & RANGE_MASK) << 17) | (32'(near) << 16) | 32'(16'(count));
+  endfunction
+
+  function automatic logic [15:0] owner_word(int r);
+    return 16'h8000 | 16'(r & RANGE_MASK);
+  endfunction
+
+  function automatic int entry_frame(logic [15:0] e);
+    return int'(e) & RANGE_MASK;
+  endfunction
+
+  function automatic logic [31:0] last_swap_value(int hot, int cold);
+    return (32'(cold & RANGE_MASK) << 16) | 32'(hot & RANGE_MASK);
+  endfunction
+
+  // residency and frame as a count word holds them, near bit on top
+  typedef logic [RANGE_BITS:0] place_t;
+
+  function automatic place_t place_of(bit near, int frame);
+    return {near, RANGE_BITS'(frame & RANGE_MASK)};
+  endfunction
+
+  function automatic bit place_near(place_t value);
+    return value[RANGE_BITS];
+  endfunction
+
+  function automatic int place_frame(place_t value);
+    return int'(value[RANGE_BITS-1:0]);
+  endfunction
+
+  function automatic place_t word_place(logic [31:0] word);
+    return place_of(word[16], int'(word >> 17));
   endfunction
 
   typedef struct {

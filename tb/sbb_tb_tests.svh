@@ -56,8 +56,8 @@
       set_ctrl(ctrl[0], 0, int'(ctrl[11:8]));
       wait_status(ST_MIG_BUSY, 1'b0, 20000, "migration idle before the counts are set");
     end
-    for (int r = 0; r < 2048; r++)
-      if (count_meta[0][r][11]) begin
+    for (int r = 0; r < RANGES; r++)
+      if (place_near(count_meta[0][r])) begin
         write_count(TABLE_COUNT0, r, r == cold ? cold_count : (r == 0 ? 5000 : 3000));
         write_count(TABLE_COUNT1, r, 0);
       end
@@ -80,11 +80,11 @@
     expect_count_word(TABLE_COUNT1, hot, -1, what);
     expect_count_word(TABLE_COUNT0, cold, -1, what);
     expect_count_word(TABLE_COUNT1, cold, -1, what);
-    if (count_meta[0][hot][11])
-      expect_owner(int'(count_meta[0][hot][10:0]), what);
-    if (count_meta[0][cold][11])
-      expect_owner(int'(count_meta[0][cold][10:0]), what);
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'(cold), 5'h0, 11'(hot)}, 32'h07FF_07FF, {" (LAST_SWAP, ", what, ")"});
+    if (place_near(count_meta[0][hot]))
+      expect_owner(place_frame(count_meta[0][hot]), what);
+    if (place_near(count_meta[0][cold]))
+      expect_owner(place_frame(count_meta[0][cold]), what);
+    reg_expect(REG_LAST_SWAP, last_swap_value(hot, cold), LAST_SWAP_MASK, {" (LAST_SWAP, ", what, ")"});
     reg_expect(REG_STATUS, 32'(model_gen) << ST_GEN, 32'h1 << ST_GEN, {" (STATUS.GEN, ", what, ")"});
   endtask
 
@@ -116,10 +116,10 @@
     set_burst(3, 'h4000);
 
     for (int i = 0; i < (short_run ? 8 : 48); i++)
-      remap_write(rand_range(0, 2047), remap_entry(chance(85), 1'(rand32()), rand_range(0, 2047)));
+      remap_write(rand_range(0, RANGE_MASK), remap_entry(chance(85), 1'(rand32()), rand_range(0, RANGE_MASK)));
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 8; i++)
-        hot_ranges[p].push_back(rand_range(0, 2047));
+        hot_ranges[p].push_back(rand_range(0, RANGE_MASK));
       traffic_mix(p, 25, 15, 5);
     end
     alias_ranges = hot_ranges[0];
@@ -158,7 +158,7 @@
     for (int i = 0; i < (short_run ? 2 : 10); i++) begin
       int r;
       r = hot_ranges[i % 2][rand_range(0, 7)];
-      remap_write(r, remap_entry(chance(90), 1'(rand32()), rand_range(0, 2047)));
+      remap_write(r, remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
       expect_remap(hot_ranges[(i + 1) % 2][rand_range(0, 7)], "remap read under traffic");
       expect_count_word(TABLE_COUNT0 + (i % 2), hot_ranges[i % 2][rand_range(0, 7)], -1, "count read under traffic");
       expect_owner(rand_range(512, 1535), "owner read under traffic");
@@ -182,7 +182,7 @@
     wait_status(ST_MIG_BUSY, 1'b0, 4000, "scan before sampling");
     for (int i = 0; i < 8; i++) begin
       int r;
-      do r = rand_range(0, 2047); while (!entry[r][15] || r inside {sample_set});
+      do r = rand_range(0, RANGE_MASK); while (!entry[r][15] || r inside {sample_set});
       sample_set.push_back(r);
     end
     for (int shift = 3; shift >= 0; shift -= 3) begin
@@ -244,7 +244,7 @@
     set_ctrl(1, 0, 1);
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 4; i++)
-        hot_ranges[p].push_back(rand_range(0, 2047));
+        hot_ranges[p].push_back(rand_range(0, RANGE_MASK));
       traffic_mix(p, 30, 20, 0);
     end
     traffic(60, 60);
@@ -396,7 +396,7 @@
     bring_up(16'h00A5, 0, 44, 100, 4, 0);
     data_check = 1;
     for (int i = 0; i < 5; i++)
-      expect_remap(i == 4 ? 2047 : (i == 3 ? 700 : i * 2), "after init");
+      expect_remap(i == 4 ? RANGE_MASK : (i == 3 ? 700 : i * 2), "after init");
     expect_owner(100, "after init");
     expect_owner(103, "after init");
     expect_owner(104, "after init");
@@ -419,7 +419,7 @@
     reg_write(REG_NEAR_THRESHOLD, 32'd5000);
     occ_value[0] = 20;
     wait_cycles(7000);
-    reg_expect(REG_LAST_SWAP, 32'h0, 32'h07FF_07FF, " (LAST_SWAP with near channels busy)");
+    reg_expect(REG_LAST_SWAP, 32'h0, LAST_SWAP_MASK, " (LAST_SWAP with near channels busy)");
     expect_sticky(32'h0, "near threshold");
     occ_value[0] = 0;
     reg_write(REG_NEAR_THRESHOLD, NEAR_THRESHOLD_RESET);
@@ -495,7 +495,7 @@
     wait_status(ST_DRAIN_TIMEOUT, 1'b1, 10000, phase);
     model_gen = !model_gen;
     flip_count++;
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'd1, 5'h0, 11'd1200}, 32'h07FF_07FF, " (LAST_SWAP after the time-out)");
+    reg_expect(REG_LAST_SWAP, last_swap_value(1200, 1), LAST_SWAP_MASK, " (LAST_SWAP after the time-out)");
     wait_status(ST_SWAP_SKIPPED, 1'b1, 10000, "swap skipped with a completion owed");
     expect_remap(1200, "after the time-out");
     expect_remap(1, "after the time-out");
@@ -554,7 +554,7 @@
     wait_status(ST_MIG_BUSY, 1'b1, 10000, phase);
     set_ctrl(0, 1, 15);
     wait_status(ST_RUN, 1'b0, 4000, "RUN after a stop during the scan");
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'd2, 5'h0, 11'd1800}, 32'h07FF_07FF, " (LAST_SWAP after a stop during the scan)");
+    reg_expect(REG_LAST_SWAP, last_swap_value(1800, 2), LAST_SWAP_MASK, " (LAST_SWAP after a stop during the scan)");
     quiesce();
     expect_inflight_zero(phase);
 
@@ -571,7 +571,7 @@
     wait_copy_done(2000, phase);
     wait_drain_end(phase);
     wait_status(ST_RUN, 1'b0, 4000, "RUN after a stop during the copy");
-    reg_expect(REG_WINDOW, 32'h0000_00A5, 32'hFFFF_FFFF, " (WINDOW locked during the stop)");
+    reg_expect(REG_WINDOW, 32'h0000_00A5 & WINDOW_MASK, 32'hFFFF_FFFF, " (WINDOW locked during the stop)");
     quiesce();
     expect_swap_state(1900, 1500, phase);
     expect_inflight_zero(phase);
@@ -613,7 +613,7 @@
       if (extra == 0) begin
         wait_status(ST_MIG_BUSY, 1'b1, 10000, "scan at the hysteresis limit");
         wait_status(ST_MIG_BUSY, 1'b0, 4000, "scan at the hysteresis limit");
-        reg_expect(REG_LAST_SWAP, {5'h0, 11'd1900, 5'h0, 11'd1600}, 32'h07FF_07FF, " (LAST_SWAP at the hysteresis limit)");
+        reg_expect(REG_LAST_SWAP, last_swap_value(1600, 1900), LAST_SWAP_MASK, " (LAST_SWAP at the hysteresis limit)");
       end else begin
         wait_copy_command(10000, phase);
         wait_copy_done(2000, phase);
@@ -1163,10 +1163,10 @@
     phase = "read and write";
     regs.push_back('{REG_CTRL, 32'h0000_0F02, CTRL_RESET});
     regs.push_back('{REG_IRQ_ENABLE, 32'h0000_3F00, IRQ_ENABLE_RESET});
-    regs.push_back('{REG_WINDOW, 32'h0000_FFFF, 32'h0});
+    regs.push_back('{REG_WINDOW, WINDOW_MASK, 32'h0});
     regs.push_back('{REG_DIE, 32'h0000_3F01, DIE_RESET});
-    regs.push_back('{REG_POOL_NEAR, 32'h0FFF_07FF, POOL_NEAR_RESET});
-    regs.push_back('{REG_POOL_FAR, 32'h0000_07FF, 32'h0});
+    regs.push_back('{REG_POOL_NEAR, POOL_NEAR_MASK, POOL_NEAR_RESET});
+    regs.push_back('{REG_POOL_FAR, POOL_FAR_MASK, 32'h0});
     regs.push_back('{REG_EPOCH, 32'hFFFF_FFFF, EPOCH_RESET});
     regs.push_back('{REG_HYSTERESIS, 32'h0001_FFFF, HYSTERESIS_RESET});
     regs.push_back('{REG_NEAR_THRESHOLD, 32'h003F_FFFF, NEAR_THRESHOLD_RESET});
@@ -1192,7 +1192,7 @@
         if (regs[i].addr == REG_DIE)
           value[13:8] = 6'(rand_range(0, 47));
         if (regs[i].addr == REG_POOL_NEAR) begin
-          value[27:16] = 12'(rand_range(0, 2048));
+          value = (value & ~(32'(2 * RANGES - 1) << 16)) | (32'(rand_range(0, RANGES)) << 16);
           strb[3] = strb[2];
         end
         reg_write(regs[i].addr, value, strb);
@@ -1260,39 +1260,39 @@
     reg_expect(REG_TABLE_RDATA, {16'h0, remap_entry(1'b1, 1'b0, 77)}, 32'hFFFF_FFFF, " (TABLE_RDATA after two writes)");
     expect_remap(6, "a write issued again with no strobe");
     issue_command(table_command(OP_WRITE, TABLE_COUNT0, 1000), 4'b0100, "only the table strobed");
-    reg_expect(REG_TABLE_RDATA, {4'h0, count_meta[0][6][10:0], count_meta[0][6][11], 16'h0}, 32'h0FFF_0000,
+    reg_expect(REG_TABLE_RDATA, count_word(0, place_near(count_meta[0][6]), place_frame(count_meta[0][6])), COUNT_PLACE_MASK,
                " (count word read with op and index kept)");
     write_count(TABLE_COUNT0, 6, 1234);
     reg_write(REG_TABLE_CMD, table_command(3, TABLE_OWNER, 7), 4'b1111, RESP_SLVERR);
-    reg_write(REG_TABLE_WDATA, {4'h0, count_meta[0][6][10:0], count_meta[0][6][11], 16'd4321});
+    reg_write(REG_TABLE_WDATA, count_word(4321, place_near(count_meta[0][6]), place_frame(count_meta[0][6])));
     issue_command(32'h0, 4'b0000, "no strobe after a refused command");
     expect_count_word(TABLE_COUNT0, 6, 4321, "a count write issued again with no strobe");
 
     // whole rows of random words, so that each row merge must keep the other slots
     phase = "table rows";
     foreach (rows[i]) begin
-      logic [31:0] words [3][4];
-      for (int slot = 0; slot < 4; slot++) begin
+      logic [31:0] words [3][SLOTS];
+      for (int slot = 0; slot < SLOTS; slot++) begin
         int index;
-        index = 4 * rows[i] + slot;
+        index = SLOTS * rows[i] + slot;
         for (int t = 0; t < 3; t++)
           words[t][slot] = rand32();
         words[0][slot][31:16] = 16'h0;
         words[2][slot][31:16] = 16'h0;
         set_entry(index, words[0][slot][15:0]);
         table_write(TABLE_REMAP, index, words[0][slot]);
-        count_meta[0][index] = {words[1][slot][16], words[1][slot][27:17]};
+        count_meta[0][index] = word_place(words[1][slot]);
         table_write(TABLE_COUNT0, index, words[1][slot]);
         owner_words[index] = words[2][slot][15:0];
         table_write(TABLE_OWNER, index, words[2][slot]);
       end
-      for (int slot = 0; slot < 4; slot++)
+      for (int slot = 0; slot < SLOTS; slot++)
         for (int t = 0; t < 3; t++) begin
           logic [31:0] data;
-          table_read(t == 0 ? TABLE_REMAP : (t == 1 ? TABLE_COUNT0 : TABLE_OWNER), 4 * rows[i] + slot, data);
+          table_read(t == 0 ? TABLE_REMAP : (t == 1 ? TABLE_COUNT0 : TABLE_OWNER), SLOTS * rows[i] + slot, data);
           if (data !== words[t][slot])
             error($sformatf("table %0d word %0d reads %h after its row was written, expected %h", t == 0 ? 0 : 2 * t - 1,
-                            4 * rows[i] + slot, data, words[t][slot]));
+                            SLOTS * rows[i] + slot, data, words[t][slot]));
         end
     end
 
@@ -1300,19 +1300,19 @@
     // STATUS read saw TABLE_BUSY must still hold the result before
     phase = "table result held";
     axi_random = 0;
-    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_OWNER, 4 * rows[1] + 2));
+    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_OWNER, SLOTS * rows[1] + 2));
     issued = write_act;
     reg_read(REG_STATUS, data);
     busy_offset = data[ST_TABLE_BUSY] ? read_act - issued : -1;
     wait_status(ST_TABLE_BUSY, 1'b0, 4000, phase);
-    reg_expect(REG_TABLE_RDATA, {16'h0, owner_words[4 * rows[1] + 2]}, 32'hFFFF_FFFF, " (owner word read)");
-    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_REMAP, 4 * rows[2] + 1));
+    reg_expect(REG_TABLE_RDATA, {16'h0, owner_words[SLOTS * rows[1] + 2]}, 32'hFFFF_FFFF, " (owner word read)");
+    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_REMAP, SLOTS * rows[2] + 1));
     issued = write_act;
     reg_read(REG_TABLE_RDATA, data);
-    if (read_act - issued == busy_offset && data !== {16'h0, owner_words[4 * rows[1] + 2]})
+    if (read_act - issued == busy_offset && data !== {16'h0, owner_words[SLOTS * rows[1] + 2]})
       error($sformatf("TABLE_RDATA reads %h while the next read command is busy", data));
     wait_status(ST_TABLE_BUSY, 1'b0, 4000, phase);
-    reg_expect(REG_TABLE_RDATA, {16'h0, entry[4 * rows[2] + 1]}, 32'hFFFF_FFFF, " (remap word read)");
+    reg_expect(REG_TABLE_RDATA, {16'h0, entry[SLOTS * rows[2] + 1]}, 32'hFFFF_FFFF, " (remap word read)");
     axi_random = 1;
 
     phase = "write beside read";
@@ -1326,7 +1326,7 @@
     // indirect access takes the bank slots once and starves no lookup
     phase = "table access under traffic";
     for (int i = 0; i < 6; i++)
-      set.push_back(rand_range(0, 2047));
+      set.push_back(rand_range(0, RANGE_MASK));
     for (int p = 0; p < 2; p++) begin
       hot_ranges[p] = set;
       traffic_mix(p, 30, 10, 0);
@@ -1339,7 +1339,7 @@
       op = i % 4;
       drops = ready_drops;
       case (op)
-        0: remap_write(set[i % 6], remap_entry(chance(90), 1'(rand32()), rand_range(0, 2047)));
+        0: remap_write(set[i % 6], remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
         1: expect_remap(set[(i + 1) % 6], "remap read under traffic");
         2: expect_count_word(TABLE_COUNT0 + (i % 2), set[i % 6], -1, "count read under traffic");
         default: expect_owner(rand_range(8, 1031), "owner read under traffic");
@@ -1397,7 +1397,7 @@
       target = copy_cmd_cycle + (trial < 2 ? 40 : 120 - 6 + 4 * (trial - 2));
       while (cycle < target)
         tick();
-      remap_write(neighbour, remap_entry(1'b1, entry[neighbour][14], rand_range(0, 2047)));
+      remap_write(neighbour, remap_entry(1'b1, entry[neighbour][14], rand_range(0, RANGE_MASK)));
       wait_copy_done(2000, phase);
       wait_drain_end(phase);
       expect_swap_state(hot, cold, phase);
@@ -1961,7 +1961,7 @@
 
     watchdog_cycles = 200000;
     phase = "ID";
-    reg_expect(REG_ID, 32'h5BB0_0101);
+    reg_expect(REG_ID, ID_VALUE);
 
     phase = "IRQ_ENABLE bit 13";
     reg_expect(REG_IRQ_ENABLE, IRQ_ENABLE_RESET);
