@@ -32,6 +32,7 @@ HOLD_DEPTH_MAX = 16
 
 # registers
 ID_VALUE = 0x5BB0_0101
+ID_VALUE_8GB = 0x5BB0_0201
 STATUS_SWAP_DONE = 8
 STATUS_HOLD_FULL = 13
 STICKY_MASK = 0x1F00
@@ -63,6 +64,48 @@ THROTTLE_TOKENS = 3
 BURST_MIN = THROTTLE_TOKENS << RATE_FRACTION
 
 
+@dataclass(frozen=True)
+class Window:
+    # 11 range bits give the 4 GB window, 12 the 8 GB derivative's
+    range_bits: int = RANGE_W
+
+    @property
+    def ranges(self):
+        return 1 << self.range_bits
+
+    @property
+    def range_mask(self):
+        return self.ranges - 1
+
+    @property
+    def frame_mask(self):
+        return self.range_mask
+
+    @property
+    def window_shift(self):
+        return WINDOW_SHIFT + self.range_bits - RANGE_W
+
+    @property
+    def window_mask(self):
+        return 0xFFFF & ~((1 << (self.window_shift - WINDOW_SHIFT)) - 1)
+
+    @property
+    def slot_bits(self):
+        return self.range_bits - 9
+
+    @property
+    def slots(self):
+        return 1 << self.slot_bits
+
+    @property
+    def id_value(self):
+        return ID_VALUE if self.range_bits == RANGE_W else ID_VALUE_8GB
+
+
+WINDOW_4GB = Window(RANGE_W)
+WINDOW_8GB = Window(RANGE_W + 1)
+
+
 @dataclass
 class Config:
     enable: bool = False
@@ -82,24 +125,26 @@ class Config:
     far_threshold: tuple = (0x3FFFFF, 0x3FFFFF, 0x3FFFFF)
     rate: tuple = (0x400, 0x400, 0x400, 0x400)
     burst: tuple = (0x4000, 0x4000, 0x4000, 0x4000)
+    window: Window = WINDOW_4GB
 
 
 # address decode and response
 
-def in_window(addr, window_base):
-    return (addr >> WINDOW_SHIFT) & 0xFFFF == window_base
+def in_window(addr, window_base, window=WINDOW_4GB):
+    ignored = window.window_shift - WINDOW_SHIFT
+    return (addr >> window.window_shift) & (0xFFFF >> ignored) == (window_base & 0xFFFF) >> ignored
 
 
-def range_of(addr):
-    return (addr >> RANGE_SHIFT) & RANGE_MASK
+def range_of(addr, window=WINDOW_4GB):
+    return (addr >> RANGE_SHIFT) & window.range_mask
 
 
-def pack_entry(valid, die, frame):
-    return (int(valid) << ENTRY_VALID) | (int(die) << ENTRY_DIE) | (frame & FRAME_MASK)
+def pack_entry(valid, die, frame, window=WINDOW_4GB):
+    return (int(valid) << ENTRY_VALID) | (int(die) << ENTRY_DIE) | (frame & window.frame_mask)
 
 
-def unpack_entry(entry):
-    return (entry >> ENTRY_VALID) & 1, (entry >> ENTRY_DIE) & 1, entry & FRAME_MASK
+def unpack_entry(entry, window=WINDOW_4GB):
+    return (entry >> ENTRY_VALID) & 1, (entry >> ENTRY_DIE) & 1, entry & window.frame_mask
 
 
 @dataclass(frozen=True)
@@ -111,28 +156,29 @@ class Response:
 
 
 def respond(addr, req_class, gen, entry, cfg):
-    valid, die, frame = unpack_entry(entry)
-    if in_window(addr, cfg.window_base) and valid:
-        remapped = (addr & ~(FRAME_MASK << RANGE_SHIFT)) | (frame << RANGE_SHIFT)
+    window = cfg.window
+    valid, die, frame = unpack_entry(entry, window)
+    if in_window(addr, cfg.window_base, window) and valid:
+        remapped = (addr & ~(window.frame_mask << RANGE_SHIFT)) | (frame << RANGE_SHIFT)
         return Response(remapped, die, req_class, gen)
     return Response(addr, (addr >> cfg.die_bit) & 1, req_class, gen)
 
 
 def hits_drain(addr, cfg, drain_active, drain_ranges):
     # the window qualifies the compare, so an alias outside it never waits
-    if not drain_active or not in_window(addr, cfg.window_base):
+    if not drain_active or not in_window(addr, cfg.window_base, cfg.window):
         return False
-    return range_of(addr) in drain_ranges
+    return range_of(addr, cfg.window) in drain_ranges
 
 
-# table geometry
+# table geometry: a bank bit and an 8-bit row above the slot
 
-def table_position(index):
-    return index >> 10, (index >> 2) & 0xFF, index & 3
+def table_position(index, window=WINDOW_4GB):
+    return index >> (window.range_bits - 1), (index >> window.slot_bits) & 0xFF, index & (window.slots - 1)
 
 
-def row_number(index):
-    return index >> 2
+def row_number(index, window=WINDOW_4GB):
+    return index >> window.slot_bits
 
 
 def pack_row(words, width):
@@ -142,22 +188,22 @@ def pack_row(words, width):
     return row
 
 
-def unpack_row(row, width):
-    return [(row >> (width * slot)) & ((1 << width) - 1) for slot in range(SLOTS_PER_ROW)]
+def unpack_row(row, width, slots=SLOTS_PER_ROW):
+    return [(row >> (width * slot)) & ((1 << width) - 1) for slot in range(slots)]
 
 
 # count and owner words
 
-def pack_count_word(count, near, frame):
-    return (count & COUNT_MAX) | (int(near) << WORD_NEAR) | ((frame & FRAME_MASK) << WORD_FRAME)
+def pack_count_word(count, near, frame, window=WINDOW_4GB):
+    return (count & COUNT_MAX) | (int(near) << WORD_NEAR) | ((frame & window.frame_mask) << WORD_FRAME)
 
 
-def unpack_count_word(word):
-    return word & COUNT_MAX, (word >> WORD_NEAR) & 1, (word >> WORD_FRAME) & FRAME_MASK
+def unpack_count_word(word, window=WINDOW_4GB):
+    return word & COUNT_MAX, (word >> WORD_NEAR) & 1, (word >> WORD_FRAME) & window.frame_mask
 
 
-def pack_owner(range_index):
-    return (1 << OWNER_VALID) | (range_index & RANGE_MASK)
+def pack_owner(range_index, window=WINDOW_4GB):
+    return (1 << OWNER_VALID) | (range_index & window.range_mask)
 
 
 # tables
@@ -169,26 +215,30 @@ TABLE_OWNER = 3
 
 
 class Tables:
-    def __init__(self):
-        self.remap = [[0] * RANGES, [0] * RANGES]
-        self.count = [[0] * RANGES, [0] * RANGES]
-        self.owner = [0] * RANGES
+    def __init__(self, window=WINDOW_4GB):
+        self.window = window
+        ranges = window.ranges
+        self.remap = [[0] * ranges, [0] * ranges]
+        self.count = [[0] * ranges, [0] * ranges]
+        self.owner = [0] * ranges
 
     def initialise(self, cfg):
-        near_count = min(cfg.near_count, RANGES)
-        for r in range(RANGES):
+        window = self.window
+        # a reserved count above the window initialises as a full one
+        near_count = min(cfg.near_count, window.ranges)
+        for r in range(window.ranges):
             if r < near_count:
                 die, frame, near = cfg.die_id, cfg.near_base + r, 1
             else:
                 die, frame, near = 1 - cfg.die_id, cfg.far_base + r - near_count, 0
-            entry = pack_entry(1, die, frame)
-            word = pack_count_word(0, near, frame)
+            entry = pack_entry(1, die, frame, window)
+            word = pack_count_word(0, near, frame, window)
             for replica in range(2):
                 self.remap[replica][r] = entry
                 self.count[replica][r] = word
-        self.owner = [0] * RANGES
+        self.owner = [0] * window.ranges
         for r in range(near_count):
-            self.owner[(cfg.near_base + r) & FRAME_MASK] = pack_owner(r)
+            self.owner[(cfg.near_base + r) & window.frame_mask] = pack_owner(r, window)
 
     def read(self, table, index):
         if table == TABLE_REMAP:
@@ -207,8 +257,8 @@ class Tables:
             self.count[table - TABLE_COUNT0][index] = data & 0xFFFFFFFF
 
     def sample(self, port, index):
-        count, near, frame = unpack_count_word(self.count[port][index])
-        self.count[port][index] = pack_count_word(min(count + 1, COUNT_MAX), near, frame)
+        count, near, frame = unpack_count_word(self.count[port][index], self.window)
+        self.count[port][index] = pack_count_word(min(count + 1, COUNT_MAX), near, frame, self.window)
 
     def replicas_equal(self):
         return self.remap[0] == self.remap[1]
@@ -231,7 +281,7 @@ def range_sum(tables, index):
 def rank(tables):
     hot = cold = None
     hot_sum = cold_sum = 0
-    for r in range(RANGES):
+    for r in range(tables.window.ranges):
         total = range_sum(tables, r)
         near = unpack_count_word(tables.count[0][r])[1]
 
@@ -245,10 +295,11 @@ def rank(tables):
 
 
 def halve(tables):
+    window = tables.window
     for port in range(2):
-        for r in range(RANGES):
-            count, near, frame = unpack_count_word(tables.count[port][r])
-            tables.count[port][r] = pack_count_word(count >> 1, near, frame)
+        for r in range(window.ranges):
+            word = tables.count[port][r]
+            tables.count[port][r] = (word & ~COUNT_MAX) | ((word & COUNT_MAX) >> 1)
 
 
 def swap_wanted(ranking, near_sum, cfg):
@@ -269,7 +320,7 @@ class Command:
 
 
 def location(tables, index, cfg):
-    _, near, frame = unpack_count_word(tables.count[0][index])
+    _, near, frame = unpack_count_word(tables.count[0][index], tables.window)
     die = cfg.die_id if near else 1 - cfg.die_id
     return die, frame
 
@@ -298,17 +349,18 @@ def epoch(tables, cfg, near_sum, reused_inflight):
 
 
 def apply_swap(tables, hot, cold, command):
+    window = tables.window
     for replica in range(2):
-        tables.remap[replica][hot] = pack_entry(1, command.dst_die, command.dst_frame)
-        tables.remap[replica][cold] = pack_entry(1, command.src_die, command.src_frame)
+        tables.remap[replica][hot] = pack_entry(1, command.dst_die, command.dst_frame, window)
+        tables.remap[replica][cold] = pack_entry(1, command.src_die, command.src_frame, window)
 
     for port in range(2):
-        hot_count, hot_near, _ = unpack_count_word(tables.count[port][hot])
-        cold_count, cold_near, _ = unpack_count_word(tables.count[port][cold])
-        tables.count[port][hot] = pack_count_word(hot_count, cold_near, command.dst_frame)
-        tables.count[port][cold] = pack_count_word(cold_count, hot_near, command.src_frame)
+        hot_count, hot_near, _ = unpack_count_word(tables.count[port][hot], window)
+        cold_count, cold_near, _ = unpack_count_word(tables.count[port][cold], window)
+        tables.count[port][hot] = pack_count_word(hot_count, cold_near, command.dst_frame, window)
+        tables.count[port][cold] = pack_count_word(cold_count, hot_near, command.src_frame, window)
 
-    tables.owner[command.dst_frame] = pack_owner(hot)
+    tables.owner[command.dst_frame] = pack_owner(hot, window)
 
 
 def finish_swap(tables, hot, cold, command, error):

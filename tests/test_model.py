@@ -581,3 +581,128 @@ def test_irq_follows_status_and_enable_one_edge_late():
     flags.step()
     assert not flags.irq
 
+
+
+# 8 GB window
+
+W8 = m.WINDOW_8GB
+
+
+def test_window_geometry_of_both_sizes():
+    assert (m.WINDOW_4GB.ranges, m.WINDOW_4GB.slots, m.WINDOW_4GB.window_shift) == (2048, 4, 32)
+    assert (W8.ranges, W8.slots, W8.window_shift) == (4096, 8, 33)
+    assert m.WINDOW_4GB.window_mask == 0xFFFF
+    assert W8.window_mask == 0xFFFE
+    assert m.WINDOW_4GB.id_value == 0x5BB0_0101
+    assert W8.id_value == 0x5BB0_0201
+
+
+def test_wide_window_compares_bits_47_to_33():
+    base = 0x0ABC
+    inside = (base << 32) | (1 << 32) | (0x7FF << 21)
+    assert m.in_window(inside, base, W8)
+    assert m.range_of(inside, W8) == 0xFFF
+    assert not m.in_window(inside ^ (1 << 33), base, W8)
+    assert m.in_window(inside, base | 1, W8)
+    assert not m.in_window(inside, base, m.WINDOW_4GB)
+
+
+def test_wide_window_response_takes_a_12_bit_frame():
+    cfg = m.Config(window_base=0x0ABC, die_bit=40, window=W8)
+    addr = (0x0ABC << 32) | (0xFFF << 21) | 0x1F00D
+    rsp = m.respond(addr, 1, 0, m.pack_entry(1, 1, 0x801, W8), cfg)
+    assert rsp.addr == (0x0ABC << 32) | (0x801 << 21) | 0x1F00D
+    assert rsp.die == 1
+    alias = addr ^ (1 << 33)
+    assert m.respond(alias, 1, 0, m.pack_entry(1, 1, 0x801, W8), cfg).addr == alias
+    assert not m.hits_drain(alias, cfg, True, {0xFFF})
+    assert m.hits_drain(addr, cfg, True, {0xFFF})
+
+
+def test_wide_table_words_and_geometry():
+    assert m.pack_entry(1, 0, 0xFFF, W8) == 0x8FFF
+    assert m.unpack_entry(0xBFFF, W8) == (1, 0, 0xFFF)
+    assert m.unpack_entry(0xBFFF) == (1, 0, 0x7FF)
+    assert m.pack_count_word(5, 1, 0xFFF, W8) == 0x1FFF_0005
+    assert m.unpack_count_word(0xFFFF_FFFF, W8) == (0xFFFF, 1, 0xFFF)
+    assert m.pack_owner(4095, W8) == 0x8FFF
+    assert m.table_position(4095, W8) == (1, 255, 7)
+    assert m.table_position(2048, W8) == (1, 0, 0)
+    assert m.table_position(2047, W8) == (0, 255, 7)
+    assert m.row_number(4095, W8) == 511
+    words = list(range(0x8000, 0x8008))
+    assert m.unpack_row(m.pack_row(words, 16), 16, W8.slots) == words
+
+
+def test_wide_initialise_with_a_high_base_and_a_full_near_pool():
+    cfg = m.Config(die_id=1, near_base=2500, near_count=4096, far_base=3000, window=W8)
+    tables = m.Tables(W8)
+    tables.initialise(cfg)
+    assert tables.remap[0][0] == m.pack_entry(1, 1, 2500, W8)
+    assert tables.remap[1][1595] == m.pack_entry(1, 1, 4095, W8)
+    assert tables.remap[0][1596] == m.pack_entry(1, 1, 0, W8)
+    assert tables.remap[0][4095] == m.pack_entry(1, 1, 2499, W8)
+    assert tables.count[1][4095] == m.pack_count_word(0, 1, 2499, W8)
+    assert tables.owner[0] == m.pack_owner(1596, W8)
+    assert tables.owner[2499] == m.pack_owner(4095, W8)
+    assert all(tables.owner)
+    assert m.rank(tables).hot is None
+
+
+def test_wide_reserved_near_count_initialises_as_4096():
+    reserved = m.Tables(W8)
+    reserved.initialise(m.Config(near_base=2048, near_count=5000, window=W8))
+    full = m.Tables(W8)
+    full.initialise(m.Config(near_base=2048, near_count=4096, window=W8))
+    assert (reserved.remap, reserved.count, reserved.owner) == (full.remap, full.count, full.owner)
+
+
+def test_wide_far_pool_wraps_modulo_4096():
+    cfg = m.Config(die_id=0, near_base=3000, near_count=2000, far_base=2100, window=W8)
+    tables = m.Tables(W8)
+    tables.initialise(cfg)
+    assert tables.remap[0][1999] == m.pack_entry(1, 0, (3000 + 1999) % 4096, W8)
+    assert tables.remap[0][2000] == m.pack_entry(1, 1, 2100, W8)
+    assert tables.remap[0][4095] == m.pack_entry(1, 1, (2100 + 2095) % 4096, W8)
+    assert tables.owner[903] == m.pack_owner(1999, W8)
+    assert tables.owner[904] == 0
+
+
+def test_wide_ranking_within_a_row_of_eight():
+    cfg = m.Config(die_id=0, near_count=0, far_base=3000, window=W8)
+    tables = m.Tables(W8)
+    tables.initialise(cfg)
+    for r, frame in ((3000, 2222), (3005, 2223), (2048, 2224)):
+        for port in range(2):
+            tables.count[port][r] = m.pack_count_word(0, 1, frame, W8)
+    tables.count[0][2048] = m.pack_count_word(5, 1, 2224, W8)
+    tables.count[0][4095] = m.pack_count_word(1000, 0, 2999, W8)
+    tables.count[1][4088] = m.pack_count_word(999, 0, 2992, W8)
+    ranking = m.rank(tables)
+    assert (ranking.hot, ranking.hot_sum, ranking.cold, ranking.cold_sum) == (4095, 1000, 3000, 0)
+    command = m.copy_command(tables, ranking, cfg)
+    assert command == m.Command(1, 1, 2999, 0, 2222)
+    m.apply_swap(tables, ranking.hot, ranking.cold, command)
+    assert tables.remap[0][4095] == m.pack_entry(1, 0, 2222, W8)
+    assert tables.remap[1][3000] == m.pack_entry(1, 1, 2999, W8)
+    assert tables.count[0][4095] == m.pack_count_word(1000, 1, 2222, W8)
+    assert tables.owner[2222] == m.pack_owner(4095, W8)
+
+    # equal sums in one row go to the lower index
+    tables.count[0][4089] = m.pack_count_word(800, 0, 2993, W8)
+    tables.count[0][4093] = m.pack_count_word(800, 0, 2997, W8)
+    tables.count[1][4088] = m.pack_count_word(0, 0, 2992, W8)
+    tables.count[0][4095] = m.pack_count_word(3, 1, 2222, W8)
+    tables.count[0][3005] = m.pack_count_word(3, 1, 2223, W8)
+    tables.count[0][2048] = m.pack_count_word(3, 1, 2224, W8)
+    tables.count[1][3005] = m.pack_count_word(0, 1, 2223, W8)
+    ranking = m.rank(tables)
+    assert (ranking.hot, ranking.cold) == (4089, 2048)
+
+
+def test_wide_scan_halves_and_keeps_frame_and_spare_bits():
+    tables = m.Tables(W8)
+    tables.initialise(m.Config(near_base=2048, near_count=4096, window=W8))
+    tables.count[1][4095] = 0xE000_0000 | m.pack_count_word(9, 1, 0xFFF, W8)
+    m.halve(tables)
+    assert tables.count[1][4095] == 0xE000_0000 | m.pack_count_word(4, 1, 0xFFF, W8)
