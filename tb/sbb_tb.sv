@@ -375,6 +375,8 @@ module sbb_tb;
       data_owner[die][frame] = r;
       count_meta[0][r] = place_of(r < m_near_count, frame);
       count_meta[1][r] = count_meta[0][r];
+      samples_expected[0][r] = 0;
+      samples_expected[1][r] = 0;
     end
     for (int f = 0; f < RANGES; f++)
       owner_words[f] = 16'h0000;
@@ -452,6 +454,13 @@ module sbb_tb;
   longint window_responses;
   int ready_drops [2];
   bit ready_previous [2];
+  int low_run [2];
+  int last_low_run [2];
+  int drop_lookups [2];
+  int replays_after_flip [2];
+  longint done_edge;
+  int replay_delay_min;
+  int replay_delay_max;
   bit irq_seen;
   bit copy_blocking;
   int copy_hot;
@@ -509,7 +518,19 @@ module sbb_tb;
       window_responses++;
     if (q.late) begin
       hold_length[p]++;
+      if (done_edge >= 0 && now - done_edge < 200 && replays_after_flip[p] == 0) begin
+        int delay;
+        delay = int'(now - done_edge);
+        if (delay < replay_delay_min)
+          replay_delay_min = delay;
+        if (delay > replay_delay_max)
+          replay_delay_max = delay;
+      end
+      if (done_edge >= 0)
+        replays_after_flip[p]++;
     end else begin
+      if (q.at_drop)
+        drop_lookups[p]++;
       if (hold_run[p] && hold_length[p] > hold_longest[p])
         hold_longest[p] = hold_length[p];
       hold_run[p] = 0;
@@ -597,8 +618,17 @@ module sbb_tb;
     if (monitors_on) begin
       if (req_ready[p] === 1'b1 && !enable_after[(now - 2) & 63])
         error($sformatf("port %0d ready high two edges after an edge that left ENABLE clear", p));
-      if (ready_previous[p] && req_ready[p] !== 1'b1)
+      if (ready_previous[p] && req_ready[p] !== 1'b1) begin
         ready_drops[p]++;
+        if (pending[p].size() > 0 && pending[p][$].accepted == now - 1)
+          pending[p][$].at_drop = 1;
+      end
+      if (req_ready[p] === 1'b1) begin
+        if (low_run[p] > 0)
+          last_low_run[p] = low_run[p];
+        low_run[p] = 0;
+      end else
+        low_run[p]++;
       if (req_valid[p] && req_ready[p] === 1'b1) begin
         request_t q;
         q.addr = req_addr[p];
@@ -607,6 +637,7 @@ module sbb_tb;
         q.in_window = in_window(req_addr[p]);
         q.range = range_of(req_addr[p]);
         q.late = 0;
+        q.at_drop = 0;
         pending[p].push_back(q);
         accepted_count[p]++;
       end
@@ -895,6 +926,9 @@ module sbb_tb;
         logic [15:0] hot_entry;
         logic [15:0] cold_entry;
         int hot_owner;
+        done_edge = now;
+        replays_after_flip[0] = 0;
+        replays_after_flip[1] = 0;
         hot_entry = entry[copy_hot];
         cold_entry = entry[copy_cold];
         entry[copy_hot] = {1'b1, cold_entry[14:0]};
@@ -955,6 +989,7 @@ module sbb_tb;
         copy_blocking = 1;
         copy_outstanding = 1;
         copy_cmd_cycle = now;
+        done_edge = -1;
         if (plan_delay.size() > 0) begin
           copy_due = (plan_from_rise.pop_front() ? copy_valid_rise : now) + plan_delay.pop_front();
           if (copy_due < now)
@@ -2043,6 +2078,10 @@ module sbb_tb;
       cpl_budget[p] = -1;
       ready_drops[p] = 0;
       ready_previous[p] = 0;
+      low_run[p] = 0;
+      last_low_run[p] = 0;
+      drop_lookups[p] = 0;
+      replays_after_flip[p] = 0;
       stop_probe[p] = 0;
       stop_probe_addr[p] = '1;
       stop_probe_taken[p] = -1;
@@ -2067,6 +2106,9 @@ module sbb_tb;
     window_end = -1;
     window_responses = 0;
     copy_blocking = 0;
+    done_edge = -1;
+    replay_delay_min = 1000000;
+    replay_delay_max = -1;
     copy_hot = 0;
     copy_cold = 0;
     cpl_delay_min = 4;
@@ -2220,7 +2262,7 @@ module sbb_tb;
     init_bench();
     note($sformatf("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
     if (!(test_name inside {"workload", "xcheck", "idle", "migrate", "holdfull", "filters", "throttle", "axi", "resets",
-                           "fullflag", "fullirq"})) begin
+                           "fullflag", "fullirq", "wide", "flip"})) begin
       error($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL unknown test");
       $finish;
@@ -2316,6 +2358,22 @@ module sbb_tb;
     wait (tests_started);
     if (test_name == "fullirq") begin
       test_fullirq();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "wide") begin
+      test_wide();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "flip") begin
+      test_flip();
       test_finished = 1;
     end
   end

@@ -86,6 +86,20 @@ package sbb_tb_pkg;
   localparam int INFLIGHT_STOP = 4064;
   localparam int HOLD_DEPTH = 16;
 
+  // Maintenance in the 4 GB block: a table command holds ready low for 11 cycles,
+  // a flip with an empty hold queue for 12, a request held over a flip is answered
+  // 19 or 20 cycles after the done, and the scan runs for 1,031 cycles. The
+  // derivative's crossing registers may add the cycles below, and no more.
+  localparam int TABLE_READY_LOW = 11;
+  localparam int FLIP_READY_LOW = 12;
+  localparam int FLIP_REPLAY_MIN = 19;
+  localparam int FLIP_REPLAY_MAX = 20;
+  localparam int SCAN_CYCLES = 1031;
+  localparam int TABLE_EXTRA = WIDE_WINDOW ? 4 : 0;
+  localparam int FLIP_EXTRA = WIDE_WINDOW ? 2 : 0;
+  localparam int SCAN_EXTRA = WIDE_WINDOW ? 4 : 0;
+  localparam int INIT_EXTRA = WIDE_WINDOW ? 4 : 0;
+
   // edges from the slave taking a transaction whole to the edge at which it acts
   localparam int ACCESS_DELAY = 4;
 
@@ -165,6 +179,7 @@ package sbb_tb_pkg;
     bit in_window;
     int range;
     bit late;
+    bit at_drop;
   } request_t;
 
   typedef struct {

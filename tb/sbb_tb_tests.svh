@@ -1350,6 +1350,9 @@
         taken = ready_drops[p] - drops[p];
         if (taken != 1)
           error($sformatf("port %0d ready dropped %0d times for one table command", p, taken));
+        if (last_low_run[p] < TABLE_READY_LOW || last_low_run[p] > TABLE_READY_LOW + TABLE_EXTRA)
+          error($sformatf("port %0d ready low for %0d cycles for one table command, expected %0d to %0d", p,
+                          last_low_run[p], TABLE_READY_LOW, TABLE_READY_LOW + TABLE_EXTRA));
       end
     end
     quiesce();
@@ -2051,4 +2054,311 @@
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     expect_sticky(32'h0, phase);
     expect_hold_full(0, phase);
+  endtask
+
+  // wide: the upper half of every table, the top range, window bit 33 and a full near pool
+
+  // every range looked up once, the lower half on port 0 and the upper on port 1, each
+  // sixteenth followed by its alias that differs from it in the lowest window bit alone
+  task automatic sweep_window();
+    for (int r = 0; r < RANGES / 2; r++)
+      for (int p = 0; p < 2; p++) begin
+        logic [47:0] addr;
+        addr = window_addr(r + p * RANGES / 2);
+        directed[p].push_back(addr);
+        if (r % 16 == 0)
+          directed[p].push_back(addr ^ (48'h1 << WINDOW_LOW));
+      end
+    req_rate[0] = 0;
+    req_rate[1] = 0;
+    req_on[0] = 1;
+    req_on[1] = 1;
+    while (directed[0].size() > 0 || directed[1].size() > 0)
+      tick();
+    quiesce();
+  endtask
+
+  task automatic expect_tables_at(input int ranges [$], input string what);
+    foreach (ranges[i]) begin
+      expect_remap(ranges[i], what);
+      expect_count_word(TABLE_COUNT0, ranges[i], 0, what);
+      expect_count_word(TABLE_COUNT1, ranges[i], 0, what);
+      expect_owner(frame_of(ranges[i]), what);
+    end
+  endtask
+
+  // software moves range r to a near frame in every table
+  task automatic make_near(input int r, input int frame);
+    logic [15:0] value;
+    value = remap_entry(1'b1, 1'(m_die_id), frame);
+    data_owner[entry[r][14]][frame_of(r)] = -1;
+    data_owner[m_die_id][frame] = r;
+    set_entry(r, value);
+    table_write(TABLE_REMAP, r, {16'h0, value});
+    count_meta[0][r] = place_of(1'b1, frame);
+    count_meta[1][r] = count_meta[0][r];
+    write_count(TABLE_COUNT0, r, 0);
+    write_count(TABLE_COUNT1, r, 0);
+    owner_words[frame] = owner_word(r);
+    table_write(TABLE_OWNER, frame, {16'h0, owner_word(r)});
+  endtask
+
+  task automatic swap_once(input int hot, input int cold, input string what);
+    arm_swap(hot, cold);
+    plan_copy(60, 0);
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = '{hot, cold, hot ^ 1, cold ^ 1};
+      traffic_mix(p, 50, 10, 10);
+    end
+    alias_ranges = '{hot, cold};
+    swap_window = 1;
+    set_ctrl(1, 1, 15);
+    traffic(80, 80);
+    wait_copy_command(10000, what);
+    wait_copy_done(2000, what);
+    wait_drain_end(what);
+    set_ctrl(1, 0, 15);
+    quiesce();
+    expect_swap_state(hot, cold, what);
+    expect_sticky(32'h1 << ST_SWAP_DONE, what);
+    clear_sticky();
+    cpy_allowed = 0;
+    swap_window = 0;
+  endtask
+
+  task automatic test_wide();
+    int near_base;
+    int top_row;
+    int cold;
+    int spots [$];
+    int rows [$];
+    int set [$];
+    logic [31:0] drops;
+    logic [31:0] data;
+
+    watchdog_cycles = 200000;
+    phase = "window register";
+    reg_write(REG_WINDOW, 32'h0000_0ABD);
+    reg_expect(REG_WINDOW, 32'h0000_0ABD & WINDOW_MASK);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // the near pool starts above the middle frame, fills the window and wraps past the top frame
+    phase = "full near pool";
+    near_base = RANGES / 2 + 452;
+    bring_up(16'h0ABC, 1, 34, near_base, RANGES, RANGES / 2 + 952);
+    reg_expect(REG_POOL_NEAR, (32'(RANGES) << 16) | 32'(near_base));
+    spots = '{0, RANGES / 2 - 1, RANGES / 2, RANGES - near_base - 1, RANGES - near_base, RANGE_MASK};
+    expect_tables_at(spots, phase);
+    expect_owner(0, phase);
+    expect_owner(RANGE_MASK, phase);
+
+    // every entry through a lookup, and the samples of whole rows in both count tables
+    phase = "sweep of the full near pool";
+    set_ctrl(1, 0, 1);
+    reg_read(REG_SAMPLE_DROPS, drops);
+    sweep_window();
+    reg_expect(REG_SAMPLE_DROPS, drops, 32'hFFFF_FFFF, " (SAMPLE_DROPS with the banks free)");
+    top_row = RANGES - SLOTS;
+    rows = '{0, RANGES / 2, top_row};
+    foreach (rows[i])
+      for (int slot = 0; slot < SLOTS; slot++)
+        for (int p = 0; p < 2; p++) begin
+          int r;
+          int count;
+          r = rows[i] + slot;
+          read_count(TABLE_COUNT0 + p, r, count);
+          if (count != samples_expected[p][r])
+            error($sformatf("port %0d range %0d counted %0d samples in the sweep, expected %0d", p, r, count,
+                            samples_expected[p][r]));
+        end
+
+    // a reserved near count initialises as a full pool
+    phase = "reserved near count";
+    set_ctrl(0, 0, 1);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    bring_up(16'h0ABC, 1, 34, near_base, RANGES + 4, RANGES / 2 + 952);
+    reg_expect(REG_POOL_NEAR, (32'(RANGES + 4) << 16) | 32'(near_base));
+    expect_tables_at(spots, phase);
+
+    // both pools wrap past the top frame, and the far pool starts above the middle
+    phase = "wrapped pools";
+    bring_up(16'h0ABC, 0, 36, RANGES - 96, RANGES / 2 + 1000, RANGES / 2 + 52);
+    spots = '{RANGES / 2 + 999, RANGES / 2 + 1000, RANGE_MASK, 95, 96};
+    expect_tables_at(spots, phase);
+    expect_owner(RANGES - 97, phase);
+    set_ctrl(1, 0, 15);
+    sweep_window();
+
+    // table commands on the upper half under traffic, each with its slot window
+    phase = "table commands on the upper half";
+    set = '{RANGE_MASK, RANGE_MASK - 1, RANGES / 2, RANGES / 2 + SLOTS - 1, RANGES / 2 + 3 * SLOTS + 2};
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = set;
+      traffic_mix(p, 60, 10, 10);
+    end
+    alias_ranges = set;
+    traffic(100, 100);
+    wait_cycles(100);
+    for (int i = 0; i < 10; i++) begin
+      int r;
+      r = set[i % set.size()];
+      case (i % 3)
+        0: remap_write(r, remap_entry(1'b1, 1'(i), RANGES / 2 + rand_range(0, RANGES / 2 - 1)));
+        1: expect_remap(r, phase);
+        default: expect_count_word(TABLE_COUNT0 + (i & 1), r, -1, phase);
+      endcase
+      wait_cycles(20);
+      for (int p = 0; p < 2; p++)
+        if (last_low_run[p] < TABLE_READY_LOW || last_low_run[p] > TABLE_READY_LOW + TABLE_EXTRA)
+          error($sformatf("port %0d ready low for %0d cycles for one table command, expected %0d to %0d", p,
+                          last_low_run[p], TABLE_READY_LOW, TABLE_READY_LOW + TABLE_EXTRA));
+    end
+    quiesce();
+    expect_inflight_zero(phase);
+
+    // ranges moved to near frames in the upper half by hand, beside an all-far window
+    phase = "near frames set by hand";
+    set_ctrl(0, 0, 15);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    bring_up(16'h0ABC, 0, 36, 0, 0, RANGES / 2 + 952);
+    data_check = 1;
+    cold = RANGES - 1096;
+    make_near(cold, RANGES / 2 + 174);
+    make_near(cold + 5, RANGES / 2 + 175);
+    make_near(cold + 3, RANGES / 2 + 176);
+
+    // one scan under back-to-back lookups, every second of them sampled, drops every
+    // sample that reaches the counters while it runs
+    phase = "scan length";
+    reg_write(REG_EPOCH, 32'd1500);
+    reg_write(REG_HYSTERESIS, 32'h1FFFF);
+    set_ctrl(1, 0, 1);
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p].delete();
+      traffic_mix(p, 0, 0, 0);
+    end
+    traffic(100, 100);
+    wait_cycles(50);
+    reg_read(REG_SAMPLE_DROPS, drops);
+    set_ctrl(1, 1, 1);
+    wait_status(ST_MIG_BUSY, 1'b1, 4000, phase);
+    wait_status(ST_MIG_BUSY, 1'b0, 4000, phase);
+    set_ctrl(1, 0, 15);
+    quiesce();
+    reg_read(REG_SAMPLE_DROPS, data);
+    for (int p = 0; p < 2; p++) begin
+      int dropped;
+      dropped = int'(data[16 * p +: 16]) - int'(drops[16 * p +: 16]);
+      note($sformatf("port %0d dropped %0d samples in one scan", p, dropped));
+      if (2 * dropped < SCAN_CYCLES - 1 || 2 * dropped > SCAN_CYCLES + SCAN_EXTRA + 1)
+        error($sformatf("port %0d dropped %0d samples of one in two lookups in a scan, expected a scan of %0d to %0d cycles",
+                        p, dropped, SCAN_CYCLES, SCAN_CYCLES + SCAN_EXTRA));
+    end
+
+    // the top range is the hottest, its row neighbour next; the cold range wins by one count
+    phase = "swap of the top range";
+    reg_write(REG_HYSTERESIS, HYSTERESIS_RESET);
+    write_count(TABLE_COUNT0, cold, 0);
+    write_count(TABLE_COUNT1, cold, 0);
+    write_count(TABLE_COUNT0, cold + 5, 1);
+    write_count(TABLE_COUNT1, cold + 5, 0);
+    write_count(TABLE_COUNT0, cold + 3, 5);
+    write_count(TABLE_COUNT1, cold + 3, 0);
+    write_count(TABLE_COUNT0, RANGE_MASK, 1000);
+    write_count(TABLE_COUNT1, RANGE_MASK - 7, 999);
+    swap_once(RANGE_MASK, cold, phase);
+
+    // equal sums go to the lower index, for the hot and the cold range alike
+    phase = "ties within a row";
+    set = '{RANGE_MASK, cold + 5, cold + 3};
+    foreach (set[i]) begin
+      write_count(TABLE_COUNT0, set[i], 3);
+      write_count(TABLE_COUNT1, set[i], 0);
+    end
+    write_count(TABLE_COUNT0, RANGE_MASK - 7, 0);
+    write_count(TABLE_COUNT1, RANGE_MASK - 7, 0);
+    write_count(TABLE_COUNT0, RANGE_MASK - 6, 800);
+    write_count(TABLE_COUNT1, RANGE_MASK - 2, 800);
+    swap_once(RANGE_MASK - 6, cold + 3, phase);
+    expect_inflight_zero("at the end");
+  endtask
+
+  // flip: swaps under back-to-back lookups on both ports, with the hold queue
+  // full, empty or partly filled when the flip takes the slots
+
+  localparam int HELD_ALL = 0;
+  localparam int HELD_NONE = 1;
+
+  task automatic flip_round(input int hot, input int cold, input int mode, input int delay);
+    int neighbours [$];
+    int drop_before [2];
+    string what;
+    what = $sformatf("flip of %0d and %0d, mode %0d", hot, cold, mode);
+    phase = what;
+    set_ranking(hot, 1000, cold, '{});
+    arm_swap(hot, cold);
+    plan_copy(delay, 0);
+    neighbours = '{hot ^ 1, hot ^ (SLOTS - 1), cold ^ 1, cold ^ 2, RANGES / 2 + 700};
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = neighbours;
+      if (mode == HELD_ALL) begin
+        hot_ranges[p].push_back(hot);
+        hot_ranges[p].push_back(cold);
+      end
+      traffic_mix(p, 80, 10, 10);
+    end
+    alias_ranges = '{hot, cold};
+    drop_before = drop_lookups;
+    set_ctrl(1, 1, 15);
+    traffic(100, 100);
+    wait_copy_command(10000, what);
+
+    // late holds: requests to the draining ranges from a few cycles before the done
+    if (mode > HELD_NONE) begin
+      while (cycle < copy_due - mode)
+        tick();
+      for (int i = 0; i < 12; i++)
+        for (int p = 0; p < 2; p++)
+          directed[p].push_back(window_addr((i + p) % 2 == 0 ? hot : cold));
+    end
+    wait_copy_done(2000, what);
+    wait_drain_end(what);
+    set_ctrl(1, 0, 15);
+    for (int p = 0; p < 2; p++) begin
+      if (mode == HELD_NONE) begin
+        if (last_low_run[p] < FLIP_READY_LOW || last_low_run[p] > FLIP_READY_LOW + FLIP_EXTRA)
+          error($sformatf("%s: port %0d ready low for %0d cycles at the flip, expected %0d to %0d", what, p,
+                          last_low_run[p], FLIP_READY_LOW, FLIP_READY_LOW + FLIP_EXTRA));
+        if (drop_lookups[p] == drop_before[p])
+          error($sformatf("%s: no lookup on port %0d was taken as ready fell for the flip", what, p));
+        directed[p].push_back(window_addr(hot));
+        directed[p].push_back(window_addr(cold));
+      end else if (replays_after_flip[p] == 0)
+        error($sformatf("%s: port %0d replayed nothing after the flip", what, p));
+    end
+    wait_cycles(40);
+    quiesce();
+    expect_swap_state(hot, cold, what);
+    expect_sticky(32'h1 << ST_SWAP_DONE, what);
+    clear_sticky();
+    cpy_allowed = 0;
+  endtask
+
+  task automatic test_flip();
+    int modes [6] = '{HELD_NONE, HELD_ALL, 2, 5, HELD_NONE, 9};
+
+    watchdog_cycles = 200000;
+    phase = "setup";
+    bring_up(16'h0C0E, 0, 39, RANGES / 2 + 16, SLOTS + 2, RANGES / 2 + 100);
+    data_check = 1;
+    swap_window = 1;
+    reg_write(REG_EPOCH, 32'd1000);
+    set_ctrl(1, 0, 15);
+    foreach (modes[k])
+      flip_round(RANGE_MASK - 9 * k, SLOTS + 1 - k, modes[k], 40 + 13 * k);
+    note($sformatf("held requests answered %0d to %0d cycles after the done", replay_delay_min, replay_delay_max));
+    if (replay_delay_max > FLIP_REPLAY_MAX + FLIP_EXTRA || (!WIDE_WINDOW && replay_delay_min < FLIP_REPLAY_MIN))
+      error($sformatf("held requests answered %0d to %0d cycles after the done, expected %0d to %0d", replay_delay_min,
+                      replay_delay_max, FLIP_REPLAY_MIN, FLIP_REPLAY_MAX + FLIP_EXTRA));
+    expect_inflight_zero("at the end");
   endtask
