@@ -1448,9 +1448,12 @@ module sbb_tb;
   localparam int JOB_WRITE = 1;
   localparam int JOB_WRITE_READ = 2;
 
+  // Callers sleep on one event and not on a wait of their own: every inlined
+  // call of a wait adds a trigger that the simulator evaluates at every step.
   axi_job_t axi_jobs [$];
   int axi_tickets;
   int axi_finished;
+  event axi_job_done;
   logic [31:0] axi_result_data [64];
   logic [1:0] axi_result_resp [64];
   bit axi_result_aborted [64];
@@ -1476,7 +1479,8 @@ module sbb_tb;
     job.strb = strb;
     job.read_addr = read_addr;
     axi_jobs.push_back(job);
-    wait (axi_finished >= ticket);
+    while (axi_finished < ticket)
+      @(axi_job_done);
     slot = ticket % 64;
   endtask
 
@@ -1660,6 +1664,7 @@ module sbb_tb;
       axi_response_waiting = 0;
       axi_result_aborted[slot] = aborted;
       axi_finished = job.ticket;
+      -> axi_job_done;
     end
   end
 
@@ -1675,6 +1680,7 @@ module sbb_tb;
   table_job_t table_jobs [$];
   int table_tickets;
   int table_finished;
+  event table_job_done;
   logic [31:0] table_result [64];
 
   // register access
@@ -1800,7 +1806,8 @@ module sbb_tb;
     job.index = index;
     job.wdata = wdata;
     table_jobs.push_back(job);
-    wait (table_finished >= job.ticket);
+    while (table_finished < job.ticket)
+      @(table_job_done);
     rdata = table_result[job.ticket % 64];
   endtask
 
@@ -1822,6 +1829,7 @@ module sbb_tb;
         reg_read(REG_TABLE_RDATA, data);
       table_result[job.ticket % 64] = data;
       table_finished = job.ticket;
+      -> table_job_done;
     end
   end
 
