@@ -456,6 +456,7 @@ module sbb_tb;
   bit ready_previous [2];
   int low_run [2];
   int last_low_run [2];
+  longint ready_rise_edge [2];
   int drop_lookups [2];
   int replays_after_flip [2];
   longint done_edge;
@@ -624,6 +625,8 @@ module sbb_tb;
           pending[p][$].at_drop = 1;
       end
       if (req_ready[p] === 1'b1) begin
+        if (!ready_previous[p])
+          ready_rise_edge[p] = now;
         if (low_run[p] > 0)
           last_low_run[p] = low_run[p];
         low_run[p] = 0;
@@ -2088,6 +2091,7 @@ module sbb_tb;
       ready_previous[p] = 0;
       low_run[p] = 0;
       last_low_run[p] = 0;
+      ready_rise_edge[p] = -1;
       drop_lookups[p] = 0;
       replays_after_flip[p] = 0;
       stop_probe[p] = 0;

@@ -2126,6 +2126,21 @@
     swap_window = 0;
   endtask
 
+  // ENABLE is set while the initialisation runs, so ready rises as it lets the slots go
+  task automatic timed_init(input string what);
+    longint issued;
+    reg_write(REG_TABLE_CMD, table_command(OP_INIT, 0, 0));
+    issued = write_act;
+    reg_write(REG_CTRL, 32'h0000_0101);
+    wait_status(ST_TABLE_BUSY, 1'b0, 40000, what);
+    model_init_tables();
+    wait_cycles(4);
+    for (int p = 0; p < 2; p++)
+      if (ready_rise_edge[p] - issued < INIT_READY || ready_rise_edge[p] - issued > INIT_READY + INIT_EXTRA)
+        error($sformatf("%s: port %0d ready rose %0d cycles after the initialisation was issued, expected %0d to %0d", what,
+                        p, ready_rise_edge[p] - issued, INIT_READY, INIT_READY + INIT_EXTRA));
+  endtask
+
   task automatic test_wide();
     int near_base;
     int top_row;
@@ -2145,7 +2160,8 @@
     // the near pool starts above the middle frame, fills the window and wraps past the top frame
     phase = "full near pool";
     near_base = RANGES / 2 + 452;
-    bring_up(16'h0ABC, 1, 34, near_base, RANGES, RANGES / 2 + 952);
+    program_pools(16'h0ABC, 1, 34, near_base, RANGES, RANGES / 2 + 952);
+    timed_init(phase);
     reg_expect(REG_POOL_NEAR, (32'(RANGES) << 16) | 32'(near_base));
     spots = '{0, RANGES / 2 - 1, RANGES / 2, RANGES - near_base - 1, RANGES - near_base, RANGE_MASK};
     expect_tables_at(spots, phase);
@@ -2182,7 +2198,10 @@
 
     // both pools wrap past the top frame, and the far pool starts above the middle
     phase = "wrapped pools";
-    bring_up(16'h0ABC, 0, 36, RANGES - 96, RANGES / 2 + 1000, RANGES / 2 + 52);
+    set_ctrl(0, 0, 1);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    program_pools(16'h0ABC, 0, 36, RANGES - 96, RANGES / 2 + 1000, RANGES / 2 + 52);
+    timed_init(phase);
     spots = '{RANGES / 2 + 999, RANGES / 2 + 1000, RANGE_MASK, 95, 96};
     expect_tables_at(spots, phase);
     expect_owner(RANGES - 97, phase);
