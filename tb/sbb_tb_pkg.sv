@@ -87,7 +87,8 @@ package sbb_tb_pkg;
   localparam int HOLD_DEPTH = 16;
 
   // Maintenance in the 4 GB block: a table command holds ready low for 11 cycles,
-  // a flip with an empty hold queue for 12, a request held over a flip is answered
+  // a flip with an empty hold queue for 12 under back-to-back requests and for 10
+  // with the ports idle, a request held over a flip is answered
   // 19 or 20 cycles after the done, ready rises 1,034 cycles after an
   // initialisation is issued if ENABLE is set meanwhile, and the scan runs for
   // 1,031 cycles. The derivative's crossing registers may add the cycles below,
@@ -95,6 +96,7 @@ package sbb_tb_pkg;
   localparam int TABLE_READY_LOW = 11;
   localparam int INIT_READY = 1034;
   localparam int FLIP_READY_LOW = 12;
+  localparam int FLIP_READY_LOW_IDLE = 10;
   localparam int FLIP_REPLAY_MIN = 19;
   localparam int FLIP_REPLAY_MAX = 20;
   localparam int SCAN_CYCLES = 1031;

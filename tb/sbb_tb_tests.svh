@@ -2303,14 +2303,20 @@
   endtask
 
   // flip: swaps under back-to-back lookups on both ports, with the hold queue
-  // full, empty or partly filled when the flip takes the slots
+  // full, empty or partly filled when the flip takes the slots, and a swap of two
+  // ranges of one row with the done presented as soon as the command is taken,
+  // so that the flip follows the drain as closely as the controller allows
 
+  localparam int PORTS_IDLE = -1;
   localparam int HELD_ALL = 0;
   localparam int HELD_NONE = 1;
 
   task automatic flip_round(input int hot, input int cold, input int mode, input int delay);
     int neighbours [$];
     int drop_before [2];
+    longint taken [2];
+    longint counted [2];
+    int low;
     string what;
     what = $sformatf("flip of %0d and %0d, mode %0d", hot, cold, mode);
     phase = what;
@@ -2320,16 +2326,15 @@
     neighbours = '{hot ^ 1, hot ^ (SLOTS - 1), cold ^ 1, cold ^ 2, RANGES / 2 + 700};
     for (int p = 0; p < 2; p++) begin
       hot_ranges[p] = neighbours;
-      if (mode == HELD_ALL) begin
-        hot_ranges[p].push_back(hot);
-        hot_ranges[p].push_back(cold);
-      end
+      if (mode == HELD_ALL)
+        hot_ranges[p] = '{hot, cold, RANGES / 2 + 700};
       traffic_mix(p, 80, 10, 10);
     end
     alias_ranges = '{hot, cold};
     drop_before = drop_lookups;
     set_ctrl(1, 1, 15);
-    traffic(100, 100);
+    if (mode != PORTS_IDLE)
+      traffic(100, 100);
     wait_copy_command(10000, what);
 
     // late holds: requests to the draining ranges from a few cycles before the done
@@ -2340,21 +2345,52 @@
         for (int p = 0; p < 2; p++)
           directed[p].push_back(window_addr((i + p) % 2 == 0 ? hot : cold));
     end
+
+    // idle ports present both ranges while the flip holds ready low, to be taken
+    // in the first cycle in which ready is high again
+    if (mode == PORTS_IDLE) begin
+      while (req_ready !== 2'b00 && copy_outstanding)
+        tick();
+      while (req_ready !== 2'b00)
+        tick();
+      for (int p = 0; p < 2; p++) begin
+        directed[p] = '{window_addr(p == 0 ? cold : hot), window_addr(p == 0 ? hot : cold)};
+        taken[p] = -1;
+        counted[p] = accepted_count[p];
+      end
+      req_rate[0] = 0;
+      req_rate[1] = 0;
+      req_on[0] = 1;
+      req_on[1] = 1;
+      while (taken[0] < 0 || taken[1] < 0) begin
+        tick();
+        for (int p = 0; p < 2; p++)
+          if (taken[p] < 0 && accepted_count[p] != counted[p])
+            taken[p] = cycle - 1;
+      end
+      for (int p = 0; p < 2; p++)
+        if (taken[p] != ready_rise_edge[p])
+          error($sformatf("%s: port %0d took its first request at edge %0d, ready rose at %0d", what, p, taken[p],
+                          ready_rise_edge[p]));
+    end
     wait_copy_done(2000, what);
     wait_drain_end(what);
     set_ctrl(1, 0, 15);
     for (int p = 0; p < 2; p++) begin
-      if (mode == HELD_NONE) begin
-        if (last_low_run[p] < FLIP_READY_LOW || last_low_run[p] > FLIP_READY_LOW + FLIP_EXTRA)
+      if (mode == HELD_NONE || mode == PORTS_IDLE) begin
+        low = mode == PORTS_IDLE ? FLIP_READY_LOW_IDLE : FLIP_READY_LOW;
+        if (last_low_run[p] < low || last_low_run[p] > low + FLIP_EXTRA)
           error($sformatf("%s: port %0d ready low for %0d cycles at the flip, expected %0d to %0d", what, p,
-                          last_low_run[p], FLIP_READY_LOW, FLIP_READY_LOW + FLIP_EXTRA));
-        if (drop_lookups[p] == drop_before[p])
-          error($sformatf("%s: no lookup on port %0d was taken as ready fell for the flip", what, p));
+                          last_low_run[p], low, low + FLIP_EXTRA));
         directed[p].push_back(window_addr(hot));
         directed[p].push_back(window_addr(cold));
       end else if (replays_after_flip[p] == 0)
         error($sformatf("%s: port %0d replayed nothing after the flip", what, p));
+      if (mode == HELD_NONE && drop_lookups[p] == drop_before[p])
+        error($sformatf("%s: no lookup on port %0d was taken as ready fell for the flip", what, p));
     end
+    req_on[0] = mode != PORTS_IDLE;
+    req_on[1] = mode != PORTS_IDLE;
     wait_cycles(40);
     quiesce();
     expect_swap_state(hot, cold, what);
@@ -2364,17 +2400,26 @@
   endtask
 
   task automatic test_flip();
-    int modes [6] = '{HELD_NONE, HELD_ALL, 2, 5, HELD_NONE, 9};
+    int near_top;
 
     watchdog_cycles = 200000;
     phase = "setup";
-    bring_up(16'h0C0E, 0, 39, RANGES / 2 + 16, SLOTS + 2, RANGES / 2 + 100);
+    near_top = 2 * SLOTS + 1;
+    bring_up(16'h0C0E, 0, 39, RANGES / 2 + 16, near_top + 1, RANGES / 2 + 100);
     data_check = 1;
     swap_window = 1;
     reg_write(REG_EPOCH, 32'd1000);
     set_ctrl(1, 0, 15);
-    foreach (modes[k])
-      flip_round(RANGE_MASK - 9 * k, SLOTS + 1 - k, modes[k], 40 + 13 * k);
+
+    // the last near range and the first far range share a row: swapped and swapped back
+    flip_round(near_top + 1, near_top, PORTS_IDLE, 0);
+    flip_round(near_top, near_top + 1, HELD_ALL, 0);
+    flip_round(RANGE_MASK, near_top - 1, HELD_NONE, 40);
+    flip_round(RANGE_MASK - 9, near_top - 2, HELD_ALL, 53);
+    flip_round(RANGE_MASK - 18, near_top - 3, 2, 0);
+    flip_round(RANGE_MASK - 27, near_top - 4, 5, 79);
+    flip_round(RANGE_MASK - 36, near_top - 5, HELD_NONE, 0);
+    flip_round(RANGE_MASK - 45, near_top - 6, 9, 1);
     note($sformatf("held requests answered %0d to %0d cycles after the done", replay_delay_min, replay_delay_max));
     if (replay_delay_max > FLIP_REPLAY_MAX + FLIP_EXTRA || (!WIDE_WINDOW && replay_delay_min < FLIP_REPLAY_MIN))
       error($sformatf("held requests answered %0d to %0d cycles after the done, expected %0d to %0d", replay_delay_min,
