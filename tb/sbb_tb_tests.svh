@@ -2135,6 +2135,8 @@
     wait_status(ST_TABLE_BUSY, 1'b0, 40000, what);
     model_init_tables();
     wait_cycles(4);
+    note($sformatf("ready rose %0d and %0d cycles after the initialisation was issued", ready_rise_edge[0] - issued,
+                   ready_rise_edge[1] - issued));
     for (int p = 0; p < 2; p++)
       if (ready_rise_edge[p] - issued < INIT_READY || ready_rise_edge[p] - issued > INIT_READY + INIT_EXTRA)
         error($sformatf("%s: port %0d ready rose %0d cycles after the initialisation was issued, expected %0d to %0d", what,
@@ -2227,6 +2229,7 @@
         default: expect_count_word(TABLE_COUNT0 + (i & 1), r, -1, phase);
       endcase
       wait_cycles(20);
+      note($sformatf("ready low for %0d and %0d cycles for the table command", last_low_run[0], last_low_run[1]));
       for (int p = 0; p < 2; p++)
         if (last_low_run[p] < TABLE_READY_LOW || last_low_run[p] > TABLE_READY_LOW + TABLE_EXTRA)
           error($sformatf("port %0d ready low for %0d cycles for one table command, expected %0d to %0d", p,
@@ -2379,6 +2382,7 @@
     for (int p = 0; p < 2; p++) begin
       if (mode == HELD_NONE || mode == PORTS_IDLE) begin
         low = mode == PORTS_IDLE ? FLIP_READY_LOW_IDLE : FLIP_READY_LOW;
+        note($sformatf("port %0d ready low for %0d cycles at the flip", p, last_low_run[p]));
         if (last_low_run[p] < low || last_low_run[p] > low + FLIP_EXTRA)
           error($sformatf("%s: port %0d ready low for %0d cycles at the flip, expected %0d to %0d", what, p,
                           last_low_run[p], low, low + FLIP_EXTRA));
