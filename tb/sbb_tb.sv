@@ -1451,8 +1451,8 @@ module sbb_tb;
   localparam int JOB_WRITE = 1;
   localparam int JOB_WRITE_READ = 2;
 
-  // Callers sleep on one event and not on a wait of their own: every inlined
-  // call of a wait adds a trigger that the simulator evaluates at every step.
+  // Callers sleep on one event and not on a wait of their own, because every
+  // inlined call of a wait adds a trigger that the simulator evaluates at every step.
   axi_job_t axi_jobs [$];
   int axi_tickets;
   int axi_finished;

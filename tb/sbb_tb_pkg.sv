@@ -86,13 +86,11 @@ package sbb_tb_pkg;
   localparam int INFLIGHT_STOP = 4064;
   localparam int HOLD_DEPTH = 16;
 
-  // Maintenance in the 4 GB block: a table command holds ready low for 11 cycles,
-  // a flip with an empty hold queue for 12 under back-to-back requests and for 10
-  // with the ports idle, a request held over a flip is answered
-  // 19 or 20 cycles after the done, ready rises 1,034 cycles after an
-  // initialisation is issued if ENABLE is set meanwhile, and the scan runs for
-  // 1,031 cycles. The derivative's crossing registers may add the cycles below,
-  // and no more.
+  // slot windows of the 4 GB block as measured at the ports, which the
+  // derivative may exceed by the allowances below and by no more
+  // (ready low for a table command, for a flip with the hold queue empty under
+  // back-to-back requests and with the ports idle, a held request answered after
+  // the done, and ready back after an initialisation during which ENABLE is set)
   localparam int TABLE_READY_LOW = 11;
   localparam int INIT_READY = 1034;
   localparam int FLIP_READY_LOW = 12;

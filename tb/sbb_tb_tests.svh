@@ -2277,7 +2277,7 @@
                         p, dropped, SCAN_CYCLES, SCAN_CYCLES + SCAN_EXTRA));
     end
 
-    // the top range is the hottest, its row neighbour next; the cold range wins by one count
+    // the top range is the hottest and its row neighbour next, and the cold range wins by one count
     phase = "swap of the top range";
     reg_write(REG_HYSTERESIS, HYSTERESIS_RESET);
     write_count(TABLE_COUNT0, cold, 0);
@@ -2415,7 +2415,7 @@
     reg_write(REG_EPOCH, 32'd1000);
     set_ctrl(1, 0, 15);
 
-    // the last near range and the first far range share a row: swapped and swapped back
+    // the last near range and the first far range share a row, and are swapped and swapped back
     flip_round(near_top + 1, near_top, PORTS_IDLE, 0);
     flip_round(near_top, near_top + 1, HELD_ALL, 0);
     flip_round(RANGE_MASK, near_top - 1, HELD_NONE, 40);
