@@ -1685,6 +1685,7 @@ module sbb_tb;
   int table_finished;
   event table_job_done;
   logic [31:0] table_result [64];
+  logic [31:0] last_table_read;
 
   // register access
 
@@ -1819,6 +1820,7 @@ module sbb_tb;
     logic [31:0] data;
     table_tickets = 0;
     table_finished = 0;
+    last_table_read = 32'h0;
     forever begin
       while (table_jobs.size() == 0)
         tick();
@@ -1828,8 +1830,10 @@ module sbb_tb;
         reg_write(REG_TABLE_WDATA, job.wdata);
       reg_write(REG_TABLE_CMD, table_command(job.op, job.table_id, job.index));
       wait_status(ST_TABLE_BUSY, 1'b0, job.op == OP_INIT ? 40000 : 4000, "table command");
-      if (job.op == OP_READ)
+      if (job.op == OP_READ) begin
         reg_read(REG_TABLE_RDATA, data);
+        last_table_read = data;
+      end
       table_result[job.ticket % 64] = data;
       table_finished = job.ticket;
       -> table_job_done;

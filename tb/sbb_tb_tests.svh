@@ -1106,6 +1106,63 @@
     old_entry[r] = value;
   endfunction
 
+  // TABLE_RDATA and STATUS read at each reachable offset from a read command that
+  // alternates between an owner and a remap word, the remap word read last before.
+  // The result may change only once TABLE_BUSY reads 0, and has changed two edges later.
+  task automatic table_result_offsets(input int owner_index, input int remap_index);
+    logic [31:0] words [2];
+    logic [31:0] data;
+    bit seen [2][64];
+    bit busy [64];
+    bit fresh [64];
+    longint issued;
+    int current;
+    words[0] = {16'h0, owner_words[owner_index]};
+    words[1] = {16'h0, entry[remap_index]};
+    if (words[0] == words[1])
+      return;
+    current = 1;
+    for (int t = 0; t < 64; t++) begin
+      seen[0][t] = 0;
+      seen[1][t] = 0;
+    end
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 0; delay < 24; delay++) begin
+        int offset;
+        int w;
+        w = 1 - current;
+        reg_write(REG_TABLE_CMD, w == 0 ? table_command(OP_READ, TABLE_OWNER, owner_index) :
+                                          table_command(OP_READ, TABLE_REMAP, remap_index));
+        issued = write_act;
+        wait_cycles(delay);
+        reg_read(kind == 0 ? REG_STATUS : REG_TABLE_RDATA, data);
+        offset = int'(read_act - issued);
+        if (offset >= 0 && offset < 64) begin
+          seen[kind][offset] = 1;
+          if (kind == 0)
+            busy[offset] = data[ST_TABLE_BUSY];
+          else if (data === words[w])
+            fresh[offset] = 1;
+          else if (data === words[current])
+            fresh[offset] = 0;
+          else
+            error($sformatf("TABLE_RDATA reads %h %0d edges after a read command, neither the word before nor the new one",
+                            data, offset));
+        end
+        wait_status(ST_TABLE_BUSY, 1'b0, 4000, "table result offsets");
+        current = w;
+      end
+    last_table_read = words[current];
+    for (int k = 2; k < 64; k++)
+      if (seen[0][k] && seen[1][k] && seen[0][k - 2]) begin
+        if (fresh[k] && busy[k])
+          error($sformatf("TABLE_RDATA took the new word by edge %0d after its read command, with TABLE_BUSY still 1", k));
+        if (!fresh[k] && !busy[k - 2])
+          error($sformatf("TABLE_RDATA still held the old word at edge %0d after its read command, TABLE_BUSY 0 since edge %0d",
+                          k, k - 2));
+      end
+  endtask
+
   task automatic test_axi();
     int rows [4] = '{2, 152, 256, 511};
     longint issued;
@@ -1140,6 +1197,7 @@
       reg_expect(REG_BURST + 16'(4 * c), BURST_RESET);
     end
     reg_expect(REG_TABLE_WDATA, 32'h0);
+    reg_expect(REG_TABLE_RDATA, 32'h0);
     reg_expect(REG_LAST_SWAP, 32'h0);
     reg_expect(REG_SAMPLE_DROPS, 32'h0);
     reg_expect(REG_INFLIGHT, 32'h0);
@@ -1313,6 +1371,7 @@
       error($sformatf("TABLE_RDATA reads %h while the next read command is busy", data));
     wait_status(ST_TABLE_BUSY, 1'b0, 4000, phase);
     reg_expect(REG_TABLE_RDATA, {16'h0, entry[SLOTS * rows[2] + 1]}, 32'hFFFF_FFFF, " (remap word read)");
+    table_result_offsets(SLOTS * rows[1] + 2, SLOTS * rows[2] + 1);
     axi_random = 1;
 
     phase = "write beside read";
@@ -1717,6 +1776,12 @@
     expect_inflight_zero("at the end");
     expect_remap(1300, "at the end");
     expect_remap(1, "at the end");
+
+    // the result of the last table read returns to its reset value
+    phase = "table result over a core reset";
+    pulse_core_reset();
+    wait_cycles(8);
+    reg_expect(REG_TABLE_RDATA, 32'h0, 32'hFFFF_FFFF, " (TABLE_RDATA after a core reset)");
   endtask
 
   // HOLD_FULL: hold queues filled while a copy holds the drain
@@ -2103,6 +2168,11 @@
     table_write(TABLE_OWNER, frame, {16'h0, owner_word(r)});
   endtask
 
+  // TABLE_RDATA keeps the last read command's word over flips, scans, writes and initialisations
+  task automatic expect_table_result(input string what);
+    reg_expect(REG_TABLE_RDATA, last_table_read, 32'hFFFF_FFFF, {" (TABLE_RDATA, ", what, ")"});
+  endtask
+
   task automatic swap_once(input int hot, input int cold, input string what);
     arm_swap(hot, cold);
     plan_copy(60, 0);
@@ -2117,6 +2187,7 @@
     wait_copy_command(10000, what);
     wait_copy_done(2000, what);
     wait_drain_end(what);
+    expect_table_result({what, ", after the scan and the flip"});
     set_ctrl(1, 0, 15);
     quiesce();
     expect_swap_state(hot, cold, what);
@@ -2133,6 +2204,7 @@
     issued = write_act;
     reg_write(REG_CTRL, 32'h0000_0101);
     wait_status(ST_TABLE_BUSY, 1'b0, 40000, what);
+    expect_table_result({what, ", after an initialisation"});
     model_init_tables();
     wait_cycles(4);
     note($sformatf("ready rose %0d and %0d cycles after the initialisation was issued", ready_rise_edge[0] - issued,
@@ -2267,6 +2339,7 @@
     wait_status(ST_MIG_BUSY, 1'b0, 4000, phase);
     set_ctrl(1, 0, 15);
     quiesce();
+    expect_table_result("after a scan");
     reg_read(REG_SAMPLE_DROPS, data);
     for (int p = 0; p < 2; p++) begin
       int dropped;
@@ -2378,6 +2451,7 @@
     end
     wait_copy_done(2000, what);
     wait_drain_end(what);
+    expect_table_result({what, ", after the scan and the flip"});
     set_ctrl(1, 0, 15);
     for (int p = 0; p < 2; p++) begin
       if (mode == HELD_NONE || mode == PORTS_IDLE) begin
