@@ -56,8 +56,8 @@
       set_ctrl(ctrl[0], 0, int'(ctrl[11:8]));
       wait_status(ST_MIG_BUSY, 1'b0, 20000, "migration idle before the counts are set");
     end
-    for (int r = 0; r < 2048; r++)
-      if (count_meta[0][r][11]) begin
+    for (int r = 0; r < RANGES; r++)
+      if (place_near(count_meta[0][r])) begin
         write_count(TABLE_COUNT0, r, r == cold ? cold_count : (r == 0 ? 5000 : 3000));
         write_count(TABLE_COUNT1, r, 0);
       end
@@ -80,11 +80,11 @@
     expect_count_word(TABLE_COUNT1, hot, -1, what);
     expect_count_word(TABLE_COUNT0, cold, -1, what);
     expect_count_word(TABLE_COUNT1, cold, -1, what);
-    if (count_meta[0][hot][11])
-      expect_owner(int'(count_meta[0][hot][10:0]), what);
-    if (count_meta[0][cold][11])
-      expect_owner(int'(count_meta[0][cold][10:0]), what);
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'(cold), 5'h0, 11'(hot)}, 32'h07FF_07FF, {" (LAST_SWAP, ", what, ")"});
+    if (place_near(count_meta[0][hot]))
+      expect_owner(place_frame(count_meta[0][hot]), what);
+    if (place_near(count_meta[0][cold]))
+      expect_owner(place_frame(count_meta[0][cold]), what);
+    reg_expect(REG_LAST_SWAP, last_swap_value(hot, cold), LAST_SWAP_MASK, {" (LAST_SWAP, ", what, ")"});
     reg_expect(REG_STATUS, 32'(model_gen) << ST_GEN, 32'h1 << ST_GEN, {" (STATUS.GEN, ", what, ")"});
   endtask
 
@@ -116,10 +116,10 @@
     set_burst(3, 'h4000);
 
     for (int i = 0; i < (short_run ? 8 : 48); i++)
-      remap_write(rand_range(0, 2047), remap_entry(chance(85), 1'(rand32()), rand_range(0, 2047)));
+      remap_write(rand_range(0, RANGE_MASK), remap_entry(chance(85), 1'(rand32()), rand_range(0, RANGE_MASK)));
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 8; i++)
-        hot_ranges[p].push_back(rand_range(0, 2047));
+        hot_ranges[p].push_back(rand_range(0, RANGE_MASK));
       traffic_mix(p, 25, 15, 5);
     end
     alias_ranges = hot_ranges[0];
@@ -158,7 +158,7 @@
     for (int i = 0; i < (short_run ? 2 : 10); i++) begin
       int r;
       r = hot_ranges[i % 2][rand_range(0, 7)];
-      remap_write(r, remap_entry(chance(90), 1'(rand32()), rand_range(0, 2047)));
+      remap_write(r, remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
       expect_remap(hot_ranges[(i + 1) % 2][rand_range(0, 7)], "remap read under traffic");
       expect_count_word(TABLE_COUNT0 + (i % 2), hot_ranges[i % 2][rand_range(0, 7)], -1, "count read under traffic");
       expect_owner(rand_range(512, 1535), "owner read under traffic");
@@ -182,7 +182,7 @@
     wait_status(ST_MIG_BUSY, 1'b0, 4000, "scan before sampling");
     for (int i = 0; i < 8; i++) begin
       int r;
-      do r = rand_range(0, 2047); while (!entry[r][15] || r inside {sample_set});
+      do r = rand_range(0, RANGE_MASK); while (!entry[r][15] || r inside {sample_set});
       sample_set.push_back(r);
     end
     for (int shift = 3; shift >= 0; shift -= 3) begin
@@ -244,7 +244,7 @@
     set_ctrl(1, 0, 1);
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 4; i++)
-        hot_ranges[p].push_back(rand_range(0, 2047));
+        hot_ranges[p].push_back(rand_range(0, RANGE_MASK));
       traffic_mix(p, 30, 20, 0);
     end
     traffic(60, 60);
@@ -396,7 +396,7 @@
     bring_up(16'h00A5, 0, 44, 100, 4, 0);
     data_check = 1;
     for (int i = 0; i < 5; i++)
-      expect_remap(i == 4 ? 2047 : (i == 3 ? 700 : i * 2), "after init");
+      expect_remap(i == 4 ? RANGE_MASK : (i == 3 ? 700 : i * 2), "after init");
     expect_owner(100, "after init");
     expect_owner(103, "after init");
     expect_owner(104, "after init");
@@ -419,7 +419,7 @@
     reg_write(REG_NEAR_THRESHOLD, 32'd5000);
     occ_value[0] = 20;
     wait_cycles(7000);
-    reg_expect(REG_LAST_SWAP, 32'h0, 32'h07FF_07FF, " (LAST_SWAP with near channels busy)");
+    reg_expect(REG_LAST_SWAP, 32'h0, LAST_SWAP_MASK, " (LAST_SWAP with near channels busy)");
     expect_sticky(32'h0, "near threshold");
     occ_value[0] = 0;
     reg_write(REG_NEAR_THRESHOLD, NEAR_THRESHOLD_RESET);
@@ -495,7 +495,7 @@
     wait_status(ST_DRAIN_TIMEOUT, 1'b1, 10000, phase);
     model_gen = !model_gen;
     flip_count++;
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'd1, 5'h0, 11'd1200}, 32'h07FF_07FF, " (LAST_SWAP after the time-out)");
+    reg_expect(REG_LAST_SWAP, last_swap_value(1200, 1), LAST_SWAP_MASK, " (LAST_SWAP after the time-out)");
     wait_status(ST_SWAP_SKIPPED, 1'b1, 10000, "swap skipped with a completion owed");
     expect_remap(1200, "after the time-out");
     expect_remap(1, "after the time-out");
@@ -554,7 +554,7 @@
     wait_status(ST_MIG_BUSY, 1'b1, 10000, phase);
     set_ctrl(0, 1, 15);
     wait_status(ST_RUN, 1'b0, 4000, "RUN after a stop during the scan");
-    reg_expect(REG_LAST_SWAP, {5'h0, 11'd2, 5'h0, 11'd1800}, 32'h07FF_07FF, " (LAST_SWAP after a stop during the scan)");
+    reg_expect(REG_LAST_SWAP, last_swap_value(1800, 2), LAST_SWAP_MASK, " (LAST_SWAP after a stop during the scan)");
     quiesce();
     expect_inflight_zero(phase);
 
@@ -571,7 +571,7 @@
     wait_copy_done(2000, phase);
     wait_drain_end(phase);
     wait_status(ST_RUN, 1'b0, 4000, "RUN after a stop during the copy");
-    reg_expect(REG_WINDOW, 32'h0000_00A5, 32'hFFFF_FFFF, " (WINDOW locked during the stop)");
+    reg_expect(REG_WINDOW, 32'h0000_00A5 & WINDOW_MASK, 32'hFFFF_FFFF, " (WINDOW locked during the stop)");
     quiesce();
     expect_swap_state(1900, 1500, phase);
     expect_inflight_zero(phase);
@@ -613,7 +613,7 @@
       if (extra == 0) begin
         wait_status(ST_MIG_BUSY, 1'b1, 10000, "scan at the hysteresis limit");
         wait_status(ST_MIG_BUSY, 1'b0, 4000, "scan at the hysteresis limit");
-        reg_expect(REG_LAST_SWAP, {5'h0, 11'd1900, 5'h0, 11'd1600}, 32'h07FF_07FF, " (LAST_SWAP at the hysteresis limit)");
+        reg_expect(REG_LAST_SWAP, last_swap_value(1600, 1900), LAST_SWAP_MASK, " (LAST_SWAP at the hysteresis limit)");
       end else begin
         wait_copy_command(10000, phase);
         wait_copy_done(2000, phase);
@@ -1106,6 +1106,63 @@
     old_entry[r] = value;
   endfunction
 
+  // TABLE_RDATA and STATUS read at each reachable offset from a read command that
+  // alternates between an owner and a remap word, the remap word read last before.
+  // The result may change only once TABLE_BUSY reads 0, and has changed two edges later.
+  task automatic table_result_offsets(input int owner_index, input int remap_index);
+    logic [31:0] words [2];
+    logic [31:0] data;
+    bit seen [2][64];
+    bit busy [64];
+    bit fresh [64];
+    longint issued;
+    int current;
+    words[0] = {16'h0, owner_words[owner_index]};
+    words[1] = {16'h0, entry[remap_index]};
+    if (words[0] == words[1])
+      return;
+    current = 1;
+    for (int t = 0; t < 64; t++) begin
+      seen[0][t] = 0;
+      seen[1][t] = 0;
+    end
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 0; delay < 24; delay++) begin
+        int offset;
+        int w;
+        w = 1 - current;
+        reg_write(REG_TABLE_CMD, w == 0 ? table_command(OP_READ, TABLE_OWNER, owner_index) :
+                                          table_command(OP_READ, TABLE_REMAP, remap_index));
+        issued = write_act;
+        wait_cycles(delay);
+        reg_read(kind == 0 ? REG_STATUS : REG_TABLE_RDATA, data);
+        offset = int'(read_act - issued);
+        if (offset >= 0 && offset < 64) begin
+          seen[kind][offset] = 1;
+          if (kind == 0)
+            busy[offset] = data[ST_TABLE_BUSY];
+          else if (data === words[w])
+            fresh[offset] = 1;
+          else if (data === words[current])
+            fresh[offset] = 0;
+          else
+            error($sformatf("TABLE_RDATA reads %h %0d edges after a read command, neither the word before nor the new one",
+                            data, offset));
+        end
+        wait_status(ST_TABLE_BUSY, 1'b0, 4000, "table result offsets");
+        current = w;
+      end
+    last_table_read = words[current];
+    for (int k = 2; k < 64; k++)
+      if (seen[0][k] && seen[1][k] && seen[0][k - 2]) begin
+        if (fresh[k] && busy[k])
+          error($sformatf("TABLE_RDATA took the new word by edge %0d after its read command, with TABLE_BUSY still 1", k));
+        if (!fresh[k] && !busy[k - 2])
+          error($sformatf("TABLE_RDATA still held the old word at edge %0d after its read command, TABLE_BUSY 0 since edge %0d",
+                          k, k - 2));
+      end
+  endtask
+
   task automatic test_axi();
     int rows [4] = '{2, 152, 256, 511};
     longint issued;
@@ -1140,6 +1197,7 @@
       reg_expect(REG_BURST + 16'(4 * c), BURST_RESET);
     end
     reg_expect(REG_TABLE_WDATA, 32'h0);
+    reg_expect(REG_TABLE_RDATA, 32'h0);
     reg_expect(REG_LAST_SWAP, 32'h0);
     reg_expect(REG_SAMPLE_DROPS, 32'h0);
     reg_expect(REG_INFLIGHT, 32'h0);
@@ -1163,10 +1221,10 @@
     phase = "read and write";
     regs.push_back('{REG_CTRL, 32'h0000_0F02, CTRL_RESET});
     regs.push_back('{REG_IRQ_ENABLE, 32'h0000_3F00, IRQ_ENABLE_RESET});
-    regs.push_back('{REG_WINDOW, 32'h0000_FFFF, 32'h0});
+    regs.push_back('{REG_WINDOW, WINDOW_MASK, 32'h0});
     regs.push_back('{REG_DIE, 32'h0000_3F01, DIE_RESET});
-    regs.push_back('{REG_POOL_NEAR, 32'h0FFF_07FF, POOL_NEAR_RESET});
-    regs.push_back('{REG_POOL_FAR, 32'h0000_07FF, 32'h0});
+    regs.push_back('{REG_POOL_NEAR, POOL_NEAR_MASK, POOL_NEAR_RESET});
+    regs.push_back('{REG_POOL_FAR, POOL_FAR_MASK, 32'h0});
     regs.push_back('{REG_EPOCH, 32'hFFFF_FFFF, EPOCH_RESET});
     regs.push_back('{REG_HYSTERESIS, 32'h0001_FFFF, HYSTERESIS_RESET});
     regs.push_back('{REG_NEAR_THRESHOLD, 32'h003F_FFFF, NEAR_THRESHOLD_RESET});
@@ -1192,7 +1250,7 @@
         if (regs[i].addr == REG_DIE)
           value[13:8] = 6'(rand_range(0, 47));
         if (regs[i].addr == REG_POOL_NEAR) begin
-          value[27:16] = 12'(rand_range(0, 2048));
+          value = (value & ~(32'(2 * RANGES - 1) << 16)) | (32'(rand_range(0, RANGES)) << 16);
           strb[3] = strb[2];
         end
         reg_write(regs[i].addr, value, strb);
@@ -1260,39 +1318,39 @@
     reg_expect(REG_TABLE_RDATA, {16'h0, remap_entry(1'b1, 1'b0, 77)}, 32'hFFFF_FFFF, " (TABLE_RDATA after two writes)");
     expect_remap(6, "a write issued again with no strobe");
     issue_command(table_command(OP_WRITE, TABLE_COUNT0, 1000), 4'b0100, "only the table strobed");
-    reg_expect(REG_TABLE_RDATA, {4'h0, count_meta[0][6][10:0], count_meta[0][6][11], 16'h0}, 32'h0FFF_0000,
+    reg_expect(REG_TABLE_RDATA, count_word(0, place_near(count_meta[0][6]), place_frame(count_meta[0][6])), COUNT_PLACE_MASK,
                " (count word read with op and index kept)");
     write_count(TABLE_COUNT0, 6, 1234);
     reg_write(REG_TABLE_CMD, table_command(3, TABLE_OWNER, 7), 4'b1111, RESP_SLVERR);
-    reg_write(REG_TABLE_WDATA, {4'h0, count_meta[0][6][10:0], count_meta[0][6][11], 16'd4321});
+    reg_write(REG_TABLE_WDATA, count_word(4321, place_near(count_meta[0][6]), place_frame(count_meta[0][6])));
     issue_command(32'h0, 4'b0000, "no strobe after a refused command");
     expect_count_word(TABLE_COUNT0, 6, 4321, "a count write issued again with no strobe");
 
     // whole rows of random words, so that each row merge must keep the other slots
     phase = "table rows";
     foreach (rows[i]) begin
-      logic [31:0] words [3][4];
-      for (int slot = 0; slot < 4; slot++) begin
+      logic [31:0] words [3][SLOTS];
+      for (int slot = 0; slot < SLOTS; slot++) begin
         int index;
-        index = 4 * rows[i] + slot;
+        index = SLOTS * rows[i] + slot;
         for (int t = 0; t < 3; t++)
           words[t][slot] = rand32();
         words[0][slot][31:16] = 16'h0;
         words[2][slot][31:16] = 16'h0;
         set_entry(index, words[0][slot][15:0]);
         table_write(TABLE_REMAP, index, words[0][slot]);
-        count_meta[0][index] = {words[1][slot][16], words[1][slot][27:17]};
+        count_meta[0][index] = word_place(words[1][slot]);
         table_write(TABLE_COUNT0, index, words[1][slot]);
         owner_words[index] = words[2][slot][15:0];
         table_write(TABLE_OWNER, index, words[2][slot]);
       end
-      for (int slot = 0; slot < 4; slot++)
+      for (int slot = 0; slot < SLOTS; slot++)
         for (int t = 0; t < 3; t++) begin
           logic [31:0] data;
-          table_read(t == 0 ? TABLE_REMAP : (t == 1 ? TABLE_COUNT0 : TABLE_OWNER), 4 * rows[i] + slot, data);
+          table_read(t == 0 ? TABLE_REMAP : (t == 1 ? TABLE_COUNT0 : TABLE_OWNER), SLOTS * rows[i] + slot, data);
           if (data !== words[t][slot])
             error($sformatf("table %0d word %0d reads %h after its row was written, expected %h", t == 0 ? 0 : 2 * t - 1,
-                            4 * rows[i] + slot, data, words[t][slot]));
+                            SLOTS * rows[i] + slot, data, words[t][slot]));
         end
     end
 
@@ -1300,19 +1358,20 @@
     // STATUS read saw TABLE_BUSY must still hold the result before
     phase = "table result held";
     axi_random = 0;
-    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_OWNER, 4 * rows[1] + 2));
+    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_OWNER, SLOTS * rows[1] + 2));
     issued = write_act;
     reg_read(REG_STATUS, data);
     busy_offset = data[ST_TABLE_BUSY] ? read_act - issued : -1;
     wait_status(ST_TABLE_BUSY, 1'b0, 4000, phase);
-    reg_expect(REG_TABLE_RDATA, {16'h0, owner_words[4 * rows[1] + 2]}, 32'hFFFF_FFFF, " (owner word read)");
-    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_REMAP, 4 * rows[2] + 1));
+    reg_expect(REG_TABLE_RDATA, {16'h0, owner_words[SLOTS * rows[1] + 2]}, 32'hFFFF_FFFF, " (owner word read)");
+    reg_write(REG_TABLE_CMD, table_command(OP_READ, TABLE_REMAP, SLOTS * rows[2] + 1));
     issued = write_act;
     reg_read(REG_TABLE_RDATA, data);
-    if (read_act - issued == busy_offset && data !== {16'h0, owner_words[4 * rows[1] + 2]})
+    if (read_act - issued == busy_offset && data !== {16'h0, owner_words[SLOTS * rows[1] + 2]})
       error($sformatf("TABLE_RDATA reads %h while the next read command is busy", data));
     wait_status(ST_TABLE_BUSY, 1'b0, 4000, phase);
-    reg_expect(REG_TABLE_RDATA, {16'h0, entry[4 * rows[2] + 1]}, 32'hFFFF_FFFF, " (remap word read)");
+    reg_expect(REG_TABLE_RDATA, {16'h0, entry[SLOTS * rows[2] + 1]}, 32'hFFFF_FFFF, " (remap word read)");
+    table_result_offsets(SLOTS * rows[1] + 2, SLOTS * rows[2] + 1);
     axi_random = 1;
 
     phase = "write beside read";
@@ -1326,7 +1385,7 @@
     // indirect access takes the bank slots once and starves no lookup
     phase = "table access under traffic";
     for (int i = 0; i < 6; i++)
-      set.push_back(rand_range(0, 2047));
+      set.push_back(rand_range(0, RANGE_MASK));
     for (int p = 0; p < 2; p++) begin
       hot_ranges[p] = set;
       traffic_mix(p, 30, 10, 0);
@@ -1339,7 +1398,7 @@
       op = i % 4;
       drops = ready_drops;
       case (op)
-        0: remap_write(set[i % 6], remap_entry(chance(90), 1'(rand32()), rand_range(0, 2047)));
+        0: remap_write(set[i % 6], remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
         1: expect_remap(set[(i + 1) % 6], "remap read under traffic");
         2: expect_count_word(TABLE_COUNT0 + (i % 2), set[i % 6], -1, "count read under traffic");
         default: expect_owner(rand_range(8, 1031), "owner read under traffic");
@@ -1350,6 +1409,9 @@
         taken = ready_drops[p] - drops[p];
         if (taken != 1)
           error($sformatf("port %0d ready dropped %0d times for one table command", p, taken));
+        if (last_low_run[p] < TABLE_READY_LOW || last_low_run[p] > TABLE_READY_LOW + TABLE_EXTRA)
+          error($sformatf("port %0d ready low for %0d cycles for one table command, expected %0d to %0d", p,
+                          last_low_run[p], TABLE_READY_LOW, TABLE_READY_LOW + TABLE_EXTRA));
       end
     end
     quiesce();
@@ -1397,7 +1459,7 @@
       target = copy_cmd_cycle + (trial < 2 ? 40 : 120 - 6 + 4 * (trial - 2));
       while (cycle < target)
         tick();
-      remap_write(neighbour, remap_entry(1'b1, entry[neighbour][14], rand_range(0, 2047)));
+      remap_write(neighbour, remap_entry(1'b1, entry[neighbour][14], rand_range(0, RANGE_MASK)));
       wait_copy_done(2000, phase);
       wait_drain_end(phase);
       expect_swap_state(hot, cold, phase);
@@ -1714,6 +1776,12 @@
     expect_inflight_zero("at the end");
     expect_remap(1300, "at the end");
     expect_remap(1, "at the end");
+
+    // the result of the last table read returns to its reset value
+    phase = "table result over a core reset";
+    pulse_core_reset();
+    wait_cycles(8);
+    reg_expect(REG_TABLE_RDATA, 32'h0, 32'hFFFF_FFFF, " (TABLE_RDATA after a core reset)");
   endtask
 
   // HOLD_FULL: hold queues filled while a copy holds the drain
@@ -1961,7 +2029,7 @@
 
     watchdog_cycles = 200000;
     phase = "ID";
-    reg_expect(REG_ID, 32'h5BB0_0101);
+    reg_expect(REG_ID, ID_VALUE);
 
     phase = "IRQ_ENABLE bit 13";
     reg_expect(REG_IRQ_ENABLE, IRQ_ENABLE_RESET);
@@ -2051,4 +2119,388 @@
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     expect_sticky(32'h0, phase);
     expect_hold_full(0, phase);
+  endtask
+
+  // wide: the upper half of every table, the top range, window bit 33 and a full near pool
+
+  // every range looked up once, the lower half on port 0 and the upper on port 1, each
+  // sixteenth followed by its alias that differs from it in the lowest window bit alone
+  task automatic sweep_window();
+    for (int r = 0; r < RANGES / 2; r++)
+      for (int p = 0; p < 2; p++) begin
+        logic [47:0] addr;
+        addr = window_addr(r + p * RANGES / 2);
+        directed[p].push_back(addr);
+        if (r % 16 == 0)
+          directed[p].push_back(addr ^ (48'h1 << WINDOW_LOW));
+      end
+    req_rate[0] = 0;
+    req_rate[1] = 0;
+    req_on[0] = 1;
+    req_on[1] = 1;
+    while (directed[0].size() > 0 || directed[1].size() > 0)
+      tick();
+    quiesce();
+  endtask
+
+  task automatic expect_tables_at(input int ranges [$], input string what);
+    foreach (ranges[i]) begin
+      expect_remap(ranges[i], what);
+      expect_count_word(TABLE_COUNT0, ranges[i], 0, what);
+      expect_count_word(TABLE_COUNT1, ranges[i], 0, what);
+      expect_owner(frame_of(ranges[i]), what);
+    end
+  endtask
+
+  // software moves range r to a near frame in every table
+  task automatic make_near(input int r, input int frame);
+    logic [15:0] value;
+    value = remap_entry(1'b1, 1'(m_die_id), frame);
+    data_owner[entry[r][14]][frame_of(r)] = -1;
+    data_owner[m_die_id][frame] = r;
+    set_entry(r, value);
+    table_write(TABLE_REMAP, r, {16'h0, value});
+    count_meta[0][r] = place_of(1'b1, frame);
+    count_meta[1][r] = count_meta[0][r];
+    write_count(TABLE_COUNT0, r, 0);
+    write_count(TABLE_COUNT1, r, 0);
+    owner_words[frame] = owner_word(r);
+    table_write(TABLE_OWNER, frame, {16'h0, owner_word(r)});
+  endtask
+
+  // TABLE_RDATA keeps the last read command's word over flips, scans, writes and initialisations
+  task automatic expect_table_result(input string what);
+    reg_expect(REG_TABLE_RDATA, last_table_read, 32'hFFFF_FFFF, {" (TABLE_RDATA, ", what, ")"});
+  endtask
+
+  task automatic swap_once(input int hot, input int cold, input string what);
+    arm_swap(hot, cold);
+    plan_copy(60, 0);
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = '{hot, cold, hot ^ 1, cold ^ 1};
+      traffic_mix(p, 50, 10, 10);
+    end
+    alias_ranges = '{hot, cold};
+    swap_window = 1;
+    set_ctrl(1, 1, 15);
+    traffic(80, 80);
+    wait_copy_command(10000, what);
+    wait_copy_done(2000, what);
+    wait_drain_end(what);
+    expect_table_result({what, ", after the scan and the flip"});
+    set_ctrl(1, 0, 15);
+    quiesce();
+    expect_swap_state(hot, cold, what);
+    expect_sticky(32'h1 << ST_SWAP_DONE, what);
+    clear_sticky();
+    cpy_allowed = 0;
+    swap_window = 0;
+  endtask
+
+  // ENABLE is set while the initialisation runs, so ready rises as it lets the slots go
+  task automatic timed_init(input string what);
+    longint issued;
+    reg_write(REG_TABLE_CMD, table_command(OP_INIT, 0, 0));
+    issued = write_act;
+    reg_write(REG_CTRL, 32'h0000_0101);
+    wait_status(ST_TABLE_BUSY, 1'b0, 40000, what);
+    expect_table_result({what, ", after an initialisation"});
+    model_init_tables();
+    wait_cycles(4);
+    note($sformatf("ready rose %0d and %0d cycles after the initialisation was issued", ready_rise_edge[0] - issued,
+                   ready_rise_edge[1] - issued));
+    for (int p = 0; p < 2; p++)
+      if (ready_rise_edge[p] - issued < INIT_READY || ready_rise_edge[p] - issued > INIT_READY + INIT_EXTRA)
+        error($sformatf("%s: port %0d ready rose %0d cycles after the initialisation was issued, expected %0d to %0d", what,
+                        p, ready_rise_edge[p] - issued, INIT_READY, INIT_READY + INIT_EXTRA));
+  endtask
+
+  task automatic test_wide();
+    int near_base;
+    int top_row;
+    int cold;
+    int spots [$];
+    int rows [$];
+    int set [$];
+    logic [31:0] drops;
+    logic [31:0] data;
+
+    watchdog_cycles = 200000;
+    phase = "window register";
+    reg_write(REG_WINDOW, 32'h0000_0ABD);
+    reg_expect(REG_WINDOW, 32'h0000_0ABD & WINDOW_MASK);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // the near pool starts above the middle frame, fills the window and wraps past the top frame
+    phase = "full near pool";
+    near_base = RANGES / 2 + 452;
+    program_pools(16'h0ABC, 1, 34, near_base, RANGES, RANGES / 2 + 952);
+    timed_init(phase);
+    reg_expect(REG_POOL_NEAR, (32'(RANGES) << 16) | 32'(near_base));
+    spots = '{0, RANGES / 2 - 1, RANGES / 2, RANGES - near_base - 1, RANGES - near_base, RANGE_MASK};
+    expect_tables_at(spots, phase);
+    expect_owner(0, phase);
+    expect_owner(RANGE_MASK, phase);
+
+    // every entry through a lookup, and the samples of whole rows in both count tables
+    phase = "sweep of the full near pool";
+    set_ctrl(1, 0, 1);
+    reg_read(REG_SAMPLE_DROPS, drops);
+    sweep_window();
+    reg_expect(REG_SAMPLE_DROPS, drops, 32'hFFFF_FFFF, " (SAMPLE_DROPS with the banks free)");
+    top_row = RANGES - SLOTS;
+    rows = '{0, RANGES / 2, top_row};
+    foreach (rows[i])
+      for (int slot = 0; slot < SLOTS; slot++)
+        for (int p = 0; p < 2; p++) begin
+          int r;
+          int count;
+          r = rows[i] + slot;
+          read_count(TABLE_COUNT0 + p, r, count);
+          if (count != samples_expected[p][r])
+            error($sformatf("port %0d range %0d counted %0d samples in the sweep, expected %0d", p, r, count,
+                            samples_expected[p][r]));
+        end
+
+    // a reserved near count initialises as a full pool
+    phase = "reserved near count";
+    set_ctrl(0, 0, 1);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    bring_up(16'h0ABC, 1, 34, near_base, RANGES + 4, RANGES / 2 + 952);
+    reg_expect(REG_POOL_NEAR, (32'(RANGES + 4) << 16) | 32'(near_base));
+    expect_tables_at(spots, phase);
+
+    // both pools wrap past the top frame, and the far pool starts above the middle
+    phase = "wrapped pools";
+    set_ctrl(0, 0, 1);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    program_pools(16'h0ABC, 0, 36, RANGES - 96, RANGES / 2 + 1000, RANGES / 2 + 52);
+    timed_init(phase);
+    spots = '{RANGES / 2 + 999, RANGES / 2 + 1000, RANGE_MASK, 95, 96};
+    expect_tables_at(spots, phase);
+    expect_owner(RANGES - 97, phase);
+    set_ctrl(1, 0, 15);
+    sweep_window();
+
+    // table commands on the upper half under traffic, each with its slot window
+    phase = "table commands on the upper half";
+    set = '{RANGE_MASK, RANGE_MASK - 1, RANGES / 2, RANGES / 2 + SLOTS - 1, RANGES / 2 + 3 * SLOTS + 2};
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = set;
+      traffic_mix(p, 60, 10, 10);
+    end
+    alias_ranges = set;
+    traffic(100, 100);
+    wait_cycles(100);
+    for (int i = 0; i < 10; i++) begin
+      int r;
+      r = set[i % set.size()];
+      case (i % 3)
+        0: remap_write(r, remap_entry(1'b1, 1'(i), RANGES / 2 + rand_range(0, RANGES / 2 - 1)));
+        1: expect_remap(r, phase);
+        default: expect_count_word(TABLE_COUNT0 + (i & 1), r, -1, phase);
+      endcase
+      wait_cycles(20);
+      note($sformatf("ready low for %0d and %0d cycles for the table command", last_low_run[0], last_low_run[1]));
+      for (int p = 0; p < 2; p++)
+        if (last_low_run[p] < TABLE_READY_LOW || last_low_run[p] > TABLE_READY_LOW + TABLE_EXTRA)
+          error($sformatf("port %0d ready low for %0d cycles for one table command, expected %0d to %0d", p,
+                          last_low_run[p], TABLE_READY_LOW, TABLE_READY_LOW + TABLE_EXTRA));
+    end
+    quiesce();
+    expect_inflight_zero(phase);
+
+    // ranges moved to near frames in the upper half by hand, beside an all-far window
+    phase = "near frames set by hand";
+    set_ctrl(0, 0, 15);
+    wait_status(ST_RUN, 1'b0, 2000, phase);
+    bring_up(16'h0ABC, 0, 36, 0, 0, RANGES / 2 + 952);
+    data_check = 1;
+    cold = RANGES - 1096;
+    make_near(cold, RANGES / 2 + 174);
+    make_near(cold + 5, RANGES / 2 + 175);
+    make_near(cold + 3, RANGES / 2 + 176);
+
+    // one scan under back-to-back lookups, every second of them sampled, drops every
+    // sample that reaches the counters while it runs
+    phase = "scan length";
+    reg_write(REG_EPOCH, 32'd1500);
+    reg_write(REG_HYSTERESIS, 32'h1FFFF);
+    set_ctrl(1, 0, 1);
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p].delete();
+      traffic_mix(p, 0, 0, 0);
+    end
+    traffic(100, 100);
+    wait_cycles(50);
+    reg_read(REG_SAMPLE_DROPS, drops);
+    set_ctrl(1, 1, 1);
+    wait_status(ST_MIG_BUSY, 1'b1, 4000, phase);
+    wait_status(ST_MIG_BUSY, 1'b0, 4000, phase);
+    set_ctrl(1, 0, 15);
+    quiesce();
+    expect_table_result("after a scan");
+    reg_read(REG_SAMPLE_DROPS, data);
+    for (int p = 0; p < 2; p++) begin
+      int dropped;
+      dropped = int'(data[16 * p +: 16]) - int'(drops[16 * p +: 16]);
+      note($sformatf("port %0d dropped %0d samples in one scan", p, dropped));
+      if (2 * dropped < SCAN_CYCLES - 1 || 2 * dropped > SCAN_CYCLES + SCAN_EXTRA + 1)
+        error($sformatf("port %0d dropped %0d samples of one in two lookups in a scan, expected a scan of %0d to %0d cycles",
+                        p, dropped, SCAN_CYCLES, SCAN_CYCLES + SCAN_EXTRA));
+    end
+
+    // the top range is the hottest and its row neighbour next, and the cold range wins by one count
+    phase = "swap of the top range";
+    reg_write(REG_HYSTERESIS, HYSTERESIS_RESET);
+    write_count(TABLE_COUNT0, cold, 0);
+    write_count(TABLE_COUNT1, cold, 0);
+    write_count(TABLE_COUNT0, cold + 5, 1);
+    write_count(TABLE_COUNT1, cold + 5, 0);
+    write_count(TABLE_COUNT0, cold + 3, 5);
+    write_count(TABLE_COUNT1, cold + 3, 0);
+    write_count(TABLE_COUNT0, RANGE_MASK, 1000);
+    write_count(TABLE_COUNT1, RANGE_MASK - 7, 999);
+    swap_once(RANGE_MASK, cold, phase);
+
+    // equal sums go to the lower index, for the hot and the cold range alike
+    phase = "ties within a row";
+    set = '{RANGE_MASK, cold + 5, cold + 3};
+    foreach (set[i]) begin
+      write_count(TABLE_COUNT0, set[i], 3);
+      write_count(TABLE_COUNT1, set[i], 0);
+    end
+    write_count(TABLE_COUNT0, RANGE_MASK - 7, 0);
+    write_count(TABLE_COUNT1, RANGE_MASK - 7, 0);
+    write_count(TABLE_COUNT0, RANGE_MASK - 6, 800);
+    write_count(TABLE_COUNT1, RANGE_MASK - 2, 800);
+    swap_once(RANGE_MASK - 6, cold + 3, phase);
+    expect_inflight_zero("at the end");
+  endtask
+
+  // flip: swaps under back-to-back lookups on both ports, with the hold queue
+  // full, empty or partly filled when the flip takes the slots, and a swap of two
+  // ranges of one row with the done presented as soon as the command is taken,
+  // so that the flip follows the drain as closely as the controller allows
+
+  localparam int PORTS_IDLE = -1;
+  localparam int HELD_ALL = 0;
+  localparam int HELD_NONE = 1;
+
+  task automatic flip_round(input int hot, input int cold, input int mode, input int delay);
+    int neighbours [$];
+    int drop_before [2];
+    longint taken [2];
+    longint counted [2];
+    int low;
+    string what;
+    what = $sformatf("flip of %0d and %0d, mode %0d", hot, cold, mode);
+    phase = what;
+    set_ranking(hot, 1000, cold, '{});
+    arm_swap(hot, cold);
+    plan_copy(delay, 0);
+    neighbours = '{hot ^ 1, hot ^ (SLOTS - 1), cold ^ 1, cold ^ 2, RANGES / 2 + 700};
+    for (int p = 0; p < 2; p++) begin
+      hot_ranges[p] = neighbours;
+      if (mode == HELD_ALL)
+        hot_ranges[p] = '{hot, cold, RANGES / 2 + 700};
+      traffic_mix(p, 80, 10, 10);
+    end
+    alias_ranges = '{hot, cold};
+    drop_before = drop_lookups;
+    set_ctrl(1, 1, 15);
+    if (mode != PORTS_IDLE)
+      traffic(100, 100);
+    wait_copy_command(10000, what);
+
+    // late holds: requests to the draining ranges from a few cycles before the done
+    if (mode > HELD_NONE) begin
+      while (cycle < copy_due - mode)
+        tick();
+      for (int i = 0; i < 12; i++)
+        for (int p = 0; p < 2; p++)
+          directed[p].push_back(window_addr((i + p) % 2 == 0 ? hot : cold));
+    end
+
+    // idle ports present both ranges while the flip holds ready low, to be taken
+    // in the first cycle in which ready is high again
+    if (mode == PORTS_IDLE) begin
+      while (req_ready !== 2'b00 && copy_outstanding)
+        tick();
+      while (req_ready !== 2'b00)
+        tick();
+      for (int p = 0; p < 2; p++) begin
+        directed[p] = '{window_addr(p == 0 ? cold : hot), window_addr(p == 0 ? hot : cold)};
+        taken[p] = -1;
+        counted[p] = accepted_count[p];
+      end
+      req_rate[0] = 0;
+      req_rate[1] = 0;
+      req_on[0] = 1;
+      req_on[1] = 1;
+      while (taken[0] < 0 || taken[1] < 0) begin
+        tick();
+        for (int p = 0; p < 2; p++)
+          if (taken[p] < 0 && accepted_count[p] != counted[p])
+            taken[p] = cycle - 1;
+      end
+      for (int p = 0; p < 2; p++)
+        if (taken[p] != ready_rise_edge[p])
+          error($sformatf("%s: port %0d took its first request at edge %0d, ready rose at %0d", what, p, taken[p],
+                          ready_rise_edge[p]));
+    end
+    wait_copy_done(2000, what);
+    wait_drain_end(what);
+    expect_table_result({what, ", after the scan and the flip"});
+    set_ctrl(1, 0, 15);
+    for (int p = 0; p < 2; p++) begin
+      if (mode == HELD_NONE || mode == PORTS_IDLE) begin
+        low = mode == PORTS_IDLE ? FLIP_READY_LOW_IDLE : FLIP_READY_LOW;
+        note($sformatf("port %0d ready low for %0d cycles at the flip", p, last_low_run[p]));
+        if (last_low_run[p] < low || last_low_run[p] > low + FLIP_EXTRA)
+          error($sformatf("%s: port %0d ready low for %0d cycles at the flip, expected %0d to %0d", what, p,
+                          last_low_run[p], low, low + FLIP_EXTRA));
+        directed[p].push_back(window_addr(hot));
+        directed[p].push_back(window_addr(cold));
+      end else if (replays_after_flip[p] == 0)
+        error($sformatf("%s: port %0d replayed nothing after the flip", what, p));
+      if (mode == HELD_NONE && drop_lookups[p] == drop_before[p])
+        error($sformatf("%s: no lookup on port %0d was taken as ready fell for the flip", what, p));
+    end
+    req_on[0] = mode != PORTS_IDLE;
+    req_on[1] = mode != PORTS_IDLE;
+    wait_cycles(40);
+    quiesce();
+    expect_swap_state(hot, cold, what);
+    expect_sticky(32'h1 << ST_SWAP_DONE, what);
+    clear_sticky();
+    cpy_allowed = 0;
+  endtask
+
+  task automatic test_flip();
+    int near_top;
+
+    watchdog_cycles = 200000;
+    phase = "setup";
+    near_top = 2 * SLOTS + 1;
+    bring_up(16'h0C0E, 0, 39, RANGES / 2 + 16, near_top + 1, RANGES / 2 + 100);
+    data_check = 1;
+    swap_window = 1;
+    reg_write(REG_EPOCH, 32'd1000);
+    set_ctrl(1, 0, 15);
+
+    // the last near range and the first far range share a row, and are swapped and swapped back
+    flip_round(near_top + 1, near_top, PORTS_IDLE, 0);
+    flip_round(near_top, near_top + 1, HELD_ALL, 0);
+    flip_round(RANGE_MASK, near_top - 1, HELD_NONE, 40);
+    flip_round(RANGE_MASK - 9, near_top - 2, HELD_ALL, 53);
+    flip_round(RANGE_MASK - 18, near_top - 3, 2, 0);
+    flip_round(RANGE_MASK - 27, near_top - 4, 5, 79);
+    flip_round(RANGE_MASK - 36, near_top - 5, HELD_NONE, 0);
+    flip_round(RANGE_MASK - 45, near_top - 6, 9, 1);
+    note($sformatf("held requests answered %0d to %0d cycles after the done", replay_delay_min, replay_delay_max));
+    if (replay_delay_max > FLIP_REPLAY_MAX + FLIP_EXTRA || (!WIDE_WINDOW && replay_delay_min < FLIP_REPLAY_MIN))
+      error($sformatf("held requests answered %0d to %0d cycles after the done, expected %0d to %0d", replay_delay_min,
+                      replay_delay_max, FLIP_REPLAY_MIN, FLIP_REPLAY_MAX + FLIP_EXTRA));
+    expect_inflight_zero("at the end");
   endtask
