@@ -56,6 +56,8 @@ export SCAN_SKIP = u_clock_reset.*_sync.*
 # outline that names MACRO_POWER_FILE sets each column's pitch from it.
 export MESH_MACRO_DENSITY = 3.56
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# pitch of the M6 straps that join the M5 straps to M7
+export PDN_M6_PITCH ?= 5.4
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 
 # placement

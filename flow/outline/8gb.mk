@@ -32,6 +32,14 @@ export MACRO_CHANNEL_DENSITY = 0.25
 # derivative spreads it more thinly.
 export PLACE_DENSITY = 0.45
 
+# Over a macro column M6 is the only layer that runs east to west, and the
+# count rows cross the columns on it between the banks and the ranking scan.
+# The M6 straps at 5.4 um took an eighth of its width there, and the trial
+# global route overflowed on M6 along the count banks' pin edges (161 of 216
+# gcell edges). At 10.8 um every M7 strap still meets an M6 strap at each
+# crossing, and the M5 straps reach M6 every 10.8 um.
+export PDN_M6_PITCH = 10.8
+
 # spare groups
 # The rows outside the macros come to about 29,800 um2, 1.43 times the
 # standard outline's, so the 40 groups (8 of them cover groups) grow in that
