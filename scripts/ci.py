@@ -7,6 +7,7 @@ import time
 STEPS = [
     ("reference model", ["make", "model-test"]),
     ("lock, design, bench, coverage and mutants", ["make", "function"]),
+    ("lock, design, bench, coverage and mutants, 8 GB window derivative", ["make", "OUTLINE=8gb", "function"]),
 ]
 OUTLINES = [
     ("standard", "standard outline"),
