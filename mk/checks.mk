@@ -13,6 +13,7 @@ CHECKS_THREADS ?= 4
 CHECKS_SDC ?= constraints/func.sdc
 CHECKS_BENCH ?= tb/sbb_tb_pkg.sv tb/sbb_tb.sv
 CHECKS_INCLUDE ?= tb
+CHECKS_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"].get("defines", [])))')
 
 # a variable of the run-time platform, as the layout flow sees it
 checks_platform = $(strip $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk \

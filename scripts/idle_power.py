@@ -67,7 +67,8 @@ def prepare(args, netlist):
     sources = [*[path.resolve() for path in args.bench], args.work / "dump.sv", args.work / "netlist.v",
                args.work / "cells.v", *macros, *gate_models.cell_files()]
     files = args.work / "files.f"
-    files.write_text("".join(f"+incdir+{folder.resolve()}\n" for folder in args.include)
+    files.write_text("".join(f"+define+{name}\n" for name in args.defines)
+                     + "".join(f"+incdir+{folder.resolve()}\n" for folder in args.include)
                      + "".join(f"{path}\n" for path in sources))
     try:
         command = shlex.split(args.simulator.format(top=DUMP_TOP, files=files))
@@ -174,6 +175,7 @@ def main():
     parser.add_argument("--parasitics", choices=("extract", "estimate"), default="extract")
     parser.add_argument("--bench", type=Path, nargs="+", required=True, help="testbench sources in order")
     parser.add_argument("--include", type=Path, nargs="*", default=[], help="include folders")
+    parser.add_argument("--defines", nargs="*", default=[], help="the bench's defines, as the design description gives them")
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs the bench, with {top} and {files} (a file list) in it")
     parser.add_argument("--work", type=Path, required=True, help="folder for the run's files")
