@@ -17,6 +17,7 @@ check-idle-power: | build/platform/config.mk
 	    --parasitics $(CHECKS_PARASITICS) \
 	    --bench $(CHECKS_BENCH) \
 	    --include $(CHECKS_INCLUDE) \
+	    $(if $(strip $(CHECKS_DEFINES)),--defines $(CHECKS_DEFINES)) \
 	    --simulator '$(CHECKS_SIMULATOR)' \
 	    --work $(CHECKS_DIR)/idle_power \
 	    --threads $(CHECKS_THREADS) \
