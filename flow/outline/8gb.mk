@@ -1,14 +1,13 @@
 # 8 GB window derivative
-# Its own RTL build, with the 256x256 count banks. Until the derivative's RTL
-# freeze OUTLINE_CORE stays empty and the floorplan script derives the core
-# from the synthesized netlist at OUTLINE_UTILIZATION and OUTLINE_ASPECT,
-# snapped to the site and row grid.
+# Its own RTL build, with the 256x256 count banks. The core is the one that
+# the frozen RTL's netlist gives at 52% and 3:2 (6,561.5 um2 of cells and
+# 19,598.9 um2 of macros).
 OUTLINE_LAYOUT = build/sbb_8gb
 OUTLINE_CONFIG = signoff/sbb_8gb.toml
 OUTLINE_DESIGN = design_8gb.json
 OUTLINE_SYNTH = build/sbb_8gb/synth
 export OUTLINE_MACROS = fakeram_256x128 fakeram7_256x256
-export OUTLINE_CORE =
+export OUTLINE_CORE = 274.698 183.06
 export OUTLINE_UTILIZATION = 52
 OUTLINE_SUFFIX = _8gb
 
