@@ -180,3 +180,21 @@ PORT_SLACK_RUN ?= build/signoff/$(basename $(notdir $(CONFIG)))
 port-slack:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/port_slack.py $(PORT_SLACK_RUN)/timing/func | tee $(CHECKS_DIR)/port_slack.txt
+
+# static IR drop by column and setup slack by path class, from the last whole
+# sign-off run
+IR_SUPPLY ?= 0.7
+
+.PHONY: ir-columns path-classes
+
+ir-columns: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/ir_columns.py $(PORT_SLACK_RUN)/ir --def $(LAYOUT)/final/sbb.def \
+	    --lefs $(call checks_platform,ADDITIONAL_LEFS) --supply $(IR_SUPPLY) | tee $(CHECKS_DIR)/ir_columns.txt
+
+path-classes:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; for corner in SS FF; do \
+	    python3 scripts/path_classes.py $(PORT_SLACK_RUN)/timing/func/$$corner/sta.tsv --check setup || exit 1; \
+	    python3 scripts/path_classes.py $(PORT_SLACK_RUN)/timing/func/$$corner/sta.tsv --check hold || exit 1; \
+	done | tee $(CHECKS_DIR)/path_classes.txt
