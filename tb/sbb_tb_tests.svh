@@ -1163,6 +1163,39 @@
       end
   endtask
 
+  // each bit of each word position in a row of both banks, written as 0 and as 1,
+  // read back and looked up on both ports. Replica B's spare bits reach no output,
+  // so only the table read of replica A checks spare bits.
+  task automatic remap_words_both_ports(input string what);
+    logic [15:0] patterns [3];
+    int rows [2];
+
+    // valid at die 0 and at die 1, then not valid, over alternating low bits
+    patterns[0] = 16'h9555;
+    patterns[1] = 16'hEAAA;
+    patterns[2] = 16'h1555;
+    rows = '{37, 300};
+
+    for (int round = 0; round < 3; round++) begin
+      foreach (rows[i])
+        for (int slot = 0; slot < SLOTS; slot++)
+          remap_write(SLOTS * rows[i] + slot, patterns[(round + slot) % 3]);
+      foreach (rows[i])
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          expect_remap(SLOTS * rows[i] + slot, what);
+          for (int p = 0; p < 2; p++)
+            directed[p].push_back(window_addr(SLOTS * rows[i] + slot));
+        end
+      req_rate[0] = 0;
+      req_rate[1] = 0;
+      req_on[0] = 1;
+      req_on[1] = 1;
+      while (directed[0].size() > 0 || directed[1].size() > 0)
+        tick();
+      quiesce();
+    end
+  endtask
+
   task automatic test_axi();
     int rows [4] = '{2, 152, 256, 511};
     longint issued;
@@ -1485,6 +1518,12 @@
     cpy_allowed = 0;
     quiesce();
     clear_sticky();
+
+    phase = "remap words on both ports";
+    set_ctrl(1, 0, 15);
+    wait_status(ST_MIG_BUSY, 1'b0, 4000, phase);
+    remap_words_both_ports(phase);
+    expect_inflight_zero(phase);
   endtask
 
   // resets
