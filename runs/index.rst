@@ -323,6 +323,16 @@ the run was built from.
      - 0
      - 49,297
      - 6,878
+   * - r17 D1, 8 GB derivative, first pass
+     - 78adbea (sign-off at 92a1bfc)
+     - sign-off, SIGNOFF FAIL (slack)
+     - -1.4
+     - -17.6
+     - +0.2 (FF, ``func``)
+     - 143 gcell edges (105 at placement)
+     - 0
+     - 63,457
+     - 8,648
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
@@ -331,7 +341,8 @@ commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 (standard outline) and K6 (compact outline) of record r14 from commit
 5cf3fdb, and 1.5 is layouts S6 and K7 of record r16 from commit 60f9b71. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 to r16 rows is at 0.800 ns. The T1 to
+same sign-off figures. Slack of the r11 to r17 rows is at 0.800 ns. The
+r17 row is the 8 GB window derivative, not a release. The T1 to
 T3 rows give the flow's last report, not sign-off.
 
 Records
@@ -381,3 +392,8 @@ Records
   unit against S5 and K6, port slack, spares, global route, DRC draws and
   views of both outlines, and the proofs against release 1.4, with
   ``r16/``
+* ``r17_derivative_first_pass.rst``: the 8 GB window derivative's first
+  synthesis, floorplan, global route trials, tree, first full pass and
+  sign-off, with the IR drop by column and the worst paths by class, and in
+  ``r17/`` the trace of review finding Z1 on S5 and S6 and the 4 GB block's
+  proof against release 1.5
