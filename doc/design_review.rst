@@ -953,3 +953,118 @@ found on the plan of the power recovery, release 1.5.
        the tree. Release RTL has no per-port gate.
      - Record r15. No bench run or proof of T2 covers a burst written to an
        idle port.
+
+Cases found on release 1.5 and on the 8 GB derivative's plan
+------------------------------------------------------------
+
+Rows Z1 to Z3 are findings of the review of release 1.5. Rows H1 to H4 were
+found on the plan of the 8 GB window derivative and are fixed in the plan
+(section "8 GB window derivative" of the specification). The derivative's
+figures come from its first full pass, record r17, built from the commit
+that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Z1
+     - One gate level more on the thresholds' branch came with every
+       register's clock later (mean arrival +45.3 ps at SS on S6, +18.0 ps
+       on K7) and less setup on the occupancy inputs, with the cause not
+       traced.
+     - medium
+     - Traced on S5 against S6. The threshold gate takes its clock from the
+       root buffer of the throttle's gated net, so its registers sit 209 ps
+       below the throttle gate's pin, and the tree builder balanced every
+       other branch one buffer level deeper to meet them. The trunk did not
+       grow (123 to 131 ps from the pin to the port buffer on both), and the
+       occupancy input registers stayed near the mean (-4.6 to -0.6 ps);
+       their slack went to a wider early to late spread (47.4 to 51.9 ps)
+       and hold padding. S5's +13.4 ps was a throttle path, its occupancy
+       inputs had +14.6 ps. On the derivative, whose ``clk`` is at the
+       middle of the west edge, the threshold branch is not the slowest
+       (398.9 against a mean of 410.3 ps on the routed layout), and the
+       occupancy input registers arrive 7.7 ps before the register mean on
+       the routed layout (-16.9 to -2.1 ps) and 15.2 ps after it at the
+       tree stage's estimate.
+     - Record r17, ``z1_trace.rst`` and ``z1_s5_s6.txt`` (S5 and S6 rebuilt
+       from 5cf3fdb and 60f9b71, their clock figures equal to the release
+       records); the derivative by branch at the tree stage and routed
+       (``d1_clock_branches.txt``). The compact outline's +18.0 ps was not traced, and
+       no tree change was laid out on the 4 GB outlines.
+   * - Z2
+     - Release 1.4's S5 had 5 gcell edges of global route overflow that its
+       record named without listing the item as open.
+     - low
+     - Release 1.5 lists it (``signoff/pending``), and no further attempt is
+       made on the 4 GB outlines. On the derivative M6 is the only layer
+       that crosses a macro column east to west, and the count rows cross
+       the columns on it. Its M6 straps at 10.8 um instead of 5.4 um took
+       the trial global route from 216 to 105 gcell edges. Eleven other
+       trials, each from a named cause, gained nothing (record r17,
+       ``d1_global_route.txt``). Open.
+     - Record r17, trial global routes of the derivative's placement and
+       the global route after the tree (105 gcell edges at placement, 143
+       after the tree, detailed routing with 0 violations).
+   * - Z3
+     - X1 and Y2 stay open after five attempts.
+     - low
+     - No further attempt, as the README gives them. The 4 GB block's
+       sources are proven equal to release 1.5 unit by unit from reset
+       (``make equiv-release``), which does not depend on X1's proofs.
+     - Row only. Record r17, ``equiv_4gb.txt``.
+   * - H1
+     - A register on the flip's write path makes the write reach the banks
+       a cycle after the slot that ready freed two cycles ahead, so a
+       lookup accepted in that cycle meets the write on a single-port bank,
+       and either it passes its four cycles or the flip is lost. Replay
+       after the flip meets the same case.
+     - high
+     - The freed slot, the drain's release and the replay count from the
+       cycle in which the write reaches the banks, and each port's slot
+       request is pipelined as its write is.
+     - ``make model``: ``pipeline_8gb`` (write latency 2, one slot
+       register) finds no error in 10,325,226 states, and
+       ``pipeline_8gb_direct`` (no slot register) gives the expected
+       counterexample, a lost flip with no traffic. Bench runs ``flip``
+       (idle, a request in the first cycle after ready rises, and back to
+       back with both ranges held on both ports, both grants checked high
+       at every remap write) and ``wide`` on the derivative. The replay of
+       a request that a table write pauses is not in the model and is
+       unchecked.
+   * - H2
+     - Remap replicas inside their count columns put S1 49 to 66 um from
+       the replica's pins, against 30 um in both 4 GB outlines.
+     - medium
+     - Each remap replica is the outer column, its pins facing its port's
+       region, with the S1 registers held in a strip beside it.
+     - ``make OUTLINE=8gb check-floorplan``: 13.0 to 23.8 um on the placed
+       layout. Placed setup at SS: port 0's S1 +131.8 ps, port 1's +201.7,
+       the response registers +178.9 and +187.2 (``make OUTLINE=8gb
+       trial-paths``, record r17).
+   * - H3
+     - The size estimate left out the crossings' registers and sat 12%
+       over 50,000 placed cells.
+     - medium
+     - Estimate about 58,000 placed cells, cell ceiling 116,000 in the
+       locked limits. ``HOLD_DEPTH`` stays 16.
+     - First synthesis: 47,704 cells (estimate about 46,000), 12,201 of
+       them registers, 6,561.5 um2 of footprint (estimate about 7,900).
+       Placed: 59,337 cells with 1,176 spares (estimate about 58,000),
+       routed 63,457 (record r17).
+   * - H4
+     - A remap or owner column draws 3.1 W/mm2 and a count column 2.9
+       W/mm2, so the mesh is not densest over the count columns.
+     - low
+     - The M8 and M9 pitch over each column comes from its macros' power
+       over their area (5.4 um over every column, loaded to 88% and 82%).
+     - ``make OUTLINE=8gb ir-columns`` on layout D1 (record r17): at
+       most 18.5 mV on VDD (2.65%) over port 1's count banks and 12.9 mV
+       on VSS (1.84%) in the west region, every column within 3%. Port
+       0's count banks have the least drop of the macro columns (8.1 and
+       8.5 mV).

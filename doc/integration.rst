@@ -185,10 +185,14 @@ outline on the pin's own layer.
 
 The derivative (``sbb_8gb``, views in ``build/sbb_8gb/``) has the pins of
 the 4 GB block on the same edges and in the same order, with ``clk`` moved to
-the middle of the west edge. Its outline is derived from the netlist until
-the derivative's RTL freeze, and the spans below are those of the placement
-of the stage 2 RTL, which move with it. The copy engine's frame fields are
-one bit wider, so the east edge carries 31 copy-engine pins.
+the middle of the west edge. Its outline is fixed at the derivative's RTL
+freeze (core 274.698 by 183.06 um, die 279.018 by 187.38 um), and the spans
+below are those of the placement of the frozen RTL. On the first layout D1
+(runs, record r17) the registers' mean clock arrival, midway between early
+and late, is 410.3 ps at SS and the largest insertion delay to a register
+468.1 ps, figures that move until the derivative is closed. The copy
+engine's frame fields are one bit wider, so the east edge carries 31
+copy-engine pins.
 
 .. list-table::
    :header-rows: 1
