@@ -1757,13 +1757,15 @@ at the middle of the west edge. Every place is derived in the floorplan
 script from the outline, the macro set and the unit areas by query, and the
 script gives the 4 GB outlines their floorplans unchanged.
 
-Until the derivative's RTL freeze the floorplan script derives the core from
-the netlist at hand by the formula of section "Core area and outline", with
-the macro area of 19,599 um2. The synthesis of the stage 2 RTL gives 47,704
+The derivative's RTL is frozen at commit 2e8f955. Its synthesis gives 47,704
 cells, 12,201 of them registers, and 6,561.5 um2 of standard-cell footprint,
-so the core is 274.698 by 183.06 um (50,286 um2, 52.0% with the macros,
-aspect 1.501) and the die 279.018 by 187.38 um (52,282 um2). The figures
-below follow from that netlist.
+from which the formula of section "Core area and outline", with the macro
+area of 19,599 um2, gives a core of 274.698 by 183.06 um (50,286 um2, 52.0%
+with the macros, aspect 1.501) and a die of 279.018 by 187.38 um (52,282
+um2). The flow takes the core from its settings (``OUTLINE_CORE``) since,
+and an RTL change of the derivative needs a reason from a sign-off report,
+a review finding or a failing test, named in its commit. The figures below
+follow from that netlist.
 
 Every fakeram has its address and control pins at the north end of its pin
 edge. The upper bank of each column is therefore mirrored about the x axis
@@ -1824,7 +1826,7 @@ on the north edge, away from the middle of its remap column, so the S1
 registers that drive a replica's address pins (eight a port) are held in a
 strip of the port's region beside the column, 8 um wide and 12.69 um tall,
 around the point where the two banks' address pins meet. At placement they
-stand 12.8 to 23.6 um from those pins.
+stand 13.0 to 23.8 um from those pins.
 
 Occupancy channels 0 to 15 lie along the west region (from x 2.4 um,
 reaching under replica A, since the region is narrower than 128 pins need)
@@ -1856,8 +1858,15 @@ and owner columns load their straps to 88% of it and the count columns to
 track phase. A denser phase-locked pitch (3.6 um) would also break the
 1.0 um spacing that 1.6 um straps need on M8 and M9. Over the outline the
 bump array of section "Power grid and IR drop" gives 15 sites of each rail
-(5 by 3), modelled as 210 points on the VDD straps and 256 on the VSS
-straps.
+(5 by 3), modelled on the routed layout as 188 points on the VDD straps and
+255 on the VSS straps.
+
+A fakeram obstructs M1 to M4, so M6 is the only layer that runs east to
+west over a macro column, and the count and remap rows cross the columns on
+it. The derivative's M6 straps are at 10.8 um instead of 5.4 um, which
+halves the share of M6 that they take over the columns. Each M7 strap still
+meets an M6 strap at every crossing. On the first layout the drop stays
+within 2.65% on VDD and 1.84% on VSS (runs, record r17).
 
 Verification
 ~~~~~~~~~~~~
