@@ -1914,7 +1914,7 @@ write is dropped. ``make model`` builds the derivative's configurations from
      - 2
      - 0
      - counterexample, expected by ``make model``
-     - 3,456,583
+     - 3,456,583 and 3,878,934 before the error, as the threads meet it
 
 Without the registered request and grant, a controller that releases the
 request in the cycle of its last row write lets both grants fall one edge

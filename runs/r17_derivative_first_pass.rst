@@ -264,6 +264,16 @@ ports, which catches nine hand-applied write-data faults that passed the
 bench before. The survivor stays, since sign-off's own analysis did not
 set it aside. The run above used the bench before that check.
 
+Noticed and left
+----------------
+
+The bench draws its random numbers from its own generator so that every
+simulator draws the same sequence, but a run of the workload on the two
+simulators drifts apart within the first few thousand cycles (sample drops
+453 and 459 against 453 and 451 at seed 1), so a fault that one simulator's
+run catches can pass on the other's. The cause was not traced. Sign-off's
+bench runs in one of them only.
+
 Not checked
 -----------
 
