@@ -108,7 +108,16 @@ the columns. Twelve trials were run from the placement, each from a cause
 With the M6 straps at 10.8 um the first pass's trial route has 105 gcell
 edges over (M6 75), and the global route after the tree 143 (M6 105).
 Detailed routing ends with 0 violations and 0 antenna violations. Finding
-Z2 stays open.
+Z2 stays open. What is left lies over port 1's count banks beside their pin
+edge, 60 to 140 um up. The 256 row bits of port 1's counter go to the
+ranking scan through its crossing registers, which the placer strings
+along the bank gap (half of them between 38 and 96 um up, from x 95 to 179
+um), and 256 bits of table data come back, about 512 wires that cross the
+count column near mid-height, against about ten usable M6 tracks a
+micrometre over a macro (6 in a gcell of 0.57 um). Either the ranking of
+each counter's rows beside its banks, so that only the ranked ranges
+cross, or more height between the banks would take that load off M6.
+Neither was tried, since the first is an RTL change after the freeze.
 
 Timing at placement and the tree
 --------------------------------
