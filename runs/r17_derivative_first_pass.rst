@@ -111,7 +111,7 @@ Detailed routing ends with 0 violations and 0 antenna violations. Finding
 Z2 stays open. What is left lies over port 1's count banks beside their pin
 edge, 60 to 140 um up. The 256 row bits of port 1's counter go to the
 ranking scan through its crossing registers, which the placer strings
-along the bank gap (half of them between 38 and 96 um up, from x 95 to 179
+along the bank gap and below it (80% of them 38 to 96 um up, from x 95 to 179
 um), and 256 bits of table data come back, about 512 wires that cross the
 count column near mid-height, against about ten usable M6 tracks a
 micrometre over a macro (6 in a gcell of 0.57 um). Either the ranking of
