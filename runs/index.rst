@@ -333,6 +333,16 @@ the run was built from.
      - 0
      - 63,457
      - 8,648
+   * - r17 D2, D1 with the ECO keeping 3 ps of setup, not kept
+     - 78adbea and uncommitted ``ECO_SETUP_MARGIN``
+     - ``--only slack``, failing
+     - -9.2
+     - -15.7
+     - -1.3 (FF, ``shift``)
+     - as D1
+     - not run
+     - not counted
+     - not counted
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit

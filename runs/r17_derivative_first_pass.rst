@@ -258,6 +258,17 @@ The project's checks pass: SLVT share 0.72%, skew as above, 16 chains
 shifting with none failing, idle standard-cell power 10.50% (2.615 of
 24.902 mW on the workload window at TT).
 
+One ECO trial, D2, kept 3 ps of setup slack in the ECO's repair
+(``ECO_SETUP_MARGIN``) on the same routed layout, since the hold buffers
+that the ECO adds on the occupancy inputs after its setup repair had taken
+the setup that sign-off missed. The ECO then met setup at +3.2 ps in its own
+estimate but could not meet hold on one occupancy input (-1.1 ps at FF),
+and sign-off's slack group gave -9.2 ps at SS on 6 endpoints (a migration
+controller path to ``op_data[252]``) and -1.3 ps of hold at FF. The setting
+was not kept, and D1 is the layout of this record. The occupancy inputs'
+setup at SS and hold at FF leave almost no window between them while their
+registers are clocked 7.7 ps before the mean.
+
 Mutants
 -------
 
