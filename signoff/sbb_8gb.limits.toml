@@ -90,3 +90,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 2000
+
+# outline fixed at rtl freeze: die 279.018 x 187.38 um (core 274.698 x 183.06
+# um at 52% starting utilization, 3:2)
+[[goal]]
+figure = "die_area_um2"
+min = 52282
+max = 52283
