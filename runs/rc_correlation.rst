@@ -207,3 +207,115 @@ not the bound, so the flow leaves it off.
 The item stays open in ``signoff/pending``. What is left is the pin access
 of short nets of under 0.2 ps, which needs an estimate that counts pin vias
 by pin, not other layer values or routes.
+
+8 GB window derivative
+----------------------
+
+The derivative was correlated on its layout D1 of record r17, built from
+commit 7a4d2f2 with the same DEF as that record's D1, by ``make OUTLINE=8gb
+rc-correlation``. The table of nets is ``rc_correlation_8gb.csv`` and the
+summary is ``r17/d1_rc_correlation.txt``. The path slack of the 1,000 nets
+runs from -6.3 to +26.1 ps. The flow's estimate uses the layer table fitted
+on r05-M, as on the 4 GB outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, estimate
+     - Mean per-net error
+     - Worst optimistic
+     - Nets beyond -20%
+     - Summed wire delay
+   * - D1, flow
+     - +6.2%
+     - -61.3%
+     - 39
+     - -1.4%
+   * - D1, rules-based
+     - +11.0%
+     - -58.4%
+     - 25
+     - +6.0%
+   * - D1, gcell centres
+     - +17.1%
+     - -53.7%
+     - 133
+     - +3.5%
+   * - D1, flow with the table fitted on D1
+     - +6.8%
+     - -59.6%
+     - 27
+     - +3.4%
+
+The mean bound is met and the per-net bound is missed, as on the 4 GB
+outlines. The router's own extraction lies 1.7% below OpenRCX on average
+and 46.6% below it on one net.
+
+``scripts/route_compare.py`` on the same nets (``r17/d1_route_compare.txt``)
+puts 19 of the 39 misses under pin access. All of them have at most 2 um of
+detailed wire on the arc, and the worst, ``net19889``, has 0.43 um and
+0.036 ps of OpenRCX delay at -61.3%. The other 20 are layer drop (5, worst
+-31.2%), extraction (4, worst -51.4% on ``net18624``), vias (4), layer values
+(4), and one each of estimate model, capacitance and unexplained. 24 of the
+39 have under 0.2 ps of OpenRCX delay.
+
+The fit was taken again on D1 by ``scripts/fit_layer_rc.py`` with its
+defaults (1,000 nets, three steps, a regression over 65,235 nets), writing
+its table and record to ``r17/layer_rc_d1/`` instead of the flow's table.
+On the fit's own nets, which it chooses under the kit's values, it gives a
+mean of +6.1%, 34 nets beyond -20% and a worst of -59.1%. For the last row
+above its table was put into a copy of the platform's ``setRC.tcl`` the way
+the platform set-up does it, and timed as a second estimate beside the
+flow's, so the nets are the same (``r17/layer_rc_d1/rc_correlation.txt``).
+Resistance in ohm/um and capacitance in fF/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Flow R
+     - D1 fit R
+     - Flow C
+     - D1 fit C
+   * - M2
+     - 23.78
+     - 28.21
+     - 0.1778
+     - 0.1488
+   * - M3
+     - 26.45
+     - 23.77
+     - 0.1415
+     - 0.1581
+   * - M4
+     - 14.40
+     - 19.73
+     - 0.1624
+     - 0.1565
+   * - M5
+     - 15.47
+     - 17.87
+     - 0.1515
+     - 0.1598
+   * - M6
+     - 11.25
+     - 11.86
+     - 0.1572
+     - 0.1511
+   * - M7
+     - 13.70
+     - 15.18
+     - 0.1480
+     - 0.1589
+   * - clock
+     - 52.33
+     - 43.08
+     - 0.1346
+     - 0.1327
+
+The refit takes the misses on longer arcs from 19 to 8, but 19 of its 27
+misses are still on short arcs (18 of them pin access) and the worst moves
+by 1.7 points only. It does not meet the bound, so the derivative
+keeps the flow's table and the item stays open in ``signoff/pending``. Note
+that these figures time D1 as it was repaired. A layout built with the D1
+fit would repair on it and choose other nets.
