@@ -1436,6 +1436,35 @@ module sbb_tb;
     occ_level = drive_occ_level;
   end
 
+  // Port trace for comparing simulators, off unless +port_trace is given. Every
+  // port of the design is printed at the falling edge of clk, where no input or
+  // output is changing, as one line a cycle after a line of field names. The
+  // step of clk from x to 0 at time zero is skipped, because a two-state
+  // simulator sees no edge there.
+  bit port_trace;
+
+  initial begin
+    port_trace = $test$plusargs("port_trace");
+    if (port_trace)
+      $display("port cycle rst_n rst_axi_n clk_axi_en scan_en scan_in fab_req0_valid fab_req0_addr fab_req0_class fab_req1_valid fab_req1_addr fab_req1_class fab_cpl0_valid fab_cpl0_gen fab_cpl1_valid fab_cpl1_gen occ_level seam_inj_valid seam_inj_class cpy_cmd_ready cpy_done_valid cpy_done_error axi_awvalid axi_awaddr axi_awprot axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_arprot axi_rready | scan_out irq fab_req0_ready fab_req1_ready fab_rsp0_valid fab_rsp0_addr fab_rsp0_die fab_rsp0_class fab_rsp0_gen fab_rsp1_valid fab_rsp1_addr fab_rsp1_die fab_rsp1_class fab_rsp1_gen seam_throttle cpy_cmd_valid cpy_cmd_swap cpy_cmd_src_die cpy_cmd_src_frame cpy_cmd_dst_die cpy_cmd_dst_frame axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp");
+  end
+
+  always @(negedge clk)
+    if (port_trace && $time > 0)
+      $display("port %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h | %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+               cycle, rst_n, rst_axi_n, clk_axi_en, 1'b0, 16'h0000,
+               req_valid[0], req_addr[0], req_class[0], req_valid[1], req_addr[1], req_class[1],
+               cpl_valid[0], cpl_gen[0], cpl_valid[1], cpl_gen[1], occ_level, seam_inj_valid, seam_inj_class,
+               cpy_cmd_ready, cpy_done_valid, cpy_done_error,
+               axi_awvalid, axi_awaddr, axi_awprot, axi_wvalid, axi_wdata, axi_wstrb, axi_bready,
+               axi_arvalid, axi_araddr, axi_arprot, axi_rready,
+               scan_out, irq, req_ready[0], req_ready[1],
+               rsp_valid[0], rsp_addr[0], rsp_die[0], rsp_class[0], rsp_gen[0],
+               rsp_valid[1], rsp_addr[1], rsp_die[1], rsp_class[1], rsp_gen[1],
+               seam_throttle, cpy_cmd_valid, cpy_cmd_swap, cpy_cmd_src_die, cpy_cmd_src_frame,
+               cpy_cmd_dst_die, cpy_cmd_dst_frame,
+               axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp);
+
   // axi master, clocked by the bench's own gate on clk_axi_en; one server process
   // runs every transaction in queue order and the register tasks wait for a ticket
   typedef struct {
