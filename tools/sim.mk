@@ -12,7 +12,7 @@ POPPY_BENCH := $(POPPY_SIM) -f $(BENCH_DIR)/files.f
 # a run passes when its last line is BENCH PASS, nothing says BENCH FAIL and the simulator exits 0
 define bench_run
 $(POPPY_BENCH) $(1) > $(2) 2>&1; status=$$?; \
-last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $(2) | tail -n 1); \
+last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^port ' -e '^ *$$' $(2) | tail -n 1); \
 if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then \
   echo "pass  $(1)"; \
 else \
@@ -94,4 +94,42 @@ copy-issue-assert: $(BENCH_DIR)/files.f
 	  echo "FAIL  assertion not seen on the mutated flag, exit status $$status"; fails=$$((fails + 1)); \
 	fi; \
 	grep -m 1 -A 1 'ProcAssertFail' $(ASSERT_DIR)/mutated.log; \
+	exit $$fails
+
+# The workload at seed 1 in poppy and in Verilator, each printing every port
+# of the design once a cycle (+port_trace). The target fails unless both runs
+# pass and the traces agree in every cycle. Verilator builds the bench with
+# sign-off's options and takes the kit cells from tb/kit_cells.sv.
+TRACE_DIR := $(BENCH_DIR)/trace
+TRACE_RUN := +test=workload +seed=1 +port_trace $(BENCH_PERIOD)
+TRACE_JOBS ?= 3
+TRACE_BENCH := $(TRACE_DIR)/verilator/bench
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+
+.PHONY: bench-trace-compare
+
+$(TRACE_DIR)/verilator.f: $(BENCH_DIR)/files.f
+	mkdir -p $(TRACE_DIR)
+	{ grep -v '/cells\.v$$' $<; echo tb/kit_cells.sv; } > $@
+
+$(TRACE_BENCH): $(TRACE_DIR)/verilator.f $(RTL) $(wildcard tb/*.sv tb/*.svh)
+	rm -rf $(TRACE_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique -j $(TRACE_JOBS) --top-module $(BENCH_TOP) \
+	    -Mdir $(TRACE_DIR)/verilator -o bench -f $< > $(TRACE_DIR)/verilator_build.log 2>&1 \
+	    || { tail -n 20 $(TRACE_DIR)/verilator_build.log; exit 1; }
+
+bench-trace-compare: $(BENCH_DIR)/files.f $(TRACE_BENCH)
+	@rm -f $(TRACE_DIR)/poppy.log $(TRACE_DIR)/verilator.log
+	@fails=0; \
+	$(call bench_run,--seed 1 $(TRACE_RUN),$(TRACE_DIR)/poppy.log); \
+	$(TRACE_BENCH) +verilator+seed+1 $(TRACE_RUN) > $(TRACE_DIR)/verilator.log 2>&1; status=$$?; \
+	last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^port ' -e '^ *$$' $(TRACE_DIR)/verilator.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  echo "pass  verilator $(TRACE_RUN)"; \
+	else \
+	  echo "FAIL  verilator $(TRACE_RUN)  ($(TRACE_DIR)/verilator.log: $$last)"; fails=$$((fails + 1)); \
+	fi; \
+	python3 scripts/port_trace_compare.py $(TRACE_DIR)/poppy.log $(TRACE_DIR)/verilator.log \
+	    --labels poppy,verilator || fails=$$((fails + 1)); \
 	exit $$fails
