@@ -190,6 +190,17 @@ module sbb_tb;
     return rand_range(0, 99) < percent;
   endfunction
 
+  // Each draw must be a statement of its own, never two in the arguments of
+  // one call, because the language leaves the order of a call's arguments open
+  // and the simulators evaluate them in opposite orders.
+  function automatic logic [15:0] random_entry(int valid_percent);
+    bit valid;
+    bit die;
+    valid = chance(valid_percent);
+    die = 1'(rand32());
+    return remap_entry(valid, die, rand_range(0, RANGE_MASK));
+  endfunction
+
   function automatic void error(string text);
     errors++;
     $display("ERROR at cycle %0d (%s): %s", cycle, phase, text);
@@ -1485,6 +1496,7 @@ module sbb_tb;
   axi_job_t axi_jobs [$];
   int axi_tickets;
   int axi_finished;
+  event axi_job_queued;
   event axi_job_done;
   logic [31:0] axi_result_data [64];
   logic [1:0] axi_result_resp [64];
@@ -1511,6 +1523,7 @@ module sbb_tb;
     job.strb = strb;
     job.read_addr = read_addr;
     axi_jobs.push_back(job);
+    -> axi_job_queued;
     while (axi_finished < ticket)
       @(axi_job_done);
     slot = ticket % 64;
@@ -1570,9 +1583,15 @@ module sbb_tb;
     axi_finished = 0;
     axi_hold_responses = 0;
     axi_response_waiting = 0;
+    // An idle server wakes on a queued job and starts it at the next AXI edge.
+    // Polling the queue at each edge instead raced with a caller that wakes
+    // at the same time, which one simulator ran first and the other last.
     forever begin
-      while (axi_jobs.size() == 0)
+      if (axi_jobs.size() == 0) begin
+        while (axi_jobs.size() == 0)
+          @(axi_job_queued);
         axi_edge();
+      end
       job = axi_jobs.pop_front();
       while (rst_axi_n !== 1'b1)
         axi_edge();
@@ -1712,6 +1731,7 @@ module sbb_tb;
   table_job_t table_jobs [$];
   int table_tickets;
   int table_finished;
+  event table_job_queued;
   event table_job_done;
   logic [31:0] table_result [64];
   logic [31:0] last_table_read;
@@ -1839,6 +1859,7 @@ module sbb_tb;
     job.index = index;
     job.wdata = wdata;
     table_jobs.push_back(job);
+    -> table_job_queued;
     while (table_finished < job.ticket)
       @(table_job_done);
     rdata = table_result[job.ticket % 64];
@@ -1852,7 +1873,7 @@ module sbb_tb;
     last_table_read = 32'h0;
     forever begin
       while (table_jobs.size() == 0)
-        tick();
+        @(table_job_queued);
       job = table_jobs.pop_front();
       data = 'x;
       if (job.op == OP_WRITE)
@@ -1981,13 +2002,15 @@ module sbb_tb;
     mix_alias[p] = alias_percent;
   endtask
 
-  // stop requests and wait until every response is out and every completion returned
+  // Stop requests and wait until every response is out and every completion
+  // returned. The loop reads the values that the pins take at this settle time
+  // and not the pins, which the driving process updates at the same time.
   task automatic quiesce(input int timeout = 20000);
     longint start;
     traffic(0, 0);
     start = cycle;
-    while (pending[0].size() > 0 || pending[1].size() > 0 || (req_valid != 0 && enabled()) || owed_total() > 0 ||
-           cpl_valid != 0) begin
+    while (pending[0].size() > 0 || pending[1].size() > 0 || (drive_req_valid != 0 && enabled()) || owed_total() > 0 ||
+           drive_cpl_valid != 0) begin
       tick();
       if (cycle - start > timeout) begin
         error($sformatf("traffic did not drain: %0d and %0d responses, %0d completions outstanding",

@@ -115,8 +115,11 @@
     set_rate(3, 'h400);
     set_burst(3, 'h4000);
 
-    for (int i = 0; i < (short_run ? 8 : 48); i++)
-      remap_write(rand_range(0, RANGE_MASK), remap_entry(chance(85), 1'(rand32()), rand_range(0, RANGE_MASK)));
+    for (int i = 0; i < (short_run ? 8 : 48); i++) begin
+      int r;
+      r = rand_range(0, RANGE_MASK);
+      remap_write(r, random_entry(85));
+    end
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 8; i++)
         hot_ranges[p].push_back(rand_range(0, RANGE_MASK));
@@ -158,7 +161,7 @@
     for (int i = 0; i < (short_run ? 2 : 10); i++) begin
       int r;
       r = hot_ranges[i % 2][rand_range(0, 7)];
-      remap_write(r, remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
+      remap_write(r, random_entry(90));
       expect_remap(hot_ranges[(i + 1) % 2][rand_range(0, 7)], "remap read under traffic");
       expect_count_word(TABLE_COUNT0 + (i % 2), hot_ranges[i % 2][rand_range(0, 7)], -1, "count read under traffic");
       expect_owner(rand_range(512, 1535), "owner read under traffic");
@@ -1431,7 +1434,7 @@
       op = i % 4;
       drops = ready_drops;
       case (op)
-        0: remap_write(set[i % 6], remap_entry(chance(90), 1'(rand32()), rand_range(0, RANGE_MASK)));
+        0: remap_write(set[i % 6], random_entry(90));
         1: expect_remap(set[(i + 1) % 6], "remap read under traffic");
         2: expect_count_word(TABLE_COUNT0 + (i % 2), set[i % 6], -1, "count read under traffic");
         default: expect_owner(rand_range(8, 1031), "owner read under traffic");
@@ -2469,7 +2472,9 @@
       while (req_ready !== 2'b00)
         tick();
       for (int p = 0; p < 2; p++) begin
-        directed[p] = '{window_addr(p == 0 ? cold : hot), window_addr(p == 0 ? hot : cold)};
+        directed[p].delete();
+        directed[p].push_back(window_addr(p == 0 ? cold : hot));
+        directed[p].push_back(window_addr(p == 0 ? hot : cold));
         taken[p] = -1;
         counted[p] = accepted_count[p];
       end
