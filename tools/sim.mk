@@ -131,5 +131,5 @@ bench-trace-compare: $(BENCH_DIR)/files.f $(TRACE_BENCH)
 	  echo "FAIL  verilator $(TRACE_RUN)  ($(TRACE_DIR)/verilator.log: $$last)"; fails=$$((fails + 1)); \
 	fi; \
 	python3 scripts/port_trace_compare.py $(TRACE_DIR)/poppy.log $(TRACE_DIR)/verilator.log \
-	    --labels poppy,verilator || fails=$$((fails + 1)); \
+	    --labels four-state,two-state || fails=$$((fails + 1)); \
 	exit $$fails
