@@ -190,6 +190,17 @@ module sbb_tb;
     return rand_range(0, 99) < percent;
   endfunction
 
+  // Each draw must be a statement of its own, never two in the arguments of
+  // one call, because the language leaves the order of a call's arguments open
+  // and the simulators evaluate them in opposite orders.
+  function automatic logic [15:0] random_entry(int valid_percent);
+    bit valid;
+    bit die;
+    valid = chance(valid_percent);
+    die = 1'(rand32());
+    return remap_entry(valid, die, rand_range(0, RANGE_MASK));
+  endfunction
+
   function automatic void error(string text);
     errors++;
     $display("ERROR at cycle %0d (%s): %s", cycle, phase, text);
@@ -1436,6 +1447,35 @@ module sbb_tb;
     occ_level = drive_occ_level;
   end
 
+  // Port trace for comparing simulators, off unless +port_trace is given. Every
+  // port of the design is printed at the falling edge of clk, where no input or
+  // output is changing, as one line a cycle after a line of field names. The
+  // step of clk from x to 0 at time zero is skipped, because a two-state
+  // simulator sees no edge there.
+  bit port_trace;
+
+  initial begin
+    port_trace = $test$plusargs("port_trace");
+    if (port_trace)
+      $display("port cycle rst_n rst_axi_n clk_axi_en scan_en scan_in fab_req0_valid fab_req0_addr fab_req0_class fab_req1_valid fab_req1_addr fab_req1_class fab_cpl0_valid fab_cpl0_gen fab_cpl1_valid fab_cpl1_gen occ_level seam_inj_valid seam_inj_class cpy_cmd_ready cpy_done_valid cpy_done_error axi_awvalid axi_awaddr axi_awprot axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_arprot axi_rready | scan_out irq fab_req0_ready fab_req1_ready fab_rsp0_valid fab_rsp0_addr fab_rsp0_die fab_rsp0_class fab_rsp0_gen fab_rsp1_valid fab_rsp1_addr fab_rsp1_die fab_rsp1_class fab_rsp1_gen seam_throttle cpy_cmd_valid cpy_cmd_swap cpy_cmd_src_die cpy_cmd_src_frame cpy_cmd_dst_die cpy_cmd_dst_frame axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp");
+  end
+
+  always @(negedge clk)
+    if (port_trace && $time > 0)
+      $display("port %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h | %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+               cycle, rst_n, rst_axi_n, clk_axi_en, 1'b0, 16'h0000,
+               req_valid[0], req_addr[0], req_class[0], req_valid[1], req_addr[1], req_class[1],
+               cpl_valid[0], cpl_gen[0], cpl_valid[1], cpl_gen[1], occ_level, seam_inj_valid, seam_inj_class,
+               cpy_cmd_ready, cpy_done_valid, cpy_done_error,
+               axi_awvalid, axi_awaddr, axi_awprot, axi_wvalid, axi_wdata, axi_wstrb, axi_bready,
+               axi_arvalid, axi_araddr, axi_arprot, axi_rready,
+               scan_out, irq, req_ready[0], req_ready[1],
+               rsp_valid[0], rsp_addr[0], rsp_die[0], rsp_class[0], rsp_gen[0],
+               rsp_valid[1], rsp_addr[1], rsp_die[1], rsp_class[1], rsp_gen[1],
+               seam_throttle, cpy_cmd_valid, cpy_cmd_swap, cpy_cmd_src_die, cpy_cmd_src_frame,
+               cpy_cmd_dst_die, cpy_cmd_dst_frame,
+               axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp);
+
   // axi master, clocked by the bench's own gate on clk_axi_en; one server process
   // runs every transaction in queue order and the register tasks wait for a ticket
   typedef struct {
@@ -1456,6 +1496,7 @@ module sbb_tb;
   axi_job_t axi_jobs [$];
   int axi_tickets;
   int axi_finished;
+  event axi_job_queued;
   event axi_job_done;
   logic [31:0] axi_result_data [64];
   logic [1:0] axi_result_resp [64];
@@ -1482,6 +1523,7 @@ module sbb_tb;
     job.strb = strb;
     job.read_addr = read_addr;
     axi_jobs.push_back(job);
+    -> axi_job_queued;
     while (axi_finished < ticket)
       @(axi_job_done);
     slot = ticket % 64;
@@ -1541,9 +1583,15 @@ module sbb_tb;
     axi_finished = 0;
     axi_hold_responses = 0;
     axi_response_waiting = 0;
+    // An idle server wakes on a queued job and starts it at the next AXI edge.
+    // Polling the queue at each edge instead raced with a caller that wakes
+    // at the same time, which one simulator ran first and the other last.
     forever begin
-      while (axi_jobs.size() == 0)
+      if (axi_jobs.size() == 0) begin
+        while (axi_jobs.size() == 0)
+          @(axi_job_queued);
         axi_edge();
+      end
       job = axi_jobs.pop_front();
       while (rst_axi_n !== 1'b1)
         axi_edge();
@@ -1683,6 +1731,7 @@ module sbb_tb;
   table_job_t table_jobs [$];
   int table_tickets;
   int table_finished;
+  event table_job_queued;
   event table_job_done;
   logic [31:0] table_result [64];
   logic [31:0] last_table_read;
@@ -1810,6 +1859,7 @@ module sbb_tb;
     job.index = index;
     job.wdata = wdata;
     table_jobs.push_back(job);
+    -> table_job_queued;
     while (table_finished < job.ticket)
       @(table_job_done);
     rdata = table_result[job.ticket % 64];
@@ -1823,7 +1873,7 @@ module sbb_tb;
     last_table_read = 32'h0;
     forever begin
       while (table_jobs.size() == 0)
-        tick();
+        @(table_job_queued);
       job = table_jobs.pop_front();
       data = 'x;
       if (job.op == OP_WRITE)
@@ -1952,13 +2002,15 @@ module sbb_tb;
     mix_alias[p] = alias_percent;
   endtask
 
-  // stop requests and wait until every response is out and every completion returned
+  // Stop requests and wait until every response is out and every completion
+  // returned. The loop reads the values that the pins take at this settle time
+  // and not the pins, which the driving process updates at the same time.
   task automatic quiesce(input int timeout = 20000);
     longint start;
     traffic(0, 0);
     start = cycle;
-    while (pending[0].size() > 0 || pending[1].size() > 0 || (req_valid != 0 && enabled()) || owed_total() > 0 ||
-           cpl_valid != 0) begin
+    while (pending[0].size() > 0 || pending[1].size() > 0 || (drive_req_valid != 0 && enabled()) || owed_total() > 0 ||
+           drive_cpl_valid != 0) begin
       tick();
       if (cycle - start > timeout) begin
         error($sformatf("traffic did not drain: %0d and %0d responses, %0d completions outstanding",
