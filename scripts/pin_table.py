@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Pins of a DEF by interface: edge, count, layers and span along the edge, in um."""
+"""Pins of a DEF by interface: edge, count, layers and span along the edge, in um.
+
+An interface whose pins on one edge leave a gap wider than GAP um (the 8 GB
+derivative's occupancy pins on either side of the count banks, its clk pin
+apart from the resets) is printed as one line for each run of pins.
+"""
 import argparse
 import re
 import sys
@@ -21,6 +26,7 @@ GROUPS = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
+    parser.add_argument("--gap", type=float, default=20.0, help="least gap in um that splits an interface's span")
     args = parser.parse_args()
     text = args.def_file.read_text()
     scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -48,9 +54,15 @@ def main():
         edges = sorted({edge for edge, _, _ in pins})
         layers = sorted({layer for _, layer, _ in pins})
         axis = "x" if edges[0] in ("north", "south") else "y"
-        span = [along for _, _, along in pins]
-        print(f"{label:28s} {'/'.join(edges):6s} {len(pins):4d} {' '.join(layers):6s} "
-              f"{axis} {min(span):.1f} to {max(span):.1f}")
+        runs = []
+        for along in sorted(along for _, _, along in pins):
+            if runs and along - runs[-1][-1] <= args.gap:
+                runs[-1].append(along)
+            else:
+                runs.append([along])
+        for run in runs:
+            print(f"{label:28s} {'/'.join(edges):6s} {len(run):4d} {' '.join(layers):6s} "
+                  f"{axis} {run[0]:.1f} to {run[-1]:.1f}")
     return 0
 
 
