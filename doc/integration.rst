@@ -180,72 +180,8 @@ signal across the block: signals and clocks inside use M1 to M7, and M8 and
 M9 carry the block's supply mesh. A chip wire reaches a pin from outside the
 outline on the pin's own layer.
 
-8 GB window derivative
-~~~~~~~~~~~~~~~~~~~~~~
-
-The derivative (``sbb_8gb``, views in ``build/sbb_8gb/``) has the pins of
-the 4 GB block on the same edges and in the same order, with ``clk`` moved to
-the middle of the west edge. Its outline is fixed at the derivative's RTL
-freeze (core 274.698 by 183.06 um, die 279.018 by 187.38 um), and the spans
-below are those of the placement of the frozen RTL. On the first layout D1
-(runs, record r17) the registers' mean clock arrival, midway between early
-and late, is 410.3 ps at SS and the largest insertion delay to a register
-468.1 ps, figures that move until the derivative is closed. The copy
-engine's frame fields are one bit wider, so the east edge carries 31
-copy-engine pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 10 30
-
-   * - Edge
-     - Interface
-     - Pins
-     - Span (um)
-   * - die
-     - 279.018 x 187.38 um, 52,282.4 um2, core 2.16 um inside each edge
-     -
-     -
-   * - north
-     - port 0 fabric, M5
-     - 107
-     - x 4.7 to 137.0
-   * - north
-     - port 1 fabric, M5
-     - 107
-     - x 142.0 to 274.3
-   * - south
-     - occupancy channels 0 to 15, M5 and M7
-     - 128
-     - x 2.4 to 57.3
-   * - south
-     - occupancy channels 16 to 31, M5 and M7
-     - 128
-     - x 190.1 to 275.5
-   * - east
-     - copy engine, M4
-     - 31
-     - y 2.6 to 27.0
-   * - east
-     - seam throttle, M4
-     - 56
-     - y 27.9 to 72.7
-   * - west
-     - AXI4-Lite, M4
-     - 120
-     - y 3.3 to 177.2
-   * - west
-     - ``clk``, M4
-     - 1
-     - y 94.28
-   * - west
-     - ``clk_axi_en``, ``irq``, ``rst_axi_n``, ``rst_n``, M4
-     - 4
-     - y 178.4 to 183.0
-   * - west
-     - scan, M4
-     - 33
-     - y 5.6 to 184.1
+The 8 GB window derivative has outline, pins and figures of its own
+(section "8 GB window derivative").
 
 Power
 -----
@@ -351,6 +287,223 @@ through an SRAM pin is therefore an estimate at every corner, and so are the
 block's hold figures into the SRAM write data pins. The platform's
 extraction rules have one corner, so ``sbb_slow.spef`` and
 ``sbb_fast.spef`` are the same OpenRCX extraction.
+
+8 GB window derivative
+----------------------
+
+The derivative (``sbb_8gb``) has the function of the 4 GB block over an
+8 GB window, with 256x256 count banks, and its views in
+``build/sbb_8gb/views/``. Its outline is fixed at the derivative's RTL
+freeze: die 279.018 by 187.38 um (52,282.4 um2), core 274.698 by 183.06 um,
+2.16 um inside each edge. The views and every figure of this section except
+power and IR drop are those of layout D1 rebuilt from 7a4d2f2, with the same
+DEF as record r17's D1, built by ``make OUTLINE=8gb views`` and read back
+by ``make OUTLINE=8gb read-back`` (runs, record r18). ``make OUTLINE=8gb
+read-back-figures`` gives them again from a new layout.
+
+Pins
+~~~~
+
+The derivative has 715 signal pins against the 4 GB block's 713, and its LEF
+717 pins with ``VDD`` and ``VSS``. The copy engine's frame fields are one
+bit wider, which adds ``cpy_cmd_src_frame[11]`` and ``cpy_cmd_dst_frame[11]``.
+Every other pin has the name, direction, edge and layer that it has on the
+4 GB block, and each edge carries its pins in the same order. ``clk`` moves
+to the middle of the west edge, while ``clk_axi_en``, ``irq``,
+``rst_axi_n`` and ``rst_n`` stay at its north end. The occupancy pins are
+split on either side of the count banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 12 26
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - port 0 fabric
+     - 107
+     - M5
+     - x 4.7 to 137.0
+   * - north
+     - port 1 fabric
+     - 107
+     - M5
+     - x 142.0 to 274.3
+   * - south
+     - occupancy, channels 0 to 15
+     - 128
+     - M5, M7
+     - x 2.4 to 57.3
+   * - south
+     - occupancy, channels 16 to 31
+     - 128
+     - M5, M7
+     - x 201.9 to 275.0
+   * - east
+     - copy engine
+     - 31
+     - M4
+     - y 2.6 to 27.0
+   * - east
+     - seam throttle
+     - 56
+     - M4
+     - y 27.9 to 72.7
+   * - west
+     - AXI4-Lite
+     - 120
+     - M4
+     - y 3.3 to 177.2
+   * - west
+     - ``clk``
+     - 1
+     - M4
+     - y 94.3
+   * - west
+     - ``clk_axi_en``, ``irq``, ``rst_axi_n``, ``rst_n``
+     - 4
+     - M4
+     - y 178.4 to 183.0
+   * - west
+     - scan
+     - 33
+     - M4
+     - y 5.6 to 184.1
+
+The GDS carries a label for each of the 717 LEF pins, and its outline is the
+LEF's. The Liberty views link in a top at both corners with 715 pins and
+1,891 timing arcs.
+
+Clock at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' mean clock arrival, as on the
+4 GB block. The table gives the arrival at the registers that take each
+interface's inputs or drive its outputs, midway between early and late,
+from the hand-off netlist with its SPEF and ``sbb_func.sdc``
+(``make OUTLINE=8gb port-latency``). The last column of each corner is the
+interface's mean against the registers' mean of its clock. ``axi_clk``
+counts from its own registers' mean, and ``clk_axi_en`` is taken by the AXI
+clock gate itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 19 10 19 10
+
+   * - Registers
+     - Count
+     - SS min / mean / max (ps)
+     - SS from mean (ps)
+     - FF min / mean / max (ps)
+     - FF from mean (ps)
+   * - every ``clk`` register
+     - 12,202
+     - 410.3 (mean)
+     -
+     - 243.8 (mean)
+     -
+   * - every ``axi_clk`` register
+     - 111
+     - 412.4 (mean)
+     -
+     - 244.2 (mean)
+     -
+   * - fabric inputs
+     - 108
+     - 394.3 / 400.8 / 405.7
+     - -9.5
+     - 229.6 / 240.0 / 244.7
+     - -3.7
+   * - fabric outputs
+     - 109
+     - 391.7 / 401.3 / 409.8
+     - -8.9
+     - 228.4 / 236.8 / 245.9
+     - -7.0
+   * - occupancy inputs
+     - 256
+     - 393.3 / 402.5 / 408.2
+     - -7.7
+     - 238.6 / 241.4 / 243.9
+     - -2.4
+   * - seam inputs
+     - 24
+     - 401.2 / 403.0 / 403.5
+     - -7.3
+     - 234.9 / 236.6 / 237.2
+     - -7.1
+   * - seam outputs
+     - 32
+     - 399.4 / 400.6 / 404.2
+     - -9.7
+     - 232.5 / 233.9 / 236.8
+     - -9.9
+   * - copy-engine inputs
+     - 3
+     - 431.2 / 431.6 / 432.2
+     - +21.3
+     - 258.4 / 259.9 / 260.7
+     - +16.1
+   * - copy-engine outputs
+     - 27
+     - 417.9 / 421.2 / 431.4
+     - +10.9
+     - 250.0 / 252.9 / 260.7
+     - +9.2
+   * - AXI inputs
+     - 72
+     - 410.4 / 413.1 / 415.7
+     - +0.6
+     - 242.1 / 244.8 / 246.4
+     - +0.6
+   * - AXI outputs
+     - 41
+     - 410.4 / 411.2 / 412.2
+     - -1.3
+     - 242.1 / 243.1 / 244.5
+     - -1.2
+   * - ``clk_axi_en`` (AXI clock gate)
+     - 1
+     - 310.7
+     - -99.6
+     - 188.2
+     - -55.6
+   * - ``irq`` output
+     - 1
+     - 401.7
+     - -8.5
+     - 235.5
+     - -8.3
+
+The chip balances the derivative as a sink with the registers' mean of the
+table, 410.3 ps at SS and 243.8 ps at FF, which at SS is 17.4 ps later than
+the standard outline's release layout. The copy-engine registers are clocked
+up to 21.3 ps after the mean and the other port registers up to 9.9 ps
+before it. Sign-off times the port paths with these arrivals, so its port
+slack already holds them.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the workload at TT the derivative draws 95.99 mW, as sign-off gives it on
+layout D1 with the SRAMs at their stated power (runs, record r17). Sign-off
+does not split that figure. The project's power check on the same workload
+window gives 54.85 mW, of which 24.90 mW is standard cells (6.19 mW in the
+clock tree, 13.87 mW in the registers, 4.84 mW in the logic) and 29.95 mW is
+the ten SRAMs from their Liberty views alone (``make OUTLINE=8gb
+check-idle-power power-breakdown``, runs, record r18). The gap between the
+two totals lies in how the SRAMs' power is taken and was not traced.
+
+The static drop from the 15 bump sites of each rail (section "Power") is
+18.5 mV (2.65%) on ``VDD`` and 12.9 mV (1.84%) on ``VSS`` against the 3%
+limit (runs, record r17). The chip's grid and bumps above those sites
+therefore have 0.35% of the supply on ``VDD`` and 1.16% on ``VSS``, about
+2.5 mV and 8.1 mV at the 0.70 V to which the record's percentages refer.
+The ``VDD`` drop peaks over port 1's count banks. Both figures are estimates
+for the reason given for the 4 GB block.
 
 Test
 ----
