@@ -185,12 +185,19 @@ port-slack:
 # sign-off run
 IR_SUPPLY ?= 0.7
 
-.PHONY: ir-columns path-classes
+.PHONY: ir-columns ir-sources path-classes
 
 ir-columns: | build/platform/config.mk
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/ir_columns.py $(PORT_SLACK_RUN)/ir --def $(LAYOUT)/final/sbb.def \
 	    --lefs $(call checks_platform,ADDITIONAL_LEFS) --supply $(IR_SUPPLY) | tee $(CHECKS_DIR)/ir_columns.txt
+
+# each column's power, worst pin and nearest feed point, and the bumps over
+# the columns, from the same run
+ir-sources: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/ir_sources.py $(PORT_SLACK_RUN) --config $(CONFIG) --def $(LAYOUT)/final/sbb.def \
+	    --lefs $(call checks_platform,ADDITIONAL_LEFS) --supply $(IR_SUPPLY) | tee $(CHECKS_DIR)/ir_sources.txt
 
 path-classes:
 	@mkdir -p $(CHECKS_DIR)
@@ -198,3 +205,4 @@ path-classes:
 	    python3 scripts/path_classes.py $(PORT_SLACK_RUN)/timing/func/$$corner/sta.tsv --check setup || exit 1; \
 	    python3 scripts/path_classes.py $(PORT_SLACK_RUN)/timing/func/$$corner/sta.tsv --check hold || exit 1; \
 	done | tee $(CHECKS_DIR)/path_classes.txt
+

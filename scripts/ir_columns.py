@@ -32,31 +32,22 @@ def lef_widths(lef_paths):
     return widths
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("ir", type=Path, help="the ir folder of a sign-off run")
-    parser.add_argument("--def", dest="layout", type=Path, required=True, help="DEF of the same layout")
-    parser.add_argument("--lefs", type=Path, nargs="+", required=True, help="LEFs of the macros")
-    parser.add_argument("--supply", type=float, required=True, help="VDD in volts at the power corner")
-    parser.add_argument("--limit", type=float, default=3.0, help="highest drop in percent of the supply")
-    args = parser.parse_args()
-
-    for path in [args.layout, *args.lefs]:
+def floorplan_columns(layout, lef_paths):
+    """The macro columns, the channels between them and the regions west and
+    east of them, as (name, x from, x to) in um."""
+    for path in [layout, *lef_paths]:
         if not path.is_file():
-            print(f"ir_columns: cannot run: {path} is missing", file=sys.stderr)
-            return 2
-    die_x0, die_x1, spans = macro_columns(args.layout)
-    widths = lef_widths(args.lefs)
+            raise ValueError(f"{path} is missing")
+    die_x0, die_x1, spans = macro_columns(layout)
+    widths = lef_widths(lef_paths)
     if not spans:
-        print("ir_columns: cannot run: no macro in the layout", file=sys.stderr)
-        return 2
+        raise ValueError("no macro in the layout")
     columns = []
     edge = die_x0
     for index, x0 in enumerate(sorted(spans)):
         master, instance = spans[x0]
         if master not in widths:
-            print(f"ir_columns: cannot run: no size of {master} in the LEFs", file=sys.stderr)
-            return 2
+            raise ValueError(f"no size of {master} in the LEFs")
         x1 = x0 + widths[master]
         name = "west region" if index == 0 else "channel"
         if x0 > edge + 0.5:
@@ -66,6 +57,23 @@ def main():
         columns.append((f"{instance.rsplit('.', 1)[0]}", x0, x1))
         edge = x1
     columns.append(("east region", edge, die_x1))
+    return columns
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ir", type=Path, help="the ir folder of a sign-off run")
+    parser.add_argument("--def", dest="layout", type=Path, required=True, help="DEF of the same layout")
+    parser.add_argument("--lefs", type=Path, nargs="+", required=True, help="LEFs of the macros")
+    parser.add_argument("--supply", type=float, required=True, help="VDD in volts at the power corner")
+    parser.add_argument("--limit", type=float, default=3.0, help="highest drop in percent of the supply")
+    args = parser.parse_args()
+
+    try:
+        columns = floorplan_columns(args.layout, args.lefs)
+    except ValueError as error:
+        print(f"ir_columns: cannot run: {error}", file=sys.stderr)
+        return 2
 
     worst = {}
     for rail, nominal in (("VDD", args.supply), ("VSS", 0.0)):
