@@ -206,3 +206,23 @@ path-classes:
 	    python3 scripts/path_classes.py $(PORT_SLACK_RUN)/timing/func/$$corner/sta.tsv --check hold || exit 1; \
 	done | tee $(CHECKS_DIR)/path_classes.txt
 
+# Static IR drop by column with the grid built again on the routed layout by
+# the flow's grid script and hook, for a trial of a grid change without
+# placement and routing. Instances' power and the feed points come from a
+# sign-off run, resistances from the kit. A grid setting given on the command
+# line, for example PDN_M6_PITCH=5.4, takes the place of the outline's.
+IR_TRIAL_SETTINGS = PDN_M6_PITCH MACRO_ROWS_HALO_X MESH_MACRO_DENSITY MACRO_POWER_FILE
+IR_TRIAL_OUT ?= $(CHECKS_DIR)/ir_trial
+ir_trial_setting = $(if $(filter command line,$(origin $(1))),$($(1)),$(call checks_platform,$(1)))
+
+.PHONY: ir-trial
+
+ir-trial: | build/platform/config.mk
+	@mkdir -p $(IR_TRIAL_OUT)
+	$(foreach name,$(IR_TRIAL_SETTINGS),$(name)='$(call ir_trial_setting,$(name))') \
+	python3 scripts/ir_trial.py $(PORT_SLACK_RUN) --config $(CONFIG) --def $(LAYOUT)/final/sbb.def \
+	    --lefs $(CHECKS_LEFS) --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    --grid $(call checks_platform,PDN_TCL) --hook $(call checks_platform,POST_PDN_TCL) \
+	    --supply $(IR_SUPPLY) --out $(IR_TRIAL_OUT) --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
+	set -o pipefail; python3 scripts/ir_columns.py $(IR_TRIAL_OUT) --def $(LAYOUT)/final/sbb.def \
+	    --lefs $(call checks_platform,ADDITIONAL_LEFS) --supply $(IR_SUPPLY) | tee $(IR_TRIAL_OUT)/ir_columns.txt
