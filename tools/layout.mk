@@ -52,7 +52,7 @@ $(FLOORPLAN_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-floorplan.sha build/platform/c
 
 # global placement, scan stitching, repair and legalization
 STAMP_INPUTS_layout-place = $(FLOORPLAN_DIR)/sbb.odb $(FLOORPLAN_DIR)/sbb.sdc flow/config.mk flow/outline/$(OUTLINE).mk scripts/check_spares.py \
-	constraints/place_clock_gates.sdc flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/hooks/place.tcl \
+	constraints/place_clock_gates.sdc constraints/place_clock_gates_8gb.sdc flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/hooks/place.tcl \
 	tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-place.sha: $(FLOORPLAN_DIR)/sbb.odb
 place: $(PLACE_DIR)/sbb.def
@@ -136,7 +136,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 # extraction of the routed layout by OpenRCX, then timing repair on it and
 # routing of the nets that it touched
 STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def $(LAYOUT_SDC) flow/config.mk flow/outline/$(OUTLINE).mk \
-	flow/eco.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
+	flow/eco.tcl flow/padding_window.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
 $(ECO_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-eco.sha build/platform/config.mk
@@ -152,6 +152,19 @@ $(ECO_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-eco.sha build/platform/config.mk
 	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) ECO_SPEF=$(CURDIR)/$(ECO_DIR)/routed.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q 'FLW-0960' $(ECO_DIR)/logs/asap7/sbb/base/5_4_eco.log
+	@# further rounds start from the last one's routes, extracted again
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	    $(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) 5_eco.odb.def || exit 1; \
+	    OPENRCX_LEFS="$(call layout_setting,TECH_LEF) $(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)" \
+	    OPENRCX_DEF=$(ECO_RESULTS)/5_eco.odb.def OPENRCX_VIAS=build/platform/setRC.tcl \
+	    OPENRCX_RULES=$(call layout_setting,RCX_RULES) OPENRCX_SPEF=$(ECO_DIR)/routed_$$round.spef \
+	        openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/openrcx.tcl > $(ECO_DIR)/openrcx_$$round.log 2>&1 || exit 1; \
+	    mv $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_route.odb; mv $(ECO_RESULTS)/5_eco.sdc $(ECO_RESULTS)/5_route.sdc; \
+	    rm -f $(ECO_RESULTS)/5_eco.odb.def; \
+	    $(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) ECO_SPEF=$(CURDIR)/$(ECO_DIR)/routed_$$round.spef \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	    grep -q 'FLW-0960' $(ECO_DIR)/logs/asap7/sbb/base/5_4_eco_$$round.log || exit 1; \
+	done
 	cp $(ECO_RESULTS)/5_eco.sdc $(ECO_DIR)/sbb.sdc
 	cp $(ECO_RESULTS)/5_eco.odb $@
 
