@@ -92,7 +92,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place.tcl
 # Each stage's setup repair aims at its own margin in ps, which covers the
 # fall from its estimate to the routed slack (scripts/stage_margins.py).
 # The margins are set per outline, in its file.
-export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates.sdc
+export PLACE_CLOCK_GATES_SDC ?= $(PROJECT_DIR)/constraints/place_clock_gates.sdc
 
 # clock tree
 # The tree is built with ideal port budgets, and timing is repaired in the
@@ -122,6 +122,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_route.tcl
 export ECO_SETUP_MARGIN = 0
 # setup slack that the ECO keeps when it gives SLVT cells back to LVT
 export ECO_VT_MARGIN = 25
+# window in ps to which the ECO sizes hold padding at both corners (0: off)
+export ECO_PADDING_WINDOW ?= 0
+# rounds of the ECO, each on the last one's routes extracted again
+export ECO_ROUNDS ?= 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final.tcl

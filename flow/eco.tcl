@@ -152,6 +152,18 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper
 buffer_bare_inputs
+# Hold padding sized to both corners (ECO_PADDING_WINDOW in ps, 0 leaves it
+# out). The setup repair resizes padding with setup alone in view and the
+# hold repair then pads again, each a whole delay cell at a time, so an
+# endpoint whose setup and hold leave a narrow window ends on one side of
+# it. Each buffer on the worst setup path of an endpoint below the window
+# takes the delay cell, among the padding cells, that gives the path the
+# most setup slack while the hold slack through it stays at or above the
+# window at every corner.
+if {$::env(ECO_PADDING_WINDOW) > 0} {
+  source [file join [file dirname [info script]] padding_window.tcl]
+  padding_window $::env(ECO_PADDING_WINDOW) [lindex $scan_reference end]
+}
 detailed_placement
 set cells_after [cell_state]
 set nets_after [net_state]
