@@ -35,9 +35,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$scan_in == "NULL" || $scan_out == "NULL"} {
     utl::error FLW 932 "chain $chain has no scan_in or scan_out port"
   }
+  set order [concat $outward $inward]
+  # SCAN_HEAD_NEAREST: the chain starts at its band's flop nearest the
+  # scan_in pin, so that the port's path is short in every mode.
+  if {[info exists ::env(SCAN_HEAD_NEAREST)] && $::env(SCAN_HEAD_NEAREST)} {
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set head 0
+    set best -1
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      lassign [lindex $order $i] inst x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set head $i
+      }
+    }
+    set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
+  }
   set net [$scan_in getNet]
 
-  foreach flop [concat $outward $inward] {
+  foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]

@@ -134,6 +134,82 @@ set_input_delay {*}$scan_reference -max 0 [get_ports scan_en]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 
+# Port register groups on one subtree (CLOCK_GROUPS, register name
+# patterns; empty leaves the tree as built). The tree builder may clock one
+# group from two subtrees whose wire shares differ, so that a leaf that
+# arrives with the others at SS comes up to 20 ps later at FF, and an input
+# register's setup at SS and hold at FF then leave no window between them.
+# Every leaf of a group is driven from the net that feeds the group's
+# earliest leaf at the fast corner.
+proc leaf_input_arrival {inst corner} {
+  set pin [get_pins [exact_name [$inst getName]]/A]
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    utl::error FLW 946 "no clock arrival at [$inst getName]/A at $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc exact_name {name} {
+  return [string map {\[ \\\[ \] \\\] * \\* ? \\?} $name]
+}
+if {[info exists ::env(CLOCK_GROUPS)] && [string trim $::env(CLOCK_GROUPS)] ne ""} {
+  set fast [lindex $::env(CORNERS) end]
+  foreach group $::env(CLOCK_GROUPS) {
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {![string match $group [string map {\\ ""} [$inst getName]]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$clock getNet]]
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+        utl::error FLW 947 "[$inst getName] of clock group $group is not clocked by a leaf buffer"
+      }
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+    if {[dict size $leaves] == 0} {
+      utl::error FLW 948 "clock group $group matches no register"
+    }
+    set earliest ""
+    dict for {name leaf} $leaves {
+      set arrival [leaf_input_arrival $leaf $fast]
+      if {$earliest eq "" || $arrival < $best} {
+        set earliest $leaf
+        set best $arrival
+      }
+    }
+    set feed [[$earliest findITerm A] getNet]
+    set moved 0
+    dict for {name leaf} $leaves {
+      set input [$leaf findITerm A]
+      set old [$input getNet]
+      if {$old eq $feed} {
+        continue
+      }
+      $input disconnect
+      $input connect $feed
+      incr moved
+      # a buffer left driving nothing goes, and so on up the tree
+      while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+        set driver [driver_of $old]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $above
+      }
+    }
+    utl::info FLW 949 [format "clock group %s: %d of %d leaves moved to the net of %s (%.1f ps at %s)" \
+      $group $moved [dict size $leaves] [$earliest getName] $best $fast]
+  }
+  estimate_parasitics -placement
+}
 puts "tree as built"
 report_clock_skew
 report_clock_latency

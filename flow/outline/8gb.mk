@@ -57,3 +57,34 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 10
 
 # hold slack in ps that the post-route ECO leaves
 export ECO_HOLD_MARGIN = 0
+
+# Placement repairs the clock gates' enables against the gates' latencies
+# from a routed tree. The derivative's tree is its own: on D1 the top gates
+# came 42 to 50 ps further ahead of their registers than on the 4 GB
+# outline whose latencies placement used, so the drain check into the hold
+# queue's gates was repaired against too late a gate. The derivative reads
+# those of its own layout (make OUTLINE=8gb place-latency).
+export PLACE_CLOCK_GATES_SDC = $(PROJECT_DIR)/constraints/place_clock_gates_8gb.sdc
+LATENCY_SDC = constraints/place_clock_gates_8gb.sdc
+LATENCY_NAME = the derivative's first pass D1
+
+# Each chain starts at its band's flop nearest its scan_in pin. On D1 chain
+# 2 started 110 um from its pin, and its head's path missed the scan input
+# budget in func mode.
+export SCAN_HEAD_NEAREST = 1
+
+# The occupancy inputs' setup at SS and hold at FF leave a window of a few
+# ps at their worst registers, which whole delay cells overshoot (D1: setup
+# -1.2 ps with hold +9.0 ps at FF on one register), so the ECO sizes the
+# padding on paths below the window to both corners.
+export ECO_PADDING_WINDOW = 2
+# Further rounds size again against the first round's routes, extracted
+# again: on D3 the resized buffers' new wires moved the occupancy inputs'
+# slack by up to 6 ps from what the first round read.
+export ECO_ROUNDS = 3
+
+# The occupancy registers of each filter on one subtree. On D3 the tree
+# clocked the far filter's registers from two subtrees; five leaves came
+# 20 ps after the other seven at FF and level with them at SS, and their
+# registers missed hold at FF with setup to spare at SS.
+export CLOCK_GROUPS = u_occ_filter.u_near.occ[[]* u_occ_filter.u_far.occ[[]*
