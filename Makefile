@@ -9,6 +9,8 @@ include flow/outline/$(OUTLINE).mk
 LAYOUT := $(OUTLINE_LAYOUT)
 CONFIG := $(OUTLINE_CONFIG)
 OUTLINES := standard compact
+# every configuration that make signoff builds and signs off
+SIGNOFF_OUTLINES := $(OUTLINES) 8gb
 
 # design description of the outline's RTL build; DESIGN_SUFFIX tells builds of
 # other descriptions apart (empty for design.json, _8gb for design_8gb.json)
@@ -31,7 +33,7 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     floorplan, grid, scan and global placement"
-	@echo "make signoff   both outlines to GDS, each followed by its whole sign-off run"
+	@echo "make signoff   both outlines and the 8 GB derivative to GDS, each followed by its whole sign-off run"
 	@echo "               (OUTLINE=standard or compact picks the outline of the other targets,"
 	@echo "               OUTLINE=8gb the 8 GB window derivative)"
 	@echo "make model     protocol and pipeline model checking (outside CI)"
@@ -47,10 +49,15 @@ early: $(LAYOUT)/place/sbb.def
 check-floorplan: $(LAYOUT)/place/sbb.def
 	python3 scripts/check_floorplan.py $(LAYOUT)/place/sbb.def --outline $(OUTLINE)
 
-# Both outlines, one after the other: a whole sign-off run takes up to 36 GB.
-signoff place-all early-all check-floorplan-all:
+# One configuration after the other: a whole sign-off run takes up to 36 GB.
+signoff:
+	@for outline in $(SIGNOFF_OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || exit 1; \
+	done
+
+place-all early-all check-floorplan-all:
 	@for outline in $(OUTLINES); do \
-	    $(MAKE) --no-print-directory OUTLINE=$$outline $(patsubst %-all,%,$(subst signoff,signoff-outline,$@)) || exit 1; \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline $(patsubst %-all,%,$@) || exit 1; \
 	done
 
 model-test:
