@@ -119,7 +119,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_route.tcl
 
 # post-route ECO on the extracted layout
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN ?= 0
 # setup slack that the ECO keeps when it gives SLVT cells back to LVT
 export ECO_VT_MARGIN = 25
 # window in ps to which the ECO sizes hold padding at both corners (0: off)

@@ -49,14 +49,20 @@ export SPARE_COVER_GROUPS = 12
 # SRAM power for the grid over the macro columns
 export MACRO_POWER_FILE = $(PROJECT_DIR)/signoff/sbb_8gb.limits.toml
 
-# Stage margins in ps, provisional: the standard outline's, until layouts
-# of this floorplan give their own drops.
-export PLACE_SETUP_MARGIN = 195
-export CTS_SETUP_MARGIN = 110
-export GLOBAL_ROUTE_SETUP_MARGIN = 10
+# Stage margins in ps, each the largest drop of the derivative's own
+# layouts D1 and D4 rounded up to 5 ps (make OUTLINE=8gb
+# check-stage-margins): placement 150 and 237.3, the tree 70 and 123.5,
+# global route 5 and 15.5. D4's are the larger since the occupancy
+# registers move to their earlier subtree after placement.
+export PLACE_SETUP_MARGIN = 240
+export CTS_SETUP_MARGIN = 125
+export GLOBAL_ROUTE_SETUP_MARGIN = 20
 
 # hold slack in ps that the post-route ECO leaves
 export ECO_HOLD_MARGIN = 0
+# Setup slack in ps that the ECO's repair keeps: on D5 its last round read
+# +0.1 ps where sign-off read -0.6 ps on one occupancy input.
+export ECO_SETUP_MARGIN = 2
 
 # Placement repairs the clock gates' enables against the gates' latencies
 # from a routed tree. The derivative's tree is its own: on D1 the top gates
