@@ -43,19 +43,19 @@ sbb_8gb,bench_lookup_latency_max,4
 sbb_8gb,bench_lookups_per_kcycle,2000
 sbb_8gb,bench_power_from_ns,3309
 sbb_8gb,bench_power_to_ns,6509
-sbb_8gb,cell_area_um2,8648.05
+sbb_8gb,cell_area_um2,8676.82
 sbb_8gb,core_area_um2,50286.2
 sbb_8gb,die_area_um2,52282.4
 sbb_8gb,excepted_endpoints,8
 sbb_8gb,exceptions,6
-sbb_8gb,hold_slack_ns,0.000243
+sbb_8gb,hold_slack_ns,0.002144
 sbb_8gb,max_delays_ns,0.8
 sbb_8gb,period_ns,0.8
-sbb_8gb,power_mw,95.9887
-sbb_8gb,setup_slack_ns,-0.001448
+sbb_8gb,power_mw,96.1576
+sbb_8gb,setup_slack_ns,0.002169
 sbb_8gb,synth_cells,47704
 sbb_8gb,timed_endpoints,53454
-sbb_8gb,wire_length_um,843054
+sbb_8gb,wire_length_um,860150
 sbb_compact,bench_idle_from_ns,1252
 sbb_compact,bench_idle_to_ns,17252
 sbb_compact,bench_lookup_latency_max,4
