@@ -1068,3 +1068,112 @@ that the README names.
        on VSS (1.84%) in the west region, every column within 3%. Port
        0's count banks have the least drop of the macro columns (8.1 and
        8.5 mV).
+
+Cases found on the 8 GB derivative's first pass
+-----------------------------------------------
+
+Rows J1 to J5 are findings of the review of the derivative's first pass
+(layout D1, records to 7a30d9f). Their runs are in record r18; the
+derivative's release layout is D6, rebuilt by ``make signoff`` for release
+2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - The occupancy inputs hold both sides of their window at once (setup
+       -1.2 ps at SS, hold +0.2 ps at FF on D1), so that a repair that
+       takes one side gives up the other (ECO trial D2); ``scan_in[2]``
+       misses its 500 ps budget to a chain head in the migration
+       controller; the drain check reaches a hold queue gate enable at
+       -0.2 ps.
+     - high
+     - Each class at its cause. Occupancy inputs: the tree clocked the far
+       filter's registers from two subtrees whose wire shares differ, one
+       level with the rest at SS and 20 ps later at FF, and the ECO's
+       setup repair resized the hold padding with setup alone in view,
+       then its hold repair padded again by whole delay cells (D1: 207
+       resized, 95 inserted). Each filter's occupancy registers now hang on
+       one subtree (``CLOCK_GROUPS``), the ECO sizes the padding of every
+       path below a 2 ps window against both corners
+       (``ECO_PADDING_WINDOW``) in three rounds, each on the last one's
+       routes extracted again (``ECO_ROUNDS``), and keeps 2 ps of setup.
+       Scan inputs: each chain starts at its band's flop nearest its
+       ``scan_in`` pin (``SCAN_HEAD_NEAREST``; chain 2's head was 110 um
+       away). Gate enables: placement repaired them against the 4 GB
+       outline's gate latencies, 42 to 50 ps later than the derivative's
+       at the top gates; it now reads the derivative's own
+       (``constraints/place_clock_gates_8gb.sdc``). No timing exception
+       was added.
+     - Sign-off's slack group on each layout and ``make OUTLINE=8gb
+       path-classes`` at SS and FF (``r18/closure_slack.txt``,
+       ``r18/d6_path_classes.txt``, against ``r17/d1_path_classes.txt``).
+       D6: setup +2.2 ps and hold +2.1 ps in ``func`` and ``shift``;
+       occupancy inputs setup +2.4 ps at SS and hold +2.1 ps at FF, no
+       register with less than 7.7 ps of setup and hold together; scan
+       inputs +10.6 ps; the drain check into the gate enables +9.9 ps,
+       every hold queue gate enable +2.3 ps or more. The window stays
+       narrow: it ranged from 2.4 to 14.8 ps at its least register over
+       the layouts D3 to D6.
+   * - J2
+     - The trial global route overflows in 105 gcell edges (143 after the
+       tree) where about 512 wires of counter 1's rows and table data cross
+       its column on M6.
+     - medium
+     - One attempt at the crossing itself: each counter's ``row_data``
+       registers moved beside the ``row_q`` register that feeds them after
+       global placement (``flow/hooks/global_place.tcl``, set by no
+       outline). The crossings then spread over the banks' height on M6,
+       where the placer had put them in the gap between the banks with M2
+       and M4 beside M6, and the overflow doubled, so the change is not
+       kept. ``global_route_8gb`` stays pending with its best figure.
+     - Trial global route of the placement: 105 gcell edges over (M6 75)
+       against 214 (M6 166), 137 of the markers over counter 1's banks
+       (``r18/j2_crossing_trial.txt``). The release layout's detailed
+       routing ends with 0 violations.
+   * - J3
+     - The workload diverges between the two simulators within a few
+       thousand cycles, so a fault caught on one can pass on the other.
+     - medium
+     - Traced to the bench: a call that draws four random numbers inside
+       its arguments, which the two simulators evaluate in opposite orders
+       (first at cycle 1278, ``axi_wdata``), then two races of the bench's
+       AXI and table servers and of its quiesce step. Each draw is now a
+       statement of its own and the servers wait on an event.
+     - ``make bench-trace-compare`` and ``make OUTLINE=8gb
+       bench-trace-compare``: 17,802 and 17,827 differing cycles before the
+       fix, and every port the same in all 21,717 and 21,751 cycles after
+       (``r18/j3_trace.rst``).
+   * - J4
+     - Port 1's count column has 18.5 mV of VDD drop against 8.1 mV on
+       port 0's in a mirrored floorplan.
+     - low
+     - Traced: both columns draw 20.8 mW over the same grid, but the bump
+       array is centred on the die while the columns mirror about the
+       owner map 20.8 um further west, so port 0's column has a VDD bump on
+       its own mesh and port 1's sits on a VSS bump between two VDD bumps
+       that feed other meshes. The grid is not at fault. Joining the M8
+       straps across the abutting owner map took the project's own grid
+       trial from 17.8 to 9.6 mV; it is not applied, since the drop is
+       within 3% and the grid would have to be laid out again.
+     - ``make OUTLINE=8gb ir-columns ir-sources`` on D6: 18.5 mV on VDD
+       (2.65%) over port 1's count banks, 22.3 um from the nearest VDD
+       feed, and 13.4 mV on VSS (``r18/d6_ir_columns.txt``,
+       ``r18/d6_ir_sources.txt``); the trace and trials on D1 in
+       ``r18/j4_ir_trace.rst``.
+   * - J5
+     - Mutant survivor 12, a spare bit of replica B that no output reads.
+     - low
+     - Stays listed: bit 12 of a remap entry is a spare bit, replica B is
+       read only by port 1's lookups through the valid, die and frame bits,
+       and table reads come from replica A. Nothing in the design or the
+       draw is changed for it.
+     - Sign-off's mutants group on D6 passes with survivor 12 noted
+       (``remap_wdata_bank[12]`` stuck at 0 at ``wd_in`` of replica B's
+       lower bank, ``r18/d6_signoff_summary.txt``).
