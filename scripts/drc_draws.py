@@ -33,20 +33,23 @@ def grid(gds):
 
 def window_of(path, outline, pitch_x, pitch_y):
     """Column and row of the window that a cut was made for. The cut holds every
-    shape that touches the window whole, so only the small shapes bound it."""
+    shape that touches the window whole, so cell-sized shapes lie mostly inside
+    it: the window that holds the most of their centres is the one. (Their
+    bounding box served on the 4 GB outlines, but over the derivative's macro
+    columns a cut holds the pin shapes along a whole macro edge.)"""
     layout = db.Layout()
     layout.read(str(path))
-    small = db.DBox()
+    votes = Counter()
     for top in layout.top_cells():
         for index in layout.layer_indexes():
             for shape in top.each_shape(index):
                 box = shape.dbbox()
                 if box.width() < SMALL_UM and box.height() < SMALL_UM:
-                    small += box
-    if small.empty():
+                    centre = box.center()
+                    votes[(int((centre.x - outline.left) // pitch_x), int((centre.y - outline.bottom) // pitch_y))] += 1
+    if not votes:
         raise CannotRun(f"{path} holds no cell-sized shapes")
-    centre = small.center()
-    return int((centre.x - outline.left) // pitch_x), int((centre.y - outline.bottom) // pitch_y)
+    return votes.most_common(1)[0][0]
 
 
 def read_run(folder, outline, pitch_x, pitch_y):
