@@ -129,6 +129,9 @@ $(ROUTE_DIR)/sbb.def: $(LAYOUT_STAMPS)/layout-route.sha build/platform/config.mk
 	python3 scripts/check_spares.py $@ --reference $(PLACE_DIR)/sbb.def --unused --clock > $(ROUTE_DIR)/spares.txt || { cat $(ROUTE_DIR)/spares.txt; rm $@; exit 1; }
 
 ECO_DIR := $(LAYOUT)/eco
+# rounds of the ECO; an outline's file may set more (flow/config.mk gives the
+# flow the same default)
+ECO_ROUNDS ?= 1
 ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 
 .PHONY: eco
