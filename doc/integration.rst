@@ -295,11 +295,10 @@ The derivative (``sbb_8gb``) has the function of the 4 GB block over an
 8 GB window, with 256x256 count banks, and its views in
 ``build/sbb_8gb/views/``. Its outline is fixed at the derivative's RTL
 freeze: die 279.018 by 187.38 um (52,282.4 um2), core 274.698 by 183.06 um,
-2.16 um inside each edge. The views and every figure of this section except
-power and IR drop are those of layout D1 rebuilt from 7a4d2f2, with the same
-DEF as record r17's D1, built by ``make OUTLINE=8gb views`` and read back
-by ``make OUTLINE=8gb read-back`` (runs, record r18). ``make OUTLINE=8gb
-read-back-figures`` gives them again from a new layout.
+2.16 um inside each edge. The views and every figure of this section are
+those of the release layout D6, built by ``make OUTLINE=8gb views`` and
+read back by ``make OUTLINE=8gb read-back`` (runs, record r18).
+``make OUTLINE=8gb read-back-figures`` gives them again from a new layout.
 
 Pins
 ~~~~
@@ -401,109 +400,111 @@ clock gate itself.
      - FF from mean (ps)
    * - every ``clk`` register
      - 12,202
-     - 410.3 (mean)
+     - 414.7 (mean)
      -
      - 243.8 (mean)
      -
    * - every ``axi_clk`` register
      - 111
-     - 412.4 (mean)
+     - 414.9 (mean)
      -
-     - 244.2 (mean)
+     - 246.3 (mean)
      -
    * - fabric inputs
      - 108
-     - 394.3 / 400.8 / 405.7
-     - -9.5
-     - 229.6 / 240.0 / 244.7
-     - -3.7
+     - 394.3 / 407.9 / 420.0
+     - -6.8
+     - 232.7 / 240.9 / 248.0
+     - -3.0
    * - fabric outputs
      - 109
-     - 391.7 / 401.3 / 409.8
-     - -8.9
-     - 228.4 / 236.8 / 245.9
-     - -7.0
+     - 393.0 / 401.8 / 409.0
+     - -12.9
+     - 231.8 / 236.9 / 240.5
+     - -6.9
    * - occupancy inputs
      - 256
-     - 393.3 / 402.5 / 408.2
-     - -7.7
-     - 238.6 / 241.4 / 243.9
-     - -2.4
+     - 397.6 / 406.0 / 413.3
+     - -8.7
+     - 234.3 / 242.1 / 248.7
+     - -1.8
    * - seam inputs
      - 24
-     - 401.2 / 403.0 / 403.5
-     - -7.3
-     - 234.9 / 236.6 / 237.2
-     - -7.1
+     - 398.0 / 398.6 / 399.0
+     - -16.1
+     - 232.9 / 233.6 / 234.0
+     - -10.3
    * - seam outputs
      - 32
-     - 399.4 / 400.6 / 404.2
-     - -9.7
-     - 232.5 / 233.9 / 236.8
-     - -9.9
+     - 396.1 / 398.9 / 402.5
+     - -15.8
+     - 229.0 / 232.0 / 237.0
+     - -11.8
    * - copy-engine inputs
      - 3
-     - 431.2 / 431.6 / 432.2
-     - +21.3
-     - 258.4 / 259.9 / 260.7
-     - +16.1
+     - 429.5 / 434.4 / 444.3
+     - +19.7
+     - 247.0 / 250.4 / 257.2
+     - +6.6
    * - copy-engine outputs
      - 27
-     - 417.9 / 421.2 / 431.4
-     - +10.9
-     - 250.0 / 252.9 / 260.7
-     - +9.2
+     - 422.7 / 427.8 / 433.6
+     - +13.1
+     - 237.7 / 244.6 / 252.6
+     - +0.8
    * - AXI inputs
      - 72
-     - 410.4 / 413.1 / 415.7
-     - +0.6
-     - 242.1 / 244.8 / 246.4
+     - 412.5 / 415.6 / 421.1
+     - +0.7
+     - 244.1 / 246.9 / 249.6
      - +0.6
    * - AXI outputs
      - 41
-     - 410.4 / 411.2 / 412.2
+     - 412.4 / 413.2 / 415.6
+     - -1.6
+     - 244.0 / 245.0 / 247.8
      - -1.3
-     - 242.1 / 243.1 / 244.5
-     - -1.2
    * - ``clk_axi_en`` (AXI clock gate)
      - 1
-     - 310.7
-     - -99.6
-     - 188.2
-     - -55.6
+     - 320.2
+     - -94.5
+     - 193.4
+     - -50.4
    * - ``irq`` output
      - 1
-     - 401.7
-     - -8.5
-     - 235.5
-     - -8.3
+     - 399.0
+     - -15.7
+     - 233.9
+     - -9.9
 
 The chip balances the derivative as a sink with the registers' mean of the
-table, 410.3 ps at SS and 243.8 ps at FF, which at SS is 17.4 ps later than
-the standard outline's release layout. The copy-engine registers are clocked
-up to 21.3 ps after the mean and the other port registers up to 9.9 ps
-before it. Sign-off times the port paths with these arrivals, so its port
+table, 414.7 ps at SS and 243.8 ps at FF, which at SS is 21.8 ps later than
+the standard outline's release layout. Of the interfaces' means, the
+copy-engine inputs' is the latest, 19.7 ps after the registers' mean at SS,
+and the seam inputs' the earliest, 16.1 ps before it. Sign-off times the port paths with these arrivals, so its port
 slack already holds them.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload at TT the derivative draws 95.99 mW, as sign-off gives it on
-layout D1 with the SRAMs at their stated power (runs, record r17). Sign-off
-does not split that figure. The project's power check on the same workload
-window gives 54.85 mW, of which 24.90 mW is standard cells (6.19 mW in the
-clock tree, 13.87 mW in the registers, 4.84 mW in the logic) and 29.95 mW is
-the ten SRAMs from their Liberty views alone (``make OUTLINE=8gb
-check-idle-power power-breakdown``, runs, record r18). The gap between the
-two totals lies in how the SRAMs' power is taken and was not traced.
+On the workload at TT the derivative draws 96.16 mW, as sign-off gives it on
+the release layout D6 with the SRAMs at their stated power (runs, record
+r18). Sign-off does not split that figure. The project's power check on the
+same workload window gives 55.09 mW, of which 25.14 mW is standard cells
+(6.28 mW in the clock tree, 13.97 mW in the registers, 4.89 mW in the
+logic) and 29.95 mW is the ten SRAMs from their Liberty views alone
+(``make OUTLINE=8gb check-idle-power power-breakdown``). The gap between
+the two totals lies in how the SRAMs' power is taken and was not traced.
 
 The static drop from the 15 bump sites of each rail (section "Power") is
-18.5 mV (2.65%) on ``VDD`` and 12.9 mV (1.84%) on ``VSS`` against the 3%
-limit (runs, record r17). The chip's grid and bumps above those sites
-therefore have 0.35% of the supply on ``VDD`` and 1.16% on ``VSS``, about
-2.5 mV and 8.1 mV at the 0.70 V to which the record's percentages refer.
-The ``VDD`` drop peaks over port 1's count banks. Both figures are estimates
-for the reason given for the 4 GB block.
+18.5 mV (2.65%) on ``VDD`` and 13.4 mV (1.91%) on ``VSS`` against the 3%
+limit. The chip's grid and bumps above those sites therefore have 0.35% of
+the supply on ``VDD`` and 1.09% on ``VSS``, about 2.5 mV and 7.6 mV at the
+0.70 V to which the record's percentages refer. The ``VDD`` drop peaks over
+port 1's count banks, which have no ``VDD`` bump site over their own mesh
+while port 0's have one (runs, record r18, finding J4); a chip that places
+its bumps otherwise changes both figures. Both figures are estimates for the
+reason given for the 4 GB block.
 
 Test
 ----
