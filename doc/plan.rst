@@ -1868,6 +1868,17 @@ halves the share of M6 that they take over the columns. Each M7 strap still
 meets an M6 strap at every crossing. On the first layout the drop stays
 within 2.65% on VDD and 1.84% on VSS (runs, record r17).
 
+Closure. The derivative's placement reads the clock gates' latencies of its
+own routed tree, each scan chain starts at its band's flop nearest its
+``scan_in`` pin, the occupancy registers of each filter hang on one subtree
+of the clock tree, and the post-route ECO sizes hold padding to both corners
+in three rounds on routes extracted again. Its stage margins are its own:
+240, 125 and 20 ps, the largest drops of its layouts D1 and D4, confirmed on
+its release layout D6 (runs, record r18). The occupancy inputs remain the
+block's narrowest timing window: 550 ps of the 800 ps period are outside the
+block, and their hold at FF and setup at SS leave 7.7 ps between them at the
+least register of D6.
+
 Verification
 ~~~~~~~~~~~~
 

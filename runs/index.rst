@@ -343,16 +343,68 @@ the run was built from.
      - not run
      - not counted
      - not counted
+   * - r18 X3, D1's routes, padding sized to both corners
+     - 7a4d2f2 and uncommitted ECO step
+     - ``--only slack``, failing
+     - -2.3
+     - -3.6
+     - +0.5 (FF)
+     - as D1
+     - not run
+     - not counted
+     - not counted
+   * - r18 D3, gate latencies and chain heads of the derivative
+     - 7a4d2f2 and uncommitted flow changes
+     - ``--only slack``, failing (D3b and D3c: further ECOs on its routes)
+     - -2.1
+     - -2.1
+     - -7.2 (FF, ``func``)
+     - 255 gcell edges after the tree
+     - not run
+     - not counted
+     - not counted
+   * - r18 D4, occupancy registers of each filter on one subtree
+     - 42d286a
+     - ``--only slack``, passing
+     - +0.7
+     - 0
+     - +2.1 (FF)
+     - 173 gcell edges after the tree
+     - not run
+     - not counted
+     - not counted
+   * - r18 D5, the derivative's own stage margins
+     - 2d38317 without the ECO's setup margin
+     - ``--only slack``, failing
+     - -0.6
+     - -0.6
+     - +2.3 (FF)
+     - 223 gcell edges after the tree
+     - not run
+     - not counted
+     - not counted
+   * - r18 D6, 8 GB derivative, release 2.0
+     - 2d38317
+     - sign-off, SIGNOFF PASS (28)
+     - +2.2
+     - 0
+     - +2.1 (FF)
+     - 223 gcell edges (45 at placement)
+     - 0
+     - 63,851
+     - 8,677
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 711a789, 1.2.1 is r09 with its own views from commit 6079288 (record r10),
 1.3 is layout L6 of record r12 from commit 517f8c0, 1.4 is layouts S5
 (standard outline) and K6 (compact outline) of record r14 from commit
-5cf3fdb, and 1.5 is layouts S6 and K7 of record r16 from commit 60f9b71. Layout r07 was built
+5cf3fdb, 1.5 is layouts S6 and K7 of record r16 from commit 60f9b71, and 2.0 is
+the derivative's layout D6 of record r18 from commit 7565d3d (layout inputs
+as at 2d38317) with the 4 GB block as release 1.5. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 to r17 rows is at 0.800 ns. The
-r17 row is the 8 GB window derivative, not a release. The T1 to
+same sign-off figures. Slack of the r11 to r18 rows is at 0.800 ns. The
+r17 and r18 rows are the 8 GB window derivative. The T1 to
 T3 rows give the flow's last report, not sign-off.
 
 Records
@@ -407,3 +459,8 @@ Records
   sign-off, with the IR drop by column and the worst paths by class, and in
   ``r17/`` the trace of review finding Z1 on S5 and S6 and the 4 GB block's
   proof against release 1.5
+* ``r18_release_2_0.rst``: release 2.0, the derivative from its first pass
+  to its release layout D6 by class, the crossing trial, its stage margins,
+  checks, IR trace, DRC draws, views and the release run of all three
+  configurations, with ``r18/`` (the bench's trace between the two
+  simulators and the IR trace among them)

@@ -217,3 +217,45 @@ with survivor 12 noted (J5).
 .. image:: r18/d6_final.png
    :width: 480
    :alt: routed layout of the 8 GB window derivative, D6
+
+DRC beyond the default draw
+---------------------------
+
+``make OUTLINE=8gb drc-seeds`` ran sign-off's DRC on D6 with ``--seed`` 2
+and 3 (6 cores, about 11.5 minutes each); seeds 4 to 7 were stopped for
+time. ``scripts/drc_draws.py`` reads the default draw and both seeds
+(``r18/d6_drc_draws.txt``, windows in ``r18/d6_drc_draws.csv``): each draw
+takes 107 of the 532 windows, the seeds add 71 and 49, and 227 windows are
+checked by at least one run, all passing with 0 judged markers (78,163 to
+80,845 markers in the 13 rules that the kit's stock blocks break too). The
+script first could not put any of the derivative's cuts on a window, since
+it bounded a cut by its cell-sized shapes and a cut over a macro column
+holds the pin shapes along a whole macro edge; it now takes the window that
+holds most of those shapes' centres. 305 windows were not reached by any
+draw.
+
+Hand-off views
+--------------
+
+``make OUTLINE=8gb views read-back read-back-figures`` on D6
+(``r18/views_8gb.txt``): the GDS's outline is the LEF's, 279.018 by 187.38
+um, with a label for each of the 717 LEF pins; both Liberty views link in a
+top with 715 pins and 1,891 arcs; the routed netlist with its SPEF and
+``sbb_func.sdc`` times at +2.17 ps of setup and +23.68 ps of hold at SS, and
+``shift`` at +718.65 ps; the power netlist matches the signal netlist on all
+63,851 cells. Each corner's view was written in a session of its own, and
+every output's clock to output in the fast view lies under the slow view's,
+by at least 202.9 ps. The clock at the port registers, power and IR share
+are in the derivative's section of the integration notes.
+
+The 4 GB outlines
+-----------------
+
+The derivative's changes sit behind settings that only
+``flow/outline/8gb.mk`` sets (``CLOCK_GROUPS``, ``SCAN_HEAD_NEAREST``,
+``ECO_PADDING_WINDOW``, ``ECO_ROUNDS``, its ``PLACE_CLOCK_GATES_SDC``,
+``ECO_SETUP_MARGIN``). The first release run's standard outline came out
+with the same placement, tree and route as a build of 7a30d9f, but a
+different final DEF: ``ECO_ROUNDS`` had no default in the layout make
+include, so the ECO ran two further rounds on the 4 GB outlines. The run was
+stopped, the default set (3c4f720), and the release run started again.
