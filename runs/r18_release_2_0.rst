@@ -161,9 +161,10 @@ On D1 the flow's estimate after global route has a mean per-net error of
 optimistic (worst 61.3%). A fit taken again on D1 gave 27 nets and 59.6% at
 +6.8% on the same nets, so the flow's table stays and
 ``rc_correlation_8gb`` is pending. Nineteen of the 39 are short nets whose
-pin-access vias no estimate counts (``rc_correlation.rst``, section of the
-derivative, ``rc_correlation_8gb.csv``). The correlation was not taken
-again on D6.
+pin-access vias no estimate counts. The release run's ``make signoff`` took
+it again on D6: +6.6% mean, 43 nets beyond -20%, worst 60.9%
+(``rc_correlation.rst``, section of the derivative,
+``rc_correlation_8gb.csv``).
 
 Own checks on D6
 ----------------

@@ -213,8 +213,9 @@ by pin, not other layer values or routes.
 
 The derivative was correlated on its layout D1 of record r17, built from
 commit 7a4d2f2 with the same DEF as that record's D1, by ``make OUTLINE=8gb
-rc-correlation``. The table of nets is ``rc_correlation_8gb.csv`` and the
-summary is ``r17/d1_rc_correlation.txt``. The path slack of the 1,000 nets
+rc-correlation`` (summary ``r17/d1_rc_correlation.txt``), and again on its
+release layout D6 by the release run's ``make signoff`` in a clean clone of
+7565d3d (record r18), whose table of nets is ``rc_correlation_8gb.csv``. The path slack of the 1,000 nets
 runs from -6.3 to +26.1 ps. The flow's estimate uses the layer table fitted
 on r05-M, as on the 4 GB outlines.
 
@@ -246,6 +247,21 @@ on r05-M, as on the 4 GB outlines.
      - -59.6%
      - 27
      - +3.4%
+   * - D6, flow
+     - +6.6%
+     - -60.9%
+     - 43
+     - -0.1%
+   * - D6, rules-based
+     - +11.4%
+     - -57.6%
+     - 33
+     - +10.7%
+   * - D6, gcell centres
+     - +16.9%
+     - -51.6%
+     - 151
+     - -0.2%
 
 The mean bound is met and the per-net bound is missed, as on the 4 GB
 outlines. The router's own extraction lies 1.7% below OpenRCX on average
