@@ -260,3 +260,47 @@ with the same placement, tree and route as a build of 7a30d9f, but a
 different final DEF: ``ECO_ROUNDS`` had no default in the layout make
 include, so the ECO ran two further rounds on the 4 GB outlines. The run was
 stopped, the default set (3c4f720), and the release run started again.
+The second run rebuilt both outlines with the final DEF of the 7a30d9f
+build byte for byte, whose DEF are release 1.5's (record r17), so neither
+4 GB outline moved and release 1.5's records stand for them.
+
+Release run
+-----------
+
+Release 2.0 is commit 7565d3d. ``make signoff`` in a clean clone of it with
+an empty ``build/`` and an empty ``HOME`` ended with exit 0 in 73 minutes:
+``SIGNOFF PASS sbb_1g25: 27 passed``, ``SIGNOFF PASS sbb_compact: 27
+passed`` and ``SIGNOFF PASS sbb_8gb: 27 passed``, each with the lock not
+applicable, since the clone lies outside the workspace that holds the
+specification's locked limits (it passed on D6 in the workspace). The three
+``--release`` runs that followed gave ``SIGNOFF PASS`` with 28 passed each,
+the figures' record comparing 21 of 21; 108 minutes in all
+(``r18/release_run.txt``). The clone's final DEF are the 7a30d9f build's
+for both 4 GB outlines and D6's for the derivative. The clone's layer RC
+correlation of D6 is in ``rc_correlation_8gb.csv``; its power figures of
+the 4 GB outlines differ from release 1.5's record by 0.3 uW, from the
+bench's changed stimulus order (J3).
+
+Not checked
+-----------
+
+DRC ran on 227 of the derivative's 532 windows; four further draws were
+stopped for time. The derivative's layer RC fit was taken again on D1 only.
+Each layout of this record ran sign-off's slack group only, except D6,
+which ran the whole sign-off in the workspace and in the release clone. The
+grid change that J4's trace found (M8 straps joined across the owner map)
+was tried on the project's own grid model, not laid out.
+
+Noticed and left
+----------------
+
+- The skew within the core domain at SS rose from 50.4 ps (D1) to 75.1 ps
+  (D6), under the 80 ps limit, when the far filter's registers moved to
+  their earlier subtree.
+- The global route after the tree overflows more on D6 (223) than on D1
+  (143) while the placement's trial route overflows less (45 against 105).
+- The stage margin check's "routed" slack is the ECO stage's database with
+  the route stage's extraction, as on the 4 GB outlines, so it reads the
+  slack before the ECO (-31.2 ps at worst on D6).
+- The project's power check gives 55.09 mW on D6 where sign-off gives 96.16
+  mW; the difference, in how the SRAMs' power is taken, was not traced.
