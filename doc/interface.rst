@@ -509,7 +509,9 @@ The slave serves one transaction at a time. It takes the address and the data
 of a write in either order or together, and while it holds one half of a write
 it takes only the other half. When the slave is idle and a write (address and
 data) and a read are presented together, it takes all three at the same edge
-and serves the write first. ``axi_awready``, ``axi_wready`` and
+and serves the write first. When the slave is idle and AW and AR are
+presented together, it takes both at that edge, with or without W, and serves
+the write first. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are low while ``rst_axi_n`` or ``rst_n`` is in reset and while
 a transaction is in progress, and they rise again at the edge at which the
 last response is taken. Each register access acts exactly once in the ``clk``
@@ -614,13 +616,15 @@ while STATUS.RUN is 1, W1C write 1 to clear, WO write-only (reads return 0).
      - DRAIN_TIMEOUT
      - RW
      - 0x0000_1000
-     - 23:0 drain time-out in ``clk`` cycles
+     - 23:0 drain time-out in ``clk`` cycles, taken when a drain starts: a
+       write acts from the next drain
    * - 0x030
      - COPY_WAIT
      - RW
      - 0x0001_86A0
      - 31:0 cycles from the rise of ``cpy_cmd_valid`` before COPY_LATE is
-       set
+       set, taken when ``cpy_cmd_valid`` rises: a write acts from the next
+       command
    * - 0x034, 0x038, 0x03C
      - FAR_THRESHOLD0 to 2
      - RW
@@ -699,12 +703,16 @@ Control and status
 
 ENABLE starts the balancer and clearing it is a stop request, as given in the
 plan's section "Stop request". STATUS.RUN is 1 while the balancer runs or
-stops. MIG_BUSY is 1 while the migration controller is not idle (scan, swap
-or table operation), DRAINING while a drain is active, GEN is the current
+stops. RUN rises at the edge after the one at which the write that sets
+ENABLE acts, as ready does. MIG_BUSY is 1 while the migration controller is
+not idle (scan, swap or table operation), DRAINING while a drain is active,
+GEN is the current
 generation bit and TABLE_BUSY is 1 from the cycle after a write to TABLE_CMD
 starts a command until that command has finished, including any wait for a
 scan, a flip or another maintenance operation. It falls in the cycle after
-the command releases the bank slots. SAMPLE_SHIFT of 0 is taken as 1.
+the command releases the bank slots. MIG_BUSY and DRAINING give the
+controller's state in the cycle before the edge at which the read acts.
+SAMPLE_SHIFT of 0 is taken as 1.
 
 The W1C bits are sticky and are set by these events, as the plan's section
 "Swap" describes.
@@ -728,6 +736,11 @@ The W1C bits are sticky and are set by these events, as the plan's section
        command (step 4)
    * - COPY_ERROR
      - a done arrived with ``cpy_done_error`` 1
+
+SWAP_DONE, DRAIN_TIMEOUT and COPY_ERROR are set at the edge after the one at
+which the drain ends, SWAP_SKIPPED at the edge after the second decision
+cycle, and COPY_LATE at the edge that ends cycle COPY_WAIT + 2 of the command,
+the cycle in which ``cpy_cmd_valid`` rises counted as 1.
 
 ``irq`` is registered. It is 1 in the cycle after any STATUS bit of 12:8 and
 its IRQ_ENABLE bit are both 1, and 0 in the cycle after none is.
@@ -965,7 +978,9 @@ Requests that meet
        the flip has started waits for it. Each is complete in both replicas
        before the other starts. A table read returns the entry from before or
        after the flip, never a mixture. A table write to the hot or cold
-       range's entry is overwritten by the flip if it lands first.
+       range's entry is overwritten by the flip if it lands first. The order
+       of a command that is latched but has not started when the flip falls
+       due, and the flip, is free.
    * - An AXI table write and a lookup of the same entry
      - A lookup that entered S1 before the slots were granted reads the old
        entry, and one that enters after reads the new entry.
@@ -983,6 +998,8 @@ Requests that meet
        table command is pending
      - The scan is deferred until the controller is idle with no command
        pending. Further epoch ends in the meantime merge into that one scan.
+       The order of a command latched in the cycle in which a scan starts,
+       and that scan, is free.
    * - ENABLE cleared during a scan, drain, copy or flip
      - A stop request. The scan finishes without a swap, the swap and the
        replay finish, and RUN falls after that.
@@ -1036,5 +1053,8 @@ section "Resets".
      - follows STATUS and IRQ_ENABLE
 
 A transaction in progress across a core reset alone completes after the reset
-ends. Its access acts then, on the reset configuration, and may also have
-acted before the reset.
+ends. A transaction is in progress across a core reset if its BVALID or
+RVALID has not risen by the edge at which the core logic enters reset. A
+response that is already valid is kept, and the reset undoes the write that
+it answers. The access of a transaction in progress acts after the reset, on
+the reset configuration, and may also have acted before the reset.

@@ -470,7 +470,7 @@ Of the in-window lookups that enter S1, including replayed ones, one in
 ``2^SAMPLE_SHIFT`` is sampled (a SAMPLE_SHIFT of 0 is taken as 1). Each port
 counts its in-window lookups in a 15-bit counter that only a core reset
 clears, and a lookup is sampled when the low SAMPLE_SHIFT bits of the counter
-are zero as it enters S1. The first in-window lookup after a reset is
+are zero, with the SAMPLE_SHIFT that stands while the lookup is in S1. The first in-window lookup after a reset is
 therefore sampled, and over any run of N consecutive in-window lookups the
 number sampled is ``N / 2^SAMPLE_SHIFT`` rounded down or up. ``sample_valid``
 pulses for one cycle with the range while the sampled lookup is in S2, and it
@@ -553,6 +553,10 @@ ranking scan starts in the cycle after a pending epoch finds the controller
 idle with no table command pending, and the pending epoch is dropped in any
 cycle in which ENABLE, MIGRATE or RUN is 0. An epoch that ends during a swap
 or a table operation therefore starts one scan once the controller is idle.
+An expiry in cycle t makes the epoch pending from cycle t+1, so a scan that
+finds the controller idle runs from cycle t+2, for 1,031 cycles (derivative
+1,033). The decision takes the next two cycles, and a swap's drain starts at
+the edge that ends the second.
 
 The scan reads rows 0 to 511 of both ports' count tables, one row every two
 cycles, and lasts 1,031 cycles. For each range it adds the two ports' counts
@@ -591,10 +595,10 @@ Swap
    ports. It reads registered zero flags and ignores them in the first cycle
    of the drain, so ``cpy_cmd_valid`` rises two cycles after the first cycle
    in which both counts are zero, and in the third cycle of the drain at the
-   earliest. If no command has been issued by the end of cycle
-   DRAIN_TIMEOUT + 1 of the drain (the first cycle counted as 1), nothing has
-   been copied yet, so the swap is abandoned at that edge, the drain ends and
-   DRAIN_TIMEOUT is set.
+   earliest. If ``cpy_cmd_valid`` has not risen by the edge that ends cycle
+   DRAIN_TIMEOUT + 1 of the drain (the first cycle counted as 1), the swap is
+   abandoned and the drain ends at that edge, and DRAIN_TIMEOUT is set at the
+   next edge.
 4. ``cpy_cmd_valid`` rises with the fields of step 2 and ``cpy_cmd_swap``,
    which is tied to 1, and stays high until the engine accepts the command.
    The controller waits for the done with no time-out. ``cpy_done_valid`` and
@@ -658,7 +662,8 @@ TABLE_WDATA. It starts when no other maintenance operation is running and the
 controller is neither scanning nor writing a flip, so it can run while the
 controller is idle, during a drain and while the controller waits for the
 copy engine. A flip that falls due while a command runs waits for it, and a
-pending command defers the next scan. Every command takes the bank slots of
+pending command defers the next scan. The order of a command latched in the
+cycle in which a scan starts, and that scan, is free. Every command takes the bank slots of
 both ports, also while RUN is 0. A read or write holds them for about ten
 cycles and an initialisation for about 1,030.
 
@@ -683,11 +688,13 @@ swap. A swap already running goes on through its drain, copy and flip, the
 hold queues replay, and the in-flight counts keep counting completions. RUN
 stays 1 until both ports and the controller, with any pending table command,
 have been idle with ENABLE at 0 for two consecutive cycles, and falls at the
-edge after the second. A port's ready register still reflects the old ENABLE
+edge after the second. A port is idle when S0 to S4 and its hold queue are
+empty. A port's ready register still reflects the old ENABLE
 for one cycle, so a request can be accepted in the cycle after the write; the
 second quiet cycle sees that request in S0 and keeps RUN up until its lookup
-has left and been counted. Only then are the counts held at zero. RUN rises in
-the cycle after the write that sets ENABLE.
+has left and been counted. Only then are the counts held at zero. RUN rises at
+the edge after the one at which the write that sets ENABLE acts, as ready
+does.
 
 Occupancy filters
 -----------------
@@ -1711,7 +1718,7 @@ replayed request reads the new entry. The pipeline model is run at the
 derivative's write latency (section "Verification").
 
 Maintenance operations are therefore a few cycles longer than in the 4 GB
-block: the scan lasts at most 1,035 cycles, a table read or write at most
+block: the scan lasts 1,033 cycles, a table read or write at most
 four cycles longer than in the 4 GB block, a flip at most two cycles longer
 and an initialisation at most four cycles longer. Software sees them only
 through TABLE_BUSY, MIG_BUSY and STATUS.DRAINING, whose rules are unchanged.
