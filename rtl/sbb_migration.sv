@@ -837,9 +837,7 @@ module sbb_migration
           end
         end
 
-        default: begin
-          state <= ST_IDLE;
-        end
+        default: state <= ST_IDLE;
       endcase
     end
   end
@@ -1011,9 +1009,7 @@ module sbb_migration
         end
 `endif
 
-        default: begin
-          job_state <= JOB_IDLE;
-        end
+        default: job_state <= JOB_IDLE;
       endcase
     end
   end
