@@ -5,14 +5,14 @@ ASAP7_USE_VT = LVT RVT SLVT
 SLVT_MAX_PERCENT = 32
 
 # kept out of synthesis and repair
-# DFFHQx4 has no scan twin, so every register must map to DFFHQNx1..x3, which
-# the scan swap turns into SDFHx1..x3. Latches and negative-edge or
-# asynchronous flops have no place in this design. The kit's own list also
-# bars the smallest sizes (*xp*) for their pin access. The router reaches
-# them without a violation and the DRC deck passes them, and they take a
-# tenth off the cell area, so they are used here.
-DONT_USE_CELLS = *x1p*_ASAP7* \
-                 SDF*_ASAP7* ICG*_ASAP7* \
+# The kit's own list comes first, as it stands in the kit: the smallest sizes
+# (*x1p*, *xp*) for their pin access, and the scan flops and clock gates,
+# which only the scan swap and the clock gating place. The project adds to
+# it: DFFHQx4 has no scan twin, so every register must map to
+# DFFHQNx1..x3, which the scan swap turns into SDFHx1..x3, and latches and
+# negative-edge or asynchronous flops have no place in this design.
+# flow/platform.py stops if a pattern of the kit's list is missing here.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                  DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQNx1_ASAP7* \
                  DHLx*_ASAP7* DLLx*_ASAP7*
 

@@ -82,9 +82,10 @@ export SPARE_UNITS = {ports 1.5 {u_port0.* u_port1.*}} \
                      {migration 1.5 {u_migration.* u_remap_table.*}} \
                      {filters 0.5 {u_occ_filter.*}} \
                      {throttle 1 {u_throttle.*}}
+# The logic spares take the smallest sizes that the don't-use list allows.
 export SPARE_CELLS = INVx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
-                     NAND2xp5_ASAP7_75t_L 3 NOR2xp33_ASAP7_75t_L 3 AOI21xp5_ASAP7_75t_L 2 \
-                     OAI21xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1 \
+                     NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AOI21x1_ASAP7_75t_L 2 \
+                     OAI21x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 \
                      SDFHx1_ASAP7_75t_L 2
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIES = 2

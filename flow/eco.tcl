@@ -143,6 +143,9 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
   source $::env(REPAIR_SETTINGS_TCL)
 }
 
+# Repair and resizing in this session keep to the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # repair on the extracted parasitics, fillers out of the way
 remove_fillers
 set cells_before [cell_state]

@@ -88,21 +88,38 @@ proc padding_resize {inst masters side setup_floor hold_floor} {
   return 1
 }
 
+# The delay cells that padding may take: the hold buffers and the smallest
+# buffer, in the two flavours, less those of the don't-use list.
+proc padding_masters {} {
+  set masters {}
+  foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
+    foreach flavour {R L} {
+      set name ${size}_ASAP7_75t_$flavour
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      set master [[ord::get_db] findMaster $name]
+      if {!$barred && $master ne "NULL"} {
+        lappend masters $master
+      }
+    }
+  }
+  if {[llength $masters] == 0} {
+    utl::error FLW 975 "padding window: every delay cell is on the don't-use list"
+  }
+  return $masters
+}
+
 # Ends below the window on one side, worst path first; the buffers on their
 # paths are resized one at a time, each against both corners.
 proc padding_window {window reference} {
   lassign [padding_reference_gap $reference] gap_setup gap_hold
   set setup_floor [expr {$window + $gap_setup}]
   set hold_floor [expr {$window + $gap_hold}]
-  set masters {}
-  foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
-    foreach flavour {R L} {
-      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
-      if {$master ne "NULL"} {
-        lappend masters $master
-      }
-    }
-  }
+  set masters [padding_masters]
   set block [ord::get_db_block]
   set resized 0
   foreach side {setup hold} {
@@ -121,7 +138,7 @@ proc padding_window {window reference} {
           continue
         }
         dict set seen [$inst getName] 1
-        if {![regexp {^(HB[1-4]xp67|BUFx2)_ASAP7_75t_[RL]$} [[$inst getMaster] getName]]} {
+        if {[lsearch -exact $masters [$inst getMaster]] < 0} {
           continue
         }
         incr resized [padding_resize $inst $masters $side $setup_floor $hold_floor]

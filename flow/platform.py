@@ -2,9 +2,9 @@
 """Make the layout flow's run-time platform from the installed ASAP7 kit.
 
 The copy differs from the kit only where it restricts it: the project's
-cell lists replace the kit's don't-use list, the clock tree takes the
-project's clock buffers, and signal routing stops at M7 so that M8 and M9
-carry only the supply mesh. Layer and clock wire values for the estimates
+don't-use list holds every pattern of the kit's and adds to them (the script
+stops if one is missing), the clock tree takes the project's clock buffers,
+and signal routing stops at M7 so that M8 and M9 carry only the supply mesh. Layer and clock wire values for the estimates
 come from the fitted table beside this script.
 """
 import argparse
@@ -63,6 +63,22 @@ def replace_once(text, old, new, name):
     return text.replace(old, new)
 
 
+def make_words(text, name):
+    """The words of one variable of a make file, continuation lines joined."""
+    joined = re.sub(r"\\\n", " ", text)
+    found = re.findall(rf"^(?:export\s+)?{name}\s*\+?=(.*)$", joined, re.MULTILINE)
+    return [word for line in found for word in line.split()]
+
+
+def check_restricts(cells):
+    """Stop unless the project's don't-use list keeps each of the kit's patterns."""
+    kit = make_words(KIT_DONT_USE, "DONT_USE_CELLS")
+    project = make_words(cells, "DONT_USE_CELLS")
+    missing = [pattern for pattern in kit if pattern not in project]
+    if missing:
+        sys.exit(f"platform: the project's don't-use list leaves out the kit's {' '.join(missing)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", required=True, type=Path, help="installed platform folder")
@@ -70,6 +86,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="platform folder to write")
     args = parser.parse_args()
 
+    check_restricts(args.cells.read_text())
     config = (args.kit / "config.mk").read_text()
     config = replace_once(config, KIT_DONT_USE, PROJECT_CELLS, "don't-use")
     config = replace_once(config, KIT_LAYERS, PROJECT_LAYERS, "routing layer")

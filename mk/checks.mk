@@ -25,7 +25,7 @@ CHECKS_RCX = $(call checks_platform,RCX_RULES)
 CHECKS_MACRO_LIBS = $(call checks_platform,MACRO_LIB_FILES)
 
 # check-idle-power and check-stage-margins are defined in tools/
-CHECKS = check-slvt-share check-clock-skew check-scan-shift check-idle-power check-stage-margins
+CHECKS = check-dont-use check-slvt-share check-clock-skew check-scan-shift check-idle-power check-stage-margins
 
 .PHONY: checks $(CHECKS)
 
@@ -36,6 +36,17 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CHECKS)"
+
+# no cell of the installed kit's don't-use list, but for the scan flops, the
+# clock gate and the kit's fill cells (scripts/check_dont_use.py)
+KIT_CONFIG ?= $(FLOW_HOME)/platforms/asap7/config.mk
+
+check-dont-use: | build/platform/config.mk
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_dont_use.py $(CHECKS_NETLIST) --kit-config $(KIT_CONFIG) \
+	    --scan-pairs "$(call checks_platform,SCAN_FLOP_PAIRS)" \
+	    --clock-gate "$(call checks_platform,CLOCK_GATE_CELL)" \
+	    --fill "$(call checks_platform,FILL_CELLS)" | tee $(CHECKS_DIR)/dont_use.log
 
 check-slvt-share: | build/platform/config.mk
 	@mkdir -p $(CHECKS_DIR)

@@ -224,6 +224,9 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
   source $::env(REPAIR_SETTINGS_TCL)
 }
 
+# Repair and resizing in this session keep to the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 set ::env(SKIP_VT_SWAP) 1
 repair_timing_helper -setup

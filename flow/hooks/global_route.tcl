@@ -7,6 +7,9 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
   source $::env(REPAIR_SETTINGS_TCL)
 }
 
+# Repair and resizing in this session keep to the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The stage's own repair replaces the stock one, so that it aims at the
 # global route's margin.
 estimate_parasitics -global_routing

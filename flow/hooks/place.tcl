@@ -13,6 +13,9 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
   source $::env(REPAIR_SETTINGS_TCL)
 }
 
+# Repair and resizing in this session keep to the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # setup repair to the placement margin
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN)
