@@ -139,8 +139,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/sbb/base
 # extraction of the routed layout by OpenRCX, then timing repair on it and
 # routing of the nets that it touched
 STAMP_INPUTS_layout-eco = $(ROUTE_DIR)/sbb.odb $(ROUTE_DIR)/sbb.sdc $(ROUTE_DIR)/sbb.def $(LAYOUT_SDC) flow/config.mk flow/outline/$(OUTLINE).mk \
-	flow/eco.tcl flow/eco_route.tcl flow/eco_shift.tcl constraints/shift.sdc flow/padding_window.tcl flow/reports.tcl flow/checks.tcl \
-	scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
+	flow/eco.tcl flow/padding_window.tcl flow/reports.tcl flow/checks.tcl scripts/openrcx.tcl tools/hooks/repair_settings.tcl tools/layout.mk
 $(LAYOUT_STAMPS)/layout-eco.sha: $(ROUTE_DIR)/sbb.def
 eco: $(ECO_DIR)/sbb.odb
 $(ECO_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-eco.sha build/platform/config.mk
@@ -169,17 +168,6 @@ $(ECO_DIR)/sbb.odb: $(LAYOUT_STAMPS)/layout-eco.sha build/platform/config.mk
 	        RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
 	    grep -q 'FLW-0960' $(ECO_DIR)/logs/asap7/sbb/base/5_4_eco_$$round.log || exit 1; \
 	done
-	@# hold in the shift mode, on the last round's routes extracted again
-	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) 5_eco.odb.def
-	OPENRCX_LEFS="$(call layout_setting,TECH_LEF) $(call layout_setting,SC_LEF) $(call layout_setting,ADDITIONAL_LEFS)" \
-	OPENRCX_DEF=$(ECO_RESULTS)/5_eco.odb.def OPENRCX_VIAS=build/platform/setRC.tcl \
-	OPENRCX_RULES=$(call layout_setting,RCX_RULES) OPENRCX_SPEF=$(ECO_DIR)/routed_shift.spef \
-	    openroad -exit -no_init -no_splash -threads $(LAYOUT_CORES) scripts/openrcx.tcl > $(ECO_DIR)/openrcx_shift.log 2>&1
-	rm -f $(ECO_RESULTS)/5_eco.odb.def
-	cp constraints/shift.sdc $(ECO_RESULTS)/5_shift.sdc
-	$(LAYOUT_FLOW) WORK_HOME=$(CURDIR)/$(ECO_DIR) ECO_SPEF=$(CURDIR)/$(ECO_DIR)/routed_shift.spef \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift run
-	grep -q 'FLW-0960' $(ECO_DIR)/logs/asap7/sbb/base/5_5_eco_shift.log
 	cp $(ECO_RESULTS)/5_eco.sdc $(ECO_DIR)/sbb.sdc
 	cp $(ECO_RESULTS)/5_eco.odb $@
 
