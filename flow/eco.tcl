@@ -25,6 +25,17 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$scan_reference -max 0 [get_ports scan_en]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_en]
 
+# Sign-off judges hold in the shift mode too, which counts the AXI inputs
+# from clk's mean arrival (constraints/shift.sdc), where the functional mode
+# counts them from axi_clk's. Their registers sit on the AXI gate's branch,
+# about 40 ps after clk's mean at FF, so the shift mode gives them the
+# tighter hold, by some 30 ps. The ECO times that relation beside the
+# functional one (a minimum input delay against clk, as the shift mode
+# gives it), so that its hold repair pads these inputs for both modes, and
+# takes it off again before the constraints are written.
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}$scan_reference -min 0 -add_delay $axi_inputs
+
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -234,4 +245,5 @@ if {$changed > 0 || $removed > 0} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+unset_input_delay -min -clock clk $axi_inputs
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

@@ -24,12 +24,10 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0
 
 # The occupancy inputs' setup at SS and hold at FF leave a window of a few
-# ps at their worst registers. With the kit's don't-use list the padding is
-# whole BUFx2 cells (the hold buffers HB*xp67 are barred), which overshoot
-# it: the first layout of this list missed setup at SS by 1.7 ps on
-# occ_level[120] with two BUFx2 of padding and hold +15.9 ps at FF. As on the
-# derivative, the ECO keeps 2 ps of setup, sizes the padding to both
-# corners and repairs again on its own routes, extracted again.
+# ps at their worst registers, which whole delay cells overshoot; with the
+# kit's don't-use list the padding is BUFx2 alone. As on the derivative, the
+# ECO keeps 2 ps of setup, sizes the padding to both corners and repairs
+# again on its own routes, extracted again.
 export ECO_SETUP_MARGIN = 2
 export ECO_PADDING_WINDOW = 2
 export ECO_ROUNDS = 3
