@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
-Exits 0 only when every check ran and passed. A missing file, a section of
-the DEF that is absent or cannot be read, or any other fault exits 1.
+Exits 0 only when every check ran and passed, or failed under a row of the
+pending list (signoff/pending) that names it: such a check prints OPEN with
+the row's name. A row of the list for a check of this outline that passes
+fails, since it must be removed. A missing file, a section of the DEF that
+is absent or cannot be read, or any other fault exits 1.
 """
 import argparse
 import math
@@ -214,13 +217,44 @@ def read_netlist_masters(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, outline, pending):
         self.failures = 0
+        self.open = 0
+        self.outline = outline
+        self.pending = pending
+        self.failed = {}
+
+    def key(self, name):
+        """The pending list's name for a check: its words, and the outline but the standard."""
+        base = re.sub(r"\W+", "_", name.strip()).strip("_")
+        return base if self.outline == "standard" else f"{base}_{self.outline}"
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-        if not passed:
-            self.failures += 1
+        key = self.key(name)
+        listed = key in self.pending
+        self.failed[key] = self.failed.get(key, False) or not passed
+        if not passed and listed:
+            print(f"OPEN  {name}: {detail} (signoff/pending: {key})")
+            self.open += 1
+        else:
+            print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+            if not passed:
+                self.failures += 1
+
+    def stale(self):
+        """Rows of the list for a check of this outline that passed."""
+        return sorted(key for key, failed in self.failed.items() if key in self.pending and not failed)
+
+
+def read_pending(path):
+    """Names of the rows of the pending list; none when the file is absent."""
+    if not path.exists():
+        return set()
+    names = set()
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            names.add(line.split()[0])
+    return names
 
 
 def check_outline(report, design, masters, flow, netlist):
@@ -786,9 +820,10 @@ def main():
     parser.add_argument("def_file", type=Path, help="placed DEF")
     parser.add_argument("--netlist", type=Path, help="synthesized netlist (default: the flow's)")
     parser.add_argument("--outline", default="standard", help="outline whose settings apply (flow/outline/NAME.mk)")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending", help="pending list")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.outline, read_pending(args.pending))
     try:
         flow = read_make_variables(ROOT / "flow" / "config.mk")
         outline = ROOT / "flow" / "outline" / f"{args.outline}.mk"
@@ -823,7 +858,15 @@ def main():
         print(f"FAIL  check could not run: {error}")
         return 1
 
-    print(f"{'floorplan and scan targets met' if report.failures == 0 else f'{report.failures} checks failed'}")
+    for key in report.stale():
+        print(f"FAIL  signoff/pending lists {key}, which passes: the row must be removed")
+        report.failures += 1
+    if report.failures:
+        print(f"{report.failures} checks failed")
+    elif report.open:
+        print(f"floorplan and scan targets met but {report.open} open, listed in signoff/pending")
+    else:
+        print("floorplan and scan targets met")
     return 1 if report.failures else 0
 
 
