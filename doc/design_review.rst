@@ -420,8 +420,8 @@ Cases found in the flow results
      - The over-repair cost cells, threshold voltages and power.
      - medium
      - The power breakdown named the rarely written register banks, which
-       got clock gates in the RTL. The smallest cell sizes are free, and the
-       ECO gives SLVT cells with slack back to LVT. Standard-cell power,
+       got clock gates in the RTL, and the ECO gives SLVT cells with slack
+       back to LVT. Standard-cell power,
        cell area and SLVT share meet the release 1.1 targets.
      - ``make power-breakdown`` on r06 and r07, and the sign-off and own
        checks of record r07.
@@ -479,13 +479,15 @@ Cases found in the flow results
      - The kit's smallest sizes (``*xp*``), which its own list bars for pin
        access, are used, while sign-off's DRC judged 66 of 330 windows.
      - medium
-     - Sign-off's DRC was run with further window draws (seeds 2, 3 and
-       4), on release 1.1 and on the base and ECO layouts of release 1.2.
-       Every draw passed with no judged marker, and together with the whole
-       run's draw they reached 147 of the 330 windows on each layout; the
-       other 183 windows were checked by no run, and the records map them.
-     - ``make drc-seeds`` on r07 (record of findings V2, V4 and V5), on r08
-       and on r09 (records r08 and r09).
+     - The kit's don't-use list is kept whole: ``flow/cells.mk`` holds its
+       four patterns and adds the project's, ``flow/platform.py`` stops if
+       one is missing, and every repair session sets the list. No final
+       netlist of the three configurations holds a barred cell, but for the
+       scan flops of the scan swap, the RTL's clock gate and the kit's fill
+       cells.
+     - ``make check-dont-use`` on the layouts of record r19, and
+       ``tests/test_dont_use.py``; the window draws of releases 1.1 and 1.2
+       in records r07 to r09.
    * - V3
      - Release 1.1 was signed off without ``--release``.
      - low

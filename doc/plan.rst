@@ -1084,11 +1084,12 @@ core size from its settings (``OUTLINE_CORE``) since. After the freeze an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, named in its commit.
 
-Release 1.1 adds the register gates of section "Clock gates", for power, and
-frees the kit's smallest cell sizes (``*xp*``), which the kit's list bars for
-pin access but which route clean here. Its synthesis gives 37,247 standard
-cells, 9,637 of them registers and 137 clock gates, with 5,211 um2 of
-footprint, so the netlist fills 49.0% of the frozen core with the macros.
+Release 1.1 adds the register gates of section "Clock gates", for power.
+Synthesis, repair and the ECO keep to the kit's don't-use list, which bars
+the smallest sizes (``*xp*``, ``*x1p*``) for their pin access, and the
+project's list only adds to it. The netlist of the 4 GB block then has
+39,727 standard cells with 6,025 um2 of footprint, so it fills 51.6% of the
+frozen core with the macros.
 
 Floorplan
 ---------
@@ -1458,7 +1459,8 @@ Spare cells
 -----------
 
 The layout carries spare cells, so that a change of function after the masks
-are made can be wired in metal alone. They stand in 40 groups of 21 cells:
+are made can be wired in metal alone. They stand in 40 groups of 21 cells,
+the logic gates at the smallest size that the kit's don't-use list allows:
 
 .. list-table::
    :header-rows: 1
@@ -1473,16 +1475,16 @@ are made can be wired in metal alone. They stand in 40 groups of 21 cells:
    * - ``BUFx2``, ``BUFx4``
      - 1, 1
      - buffers of two drive strengths, for long patch nets
-   * - ``NAND2xp5``, ``NOR2xp33``
+   * - ``NAND2x1``, ``NOR2x1``
      - 3, 3
      - 2-input NAND and NOR
-   * - ``AOI21xp5``, ``OAI21xp5``
+   * - ``AOI21x1``, ``OAI21x1``
      - 2, 2
      - AND-OR-invert and OR-AND-invert
    * - ``AO22x1``
      - 1
      - 2:1 mux with an inverter on its select, since the library has no mux
-   * - ``XOR2xp5``
+   * - ``XOR2x1``
      - 1
      - exclusive OR
    * - ``SDFHx1``
