@@ -29,8 +29,10 @@ propagated:
   (``scripts/openrcx.tcl``), read into the same timer.
 
 The bounds are a mean per-net error within 10% and no net more than 20%
-optimistic. The table of nets is ``rc_correlation.csv``, written by the
-script.
+optimistic. The tables of nets are ``rc_correlation.csv``,
+``rc_correlation_compact.csv`` and ``rc_correlation_8gb.csv``, written by the
+script on the last layout of each configuration that ran ``make signoff``
+(record r19's S7, K8 and D7).
 
 ``scripts/route_compare.py`` (``make route-compare``) follows each net
 beyond -20% from the estimate through its global route to its detailed
@@ -215,7 +217,7 @@ The derivative was correlated on its layout D1 of record r17, built from
 commit 7a4d2f2 with the same DEF as that record's D1, by ``make OUTLINE=8gb
 rc-correlation`` (summary ``r17/d1_rc_correlation.txt``), and again on its
 release layout D6 by the release run's ``make signoff`` in a clean clone of
-7565d3d (record r18), whose table of nets is ``rc_correlation_8gb.csv``. The path slack of the 1,000 nets
+7565d3d (record r18). The path slack of the 1,000 nets
 runs from -6.3 to +26.1 ps. The flow's estimate uses the layer table fitted
 on r05-M, as on the 4 GB outlines.
 
@@ -335,3 +337,65 @@ by 1.7 points only. It does not meet the bound, so the derivative
 keeps the flow's table and the item stays open in ``signoff/pending``. Note
 that these figures time D1 as it was repaired. A layout built with the D1
 fit would repair on it and choose other nets.
+
+Layouts with the kit's whole don't-use list
+-------------------------------------------
+
+Record r19's layouts, each correlated by its ``make signoff-outline``, with
+the layer table fitted on r05-M:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, estimate
+     - Mean per-net error
+     - Worst optimistic
+     - Nets beyond -20%
+     - Summed wire delay
+   * - S7, flow
+     - +6.4%
+     - -52.1%
+     - 66
+     - -2.0%
+   * - S7, rules-based
+     - +12.3%
+     - -50.4%
+     - 49
+     - +5.7%
+   * - S7, gcell centres
+     - +14.2%
+     - -51.4%
+     - 157
+     - +7.9%
+   * - K8, flow
+     - +2.9%
+     - -57.1%
+     - 86
+     - -9.9%
+   * - K8, rules-based
+     - +10.6%
+     - -52.0%
+     - 52
+     - +1.8%
+   * - K8, gcell centres
+     - +11.1%
+     - -49.4%
+     - 158
+     - -5.1%
+   * - D7, flow
+     - +6.6%
+     - -60.5%
+     - 42
+     - +1.2%
+   * - D7, rules-based
+     - +11.7%
+     - -57.6%
+     - 32
+     - +11.7%
+   * - D7, gcell centres
+     - +15.0%
+     - -51.5%
+     - 146
+     - +0.3%
+
+The mean bound is met and the per-net bound missed on all three, as before.
