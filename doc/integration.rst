@@ -140,7 +140,7 @@ nearest M7 track).
      - occupancy, ``occ_level`` of channels 0 to 31
      - 256
      - M5, M7
-     - x 3.8 to 116.7
+     - x 2.7 to 113.6
      - x 2.4 to 112.6
    * - east
      - copy engine, ``cpy_cmd_*``, ``cpy_done_*``
@@ -173,7 +173,13 @@ nearest M7 track).
      - y 7.6 to 141.6
      - y 5.1 to 131.6
 
-``scripts/pin_table.py`` gives these spans from a layout's DEF.
+The spans are those of layouts S7 (standard) and K8 (compact) of record
+r19, as ``scripts/pin_table.py`` gives them from a layout's DEF. Against
+release 1.5 the standard outline's occupancy pins lie 0.896 to 0.912 um
+further west for channels 0 to 15 and 2.624 to 2.640 um for channels 16 to
+31, and against release 2.0 the derivative's pins of channels 16 to 31 lie
+0.192 um further west, while no other signal pin of the three
+configurations moved.
 
 The LEF obstructs M1 to M9 over the whole outline, so the chip routes no
 signal across the block: signals and clocks inside use M1 to M7, and M8 and
@@ -199,16 +205,17 @@ the points on the M9 straps under a 16 um pad (``[power]`` in
 bump of each rail at those sites, or feed the M9 straps at least as densely.
 The compact outline has 8 sites of each rail against the standard's 12. The
 8 GB window derivative has 15 (5 by 3) in ``signoff/sbb_8gb.toml``, written
-from its placed grid, which is the routed one's, and its mesh has the same
-pitches, half the mesh pitch over every macro column.
+the same way from its routed grid, and its mesh has the same pitches, half
+the mesh pitch over every macro column.
 
 The block's static drop from those points at the workload at 0.800 ns is
-1.47% (10.3 mV) on the worse rail in the standard outline and 2.16% (15.1
-mV) in the compact one, as sign-off gives them (runs, record r16). The limit
-is 3% of 0.63 V on each rail, 18.9 mV, and the drops of the levels add, so
-the chip's grid and bumps above these points must stay within 8.6 mV in the
-standard outline and 3.8 mV in the compact one. The SRAMs' current comes
-from their Liberty views alone, so the block's figures are estimates.
+1.93% (13.5 mV) in the standard outline and 2.20% (15.4 mV) in the compact
+one, on the worse rail (``VSS`` in both), as sign-off gives them on layouts
+S7 and K8 (runs, record r19). The limit is 3% of 0.63 V on each rail,
+18.9 mV, and the drops of the levels add, so the chip's grid and bumps above
+these points must stay within 5.4 mV in the standard outline and 3.5 mV in
+the compact one. The SRAMs' current comes from their Liberty views alone, so
+the block's figures are estimates.
 
 Clocks at the boundary
 ----------------------
@@ -225,47 +232,44 @@ The chip's AXI interconnect must be clocked by a gate that the same
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Tree from the ``clk`` pin, release layouts
+   * - Tree from the ``clk`` pin, layouts S7 and K8
      - standard SS
      - standard FF
      - compact SS
      - compact FF
    * - mean arrival at the registers (sign-off's port budget reference)
-     - 392.9 ps
-     - 230.7 ps
-     - 379.4 ps
-     - 222.2 ps
+     - 385.6 ps
+     - 226.3 ps
+     - 368.9 ps
+     - 215.2 ps
    * - ``axi_clk`` mean arrival at the AXI registers
-     - 392.3 ps
-     - 231.8 ps
-     - 378.6 ps
-     - 221.0 ps
+     - 373.2 ps
+     - 221.5 ps
+     - 376.2 ps
+     - 223.9 ps
    * - largest insertion delay to a register
-     - 443.1 ps
-     - 265.7 ps
-     - 433.1 ps
-     - 260.9 ps
+     - 436.5 ps
+     - 257.6 ps
+     - 429.5 ps
+     - 252.3 ps
    * - skew over every register sink
-     - 30.5 ps
-     - 27.4 ps
-     - 36.0 ps
-     - 32.9 ps
+     - 46.6 ps
+     - 29.5 ps
+     - 45.9 ps
+     - 35.0 ps
 
-The figures are those of the release 1.5 layouts at 0.800 ns, S6 in the
-standard outline and K7 in the compact one (runs, record r16). The port
-budgets count from the mean clock arrival at the block's registers, so the
-chip's tree must deliver ``clk`` to the block's pin that much earlier than
-to its own registers that exchange data with the block, that is, balance the
-block as a sink with the latency of the table for the outline that it
-places. The AXI interconnect's gated clock must be balanced the same way to
-``axi_clk``. The ``clk`` pin sits near the north end of the west edge,
-so both outlines' trees were about 35 ps longer in release 1.4 than in
-release 1.3 (314.7 ps at SS). Release 1.5's gate for the throttle's
-thresholds adds a gated branch one gate deeper to the tree, and the mean
-arrival rose again, by 45.3 ps at SS in the standard outline
-(347.6 ps in release 1.4) and by 18.0 ps in the compact one (361.4 ps); a
-chip that balanced release 1.4 must move the block's clock earlier by
-these amounts.
+The figures are those of layouts S7 in the standard outline and K8 in the
+compact one at 0.800 ns (runs, record r19). The two means are the clock
+arrivals at the port registers in the read-back of each layout's views, and
+the largest insertion delay and the skew come from the project's skew
+check. The port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree must deliver ``clk`` to the block's pin that
+much earlier than to its own registers that exchange data with the block,
+that is, balance the block as a sink with the latency of the table for the
+outline that it places. The AXI interconnect's gated clock must be balanced
+the same way to ``axi_clk``. With the ``clk`` pin near the north end of the
+west edge, the mean arrival at SS is 385.6 ps in the standard outline and
+368.9 ps in the compact one.
 
 Timing views
 ------------
@@ -296,8 +300,8 @@ The derivative (``sbb_8gb``) has the function of the 4 GB block over an
 ``build/sbb_8gb/views/``. Its outline is fixed at the derivative's RTL
 freeze: die 279.018 by 187.38 um (52,282.4 um2), core 274.698 by 183.06 um,
 2.16 um inside each edge. The views and every figure of this section are
-those of the release layout D6, built by ``make OUTLINE=8gb views`` and
-read back by ``make OUTLINE=8gb read-back`` (runs, record r18).
+those of layout D7, built by ``make OUTLINE=8gb views`` and read back by
+``make OUTLINE=8gb read-back`` (runs, record r19).
 ``make OUTLINE=8gb read-back-figures`` gives them again from a new layout.
 
 Pins
@@ -340,7 +344,7 @@ split on either side of the count banks.
      - occupancy, channels 16 to 31
      - 128
      - M5, M7
-     - x 201.9 to 275.0
+     - x 201.7 to 274.8
    * - east
      - copy engine
      - 31
@@ -400,119 +404,120 @@ clock gate itself.
      - FF from mean (ps)
    * - every ``clk`` register
      - 12,202
-     - 414.7 (mean)
+     - 394.6 (mean)
      -
-     - 243.8 (mean)
+     - 238.2 (mean)
      -
    * - every ``axi_clk`` register
      - 111
-     - 414.9 (mean)
+     - 387.4 (mean)
      -
-     - 246.3 (mean)
+     - 237.6 (mean)
      -
    * - fabric inputs
      - 108
-     - 394.3 / 407.9 / 420.0
-     - -6.8
-     - 232.7 / 240.9 / 248.0
+     - 378.5 / 391.6 / 413.4
      - -3.0
+     - 228.6 / 240.4 / 253.5
+     - +2.2
    * - fabric outputs
      - 109
-     - 393.0 / 401.8 / 409.0
-     - -12.9
-     - 231.8 / 236.9 / 240.5
-     - -6.9
+     - 379.8 / 389.9 / 404.1
+     - -4.7
+     - 230.1 / 237.7 / 253.3
+     - -0.5
    * - occupancy inputs
      - 256
-     - 397.6 / 406.0 / 413.3
-     - -8.7
-     - 234.3 / 242.1 / 248.7
-     - -1.8
+     - 380.9 / 386.1 / 390.3
+     - -8.5
+     - 224.2 / 232.7 / 241.3
+     - -5.5
    * - seam inputs
      - 24
-     - 398.0 / 398.6 / 399.0
-     - -16.1
-     - 232.9 / 233.6 / 234.0
-     - -10.3
+     - 404.1 / 405.2 / 405.9
+     - +10.6
+     - 250.5 / 251.3 / 252.0
+     - +13.1
    * - seam outputs
      - 32
-     - 396.1 / 398.9 / 402.5
-     - -15.8
-     - 229.0 / 232.0 / 237.0
-     - -11.8
+     - 385.9 / 388.0 / 390.4
+     - -6.6
+     - 233.5 / 236.5 / 239.3
+     - -1.7
    * - copy-engine inputs
      - 3
-     - 429.5 / 434.4 / 444.3
-     - +19.7
-     - 247.0 / 250.4 / 257.2
-     - +6.6
+     - 395.9 / 396.9 / 398.3
+     - +2.2
+     - 240.0 / 241.0 / 242.2
+     - +2.8
    * - copy-engine outputs
      - 27
-     - 422.7 / 427.8 / 433.6
-     - +13.1
-     - 237.7 / 244.6 / 252.6
-     - +0.8
+     - 391.8 / 393.1 / 396.4
+     - -1.5
+     - 236.6 / 237.8 / 240.7
+     - -0.4
    * - AXI inputs
      - 72
-     - 412.5 / 415.6 / 421.1
+     - 378.4 / 388.2 / 393.1
+     - +0.8
+     - 232.7 / 238.3 / 241.1
      - +0.7
-     - 244.1 / 246.9 / 249.6
-     - +0.6
    * - AXI outputs
      - 41
-     - 412.4 / 413.2 / 415.6
-     - -1.6
-     - 244.0 / 245.0 / 247.8
+     - 384.5 / 385.9 / 390.1
+     - -1.5
+     - 235.3 / 236.4 / 239.9
      - -1.3
    * - ``clk_axi_en`` (AXI clock gate)
      - 1
-     - 320.2
-     - -94.5
-     - 193.4
-     - -50.4
+     - 192.5
+     - -202.2
+     - 119.8
+     - -118.4
    * - ``irq`` output
      - 1
-     - 399.0
-     - -15.7
-     - 233.9
-     - -9.9
+     - 401.2
+     - +6.6
+     - 247.2
+     - +8.9
 
 The chip balances the derivative as a sink with the registers' mean of the
-table, 414.7 ps at SS and 243.8 ps at FF, which at SS is 21.8 ps later than
-the standard outline's release layout. Of the interfaces' means, the
-copy-engine inputs' is the latest, 19.7 ps after the registers' mean at SS,
-and the seam inputs' the earliest, 16.1 ps before it. Sign-off times the port paths with these arrivals, so its port
-slack already holds them.
+table, 394.6 ps at SS and 238.2 ps at FF, which at SS is 9.0 ps later than
+the standard outline's layout S7. Of the interfaces' means, the seam
+inputs' is the latest, 10.6 ps after the registers' mean at SS, and the
+occupancy inputs' the earliest, 8.5 ps before it. Sign-off times the port
+paths with these arrivals, so its port slack already holds them.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload at TT the derivative draws 96.16 mW, as sign-off gives it on
-the release layout D6 with the SRAMs at their stated power (runs, record
-r18). Sign-off does not split that figure. The project's power check on the
-same workload window gives 55.09 mW, of which 25.14 mW is standard cells
-(6.28 mW in the clock tree, 13.97 mW in the registers, 4.89 mW in the
+On the workload at TT the derivative draws 97.72 mW, as sign-off gives it on
+layout D7 with the SRAMs at their stated power (runs, record r19).
+Sign-off does not split that figure. The project's power check on the same
+workload window gives 57.33 mW, of which 27.38 mW is standard cells
+(6.93 mW in the clock tree, 14.24 mW in the registers, 6.21 mW in the
 logic) and 29.95 mW is the ten SRAMs from their Liberty views alone
 (``make OUTLINE=8gb check-idle-power power-breakdown``). The gap between
 the two totals lies in how the SRAMs' power is taken and was not traced.
 
 The static drop from the 15 bump sites of each rail (section "Power") is
-18.5 mV (2.65%) on ``VDD`` and 13.4 mV (1.91%) on ``VSS`` against the 3%
-limit. The chip's grid and bumps above those sites therefore have 0.35% of
-the supply on ``VDD`` and 1.09% on ``VSS``, about 2.5 mV and 7.6 mV at the
-0.70 V to which the record's percentages refer. The ``VDD`` drop peaks over
-port 1's count banks, which have no ``VDD`` bump site over their own mesh
-while port 0's have one (runs, record r18, finding J4); a chip that places
-its bumps otherwise changes both figures. Both figures are estimates for the
-reason given for the 4 GB block.
+18.7 mV (2.68%) on ``VDD`` and 15.7 mV (2.24%) on ``VSS`` against the 3%
+limit, as sign-off gives them on D7. The chip's grid and bumps above those
+sites therefore have 0.32% of the supply on ``VDD`` and 0.76% on ``VSS``,
+about 2.3 mV and 5.3 mV at the 0.70 V to which the record's percentages
+refer. The ``VDD`` drop peaks over port 1's count banks, which have no
+``VDD`` bump site over their own mesh while port 0's have one, as finding
+J4 of record r18 traced it; a chip that places its bumps otherwise changes
+both figures. Both figures are estimates for the reason given for the 4 GB
+block.
 
 Test
 ----
 
 The block has 16 scan chains, 9,840 flip-flops in all, from ``scan_in[i]``
 to ``scan_out[i]`` on the west edge. They are stitched by place, so their
-lengths differ between layouts: 611 to 621 flip-flops on S6 and 610 to 623
-on K7 (floorplan check, record r16). The chip shifts them with ``clk`` at
+lengths differ between layouts: 610 to 623 flip-flops on S7 and 611 to 623
+on K8 (floorplan check, record r19). The chip shifts them with ``clk`` at
 100 MHz and ``scan_en`` at 1, in which every clock gate is open and
 ``clk_axi_en`` is free. The scan flip-flops have only an inverted output, so
 a chain may invert its data; the scan shift check lists the polarity of
