@@ -393,6 +393,76 @@ the run was built from.
      - 0
      - 63,851
      - 8,677
+   * - r19 P1, the kit's don't-use list in synthesis only
+     - 4bc0abf without its session settings
+     - final layout, not signed off
+     - not judged
+     - not judged
+     - not judged
+     - not counted
+     - not run
+     - 9,261, 9,516 and 14,946 barred cells (S, K, D)
+     - not counted
+   * - r19 S7a and D7a, every repair session on the list
+     - 4bc0abf
+     - ``--only slack``, S7a failing
+     - -1.7 (S7a), +0.2 (D7a)
+     - -2.9 (S7a), 0
+     - +2.8, +2.7 (FF)
+     - not counted
+     - not run
+     - not counted
+     - not counted
+   * - r19 K8a, compact outline on the list
+     - 4bc0abf
+     - sign-off, SIGNOFF FAIL (hold in ``shift``, IR sources)
+     - +7.0
+     - 0
+     - -0.95 (FF, ``shift``)
+     - 26 gcell edges
+     - 0
+     - not counted
+     - 7,628
+   * - r19 S7b, the derivative's ECO settings on the standard outline
+     - 53745a0
+     - ``--only slack``
+     - +2.6
+     - 0
+     - +1.5 (FF)
+     - 9 gcell edges
+     - not run
+     - not counted
+     - not counted
+   * - r19 S7, standard outline, the kit's whole don't-use list
+     - 4c38d3f
+     - sign-off, SIGNOFF PASS (28)
+     - +2.6
+     - 0
+     - +1.5 (FF)
+     - 9 gcell edges
+     - 0
+     - 50,451
+     - 7,631
+   * - r19 K8, compact outline, the kit's whole don't-use list
+     - 4c38d3f
+     - sign-off, SIGNOFF PASS (28)
+     - +6.4
+     - 0
+     - +1.5 (FF)
+     - 26 gcell edges
+     - 0
+     - 50,369
+     - 7,634
+   * - r19 D7, 8 GB derivative, the kit's whole don't-use list
+     - 4c38d3f
+     - sign-off, SIGNOFF PASS (28)
+     - +2.2
+     - 0
+     - +3.0 (FF)
+     - 372 gcell edges
+     - 0
+     - 69,914
+     - 9,877
 
 Releases: 1.0 is layout r06 from commit b80d0d5, 1.1 is layout r07 from
 commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
@@ -403,8 +473,10 @@ commit dd25bd8, 1.2 is layout r09, the ECO of the base r08, from commit
 the derivative's layout D6 of record r18 from commit 7565d3d (layout inputs
 as at 2d38317) with the 4 GB block as release 1.5. Layout r07 was built
 again from dd25bd8 in a clean clone while release 1.2 was made, with the
-same sign-off figures. Slack of the r11 to r18 rows is at 0.800 ns. The
-r17 and r18 rows are the 8 GB window derivative. The T1 to
+same sign-off figures. Slack of the r11 to r19 rows is at 0.800 ns. The
+r17 and r18 rows and the D rows of r19 are the 8 GB window derivative. The
+layouts S7, K8 and D7 of record r19, from commit 4c38d3f, are on main and
+not a release. The T1 to
 T3 rows give the flow's last report, not sign-off.
 
 Records
@@ -464,3 +536,8 @@ Records
   checks, IR trace, DRC draws, views and the release run of all three
   configurations, with ``r18/`` (the bench's trace between the two
   simulators and the IR trace among them)
+* ``r19_kit_dont_use.rst``: the kit's whole don't-use list, where repair
+  had left it, the three configurations laid out again (S7, K8, D7) and
+  signed off, the ECO's shift-mode hold of the AXI inputs, the floorplan's
+  moves against releases 1.5 and 2.0, the area and power misses of the 4 GB
+  outlines by class and unit, own checks and DRC draws, with ``r19/``
