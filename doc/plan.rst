@@ -1426,7 +1426,8 @@ counted: S1 to S4 for the standard and K1 to K4 for the compact outline
 (runs, record r14). The release layouts confirm them (standard S5 with largest drops of 187.6, 86.1 and 1.1 ps, compact
 K6 with 165.2, 67.3 and 5.3 ps), and so do release 1.5's, whose tree has the
 thresholds' gated branch (S6 174.8, 45.4 and 8.0 ps, K7 140.4, 63.5 and
-10.3 ps, record r16). The largest drop moved by 17 ps between K3 and K4,
+10.3 ps, record r16), and the layouts of the kit's whole don't-use list (S7
+141.0, 33.4 and 1.7 ps, K8 187.4, 49.1 and 6.8 ps, record r19). The largest drop moved by 17 ps between K3 and K4,
 built with the same margins and differing by one port buffer, which is why
 each margin takes the largest drop of several layouts. The repairs after
 placement keep every cell's threshold voltage, since otherwise they trade
@@ -1494,7 +1495,8 @@ the logic gates at the smallest size that the kit's don't-use list allows:
      - 2
      - ties of the spares' inputs
 
-That is 840 cells, 1.69% of the placed cells of the release layout. The groups are
+That is 840 cells, 1.66% of the placed cells of the standard layout S7. The
+groups are
 made at the end of placement, after its setup and hold repair and detailed
 placement, in the free row space that these leave, and are legalized with
 every other cell locked. No placed cell moves or changes master for them, so
@@ -1883,10 +1885,10 @@ own routed tree, each scan chain starts at its band's flop nearest its
 of the clock tree, and the post-route ECO sizes hold padding to both corners
 in three rounds on routes extracted again. Its stage margins are its own:
 240, 125 and 20 ps, the largest drops of its layouts D1 and D4, confirmed on
-its release layout D6 (runs, record r18). The occupancy inputs remain the
-block's narrowest timing window: 550 ps of the 800 ps period are outside the
-block, and their hold at FF and setup at SS leave 7.7 ps between them at the
-least register of D6.
+D6 (runs, record r18) and on D7 (232.4, 119.2 and 6.5 ps, record r19). The
+occupancy inputs remain the block's narrowest timing window: 550 ps of the
+800 ps period are outside the block, and on D7 their setup at SS and hold at
+FF are +2.2 and +3.0 ps at the least registers.
 
 Verification
 ~~~~~~~~~~~~
