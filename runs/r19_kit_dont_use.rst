@@ -312,6 +312,11 @@ compact one. The derivative's was not placed without spares.
 Bench: ``make bench-trace-compare`` on main's RTL gives every port the same
 in both simulators in all 21,717 cycles (4 GB) and 21,751 cycles (8 GB).
 
+Release bars: one ``signoff run ... --release`` on each layout after the
+record runs printed ``SIGNOFF PASS`` with 29 passed, the figures' record (21
+of 21) included (``r19/s7_release_summary.txt``,
+``r19/k8_release_summary.txt``, ``r19/d7_release_summary.txt``).
+
 Not run on these layouts: ``make equiv-release`` and ``make equiv-rtl``
 (the synthesized netlists are byte-identical to those before the RTL's
-change of form), ``--release``, and a clean-clone build of the commit.
+change of form), and a clean-clone build of the commit.
