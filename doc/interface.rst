@@ -738,9 +738,9 @@ The W1C bits are sticky and are set by these events, as the plan's section
      - a done arrived with ``cpy_done_error`` 1
 
 SWAP_DONE, DRAIN_TIMEOUT and COPY_ERROR are set at the edge after the one at
-which the drain ends, SWAP_SKIPPED at the edge after the second decision
-cycle, and COPY_LATE at the edge that ends cycle COPY_WAIT + 2 of the command,
-the cycle in which ``cpy_cmd_valid`` rises counted as 1.
+which the drain ends, SWAP_SKIPPED at the edge after the one that ends the
+second decision cycle, and COPY_LATE at the edge that ends cycle COPY_WAIT + 2
+of the command, the cycle in which ``cpy_cmd_valid`` rises counted as 1.
 
 ``irq`` is registered. It is 1 in the cycle after any STATUS bit of 12:8 and
 its IRQ_ENABLE bit are both 1, and 0 in the cycle after none is.
@@ -1054,7 +1054,8 @@ section "Resets".
 
 A transaction in progress across a core reset alone completes after the reset
 ends. A transaction is in progress across a core reset if its BVALID or
-RVALID has not risen by the edge at which the core logic enters reset. A
+RVALID has not risen by the first edge at which the core registers take their
+reset values, the edge after the one at which ``core_rst_n`` falls. A
 response that is already valid is kept, and the reset undoes the write that
 it answers. The access of a transaction in progress acts after the reset, on
 the reset configuration, and may also have acted before the reset.
